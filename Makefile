@@ -1,0 +1,42 @@
+SHELL  := /bin/bash
+CONFIG := signoff/urtite_anc.toml
+BUILD  := build
+
+.PHONY: all test ci bench mutants model cases early floorcheck signoff handoff clean
+
+all: place
+
+include flow/flow.mk
+
+# function checks from the sources alone
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# model checking, outside CI
+model:
+	bash model/murphi/run.sh
+
+cases:
+	python3 model/make_cases.py --check
+
+# constraints and taps on the placed database
+early: $(BUILD)/flow/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.odb --out $(BUILD)/signoff/early
+
+floorcheck: $(BUILD)/flow/place.odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/flow/place.odb
+
+# the set that runs on every landing
+ci: cases mutants place early floorcheck
+
+test: ci
+
+# whole sign-off from a clean checkout
+signoff: final
+	signoff run $(CONFIG) --out $(BUILD)/signoff/urtite_anc
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -1,0 +1,57 @@
+module bus_sync #(
+  parameter int WIDTH = 16
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic [WIDTH-1:0] held;
+  logic             request;
+  logic             acknowledge;
+  logic             request_synced;
+  logic             acknowledge_synced;
+  logic             request_seen;
+
+  // source side: sample, hold, toggle the request
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      held    <= '0;
+      request <= 1'b0;
+    end else if (request == acknowledge_synced) begin
+      held    <= src_data;
+      request <= ~request;
+    end
+  end
+
+  sync_2ff u_request_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .d     (request),
+    .q     (request_synced)
+  );
+
+  // destination side: load while the held value is stable
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_data     <= '0;
+      request_seen <= 1'b0;
+    end else if (request_synced != request_seen) begin
+      dst_data     <= held;
+      request_seen <= request_synced;
+    end
+  end
+
+  assign acknowledge = request_seen;
+
+  sync_2ff u_acknowledge_sync (
+    .clk   (src_clk),
+    .rst_n (src_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_synced)
+  );
+
+endmodule
