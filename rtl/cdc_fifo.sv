@@ -1,0 +1,174 @@
+module cdc_fifo #(
+  parameter int WIDTH = 34,
+  parameter int DEPTH = 8
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_scan_en,
+  input  logic             wr_push,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_ready,
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_scan_en,
+  input  logic             rd_pop,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_valid,
+  output logic             wr_flushing,
+  output logic             rd_flushing
+);
+
+  localparam int ADDR_WIDTH = $clog2(DEPTH);
+  localparam int PTR_WIDTH  = ADDR_WIDTH + 1;
+
+  logic                 either_rst_n;
+  logic                 wr_up;
+  logic                 rd_up;
+  logic                 wr_up_at_rd;
+  logic                 rd_up_at_wr;
+
+  logic [PTR_WIDTH-1:0] wr_bin;
+  logic [PTR_WIDTH-1:0] wr_bin_next;
+  logic [PTR_WIDTH-1:0] wr_gray;
+  logic [PTR_WIDTH-1:0] rd_gray_at_wr;
+  logic                 wr_full;
+  logic                 wr_take;
+  logic                 wr_pointer_clk;
+
+  logic [PTR_WIDTH-1:0] rd_bin;
+  logic [PTR_WIDTH-1:0] rd_bin_next;
+  logic [PTR_WIDTH-1:0] rd_gray;
+  logic [PTR_WIDTH-1:0] wr_gray_at_rd;
+  logic                 rd_empty;
+  logic                 rd_take;
+  logic                 rd_pointer_clk;
+
+  logic [WIDTH-1:0]     storage [DEPTH];
+
+  // flush on either reset
+  // The other side's reset only reaches these two-flop chains. Each side clears its pointers
+  // while its chain is low, and the chain stays low for at least one edge after a short pulse.
+  assign either_rst_n = wr_rst_n & rd_rst_n;
+
+  sync_2ff u_wr_up (
+    .clk   (wr_clk),
+    .rst_n (either_rst_n),
+    .d     (1'b1),
+    .q     (wr_up)
+  );
+
+  sync_2ff u_rd_up (
+    .clk   (rd_clk),
+    .rst_n (either_rst_n),
+    .d     (1'b1),
+    .q     (rd_up)
+  );
+
+  // each side waits for the other to end its flush
+  sync_2ff u_rd_up_at_wr (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_up),
+    .q     (rd_up_at_wr)
+  );
+
+  sync_2ff u_wr_up_at_rd (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_up),
+    .q     (wr_up_at_rd)
+  );
+
+  // write side
+  assign wr_flushing = ~(wr_up & rd_up_at_wr);
+  assign wr_full     = ((wr_gray ^ rd_gray_at_wr) == {2'b11, {(PTR_WIDTH - 2){1'b0}}});
+  assign wr_ready    = ~wr_flushing & ~wr_full;
+  assign wr_take     = wr_push & wr_ready;
+  assign wr_bin_next = wr_bin + 1'b1;
+
+  clock_gate u_wr_pointer_gate (
+    .clk     (wr_clk),
+    .enable  (wr_take | ~wr_up),
+    .test_en (wr_scan_en),
+    .gclk    (wr_pointer_clk)
+  );
+
+  always_ff @(posedge wr_pointer_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (!wr_up) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (PTR_WIDTH)
+  ) u_rd_gray_at_wr (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_at_wr)
+  );
+
+  // storage words
+  for (genvar index = 0; index < DEPTH; index++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_word_gate (
+      .clk     (wr_clk),
+      .enable  (wr_take & (wr_bin[ADDR_WIDTH-1:0] == ADDR_WIDTH'(index))),
+      .test_en (wr_scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= wr_data;
+    end
+
+    assign storage[index] = word;
+  end
+
+  // read side
+  assign rd_flushing = ~(rd_up & wr_up_at_rd);
+  assign rd_empty    = (rd_gray == wr_gray_at_rd);
+  assign rd_valid    = ~rd_flushing & ~rd_empty;
+  assign rd_take     = rd_pop & rd_valid;
+  assign rd_bin_next = rd_bin + 1'b1;
+  assign rd_data     = storage[rd_bin[ADDR_WIDTH-1:0]];
+
+  clock_gate u_rd_pointer_gate (
+    .clk     (rd_clk),
+    .enable  (rd_take | ~rd_up),
+    .test_en (rd_scan_en),
+    .gclk    (rd_pointer_clk)
+  );
+
+  always_ff @(posedge rd_pointer_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (!rd_up) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (PTR_WIDTH)
+  ) u_wr_gray_at_rd (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_at_rd)
+  );
+
+endmodule
