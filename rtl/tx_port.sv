@@ -1,0 +1,393 @@
+module tx_port
+  import anc_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  input  logic        scan_en,
+  input  logic        out_line_start,
+  input  logic [7:0]  out_line_number,
+  input  logic [9:0]  out_xyz,
+  input  logic [10:0] window_end,
+  input  logic        fifo_valid,
+  input  logic [33:0] fifo_data,
+  output logic        fifo_pop,
+  input  logic        fifo_flushing,
+  output logic [4:0]  pins,
+  output logic        ev_held_back,
+  output logic        ev_completed,
+  output logic        ev_stale
+);
+
+  typedef enum logic [3:0] {
+    WAIT_FIRST_LINE,
+    IDLE,
+    LINE_OPEN,
+    DROP_LINE,
+    SEND_ADF1,
+    SEND_ADF2,
+    SEND_DID,
+    SEND_SDID,
+    SEND_DC,
+    SEND_DATA,
+    SEND_FILL,
+    SEND_CHECKSUM
+  } state_t;
+
+  localparam logic [1:0] LINK_FIELD = LINK[1:0];
+
+  // held-back packets and stale lines can be dropped on successive cycles, so
+  // their events are spaced to one per 7 cycles for the pulse crossing to the core
+  localparam logic [2:0] EVENT_SPACING = 3'd6;
+
+  state_t      state;
+  state_t      state_next;
+  logic        line_old;
+  logic        line_old_next;
+  logic        line_lost;
+  logic        line_lost_next;
+  logic [2:0]  spacing;
+  logic [2:0]  spacing_next;
+  logic        control_enable;
+  logic        control_clk;
+
+  logic [10:0] position;
+
+  logic [9:0]  did_word;
+  logic [9:0]  sdid_word;
+  logic [9:0]  dc_word;
+  logic        header_clk;
+
+  logic [1:0]  slot;
+  logic [7:0]  udw_count;
+  logic [8:0]  checksum;
+  logic        broken;
+  logic        packet_enable;
+  logic        packet_clk;
+
+  logic        start;
+  logic        hold_back;
+  logic        stale;
+  logic        complete;
+  logic [9:0]  engine_word;
+  logic [9:0]  word;
+  logic [4:0]  launch_low;
+  logic [4:0]  launch_high;
+
+  // fifo head
+  logic [1:0]  head_tag;
+  logic        head_header;
+  logic        head_data;
+  logic        head_line_start;
+  logic        head_line_end;
+  logic [7:0]  line_distance;
+  logic [7:0]  head_dc;
+  logic [11:0] packet_end;
+  logic        fits;
+  logic        packet_space;
+
+  assign head_tag        = fifo_data[33:32];
+  assign head_header     = fifo_valid && head_tag == TAG_ENTRY && !fifo_data[31];
+  assign head_data       = fifo_valid && head_tag == TAG_ENTRY && fifo_data[31];
+  assign head_line_start = fifo_valid && head_tag == TAG_LINE_START;
+  assign head_line_end   = fifo_valid && head_tag == TAG_LINE;
+  assign line_distance   = out_line_number - 8'd2 - fifo_data[7:0];
+  assign head_dc         = fifo_data[7:0];
+  assign packet_end      = {1'b0, position} + {4'b0, head_dc} + 12'd7;
+  assign fits            = packet_end <= {1'b0, window_end};
+  assign packet_space    = position >= 11'(TRS_WORDS);
+
+  // user data words
+  logic [9:0]  data_word;
+  logic [9:0]  head_word;
+  logic [7:0]  patched;
+  logic        payload_id;
+  logic        last_udw;
+  logic [8:0]  checksum_out;
+  logic [9:0]  checksum_word;
+
+  always_comb begin
+    unique case (slot)
+      2'd0:    head_word = fifo_data[29:20];
+      2'd1:    head_word = fifo_data[19:10];
+      default: head_word = fifo_data[9:0];
+    endcase
+  end
+
+  // ST 352 channel assignment field carries this link's number
+  assign payload_id = did_word[7:0] == PAYLOAD_ID_DID && sdid_word[7:0] == PAYLOAD_ID_SDID;
+  assign patched    = {LINK_FIELD, head_word[5:0]};
+
+  always_comb begin
+    if (payload_id && udw_count == 8'(PAYLOAD_ID_LINK_WORD))
+      data_word = {~(^patched), ^patched, patched};
+    else
+      data_word = head_word;
+  end
+
+  assign last_udw      = udw_count + 8'd1 == dc_word[7:0];
+  assign checksum_out  = broken ? ~checksum : checksum;
+  assign checksum_word = {~checksum_out[8], checksum_out};
+
+  // packet engine
+  always_comb begin
+    state_next  = state;
+    fifo_pop    = 1'b0;
+    start       = 1'b0;
+    hold_back   = 1'b0;
+    stale       = 1'b0;
+    complete    = 1'b0;
+    engine_word = WORD_BLANK;
+
+    unique case (state)
+      WAIT_FIRST_LINE: begin
+        if (out_line_start)
+          state_next = IDLE;
+      end
+
+      IDLE: begin
+        if (fifo_valid) begin
+          if (head_line_start) begin
+            if (line_distance == 8'd0) begin
+              fifo_pop   = 1'b1;
+              state_next = LINE_OPEN;
+            end else if (!line_distance[7] && spacing == 3'd0) begin
+              fifo_pop   = 1'b1;
+              stale      = 1'b1;
+              state_next = DROP_LINE;
+            end
+          end else begin
+            // leftovers of a line whose start was flushed
+            fifo_pop = 1'b1;
+          end
+        end
+      end
+
+      LINE_OPEN: begin
+        if (head_line_end) begin
+          fifo_pop   = 1'b1;
+          state_next = IDLE;
+        end else if (head_line_start || line_lost) begin
+          state_next = IDLE;
+        end else if (out_line_start || line_old) begin
+          if (!out_line_start && spacing == 3'd0) begin
+            stale      = 1'b1;
+            state_next = DROP_LINE;
+          end
+        end else if (head_header && packet_space) begin
+          if (fits) begin
+            fifo_pop    = 1'b1;
+            start       = 1'b1;
+            engine_word = WORD_ZERO;
+            state_next  = SEND_ADF1;
+          end else if (spacing == 3'd0) begin
+            fifo_pop  = 1'b1;
+            hold_back = 1'b1;
+          end
+        end else if (head_data) begin
+          // data of a held-back or completed packet
+          fifo_pop = 1'b1;
+        end
+      end
+
+      DROP_LINE: begin
+        if (head_line_end) begin
+          fifo_pop   = 1'b1;
+          state_next = IDLE;
+        end else if (head_line_start || line_lost) begin
+          state_next = IDLE;
+        end else if (fifo_valid) begin
+          fifo_pop = 1'b1;
+        end
+      end
+
+      SEND_ADF1: begin
+        engine_word = WORD_ONES;
+        state_next  = SEND_ADF2;
+      end
+
+      SEND_ADF2: begin
+        engine_word = WORD_ONES;
+        state_next  = SEND_DID;
+      end
+
+      SEND_DID: begin
+        engine_word = did_word;
+        state_next  = SEND_SDID;
+      end
+
+      SEND_SDID: begin
+        engine_word = sdid_word;
+        state_next  = SEND_DC;
+      end
+
+      SEND_DC: begin
+        engine_word = dc_word;
+        if (dc_word[7:0] == 8'd0)
+          state_next = SEND_CHECKSUM;
+        else
+          state_next = SEND_DATA;
+      end
+
+      // a packet whose data ran out or was flushed is finished to its DC with blanking
+      SEND_DATA: begin
+        if (head_data) begin
+          engine_word = data_word;
+          fifo_pop    = last_udw || slot == 2'd2;
+        end else begin
+          complete = 1'b1;
+        end
+        if (last_udw)
+          state_next = SEND_CHECKSUM;
+        else if (!head_data)
+          state_next = SEND_FILL;
+      end
+
+      SEND_FILL: begin
+        if (last_udw)
+          state_next = SEND_CHECKSUM;
+      end
+
+      SEND_CHECKSUM: begin
+        engine_word = checksum_word;
+        state_next  = LINE_OPEN;
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+
+    // a line start always wins the wire, so a packet still in flight is cut
+    if (out_line_start && state >= SEND_ADF1)
+      state_next = LINE_OPEN;
+  end
+
+  assign ev_held_back = hold_back;
+  assign ev_completed = complete;
+  assign ev_stale     = stale;
+
+  // engine control registers
+  assign line_old_next  = state != IDLE && (line_old || out_line_start);
+  assign line_lost_next = fifo_flushing || (line_lost && state != IDLE);
+
+  always_comb begin
+    if (stale || hold_back)
+      spacing_next = EVENT_SPACING;
+    else if (spacing != 3'd0)
+      spacing_next = spacing - 3'd1;
+    else
+      spacing_next = spacing;
+  end
+
+  assign control_enable = {state_next, line_old_next, line_lost_next, spacing_next}
+                       != {state, line_old, line_lost, spacing};
+
+  clock_gate u_control_gate (
+    .clk     (link_clk),
+    .enable  (control_enable),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      state     <= WAIT_FIRST_LINE;
+      line_old  <= 1'b0;
+      line_lost <= 1'b0;
+      spacing   <= 3'd0;
+    end else begin
+      state     <= state_next;
+      line_old  <= line_old_next;
+      line_lost <= line_lost_next;
+      spacing   <= spacing_next;
+    end
+  end
+
+  // header words
+  clock_gate u_header_gate (
+    .clk     (link_clk),
+    .enable  (start),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    did_word  <= fifo_data[29:20];
+    sdid_word <= fifo_data[19:10];
+    dc_word   <= fifo_data[9:0];
+  end
+
+  // user data count and checksum
+  assign packet_enable = start || (state >= SEND_DID && state <= SEND_FILL);
+
+  clock_gate u_packet_gate (
+    .clk     (link_clk),
+    .enable  (packet_enable),
+    .test_en (scan_en),
+    .gclk    (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    if (start) begin
+      slot      <= 2'd0;
+      udw_count <= 8'd0;
+      checksum  <= 9'd0;
+      broken    <= 1'b0;
+    end else begin
+      checksum <= checksum + engine_word[8:0];
+      if (state == SEND_DATA || state == SEND_FILL) begin
+        udw_count <= udw_count + 8'd1;
+        if (head_data && state == SEND_DATA) begin
+          if (slot == 2'd2)
+            slot <= 2'd0;
+          else
+            slot <= slot + 2'd1;
+        end else begin
+          broken <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // word position, held at its top value until the first line
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      position <= '1;
+    else if (out_line_start)
+      position <= 11'd1;
+    else if (position != '1)
+      position <= position + 11'd1;
+  end
+
+  // TRS and blanking
+  always_comb begin
+    if (out_line_start)
+      word = WORD_ONES;
+    else if (position == 11'd1 || position == 11'd2)
+      word = WORD_ZERO;
+    else if (position == 11'd3)
+      word = out_xyz;
+    else
+      word = engine_word;
+  end
+
+  // DDR launch, bits 4:0 while link_clk is high and bits 9:5 while it is low
+  always_ff @(negedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      launch_low <= WORD_BLANK[4:0];
+    else
+      launch_low <= word[4:0];
+  end
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      launch_high <= WORD_BLANK[9:5];
+    else
+      launch_high <= word[9:5];
+  end
+
+  assign pins = link_clk ? launch_low : launch_high;
+
+endmodule
