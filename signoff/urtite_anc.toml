@@ -36,3 +36,34 @@ sdc = ["constraints/scan.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# tester budgets in scan shift and capture, at 25 MHz
+[[timing.port]]
+name = "rx*_data*"
+modes = ["scan"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tx*_data*"
+modes = ["scan"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "spi_*"
+modes = ["scan"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["scan"]
+input_ns = [0.0, 5.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_ring.u_pad_tx*/pad", "u_pad_ring.u_pad_spi_miso/pad", "u_pad_ring.u_pad_irq_n/pad", "u_pad_ring.u_pad_bist_done/pad", "u_pad_ring.u_pad_bist_fail/pad"]
+reason = "the 10 pF board load lies above the output pad's Liberty limit (2.1 pF slow, 4.2 pF typical, 6.5 pF fast) but inside its delay tables, which reach 15 pF"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops replace plain flops at the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,38 @@
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+proc read_lefs {} {
+  global platform sram sram_master
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  read_lef $sram/lef/$sram_master.lef
+}
+
+proc read_libs {} {
+  global platform sram sram_master
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
+}
+
+proc load_stage {odb} {
+  global build
+  read_libs
+  read_db $build/$odb
+}
+
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {odb} {
+  global build
+  write_db $build/$odb
+}
+
+set_thread_count $::env(FLOW_THREADS)

@@ -1,0 +1,115 @@
+FLOW_BUILD ?= build/flow
+FLOW_DESIGN := urtite_anc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# synthesis
+DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ABC_PERIOD_PS := 8333
+ABC_DRIVER_CELL := sg13g2_buf_4
+ABC_LOAD_PF := 0.006
+
+# physical stages
+FLOW_THREADS := 8
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN=$(FLOW_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SRAM_DIR=$(SRAM_DIR) RTL_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  ABC_PERIOD_PS=$(ABC_PERIOD_PS) ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_PF=$(ABC_LOAD_PF) \
+  FLOW_THREADS=$(FLOW_THREADS)
+
+# run one tool with its log, and show the tail of the log when it fails
+define flow_run
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	if $(FLOW_ENV) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"; \
+	  echo "$(1) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/logs/times.txt; \
+	else \
+	  tail -n 40 $(FLOW_BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes,
+# so a stage reruns on a change of content and never on a touched file.
+define flow_stamp
+$(FLOW_BUILD)/stamps/$(1).sha: flow-force | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(3) > $$@.new
+	@echo "$(FLOW_ENV)" | sha256sum >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SDC := $(wildcard constraints/*.sdc)
+FLOW_MODES := func scan bist
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl,))
+$(eval $(call flow_stamp,floorplan,flow/floorplan.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/synth.v))
+$(eval $(call flow_stamp,pads,flow/pad_ring.tcl flow/common.tcl,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call flow_stamp,macros,flow/place_macros.py flow/common.tcl,$(FLOW_BUILD)/2_2_pads.odb))
+$(eval $(call flow_stamp,grid,flow/power_grid.tcl flow/common.tcl,$(FLOW_BUILD)/2_3_macros.odb))
+$(eval $(call flow_stamp,place,flow/global_place.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/2_4_grid.odb))
+$(eval $(call flow_stamp,scan,flow/stitch_scan.py flow/common.tcl,$(FLOW_BUILD)/3_1_place.odb))
+$(eval $(call flow_stamp,repair,flow/repair.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_2_scan.odb))
+$(eval $(call flow_stamp,units,flow/report_units.py,$(FLOW_BUILD)/3_3_repair.odb))
+$(foreach mode,$(FLOW_MODES),$(eval $(call flow_stamp,timing_$(mode),flow/report_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb)))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha
+	$(call flow_run,1_synth,yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.sha
+	$(call flow_run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_2_pads.odb: $(FLOW_BUILD)/stamps/pads.sha
+	$(call flow_run,2_2_pads,$(OPENROAD) flow/pad_ring.tcl)
+
+$(FLOW_BUILD)/2_3_macros.odb: $(FLOW_BUILD)/stamps/macros.sha
+	$(call flow_run,2_3_macros,$(OPENROAD) -python flow/place_macros.py)
+
+$(FLOW_BUILD)/2_4_grid.odb: $(FLOW_BUILD)/stamps/grid.sha
+	$(call flow_run,2_4_grid,$(OPENROAD) flow/power_grid.tcl)
+
+$(FLOW_BUILD)/3_1_place.odb: $(FLOW_BUILD)/stamps/place.sha
+	$(call flow_run,3_1_place,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_BUILD)/3_2_scan.odb: $(FLOW_BUILD)/stamps/scan.sha
+	$(call flow_run,3_2_scan,$(OPENROAD) -python flow/stitch_scan.py)
+
+$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/stamps/repair.sha
+	$(call flow_run,3_3_repair,$(OPENROAD) flow/repair.tcl)
+
+$(FLOW_BUILD)/reports/units.txt: $(FLOW_BUILD)/stamps/units.sha
+	$(call flow_run,3_4_units,$(OPENROAD) -python flow/report_units.py)
+
+# A mode's report fails on a constraint that matches nothing and on an unconstrained endpoint.
+$(FLOW_BUILD)/reports/3_timing_%.rpt: $(FLOW_BUILD)/stamps/timing_%.sha
+	$(call flow_run,3_4_timing_$*,env MODE=$* $(OPENROAD) flow/report_timing.tcl)
+	@if grep -E "^\[WARNING STA-" $(FLOW_BUILD)/logs/3_4_timing_$*.log; then \
+	  rm -f $@; echo "flow: constraints of mode $* do not hold, see $(FLOW_BUILD)/logs/3_4_timing_$*.log"; exit 1; fi
+
+# a picture of the placed design
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/layout_image.py
+	@echo "read_db $(FLOW_BUILD)/place.odb; write_def $(FLOW_BUILD)/place.def" > $(FLOW_BUILD)/write_def.tcl
+	$(call flow_run,3_5_def,$(OPENROAD) $(FLOW_BUILD)/write_def.tcl)
+	$(call flow_run,3_5_image,env LAYOUT_DEF=$(FLOW_BUILD)/place.def LAYOUT_PNG=$(FLOW_BUILD)/place.png klayout -zz -r flow/layout_image.py)
+
+.PHONY: flow-force synth floorplan pads macros grid gplace scan repair timing place layout-image
+flow-force:
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+pads: $(FLOW_BUILD)/2_2_pads.odb
+macros: $(FLOW_BUILD)/2_3_macros.odb
+grid: $(FLOW_BUILD)/2_4_grid.odb
+gplace: $(FLOW_BUILD)/3_1_place.odb
+scan: $(FLOW_BUILD)/3_2_scan.odb
+repair: $(FLOW_BUILD)/3_3_repair.odb
+timing: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/3_timing_$(mode).rpt)
+place: $(FLOW_BUILD)/place.odb
+layout-image: $(FLOW_BUILD)/place.png
+
+# the placed database for the checks, once every mode's constraints hold on it
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/3_3_repair.odb $(FLOW_BUILD)/reports/units.txt $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/3_timing_$(mode).rpt)
+	cp $< $@
