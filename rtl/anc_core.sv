@@ -207,7 +207,114 @@ module anc_core #(
     );
   end
 
-  // MERGER_DISTRIBUTOR
+  // merger and distributor
+  logic             advance;
+  logic             header_pop;
+  logic [7:0]       header_did;
+  logic [7:0]       header_sdid;
+  logic             packet_lookup;
+  logic             stage_valid;
+  logic             stage_token;
+  logic [31:0]      stage_entry;
+  logic             stage_head;
+  logic             stage_last;
+  logic             stage_duplicate;
+  logic             line_done;
+  logic [7:0]       expected_line;
+  logic [15:0]      line_clear_last;
+  logic [15:0]      line_clear_worst;
+  logic             line_clear_reset;
+  logic [3:0]       ev_empty_line;
+  logic             ev_duplicate;
+  logic             ev_table_full;
+  logic [11:0]      skew_timeout;
+  logic [4:0]       default_action;
+  logic             rule_write;
+  logic [5:0]       rule_index;
+  logic [22:0]      rule_data;
+  logic [5:0]       rule_read_index;
+  logic [22:0]      rule_read_data;
+  logic [3:0]       dist_write;
+  logic [31:0]      dist_write_entry;
+  logic [3:0]       dist_packet_start;
+  logic [3:0]       dist_packet_commit;
+  logic [3:0]       dist_packet_rewind;
+  logic [3:0]       dist_line_end;
+  logic [7:0]       dist_line_number;
+  logic [3:0]       dist_write_ready;
+  logic             ev_rule_drop;
+
+  merger #(
+    .SIG_DEPTH (SIG_DEPTH)
+  ) u_merger (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_dp_rst_n),
+    .scan_en            (scan_en),
+    .link_active        (link_enable),
+    .skew_timeout       (skew_timeout),
+    .line_valid         (queue_line_valid),
+    .line_number        (queue_line_number),
+    .line_empty         (queue_line_empty),
+    .read               (queue_read),
+    .read_ack           (queue_read_ack),
+    .entry_valid        (queue_entry_valid),
+    .entry              (queue_entry),
+    .entry_last_of_line (queue_entry_last),
+    .line_release       (queue_line_release),
+    .advance            (advance),
+    .header_pop         (header_pop),
+    .header_did         (header_did),
+    .header_sdid        (header_sdid),
+    .packet_lookup      (packet_lookup),
+    .stage_valid        (stage_valid),
+    .stage_token        (stage_token),
+    .stage_entry        (stage_entry),
+    .stage_head         (stage_head),
+    .stage_last         (stage_last),
+    .stage_duplicate    (stage_duplicate),
+    .line_done          (line_done),
+    .expected_line      (expected_line),
+    .line_clear_last    (line_clear_last),
+    .line_clear_worst   (line_clear_worst),
+    .line_clear_reset   (line_clear_reset),
+    .ev_empty_line      (ev_empty_line),
+    .ev_duplicate       (ev_duplicate),
+    .ev_table_full      (ev_table_full)
+  );
+
+  distributor u_distributor (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_dp_rst_n),
+    .rule_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .advance         (advance),
+    .header_pop      (header_pop),
+    .header_did      (header_did),
+    .header_sdid     (header_sdid),
+    .packet_lookup   (packet_lookup),
+    .stage_valid     (stage_valid),
+    .stage_token     (stage_token),
+    .stage_entry     (stage_entry),
+    .stage_head      (stage_head),
+    .stage_last      (stage_last),
+    .stage_duplicate (stage_duplicate),
+    .line_done       (line_done),
+    .rule_write      (rule_write),
+    .rule_index      (rule_index),
+    .rule_data       (rule_data),
+    .rule_read_index (rule_read_index),
+    .rule_read_data  (rule_read_data),
+    .default_action  (default_action),
+    .write           (dist_write),
+    .write_entry     (dist_write_entry),
+    .packet_start    (dist_packet_start),
+    .packet_commit   (dist_packet_commit),
+    .packet_rewind   (dist_packet_rewind),
+    .line_end        (dist_line_end),
+    .line_number     (dist_line_number),
+    .write_ready     (dist_write_ready),
+    .ev_rule_drop    (ev_rule_drop)
+  );
 
   // transmit queues and crossings
   logic [3:0]       txq_sram_men;
@@ -321,10 +428,273 @@ module anc_core #(
     end
   end
 
-  // SRAMS_BIST
+  // SRAMs and memory BIST
+  logic             bist_start;
+  logic             bist_pin_start;
+  logic             bist_en_synced;
+  logic             bist_en_seen;
+  logic             bist_done_status;
+  logic             bist_fail_status;
+  logic [7:0]       bist_fail_map;
+  logic [7:0]       bist_sel;
+  logic [7:0]       bist_men;
+  logic             bist_wen;
+  logic             bist_ren;
+  logic [8:0]       bist_addr;
+  logic [31:0]      bist_din;
+  logic [7:0][31:0] sram_dout;
 
-  // SPI_REGISTERS
+  sync_2ff u_bist_en_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (bist_en),
+    .q     (bist_en_synced)
+  );
 
-  // EVENT_SYNC
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      bist_en_seen <= 1'b0;
+    else
+      bist_en_seen <= bist_en_synced;
+  end
+
+  assign bist_pin_start = bist_en_synced & ~bist_en_seen;
+
+  mbist u_mbist (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en   (scan_en),
+    .start     (bist_start | bist_pin_start),
+    .running   (bist_running),
+    .done      (bist_done_status),
+    .fail      (bist_fail_status),
+    .fail_map  (bist_fail_map),
+    .bist_sel  (bist_sel),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .sram_dout (sram_dout)
+  );
+
+  assign bist_done = bist_done_status;
+  assign bist_fail = bist_fail_status;
+
+  for (genvar link = 0; link < 4; link++) begin : g_sram
+    sram_512x32 u_deskew_sram (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .men       (deskew_sram_men[link]),
+      .wen       (deskew_sram_wen[link]),
+      .ren       (deskew_sram_ren[link]),
+      .addr      (deskew_sram_addr[link]),
+      .din       (deskew_sram_din[link]),
+      .dout      (deskew_sram_dout[link]),
+      .bist_sel  (bist_sel[link]),
+      .bist_men  (bist_men[link]),
+      .bist_wen  (bist_wen),
+      .bist_ren  (bist_ren),
+      .bist_addr (bist_addr),
+      .bist_din  (bist_din)
+    );
+
+    sram_512x32 u_tx_sram (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .men       (txq_sram_men[link]),
+      .wen       (txq_sram_wen[link]),
+      .ren       (txq_sram_ren[link]),
+      .addr      (txq_sram_addr[link]),
+      .din       (txq_sram_din[link]),
+      .dout      (txq_sram_dout[link]),
+      .bist_sel  (bist_sel[4 + link]),
+      .bist_men  (bist_men[4 + link]),
+      .bist_wen  (bist_wen),
+      .bist_ren  (bist_ren),
+      .bist_addr (bist_addr),
+      .bist_din  (bist_din)
+    );
+
+    assign sram_dout[link]     = deskew_sram_dout[link];
+    assign sram_dout[4 + link] = txq_sram_dout[link];
+  end
+
+  // link-domain events and status into the core domain
+  logic [3:0]  ev_rx_packet_ok;
+  logic [3:0]  ev_rx_parity_error;
+  logic [3:0]  ev_rx_checksum_error;
+  logic [3:0]  ev_rx_format_error;
+  logic [3:0]  ev_rx_dropped;
+  logic [3:0]  ev_tx_held_back;
+  logic [3:0]  ev_tx_completed;
+  logic [3:0]  ev_tx_stale;
+  logic        ev_trs_lost;
+  logic [10:0] line_length_core;
+  logic [10:0] window_end_core;
+  logic [8:0][3:0] link_events;
+  logic [8:0][3:0] core_events;
+
+  assign link_events[0] = ev_rx_packet_ok_link;
+  assign link_events[1] = ev_rx_parity_error_link;
+  assign link_events[2] = ev_rx_checksum_error_link;
+  assign link_events[3] = ev_rx_format_error_link;
+  assign link_events[4] = ev_rx_dropped_link;
+  assign link_events[5] = ev_tx_held_back_link;
+  assign link_events[6] = ev_tx_completed_link;
+  assign link_events[7] = ev_tx_stale_link;
+  assign link_events[8] = {3'b000, ev_trs_lost_link};
+
+  for (genvar kind = 0; kind < 9; kind++) begin : g_event_kind
+    for (genvar link = 0; link < ((kind == 8) ? 1 : 4); link++) begin : g_event_link
+      pulse_sync u_event_sync (
+        .src_clk   (link_clk),
+        .src_rst_n (link_rst_n),
+        .pulse_in  (link_events[kind][link]),
+        .dst_clk   (core_clk),
+        .dst_rst_n (core_rst_n),
+        .pulse_out (core_events[kind][link])
+      );
+    end
+  end
+
+  assign core_events[8][3:1] = 3'b000;
+
+  assign ev_rx_packet_ok      = core_events[0];
+  assign ev_rx_parity_error   = core_events[1];
+  assign ev_rx_checksum_error = core_events[2];
+  assign ev_rx_format_error   = core_events[3];
+  assign ev_rx_dropped        = core_events[4];
+  assign ev_tx_held_back      = core_events[5];
+  assign ev_tx_completed      = core_events[6];
+  assign ev_tx_stale          = core_events[7];
+  assign ev_trs_lost          = core_events[8][0];
+
+  bus_sync #(
+    .WIDTH (22)
+  ) u_line_length_sync (
+    .src_clk   (link_clk),
+    .src_rst_n (link_rst_n),
+    .src_data  ({window_end, line_length}),
+    .dst_clk   (core_clk),
+    .dst_rst_n (core_rst_n),
+    .dst_data  ({window_end_core, line_length_core})
+  );
+
+  // core-domain events, registered ahead of the counters
+  // the queue and merger events come out of long decode paths, so they are retimed by one cycle
+  logic [3:0] ev_deskew_no_room_q;
+  logic [3:0] ev_deskew_line_overflow_q;
+  logic [3:0] ev_empty_line_q;
+  logic [3:0] ev_tx_no_room_q;
+  logic       ev_duplicate_q;
+  logic       ev_table_full_q;
+  logic       ev_rule_drop_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_deskew_no_room_q       <= '0;
+      ev_deskew_line_overflow_q <= '0;
+      ev_empty_line_q           <= '0;
+      ev_tx_no_room_q           <= '0;
+      ev_duplicate_q            <= 1'b0;
+      ev_table_full_q           <= 1'b0;
+      ev_rule_drop_q            <= 1'b0;
+    end else begin
+      ev_deskew_no_room_q       <= ev_deskew_no_room;
+      ev_deskew_line_overflow_q <= ev_deskew_line_overflow;
+      ev_empty_line_q           <= ev_empty_line;
+      ev_tx_no_room_q           <= ev_tx_no_room;
+      ev_duplicate_q            <= ev_duplicate;
+      ev_table_full_q           <= ev_table_full;
+      ev_rule_drop_q            <= ev_rule_drop;
+    end
+  end
+
+  // SPI and registers
+  logic        req_toggle;
+  logic        req_write;
+  logic [7:0]  req_addr;
+  logic [31:0] req_wdata;
+  logic        ack_toggle;
+  logic [31:0] rdata;
+  logic        link_in_reset;
+
+  spi_slave u_spi_slave (
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .req_toggle (req_toggle),
+    .req_write  (req_write),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .ack_toggle (ack_toggle),
+    .rdata      (rdata)
+  );
+
+  sync_2ff u_link_reset_status_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (~link_dp_rst_n),
+    .q     (link_in_reset)
+  );
+
+  reg_file u_reg_file (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
+    .req_toggle           (req_toggle),
+    .req_write            (req_write),
+    .req_addr             (req_addr),
+    .req_wdata            (req_wdata),
+    .ack_toggle           (ack_toggle),
+    .rdata                (rdata),
+    .link_enable          (link_enable),
+    .soft_reset_link      (soft_reset_link),
+    .soft_reset_core      (soft_reset_core),
+    .default_action       (default_action),
+    .skew_timeout         (skew_timeout),
+    .bist_start           (bist_start),
+    .bist_running         (bist_running),
+    .bist_done            (bist_done_status),
+    .bist_fail            (bist_fail_status),
+    .bist_fail_map        (bist_fail_map),
+    .line_clear_reset     (line_clear_reset),
+    .line_clear_worst     (line_clear_worst),
+    .line_clear_last      (line_clear_last),
+    .line_length          (line_length_core),
+    .window_end           (window_end_core),
+    .link_in_reset        (link_in_reset),
+    .core_in_reset        (~core_dp_rst_n),
+    .expected_line        (expected_line),
+    .ev_duplicate         (ev_duplicate_q),
+    .ev_table_full        (ev_table_full_q),
+    .ev_rule_drop         (ev_rule_drop_q),
+    .ev_rx_packet_ok      (ev_rx_packet_ok),
+    .ev_rx_parity_error   (ev_rx_parity_error),
+    .ev_rx_checksum_error (ev_rx_checksum_error),
+    .ev_rx_format_error   (ev_rx_format_error),
+    .ev_rx_dropped        (ev_rx_dropped),
+    .ev_deskew_no_room    (ev_deskew_no_room_q),
+    .ev_empty_line        (ev_empty_line_q),
+    .ev_tx_no_room        (ev_tx_no_room_q),
+    .ev_tx_held_back      (ev_tx_held_back),
+    .ev_tx_completed      (ev_tx_completed),
+    .ev_tx_stale          (ev_tx_stale),
+    .ev_trs_lost          (ev_trs_lost),
+    .ev_line_overflow     (ev_deskew_line_overflow_q),
+    .rule_write           (rule_write),
+    .rule_index           (rule_index),
+    .rule_data            (rule_data),
+    .rule_read_index      (rule_read_index),
+    .rule_read_data       (rule_read_data),
+    .irq_n                (irq_n)
+  );
 
 endmodule
