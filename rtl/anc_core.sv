@@ -46,7 +46,8 @@ module anc_core #(
   );
 
   // soft resets and BIST take no part in test mode
-  assign core_dp_rst_in_n = rst_n & (test_mode | ~(soft_reset_core | bist_running));
+  // a link reset restarts line numbering, so it flushes the core datapath too to avoid stale line tags
+  assign core_dp_rst_in_n = rst_n & (test_mode | ~(soft_reset_core | soft_reset_link | bist_running));
   assign link_dp_rst_in_n = rst_n & (test_mode | ~soft_reset_link);
 
   reset_sync u_core_datapath_reset (

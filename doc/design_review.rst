@@ -1,0 +1,190 @@
+==========================
+Urtite-ANC design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it, at the limits of skew, load and line length, through errors,
+resets and mode changes, and through its area, timing and power budgets. Rows
+R1 to R13 come from the first review and rows S1 to S4 from a second review of
+the line numbering, lockstep, output timing and SPI reset rules. Runs named
+``test=`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - At full load a receive write and a transmit read each stall the merger
+       once in seven cycles, so a line takes 1,260 to 1,344 cycles against the
+       limit of 1,200.
+     - high
+     - A transmit read waits for a cycle that the distributor leaves free and
+       is forced only when its FIFO is nearly empty. Only receive writes stall
+       the merger, so a line clears in 960 x 7/6 = 1,120 cycles plus fill and
+       queue switching. The deskew peak at half a line of skew is about 480
+       of 512 entries.
+     - ``test=full_load`` (``line_clear_cycles`` at most 1,200),
+       ``test=skew`` (half-line skew with the earliest link on queue 3 and
+       no deskew overflow)
+   * - R2
+     - One lost or spurious TRS on the latest link shifts its line pairing for
+       good, because records were paired by count. Healthy queues then
+       overflow on every line and duplicates land a line apart.
+     - high
+     - Every TRS takes a line number from the line timer, and records pair by
+       number. A missing record counts as an empty line.
+     - ``test=skew``, ``test=lost_trs``
+   * - R3
+     - The latest link stops. A timeout of two lines lets healthy queues
+       overflow (about 520 to 610 entries), and the outputs send no TRS for
+       two lines.
+     - high
+     - A link that has not closed line n within half a line and 16 words of
+       the first close is empty for line n. The line timer keeps its phase on
+       the measured length and moves to a new latest link only by lengthening
+       one line.
+     - ``test=skew`` (latest link stopped for three lines, one link starting
+       five lines after reset)
+   * - R4
+     - BIST entry and exit put an access on the edge next to an
+       ``A_BIST_EN`` change, which the SRAM datasheet forbids. BIST during
+       traffic leaves March data in the queues, which the merger then sends.
+     - high
+     - The SRAM wrapper keeps one idle edge with ``A_MEN`` and ``A_BIST_MEN``
+       low on each side of every change and checks it with an assertion. BIST
+       holds the core datapath in reset.
+     - ``test=bist``, and the wrapper assertion in every run
+   * - R5
+     - The SPI reset synchronizer needs ``spi_sclk`` edges, which come only
+       inside a frame, so the first two bits of the first frame after reset
+       are lost. A read turnaround shorter than about four clocks returns
+       stale data.
+     - high
+     - The SPI shift state is held in reset while ``rst_n`` is low or
+       ``spi_cs_n`` is high and released by the falling edge of ``spi_cs_n``.
+       Reads have a turnaround of eight clocks.
+     - ``test=registers`` (a write as the first frame after ``rst_n``, read
+       back at 20 MHz)
+   * - R6
+     - A soft reset in mid-packet flushes the rest of a DC 255 packet, so the
+       output packet runs past its data into blanking. After a reset a
+       transmit queue's read pointer can sit inside a packet.
+     - medium-high
+     - The flush rewinds open packets, moves read pointers to the next packet
+       boundary and drops the rest of an incoming packet. A transmit port that
+       loses its data completes the packet to its DC with 200h words and an
+       inverted checksum and counts it.
+     - ``test=resets`` (each soft reset during a DC 255 packet, then an access
+       in the first cycle after the reset ends)
+   * - R7
+     - Quad-link payload identifiers differ in their channel field, so their
+       CRCs never match and every output carries four of them.
+     - medium-high
+     - The CRC takes the channel field and its parity bits as 0, and each
+       transmit port writes its own link number there before it regenerates
+       the checksum.
+     - ``test=dedup``
+   * - R8
+     - Every packet was looked up and inserted, so ordinary traffic filled the
+       signature table, and a timecode after the 32nd packet of a line escaped
+       duplicate removal on every line.
+     - medium
+     - Only packets whose action has the dedup bit are looked up and inserted.
+     - ``test=dedup`` (timecode after the 32nd packet of each link, and a table
+       overflow)
+   * - R9
+     - Lines alternate between 740 and 741 link cycles, so a window sized from
+       the previous line lets a packet end on the next TRS.
+     - medium
+     - An output line ends where the next one starts, and the window closes two
+       words before the shortest of the last four measured lines.
+     - ``test=window``
+   * - R10
+     - The outline was sized from the area before scan replacement, so the
+       placed design comes out near 57% against 52%.
+     - medium
+     - Utilization is counted on the scan-inserted netlist before the clock
+       tree, which gives a core of about 2.67 mm2.
+     - CI floorplan check on the placed database, and the sign-off
+       utilization figure
+   * - R11
+     - Parallel BIST on eight SRAMs at 120 MHz draws about 3.7 times the
+       full-load SRAM power, and no drop check covers that mode.
+     - medium
+     - BIST runs two SRAMs at a time, one in each strip, in four passes, so it
+       draws no more SRAM power than full load.
+     - ``test=bist``, and the script that compares the SRAM power of the BIST
+       run with the full-load run on the final netlist
+   * - R12
+     - The 10 pF board load is above the output pads' Liberty capacitance limit
+       (2.1 pF at the slow corner), so the electrical check fails on every
+       output.
+     - medium
+     - The pad pins are listed as pins whose limit no cell meets, because
+       10 pF lies inside the pad's timing tables. ``tx_clk`` carries the same
+       load.
+     - Sign-off electrical and port budget checks at every corner
+   * - R13
+     - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so the
+       constraints would not read. The link soft reset and the link-domain
+       counters crossed into other domains without a synchronizing structure.
+     - low
+     - Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``. The soft reset gets a reset synchronizer and
+       the counters a toggle handshake.
+     - The CI flow run, which fails on a constraint that does not read, and
+       the sign-off constraint and crossing checks
+   * - S1
+     - No active link closes line n, because the only active link loses the
+       TRS that ends it, or every active link does. The timeout counts from
+       the first close, so it never starts, and the merger waits for line n
+       for good.
+     - high
+     - A link whose head record is later than n is empty for n. When no active
+       link holds line n and one holds a later line, line n is skipped on
+       every link. A record earlier than the expected line is released unread,
+       and after a reset the expected line comes from the first record seen.
+     - ``test=lost_trs``, and the lockstep model run by ``make model``
+   * - S2
+     - At half a line of skew, numbering each TRS by the nearest reference
+       line puts a link on the boundary between two lines. A word of jitter
+       flips it between line n and n+1, so its records skip and repeat numbers
+       and its packets leave a line early or are lost.
+     - high
+     - After lock, each link's TRS is numbered from its own expected position
+       with a tolerance of 32 words either way. At first lock a TRS exactly
+       half a line from two reference lines takes the earlier one.
+     - ``test=skew``
+   * - S3
+     - The latest link is disabled and the next latest link is earlier by up
+       to half a line. Moving the output timer at once shortens one output
+       line by up to 370 words, so packets placed in it are held back in bulk
+       and a line number can be skipped.
+     - medium
+     - Successive output lines are shortened by at most 8 words each, the
+       window closes earlier by the same amount, and line numbers stay
+       continuous. A window of 730 words still holds a full line of 720 ANC
+       words.
+     - ``test=lost_trs`` (latest link disabled during traffic)
+   * - S4
+     - ``spi_cs_n`` high resets the whole SPI domain, including the request
+       toggle and the holding registers. A host that raises ``spi_cs_n`` just
+       after the 48th edge clears the toggle before the core has seen it, so
+       the write is lost or seen twice.
+     - medium
+     - The request toggle, write flag, address and data holding registers are
+       reset by ``rst_n`` only. ``spi_cs_n`` resets only the bit counter and
+       shift state.
+     - ``test=registers`` (a frame cut short by ``spi_cs_n``, then a full
+       write and read back)
+
+One proposal was not taken. Reading the queues earliest link first would
+raise the deskew headroom, but it would make the output packet order depend
+on the skew. With transmit reads no longer stalling the merger the headroom at
+half a line of skew is about 30 entries in link order, so the order stays
+fixed by link number.

@@ -1,0 +1,684 @@
+=========================
+Urtite-ANC specification
+=========================
+
+Urtite-ANC merges the ancillary data of four UHD SDI links and sends it out
+again on four links. It sits on a router output card behind a quad-link
+framer. Each receive link carries 10-bit ANC words in the blanking, with TRS
+line markers and SMPTE ST 291 packets, at one word per link clock. The chip
+checks every packet, buffers each link in a deskew queue, merges the four
+links line by line with duplicate removal, routes each packet by a rule table
+to one or more transmit links, and regenerates the packets there. Output line
+n+2 carries the packets of input line n, counted from the latest input link,
+and all four output links carry the same line at the same word position.
+
+The chip is one flat level, ``urtite_anc``, in IHP SG13G2. It holds the pad
+ring, the logic below it in ``anc_core`` and eight 512x32 single-port SRAMs.
+The planned size is about 30,000 standard cells and 80 pads. Ports, link
+formats, the SPI frame and the registers are specified in the interface
+specification.
+
+Data flow
+=========
+
+=====================  =====  ================================================================
+unit                   clock  function
+=====================  =====  ================================================================
+``rx_port`` x4         link   DDR capture, TRS detection, packet parsing, parity and checksum
+                              checks, packing into queue entries, receive FIFO write side
+``deskew_queue`` x4    core   receive FIFO read side, SRAM write, line table, merger read port
+``merger``             core   line lockstep over the four queues, payload CRC, signature
+                              table, duplicate removal
+``distributor``        core   64-entry rule table, speculative writes to the transmit queues,
+                              commit or rewind at packet end
+``tx_queue`` x4        core   SRAM write from the distributor, SRAM read into the transmit
+                              FIFO, line table
+``line_timer``         link   line numbers for every TRS, output line timing, line length
+``tx_port`` x4         link   TRS and blanking, packet regeneration, window check, DDR launch
+``spi_slave``          SPI    SPI shift register and request holding registers
+``reg_file``           core   registers, counters, interrupt
+``mbist``              core   March C- over all eight SRAMs through their BIST ports
+=====================  =====  ================================================================
+
+Every kit cell sits behind a wrapper. ``sram_512x32`` holds
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``clock_gate`` holds ``sg13g2_slgcp_1``,
+``sync_2ff`` and ``reset_sync`` hold the synchronizer flops, and ``pad_ring``
+holds all 80 pad cells.
+
+Clocks
+======
+
+===========  =================  ==========  ====================================================
+clock        source             frequency   logic
+===========  =================  ==========  ====================================================
+core_clk     north pad          120 MHz     queues, merger, distributor, registers, BIST, SRAMs
+link_clk     west pad, framer   50 MHz      DDR capture, receive ports, line timer, transmit
+                                            ports, DDR launch
+tx_clk       east pad           50 MHz      ``link_clk`` forwarded through its output pad
+spi_sclk     north pad          20 MHz max  SPI shift register only
+===========  =================  ==========  ====================================================
+
+The three source clocks are mutually asynchronous. Setup uncertainty is 3% of
+each period and hold uncertainty is 50 ps. Timing holds at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold also holds at the fast corner.
+
+Crossings
+---------
+
+=======================  ====================  ======================================================
+from                     to                    structure
+=======================  ====================  ======================================================
+receive port k           deskew queue k        dual-clock FIFO, 8 words of 34 bits, Gray pointers
+transmit queue k         transmit port k       dual-clock FIFO, 8 words of 34 bits, Gray pointers
+SPI holding registers    register file         request toggle through ``sync_2ff``, address and data
+                                               held until acknowledged
+register file            SPI shift register    read data held, acknowledge toggle through ``sync_2ff``
+register file            link domain           soft reset through ``reset_sync``, static controls
+                                               through ``sync_2ff``
+link domain              register file         event pulses through ``pulse_sync``, line length
+                                               through ``bus_sync``
+``rst_n``, ``bist_en``   each domain           ``reset_sync`` and ``sync_2ff``
+=======================  ====================  ======================================================
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+8 ns with ``set_false_path -hold`` on the same paths. That is less than one
+core period, so a Gray pointer never skews by more than one count. A link
+event pulse is at least 7 link cycles from the next one of the same signal,
+which leaves ``pulse_sync`` at least four destination cycles per pulse.
+
+Queues
+======
+
+Queue entry
+-----------
+
+Every deskew and transmit queue entry is 32 bits. The words are the full
+10-bit link words, and word 0 is first on the link.
+
+=========  =======================================================
+bits       content
+=========  =======================================================
+31:30      kind
+29:20      word 0
+19:10      word 1
+9:0        word 2
+=========  =======================================================
+
+=====  ===================  =====================================================
+kind   name                 words
+=====  ===================  =====================================================
+00     ``ENTRY_HEAD``       DID, SDID or DBN, DC, with data entries to follow
+01     ``ENTRY_HEAD_LAST``  DID, SDID or DBN, DC of a packet with DC = 0
+10     ``ENTRY_DATA``       three user words
+11     ``ENTRY_DATA_LAST``  the last 1 to 3 user words (DC mod 3, where 0 means 3),
+                            unused slots 0
+=====  ===================  =====================================================
+
+ADF and checksum are never stored, because the receive port checks the
+checksum and the transmit port regenerates both. A packet of DC user words
+takes 1 + ceil(DC/3) entries, less than a third of its DC + 7 words on the
+link. A line of 720 ANC words therefore fills at most 240 entries, and one
+512-entry SRAM holds two lines.
+
+Crossing FIFO word
+------------------
+
+Each crossing FIFO word is 34 bits, a tag in bits 33:32 and a payload in bits
+31:0.
+
+=====  ========================  ================================================
+tag    receive direction         payload
+=====  ========================  ================================================
+00     ``TAG_ENTRY``             queue entry, speculative until its packet commits
+01     ``TAG_COMMIT``            none, the open packet ended with a good checksum
+10     ``TAG_REWIND``            none, the open packet is discarded
+11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
+                                 that line saw a format error
+=====  ========================  ================================================
+
+=====  ========================  ================================================
+tag    transmit direction        payload
+=====  ========================  ================================================
+00     ``TAG_ENTRY``             committed queue entry
+01     ``TAG_LINE_START``        [7:0] input line number whose packets follow
+11     ``TAG_LINE``              [7:0] the same number, end of its packets
+=====  ========================  ================================================
+
+Deskew queue
+------------
+
+The receive port writes each packet speculatively and commits it at its
+checksum word. A packet with a parity, checksum or format error is rewound.
+The deskew queue writes entries behind a speculative pointer, moves the commit
+pointer at ``TAG_COMMIT`` and returns the speculative pointer at
+``TAG_REWIND``. An entry is free once the merger has read it. A packet whose
+speculative pointer would reach the merger's read pointer is rewound and
+counted as no room.
+
+Line boundaries never enter the SRAM. Each deskew queue keeps a line table in
+flops with the number, end pointer and packet count of up to four closed
+lines, so a line without packets selects no SRAM. A ``TAG_LINE`` that finds
+all four records in use drops the packets of the line that just ended, moving
+both write pointers back to the end of the newest record, and raises the queue
+overflow interrupt. The line's number is lost with it, and the merger will
+take the link as empty for that line.
+
+Transmit queue
+--------------
+
+The distributor writes each packet into every transmit queue in its mask,
+behind a speculative pointer, and commits or rewinds it after its last entry.
+A packet that finds no room in a queue is rewound in that queue only and
+counted there. Each transmit queue keeps a line table of committed lines and
+sends every line to its FIFO as ``TAG_LINE_START``, the entries, and
+``TAG_LINE``. A distributor write has priority over a transmit read, and a
+read is forced only when the transmit FIFO is nearly empty. A line without
+packets sends only its two tags and never selects the SRAM.
+
+Line numbering
+==============
+
+Line records are paired by line number, never by count. Numbers are 8 bits
+and compared modulo 256 over half the range, so a number up to 127 ahead is
+later and one up to 128 behind is earlier.
+
+The line timer runs reference lines on the measured line length of the latest
+active link and numbers them. Reference line m starts at the TRS of line m on
+the latest active link. Every TRS on a receive link takes a number from the
+line timer in the cycle of its XYZ word, and that number travels with the
+``TAG_LINE`` at the end of the line.
+
+A link locks at its first TRS after reset or after it is enabled. The TRS takes
+the number of the reference line whose start is nearest. When it lies exactly
+half a line from two reference line starts it takes the earlier reference
+line. At exactly half a line of skew the pairing cannot be read from timing,
+so this rule fixes it, and a testbench must expect the earlier line.
+
+After lock, each TRS is numbered from the link's own expected position, which
+is its previous TRS plus the measured line length. A TRS within 32 words of
+that position takes the previous number plus one. A TRS that is missing moves
+the expected position on by one line length, so the next TRS takes the
+previous number plus two. A TRS more than 32 words away from the expected
+position relocks the link to the nearest reference line by the rule above.
+Tracking each link on its own keeps its numbers steady at any skew up to half
+a line, where nearest-start numbering would flip between two lines.
+
+Line lockstep
+=============
+
+The merger keeps an expected line number. After a reset of the core datapath
+it takes the expected number from the first record that reaches the head of
+an active deskew queue, the lowest link first when several arrive together.
+A link datapath reset also resets the core datapath (see Resets), so the same
+rule restarts the lockstep after either reset.
+
+For the expected line n, each active link is in one of five states, judged on
+the record at the head of its deskew queue.
+
+* The record has number n, and the link is ready.
+* The record has a later number, and the link is empty for line n. Its
+  packets of line n, if any, travelled in its record of line n-1 because a TRS
+  was lost.
+* The record has an earlier number, by at most three. The merger releases it
+  unread, and its packets are dropped. Such a record follows a timeout on
+  that link or a spurious TRS that repeated a number.
+* The record is four or more lines before the expected one. The numbering has
+  moved, so the merger releases it unread and takes its expected line again
+  from the next record, as after a reset.
+* The link has no record. It is empty for line n once ``SKEW_TIMEOUT`` core
+  cycles have passed since the first active link closed line n, and counts
+  one in its ``EMPTY_LINES``.
+
+The merger starts line n when every active link is ready or empty for it and
+at least one link is ready. When no active link holds line n but one holds a
+later line, line n is empty on every link. The merger then skips it, with no
+line record to the transmit queues, and each transmit port sends that output
+line with its TRS and blanking only. Without this rule a line that no active
+link closes (a lost TRS on the only active link, or on every link) would stop
+the merger for good, because no first close would ever start the timeout.
+
+``SKEW_TIMEOUT`` resets to 927 core cycles, which is half a line (889 cycles)
+and 16 words (38 cycles). A link that misses the timeout rejoins at its next
+record, so one lost or spurious TRS costs at most one line of that link's
+packets.
+
+The merger reads the records of line n from queue 0, then 1, 2 and 3, one
+entry per core cycle, so the order of packets within an output line follows
+the link number. It releases each record when it has read its last entry, and
+it releases the record of an empty link without reading.
+
+Duplicate removal
+=================
+
+For every packet the merger computes CRC-16-CCITT (polynomial x^16 + x^12 +
+x^5 + 1, initial value FFFFh, no final inversion) over DC and the user data
+words, ten bits each, bit 9 first. For the payload identifier (DID 41h, SDID
+01h) bits 9:6 of user word 3 are taken as 0. Bits 7:6 carry the channel
+assignment field of SMPTE ST 352, and bits 9:8 are its parity, so the four
+link copies otherwise differ.
+
+The signature is {DID[7:0], SDID[7:0], CRC[15:0]}. Only packets whose action
+has its dedup bit set are looked up. At such a packet's last entry the
+signature is compared with every valid entry of the signature table and, when
+new, inserted, both in one cycle. A hit marks the packet a duplicate, and the
+distributor rewinds it in every transmit queue and counts it in
+``DUPLICATES``. A new signature that finds the table full passes undeduplicated
+and counts in ``TABLE_FULL``. The table has ``SIG_DEPTH`` entries (32, and 16
+to 48 are allowed) and is cleared when a line's merge starts.
+
+Rule table
+==========
+
+The rule table has 64 entries of 23 bits. A rule matches a packet when it is
+valid, its DID equals the packet's DID, and either its SDID care bit is clear
+or its SDID equals the packet's SDID (or DBN). The lowest matching entry wins.
+A packet that matches none takes ``DEFAULT_ACTION``. The action is the
+destination mask and the dedup bit. A mask of zero drops the packet. A dropped
+packet whose action has the dedup bit still takes part in duplicate removal,
+so it counts in ``DUPLICATES`` when its signature is already in the table and
+in ``RULE_DROPS`` otherwise. Each transmit port writes
+its own link number into the channel assignment field of the payload
+identifier, with bit 8 as the even parity of bits 7:0 and bit 9 its inverse,
+before it regenerates the checksum.
+
+Pipeline and throughput
+=======================
+
+=====  ===========================================================================
+cycle  stage
+=====  ===========================================================================
+0      deskew SRAM read (address, ``A_MEN`` and ``A_REN`` at the edge)
+1      ``A_DOUT`` captured by the register beside the SRAM pins, no logic between
+2      transport register at the merger after the four-to-one queue select
+3      entry decode, CRC update, rule compare on a header
+4      rule priority and action, signature lookup and insert on a last entry
+5      transport register beside the transmit SRAMs
+6      transmit SRAM write
+=====  ===========================================================================
+
+A deskew read reaches the transmit SRAM write in 6 cycles, inside the 8 that
+the requirements allow, which leaves two stages spare for timing.
+
+A full four-link line is 960 entries. A receive write into the deskew SRAM
+that the merger is reading takes the single port and stalls the merger for one
+cycle, at most once in seven cycles, because a receive port delivers at most
+one entry per three link words. Transmit reads cost no stall at full load. A
+line therefore clears in at most 960 x 7/6 = 1,120 cycles, plus up to 80
+cycles for pipeline fill and the switches between queues, which gives the
+limit of 1,200 cycles against a line time of 1,778 cycles. The merger measures
+each line from the start of its merge to the write of its last entry into the
+transmit queues and reports the last and worst figures in ``LINE_CLEAR``.
+
+Input line n closes at the TRS of line n+1 on the latest link and is in the
+transmit queues at most 1,200 cycles later. Output line n+2 starts 8 link
+cycles after the TRS of line n+2 on that link, one line time after the close,
+so 578 cycles remain for the transmit queue to fill its FIFO.
+
+Deskew headroom
+---------------
+
+At half a line of skew the earliest link is worst off when it is read last,
+on queue 3. When the merger starts line n it reaches queue 3 after reading
+the other three queues, 720 entries in 840 cycles. By then the earliest link
+has written nearly all of line n+1, so its queue holds about 240 + 240 = 480
+of its 512 entries. From that point the merger frees six entries in seven
+cycles while the link adds at most one in seven, so the peak is about 480 and
+the headroom about 30 entries. Reading the earliest link first would raise
+the headroom but would make the output order depend on the skew, so the order
+stays fixed by link number.
+
+Output timing
+=============
+
+All four transmit ports run from the one line timer, so every output link
+carries the same line at the same word position. Output line m starts 8 link
+cycles (``OUT_OFFSET``) after the TRS of line m on the latest active link and
+ends where output line m+1 starts. Word 0 of the output TRS is on the pins in
+the link cycle after the line timer's line start, so the latency from the XYZ
+word on the receive pins to word 0 on the transmit pins is the same on every
+line. When the TRS of the latest link is missing, the timer keeps its phase on
+the measured length and counts ``TRS_LOST``.
+
+Each transmit port sends the TRS in words 0 to 3, then the committed packets
+of input line m-2 back to back from word 4, each as ADF, DID, SDID, DC, user
+words and a regenerated checksum, then blanking (200h) to the end of the line.
+A line at the head of its FIFO numbered before m-2 is discarded and counted in
+``TX_STALE_LINES``, and one numbered after m-2 waits.
+
+Packet window
+-------------
+
+Packets may occupy words 4 to ``window_end``-1 of an output line, where
+``window_end`` is the shortest of the last four measured line lengths less 2.
+Lines alternate between 740 and 741 link cycles, so a window sized from the
+previous line alone would let a packet end on the next TRS. A packet that
+would not end before ``window_end`` is discarded whole and counted in
+``TX_HELD_BACK``, and the next packet of that line is checked the same way.
+A packet is never cut. With lines of 740 cycles the window ends at word 738,
+and a full line of 720 ANC words ends at word 724, so full load leaves 14
+words spare.
+
+Moving to another link
+----------------------
+
+The latest link changes when a link is enabled or disabled, or when the skew
+between the links drifts. When the new latest link is later, the timer
+lengthens one output line by the difference. When it is earlier, the timer
+shortens successive output lines by at most 8 words each until the output is
+again ``OUT_OFFSET`` after the new latest link, and the window of each
+shortened line closes earlier by the same amount. Line numbers stay
+continuous and no line is skipped. A step of 8 words keeps the window at 730
+words, which still holds a full line of 720 ANC words. Moving at once would
+cut up to half a line from one output line.
+
+Resets
+======
+
+The ``rst_n`` pad resets all three domains. It is asserted asynchronously and
+released through ``reset_sync`` in the core and link domains, two edges of
+their clocks after it rises. Two soft resets in ``SOFT_RESET`` reset one
+datapath while the register file, the SPI port and the other clock domain go
+on. A soft reset is held while its bit is 1. A datapath leaves reset through
+its own ``reset_sync``, which ``STATUS`` shows, and its crossing FIFOs then end
+their flush.
+
+A crossing FIFO is flushed from both sides when either side is in reset.
+Neither side accepts or delivers a word until both sides report that the
+flush has ended, so no port accepts a transfer while the logic behind it is
+in reset.
+
+Link datapath reset
+-------------------
+
+``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
+ports, and holds the core datapath in reset with them. The core datapath is
+included because the line timer restarts its numbering, so every line held in
+the deskew and transmit queues would carry a number that no longer matches
+the output lines.
+
+=========================  ==================================================================
+traffic in flight          outcome
+=========================  ==================================================================
+receive words              ignored until the reset ends, then until each link's first TRS
+packets in the queues      dropped, with every line held in the core
+output links               ``tx_clk`` runs on, the data pins hold blanking (200h), and a
+                           packet in progress on the pins is cut
+after the reset            the line timer locks again, and the first output line with packets
+                           carries the first input line that opened after the reset
+=========================  ==================================================================
+
+Core datapath reset
+-------------------
+
+``SOFT_RESET[1]`` resets the deskew queues, merger, distributor and transmit
+queues. The link domain runs on, and the line numbers go on.
+
+=========================  ==================================================================
+traffic in flight          outcome
+=========================  ==================================================================
+receive packets            a packet in progress is dropped, and packets that arrive while
+                           the receive FIFO flushes are dropped and counted in ``RX_DROPPED``
+line ends                  dropped while the FIFO flushes
+packets in the queues      dropped, with every line held in the core
+output links               each transmit port completes a packet in progress to its DC with
+                           blanking words and an inverted checksum and counts it in
+                           ``TX_COMPLETED``, then sends TRS and blanking until new lines come
+after the reset            the merger takes its expected line from the first record, which
+                           may hold only the part of a line after the flush
+=========================  ==================================================================
+
+A memory BIST run holds the core datapath in reset in the same way for its
+duration.
+
+SPI reset
+---------
+
+The SPI logic has no free-running clock. The bit counter and shift state are
+reset while ``rst_n`` is low or ``spi_cs_n`` is high, and released by the
+falling edge of ``spi_cs_n``, which comes at least half a period before the
+first ``spi_sclk`` edge. The request toggle, the write flag and the address and
+data holding registers are reset by ``rst_n`` only, because they must stay
+stable until the core acknowledges. A frame cut short by ``spi_cs_n`` therefore
+loses only its own shift state and never disturbs a request already made.
+
+Modes
+=====
+
+======  =============  ===========  ===========  ==================================================
+mode    ``test_mode``  ``scan_en``  ``bist_en``  clocks timed
+======  =============  ===========  ===========  ==================================================
+func    0              0            0            ``core_clk`` 8.333 ns, ``link_clk`` and ``tx_clk``
+                                                 20 ns, ``spi_sclk`` 50 ns
+scan    1              free         0            ``core_clk``, ``link_clk``, ``spi_sclk`` 40 ns each
+bist    0              0            1            as func
+======  =============  ===========  ===========  ==================================================
+
+Scan uses eight chains that share the link pads. With ``test_mode`` high,
+chain k shifts in from ``rx(k/2)_data[k%2]`` and out to ``tx(k/2)_data[k%2]``.
+Chains do not mix clock domains or edges. Chains 0 to 4 hold the core flops,
+chain 5 the rising-edge link flops, chain 6 the falling-edge link flops and
+chain 7 the SPI flops, each shifted by its own pad clock at 25 MHz. Clock gates
+pass the clock while ``scan_en`` is high, and every reset comes straight from
+``rst_n`` in test mode. The scan constraints leave ``scan_en`` free, so shift
+and capture paths are both timed.
+
+Memory BIST runs March C- (10N) at 120 MHz over all eight SRAMs, two at a
+time (SRAM k and 4+k, one in each strip), in four passes of 5,120 cycles
+(171 us in all). Eight SRAMs at once would draw about 3.7 times the full-load
+SRAM power, which the grid is not sized for. A run starts on a rising edge of
+``bist_en`` or on a write of 1 to ``BIST[0]``, and a start while a run is in
+progress is ignored. Results show on ``bist_done`` and ``bist_fail`` and in
+``BIST`` with one fail bit per SRAM (0 to 3 for the deskew queues, 4 to 7 for
+the transmit queues). The SRAM datasheet forbids any access in the cycle
+before and after ``A_BIST_EN`` changes, so the SRAM wrapper keeps one idle
+edge, with ``A_MEN`` and ``A_BIST_MEN`` low, on each side of every change,
+and an assertion in the wrapper checks it.
+
+Power
+=====
+
+Clock gating
+------------
+
+Clock gates come in two levels. A coarse gate per unit stops the merger, the
+distributor, each queue controller and the packet path of each receive and
+transmit port. Fine gates cover register groups such as table rows, FIFO
+words, counters and pipeline registers. At least 85% of flops sit behind a
+gate. The DDR capture and launch registers, the TRS detectors and the
+synchronizers stay ungated, because the line markers never stop. Coarse gates
+sit below the first level of each clock tree, not at its root. An SRAM is
+selected and clocked only for an access.
+
+In idle (line markers only) the core logic wakes for a few cycles per line to
+pass the line records, and no SRAM is selected. The standard-cell power must
+then stay at or below 15% of full load, and with one link loaded at or below
+40%. Full load is all four links at 720 words per line, each packet sent to
+one output, spread evenly.
+
+Supply and IR drop
+------------------
+
+Static IR drop must stay at or below 2% per rail at 1.25 times full-load
+power. Drop is linear in current, so the limit at full load is 2% / 1.25 =
+1.6%, or 19 mV of the 1.2 V supply, and sign-off holds the drop at full load
+to that. The estimate below is for the typical corner and stands until the
+full-load run gives the power of the final netlist.
+
+===========================  ============  =================================================
+part                         power         basis
+===========================  ============  =================================================
+SRAMs                        about 10 mW   1,920 writes (42 pJ) and 1,920 reads (36 pJ) per
+                                           line of 14.8 us, from the SRAM Liberty data
+standard cells               about 20 mW   estimate from about 8,000 flops, 85% gated
+core supply at full load     about 25 mA   five VDD pads, about 5 mA each
+===========================  ============  =================================================
+
+The grid uses Metal1 rails, Metal5 straps over the SRAMs that cross their
+Metal4 supply pins, TopMetal1 stripes and TopMetal2 stripes, and a core ring
+fed by the five VDD and five VSS pads on all four sides. At 9.4 mA/mm2 a
+TopMetal2 stripe 10 um wide that feeds a 150 um band over the 2.04 mm core
+height drops about 1 mV, and a Metal1 rail between straps 150 um apart drops
+well under 0.1 mV. The stripe pitch and width are therefore set by routing
+and by the SRAM straps rather than by the drop, and most of the budget is
+left for the ring, the vias and local current peaks. The IR check on the final
+layout judges the grid.
+
+Floorplan
+=========
+
+The die is a rectangle taller than wide. The outline follows from 52% core
+utilization at RTL freeze, counted as the standard cells of the scan-inserted
+netlist before the clock tree, plus the SRAMs, over the core area.
+
+=================================  ================================================
+quantity                           value
+=================================  ================================================
+flops after scan replacement       about 8,000 x 63.5 um2 = 0.51 mm2
+other standard cells               about 20,000, 0.24 mm2
+standard cells                     about 0.75 mm2
+SRAMs                              8 x 416.64 x 191.34 um = 0.64 mm2
+core area at 52%                   (0.75 + 0.64) / 0.52 = 2.67 mm2
+core outline                       about 1.31 x 2.04 mm
+margin per side                    30 um core ring, 180 um pads, 140 um bond pads
+                                   and seal ring, 350 um in all
+die outline                        about 2.01 x 2.74 mm
+north and south pad rows           1,370 um for 16 pads of 80 um (1,280 um)
+east and west pad rows             2,100 um for 24 pads of 80 um (1,920 um)
+=================================  ================================================
+
+A scan flop is 63.5 um2 against 49.0 um2 for the plain flop, which is why
+utilization is counted after scan replacement. The pad rows have room to
+spare, so the core sets the die. The core width of 1.31 mm holds the two SRAM
+strips of 416.64 um with a center column of about 0.45 mm for the merger and
+tables, and the height follows from the area. Each of the four SRAM positions
+in a strip is then 510 um tall, which leaves about 320 um below each SRAM for
+its channel and port logic.
+
+The floorplan follows the data from west to east. The four deskew SRAMs form
+a strip near the west edge, stacked from south to north in link order beside
+their receive pads. The four transmit SRAMs form a strip near the east edge in
+the same order beside their transmit pads. Each SRAM has its pins on its
+lower edge and faces a horizontal channel of at least 80 um, which holds that
+queue's controller and read register, with the link-domain logic of the same
+port at its outer end next to its pads. The merger, distributor, rule table
+and signature table fill the center column between the strips, where the four
+queue read buses meet. The SPI port and register file lie at the north of the
+center column below their pads, and the BIST controller at the south. The
+SRAMs block Metal1 to Metal4, so the read and write buses run along the
+channels and only Metal5 crosses a strip. Signals route on Metal1 to Metal5.
+
+Pad order is given in the interface specification. On the north and south
+edges the I/O supply pads sit near the corners, beside the link pads that
+switch most.
+
+Clock trees
+-----------
+
+The ``link_clk`` tree starts at the middle of the west edge and must reach
+the receive capture registers on the west and the launch registers and the
+``tx_clk`` pad on the east. Its root buffer therefore sits near the die
+center, and its branches are balanced so that registers on port paths lie
+within 3% of the period (600 ps) of the mean arrival. The ``core_clk`` tree
+starts at the north pad and is rooted at the center of the core.
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+Read data leaves the SRAM 6.4 ns after the clock edge at the slow corner, or
+6.7 ns with the 5% derate. With 0.25 ns of setup uncertainty that leaves
+8.333 - 6.7 - 0.25 = 1.4 ns for the wire, setup and clock skew, so ``A_DOUT``
+goes straight into a register placed beside the pins. The SRAM clock may be
+scheduled up to 0.5 ns early, which the address and data inputs can afford.
+
+DDR ports
+---------
+
+Each link word is carried in two halves of 10 ns. The framer's budget is
+4.5 ns at each edge, and setup uncertainty on the 20 ns clock is 0.6 ns.
+
+=====================  ===========  ======  ===========  ==================================
+path                   half period  budget  uncertainty  left
+=====================  ===========  ======  ===========  ==================================
+receive capture        10 ns        4.5 ns  0.6 ns       4.9 ns for data path less clock
+                                                         path, and setup
+transmit launch        10 ns        4.5 ns  0.6 ns       4.9 ns for launch skew, the mux
+                                                         and the pad difference
+=====================  ===========  ======  ===========  ==================================
+
+On the receive side the falling-edge registers take bits 4:0 and the
+rising-edge registers take bits 9:5. The minimum input delay is 0, so for
+hold the data path from the pad must be longer than the clock path by the
+register's hold time and 50 ps.
+The input pad delays the falling edge about 0.6 ns more than the rising edge
+at the slow corner, which the falling-edge registers must absorb within the
+same bar. On the transmit side each half is loaded on the edge opposite to
+the one that shows it, and the clock selects between them, so only the clock
+switches the pins. The output pad delay (about 4.3 ns) is common to the data
+and ``tx_clk``, so it cancels in the budget. Every output drives a 10 pF board
+load, above the output pad's Liberty capacitance limit (2.1 pF at the slow
+corner) but inside its timing tables (up to 15 pF).
+
+Lockstep model
+==============
+
+A Murphi model checks the line lockstep and the speculative commit and rewind
+of the queues before that RTL is written. ``make model`` runs it with rumur,
+compiles the verifier with ``-O2 -mcx16``, and fails on any error, on a
+missing tool, and on a run longer than 300 s.
+
+The model has two links, two deskew queues of 3 entries with 2 line records,
+packets of 1 or 2 entries, one transmit queue of 3 entries with 2 line
+records, and the merger reading one queue at a time. The receive ports write
+packets speculatively and commit or rewind them, close lines with numbered
+records, lose a TRS, send a spurious TRS that repeats a number or takes the
+next one, or stop. The core datapath can be reset once in mid-traffic. The
+distributor commits or rewinds each packet, for a duplicate or for lack of
+room, and the transmit port takes committed lines in order and discards a
+line whose number is not above the last one it sent. The model checks that
+the merger never reads a speculative entry, that every committed packet is
+read in order or dropped by a stated rule, that packets leave in line order
+and in link order within a line, that the transmit port never sends a rewound
+packet, that nothing committed is left when a run ends, and that no state is
+a deadlock. It explores 24,071,187 states in about 90 s on four threads.
+
+The model leaves out timing. Skew is bounded by letting no link run more than
+one line ahead of another, the timeout may expire at any time after a first
+close, and the merger and transmit port may be arbitrarily slow. It also
+leaves out four links, the SRAM pointer wrap (queues are ordered lists),
+entry-by-entry interleaving inside a packet, the rule table, CRC and
+signature table, the output line timer and window, the link datapath reset,
+and more than one fault and one reset per run. Each run has three lines and
+two packets per link.
+
+Findings
+--------
+
+* Without the rule that skips a line no active link holds, the model
+  deadlocks when both links drop their record of line 2 because all their
+  line records are in use while the merger waits on line 0. With only the
+  original rule (every active link closes line n, or times out after the
+  first close) a single active link deadlocks as soon as one of its records
+  is lost.
+* A record numbered before the expected line must be released unread.
+  Without that rule a spurious TRS that repeats a number on the only active
+  link deadlocks the merger, because the head record never matches again.
+* A line end that finds every line record in use must drop its packets and
+  leave no record. The merger then sees the link's next record as a later
+  line, and the skip rule above keeps it moving.
+* After a core datapath reset the merger may start again from a line that the
+  transmit ports have already sent. The transmit port's stale-line rule
+  discards it, and the model showed a stale line only after a reset.
+
+Decisions
+---------
+
+* An entry of a deskew queue is free once read, not when its record is
+  released, which gives the headroom derived above.
+* The expected line after a reset comes from the first record seen, and a
+  later record on another link is then taken as a later line, not as a reason
+  to reload.
+* Late records are dropped without a counter of their own. The timeout that
+  usually precedes them has already counted the line.
