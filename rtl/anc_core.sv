@@ -155,6 +155,8 @@ module anc_core #(
   logic [3:0][31:0] queue_entry;
   logic [3:0]       queue_entry_last;
   logic [3:0]       queue_line_release;
+  logic [3:0]       queue_line_closed;
+  logic [3:0][7:0]  queue_closed_number;
   logic [3:0]       ev_deskew_no_room;
   logic [3:0]       ev_deskew_line_overflow;
 
@@ -203,6 +205,8 @@ module anc_core #(
       .entry              (queue_entry[link]),
       .entry_last_of_line (queue_entry_last[link]),
       .line_release       (queue_line_release[link]),
+      .line_closed        (queue_line_closed[link]),
+      .closed_number      (queue_closed_number[link]),
       .ev_no_room         (ev_deskew_no_room[link]),
       .ev_line_overflow   (ev_deskew_line_overflow[link])
     );
@@ -262,6 +266,8 @@ module anc_core #(
     .entry              (queue_entry),
     .entry_last_of_line (queue_entry_last),
     .line_release       (queue_line_release),
+    .line_closed        (queue_line_closed),
+    .closed_number      (queue_closed_number),
     .advance            (advance),
     .header_pop         (header_pop),
     .header_did         (header_did),

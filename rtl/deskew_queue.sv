@@ -24,6 +24,8 @@ module deskew_queue
   output logic [31:0] entry,
   output logic        entry_last_of_line,
   input  logic        line_release,
+  output logic        line_closed,
+  output logic [7:0]  closed_number,
   output logic        ev_no_room,
   output logic        ev_line_overflow
 );
@@ -87,6 +89,10 @@ module deskew_queue
   assign records_full = record_count[2];
   assign record_push = take_line & ~records_full;
   assign ev_line_overflow = take_line & records_full;
+
+  // line close notice for the merger's skew timeout
+  assign line_closed   = record_push;
+  assign closed_number = fifo_data[7:0];
 
   // clock gates
   assign unit_enable = fifo_valid | write_valid | read_ack | line_release | read_in_flight | entry_valid;

@@ -1,0 +1,73 @@
+module rule_table (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [5:0]  write_index,
+  input  logic [22:0] write_data,
+  input  logic [5:0]  read_index,
+  output logic [22:0] read_data,
+  input  logic [7:0]  did,
+  input  logic [7:0]  sdid,
+  input  logic [4:0]  default_action,
+  output logic [4:0]  action
+);
+
+  localparam int RULES = 64;
+
+  logic [22:0]      rule [RULES];
+  logic [RULES-1:0]       match;
+
+  // rows
+  for (genvar index = 0; index < RULES; index++) begin : g_row
+    logic        row_clk;
+    logic [22:0] row_value;
+
+    clock_gate u_row_gate (
+      .clk     (clk),
+      .enable  (write & (write_index == index)),
+      .test_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n)
+        row_value <= '0;
+      else
+        row_value <= write_data;
+    end
+
+    assign rule[index] = row_value;
+  end
+
+  assign read_data = rule[read_index];
+
+  // compare
+  always_comb begin
+    for (int index = 0; index < RULES; index++) begin
+      match[index] = rule[index][22]
+                   & (rule[index][21:14] == did)
+                   & (~rule[index][5] | (rule[index][13:6] == sdid));
+    end
+  end
+
+  // priority tree, the lower index wins at every node
+  // node n has children 2n and 2n+1, and rule i sits at leaf RULES+i
+  logic [2*RULES-1:1]      found;
+  logic [2*RULES-1:1][4:0] chosen;
+
+  always_comb begin
+    for (int index = 0; index < RULES; index++) begin
+      found[RULES+index] = match[index];
+      chosen[RULES+index] = rule[index][4:0];
+    end
+    for (int node = RULES - 1; node >= 1; node--) begin
+      found[node] = found[2*node] | found[2*node+1];
+      chosen[node] = found[2*node] ? chosen[2*node] : chosen[2*node+1];
+    end
+  end
+
+  // rule actions are {mask, dedup}, the default register is {dedup, mask}
+  assign action = found[1] ? chosen[1] : {default_action[3:0], default_action[4]};
+
+endmodule
