@@ -6,7 +6,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it, at the limits of skew, load and line length, through errors,
 resets and mode changes, and through its area, timing and power budgets. Rows
 R1 to R13 come from the first review and rows S1 to S4 from a second review of
-the line numbering, lockstep, output timing and SPI reset rules. Runs named
+the line numbering, lockstep, output timing and SPI reset rules. Rows M1 to M4
+are counterexamples that the Murphi model of the line lockstep gave before the
+merger was written, each for a rule that the design now holds. Runs named
 ``test=`` are runs of the top-level testbench.
 
 .. list-table::
@@ -78,7 +80,10 @@ the line numbering, lockstep, output timing and SPI reset rules. Runs named
      - The flush rewinds open packets, moves read pointers to the next packet
        boundary and drops the rest of an incoming packet. A transmit port that
        loses its data completes the packet to its DC with 200h words and an
-       inverted checksum and counts it.
+       inverted checksum and counts it. A link soft reset also holds the core
+       datapath in reset, because line numbering restarts, so both soft resets
+       empty the queues. A link reset cuts a packet on the pins, because the
+       transmit port is itself in reset.
      - ``test=resets`` (each soft reset during a DC 255 packet, then an access
        in the first cycle after the reset ends)
    * - R7
@@ -182,6 +187,45 @@ the line numbering, lockstep, output timing and SPI reset rules. Runs named
        shift state.
      - ``test=registers`` (a frame cut short by ``spi_cs_n``, then a full
        write and read back)
+   * - M1
+     - A merger stalled on an early line lets every active deskew queue fill
+       its four line records. Each then drops the same later line at its line
+       end, so no active link holds that line, no close starts its timeout, and
+       the merger waits for it for good.
+     - high
+     - A line end that finds every record in use drops its packets and leaves
+       no record. When no active link holds line n and one holds a later line,
+       line n is skipped on every link.
+     - ``test=skew`` (``SKEW_TIMEOUT`` at FFFh and one link stalled until the
+       other queues fill their records, expecting the queue overflow
+       interrupt, the dropped line skipped and the later lines sent)
+   * - M2
+     - The only active link loses the TRS that ends line n, so it never closes
+       line n and the timeout never starts. The model hangs as in S1.
+     - high
+     - As S1. The line is skipped because a later record is present.
+     - ``test=lost_trs`` (link 0 alone loses a TRS)
+   * - M3
+     - One link is active, the core datapath is reset, and a spurious TRS then
+       repeats a line number. The second record with that number reaches the
+       head after the line was merged, never matches the expected line again,
+       and the merger waits for good.
+     - high
+     - A record up to three lines before the expected one is released unread.
+       One four or more lines before it makes the merger take its expected line
+       from the next record, as after a reset.
+     - ``test=lost_trs`` (with link 0 alone, a core soft reset and then a
+       spurious TRS that repeats a line number)
+   * - M4
+     - After a core datapath reset the merger takes its expected line from the
+       first record, which can be a line that the transmit ports have already
+       sent when a lagging link's line was still open at the reset. That line
+       would go out twice.
+     - medium
+     - The transmit port discards a line numbered before m-2 and counts it in
+       ``TX_STALE_LINES``.
+     - ``test=resets`` (a core soft reset while a lagging link's line is still
+       open)
 
 One proposal was not taken. Reading the queues earliest link first would
 raise the deskew headroom, but it would make the output packet order depend

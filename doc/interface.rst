@@ -94,26 +94,33 @@ Receive links
 -------------
 
 A receive port passes on every packet that is well formed and that its
-receive FIFO can take. A dropped packet is counted once, under the first cause
-that the port detects.
+receive FIFO can take. Each packet counts exactly once, a dropped packet under
+the first cause that the port detects.
 
 ===============================================  ======================================
 case                                             outcome
 ===============================================  ======================================
-link disabled in ``CONTROL``                     nothing is taken, nothing is counted
+link disabled in ``CONTROL``                     from its next TRS nothing is taken
+                                                 and nothing is counted
 words before the link's first TRS after a reset  ignored
 or after the link is enabled
 parity error in DID, SDID or DC                  packet dropped, ``RX_PARITY_ERRORS``
-ADF or TRS inside a packet                       packet dropped, ``RX_FORMAT_ERRORS``,
-                                                 and a TRS still starts the next line
+000h or 3FFh in any word from DID to checksum    packet dropped, ``RX_FORMAT_ERRORS``,
+(an ADF, a TRS or a missing DC word)             and a TRS still starts the next line
 checksum mismatch                                packet dropped, ``RX_CHECKSUM_ERRORS``
-receive FIFO not ready (full or flushing)        packet dropped, ``RX_DROPPED``
+receive FIFO not ready (full or flushing) in     packet dropped, ``RX_DROPPED``
+any cycle from the DC word to the checksum
 otherwise                                        packet passed on, ``RX_PACKETS``
 ===============================================  ======================================
 
-Words outside packets other than TRS and ADF are ignored. A packet that the
-receive port passes on can still find no room in its deskew queue. It is then
-dropped and counted in ``DESKEW_NO_ROOM`` as well as in ``RX_PACKETS``.
+In the checksum word a format error is taken first, then a checksum mismatch,
+then a FIFO that is not ready. User data words are not parity-checked, so an
+error in bit 9 of a user word, which the checksum does not cover, passes.
+Words outside packets other than TRS and ADF are ignored. A link disabled in
+the course of a line still receives and counts the rest of that line, and the
+merger then drops it. A packet that the receive port passes on can still find
+no room in its deskew queue. It is then dropped and counted in
+``DESKEW_NO_ROOM`` as well as in ``RX_PACKETS``.
 
 Transmit links
 --------------
@@ -128,9 +135,12 @@ number (0 to 3) in bits 7:6 of user word 3, bit 8 as the even parity of bits
 in the specification.
 
 A packet that loses its data in mid-transfer, when the core datapath is
-reset, is completed to its DC with 200h words and an inverted checksum (bits
-8:0 inverted, bit 9 the inverse of the new bit 8). While the link datapath is
-in reset every data pin shows the blanking word 200h and ``tx_clk`` runs on.
+reset or the transmit FIFO runs dry, is completed to its DC with 200h words
+and an inverted checksum (bits 8:0 inverted, bit 9 the inverse of the new bit
+8). While the link datapath is in reset every data pin shows the blanking
+word 200h and ``tx_clk`` runs on, and a packet in progress is cut. Stale,
+waiting and held-back lines and packets are given with the output timing in
+the specification.
 
 SPI frame
 =========
@@ -145,18 +155,20 @@ rising edges   ``spi_mosi``       ``spi_miso``
 =============  =================  ===============================================
 1 to 16        header: bit 15 rw  0
                (1 reads), bits
-               14:8 zero, bits
+               14:8 unused, bits
                7:0 address
 17 to 48       write data 31:0    0 (write frame)
 17 to 24       ignored            0 (read frame, turnaround)
 25 to 56       ignored            read data 31:0, bit 31 sampled at edge 25
 =============  =================  ===============================================
 
-A write frame has 48 clocks and a read frame 56. The write is requested after
-the 48th rising edge and the read after the 16th. The register file samples
-the read value when it performs the access, before the 24th rising edge at 20
-MHz, and the value is loaded into the shift register at the 24th. If the core
-has not answered by then, the frame returns FFFF_FFFFh. At 20 MHz the core
+A write frame has 48 clocks and a read frame 56. The write is requested at
+the 48th rising edge and the read at the 16th. The request passes a two-flop
+synchronizer and a registered address decode, and the register is written or
+read at the fifth or sixth ``core_clk`` edge after the request edge. The read
+value is loaded into the shift register at the 24th rising edge. If the core
+has not answered by then, the frame returns FFFF_FFFFh. At 20 MHz the answer
+reaches the SPI side about four clocks before that edge, and the core
 completes every access long before the next frame can make a request, so
 requests never queue.
 
@@ -203,14 +215,16 @@ offset  name                      counts, for link k
 +0      ``RX_PACKETS``            packets passed on by the receive port
 +1      ``RX_PARITY_ERRORS``      packets with a parity error in DID, SDID or DC
 +2      ``RX_CHECKSUM_ERRORS``    packets with a checksum mismatch
-+3      ``RX_FORMAT_ERRORS``      packets cut by an ADF or TRS
++3      ``RX_FORMAT_ERRORS``      packets with 000h or 3FFh in a word from DID to checksum
 +4      ``RX_DROPPED``            packets dropped because the receive FIFO was not ready
 +5      ``DESKEW_NO_ROOM``        packets dropped for lack of room in the deskew queue
 +6      ``EMPTY_LINES``           lines taken as empty because the skew timeout expired
-+7      ``TX_NO_ROOM``            packets rewound for lack of room in the transmit queue
++7      ``TX_NO_ROOM``            packets rewound for lack of room in the transmit queue, and
+                                  lines dropped because its four line records were in use
 +8      ``TX_HELD_BACK``          packets discarded because they did not fit the window
-+9      ``TX_COMPLETED``          packets completed with blanking after a flush
-+10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2
++9      ``TX_COMPLETED``          packets completed with blanking after a flush or a dry FIFO
++10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, and
+                                  lines cut off by the start of the next output line
 +11     ``TRS_LOST``              lost TRS on the latest link, counted in the link 0 slot (2Bh)
 ======  ========================  ==============================================================
 
@@ -292,15 +306,23 @@ bits     field         reset  access  meaning
 31:16    last          0      R       line clear of the last line merged, saturating
 =======  ============  =====  ======  =================================================
 
+A line clear runs from the merger's decision to merge a line to that line's
+end at the transmit queues. Both fields are also cleared by every reset of
+the core datapath, including a link datapath reset and a BIST run.
+
 LINE_LENGTH (07h)
 -----------------
 
 =======  ============  =====  ======  =================================================
 bits     field         reset  access  meaning
 =======  ============  =====  ======  =================================================
-10:0     length        0      RO      last measured line length in link cycles
-26:16    window_end    0      RO      word position where the packet window closes
+10:0     length        741    RO      last measured line length in link cycles
+26:16    window_end    0      RO      word position where the packet window closes,
+                                      0 before the first output line
 =======  ============  =====  ======  =================================================
+
+Both fields pass a handshake from the link domain, so they read 0 for a few
+core cycles after ``rst_n`` and follow a change a few core cycles late.
 
 IRQ_STATUS (08h) and IRQ_ENABLE (09h)
 -------------------------------------
@@ -331,7 +353,8 @@ bits     field         reset  access  meaning
 0        link_reset    live   RO      link datapath in reset
 1        core_reset    live   RO      core datapath in reset, including during BIST
                                       and during a link datapath reset
-11:4     expected      0      RO      the merger's expected line number
+11:4     expected      0      RO      the line the merger waits for or merges, 0 after
+                                      every core datapath reset
 =======  ============  =====  ======  =================================================
 
 The reset bits follow the datapaths, so the first read after ``rst_n``
@@ -378,8 +401,7 @@ soft reset written during a packet                     As given for that reset i
                                                        reset and cut by a link reset.
 both soft reset bits written at once                   both datapaths reset, released together by a later
                                                        write
-frame cut short by ``spi_cs_n`` before its request     no access, and the holding registers keep the last
-                                                       request
+frame cut short by ``spi_cs_n`` before its request     no access
 read frame cut short after its header                  the read is performed and has no side effect
 extra clocks after edge 48 of a write or edge 56 of    ignored, ``spi_miso`` stays 0
 a read
@@ -394,16 +416,17 @@ reset                           first access
 ``rst_n``                       The first SPI frame after ``rst_n`` rises is accepted, because the SPI
                                 shift state is released by the falling edge of ``spi_cs_n`` and the
                                 register file leaves reset two core cycles after ``rst_n``, long
-                                before a frame can make its request. Each receive link takes its first
-                                TRS after the link domain leaves reset, two link cycles after
-                                ``rst_n``.
-``SOFT_RESET[0]`` written 0     The link and core datapaths leave reset within three cycles of their
-                                clocks, and the crossing FIFOs then end their flush. Each receive link
-                                opens its first line at its first TRS after that, and a packet
-                                already in progress is ignored. The transmit links send blanking until the line
-                                timer has locked again.
+                                before a frame can make its request. ``spi_cs_n`` must be high while
+                                ``rst_n`` rises. Each receive link takes its first TRS after the link
+                                domain leaves reset, two link cycles after ``rst_n``.
+``SOFT_RESET[0]`` written 0     The link datapath and the core datapath, which the link reset holds
+                                as well, leave reset within three cycles of their clocks, and the
+                                crossing FIFOs then end their flush. Each receive link opens its first
+                                line at its first TRS after that, and a packet already in progress is
+                                ignored. The transmit links send blanking until the line timer has
+                                locked again.
 ``SOFT_RESET[1]`` written 0     The core datapath leaves reset within three core cycles, and the
-                                crossing FIFOs then end their flush. A receive packet whose ADF
+                                crossing FIFOs then end their flush. A receive packet whose DC word
                                 arrives after the flush has ended is taken. One already in progress
                                 is dropped and counted in ``RX_DROPPED``. The merger starts with the
                                 first line record that arrives.

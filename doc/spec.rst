@@ -14,7 +14,7 @@ and all four output links carry the same line at the same word position.
 
 The chip is one flat level, ``urtite_anc``, in IHP SG13G2. It holds the pad
 ring, the logic below it in ``anc_core`` and eight 512x32 single-port SRAMs.
-The planned size is about 30,000 standard cells and 80 pads. Ports, link
+The planned size is about 36,000 standard cells and 80 pads (see Size). Ports, link
 formats, the SPI frame and the registers are specified in the interface
 specification.
 
@@ -86,6 +86,43 @@ core period, so a Gray pointer never skews by more than one count. A link
 event pulse is at least 7 link cycles from the next one of the same signal,
 which leaves ``pulse_sync`` at least four destination cycles per pulse.
 
+A crossing FIFO is flushed when either of its sides is reset. The two resets
+are combined and clear a two-flop chain in each clock domain, so a reset pulse
+of any width reaches both sides. Each side clears its pointers while its own
+chain is low and opens again only when it sees the other side's chain high.
+Until then the write side is not ready, the read side shows no word, and both
+report that they are flushing. The words held at the flush are lost. The
+storage has no reset, and the read word comes from a mux over it without a
+register, so it is defined only while the read side shows a word. In test mode
+both resets come from ``rst_n``.
+
+Receive port
+============
+
+Each receive port assembles one word per ``link_clk`` cycle from its five DDR
+pins and detects the TRS. The line number from the line timer is taken in the
+cycle after the XYZ word is on the pins, and the line opens then. The port
+samples its link enable at each TRS, and the enable masks ``trs_seen`` to the
+line timer at once. A line that was opened is therefore always closed by a
+``TAG_LINE``, even when the link is disabled in its course. After a reset, or
+when the link is enabled, nothing is pushed before the first TRS. The first
+line then opens with a ``TAG_REWIND``, so that a packet that a reset left open
+in the deskew queue is discarded.
+
+A packet is pushed as entries from its header on and closed by ``TAG_COMMIT``
+at a good checksum. A packet that fails after its header entry was pushed is
+closed by ``TAG_REWIND``, and errors in the header words push nothing. Each
+packet gives exactly one event, and the error cases and their counters are
+given in the interface specification. The line error bit of ``TAG_LINE`` is
+set by format errors only, and user data words are not parity-checked.
+
+``TAG_REWIND`` and ``TAG_LINE`` wait in one-deep registers and go ahead of
+entries when the FIFO is ready. A packet whose DC word, data words or checksum
+meet a FIFO that is not ready, or a token still waiting, is dropped, even in a
+cycle in which it would push nothing. When the FIFO stays closed for a whole
+line, the next line end overwrites the waiting one, and that line's record is
+lost.
+
 Queues
 ======
 
@@ -133,7 +170,8 @@ tag    receive direction         payload
 01     ``TAG_COMMIT``            none, the open packet ended with a good checksum
 10     ``TAG_REWIND``            none, the open packet is discarded
 11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
-                                 that line saw a format error
+                                 that line saw a format error (not used by the
+                                 deskew queue)
 =====  ========================  ================================================
 
 =====  ========================  ================================================
@@ -147,61 +185,100 @@ tag    transmit direction        payload
 Deskew queue
 ------------
 
-The receive port writes each packet speculatively and commits it at its
-checksum word. A packet with a parity, checksum or format error is rewound.
-The deskew queue writes entries behind a speculative pointer, moves the commit
-pointer at ``TAG_COMMIT`` and returns the speculative pointer at
-``TAG_REWIND``. An entry is free once the merger has read it. A packet whose
-speculative pointer would reach the merger's read pointer is rewound and
-counted as no room.
+The deskew queue takes every FIFO word in the cycle in which it shows. It
+writes entries behind a speculative pointer, moves the commit pointer up to it
+at ``TAG_COMMIT`` and returns the speculative pointer at ``TAG_REWIND``. A
+header is always written at the commit pointer, so a packet left open is
+dropped when the next one starts. An entry is free once the merger has read
+it. A packet whose next entry would reach the merger's read pointer is
+dropped, its later entries are ignored, and it is counted once in
+``DESKEW_NO_ROOM``. A receive write takes the SRAM port first, and a merger
+read waits for a cycle without one.
 
-Line boundaries never enter the SRAM. Each deskew queue keeps a line table in
-flops with the number, end pointer and packet count of up to four closed
-lines, so a line without packets selects no SRAM. A ``TAG_LINE`` that finds
-all four records in use drops the packets of the line that just ended, moving
-both write pointers back to the end of the newest record, and raises the queue
-overflow interrupt. The line's number is lost with it, and the merger will
-take the link as empty for that line.
+Line boundaries never enter the SRAM. Each deskew queue keeps up to four line
+records in flops, each with the line number, the end pointer and a flag for a
+line without packets, so such a line selects no SRAM. A ``TAG_LINE`` that
+finds all four records in use drops the packets of the line that just ended,
+moving both write pointers back to the end of the newest record. It raises
+the queue overflow interrupt and has no counter. The line's number is lost
+with it, and the merger will take the link as empty for that line.
 
 Transmit queue
 --------------
 
 The distributor writes each packet into every transmit queue in its mask,
-behind a speculative pointer, and commits or rewinds it after its last entry.
-A packet that finds no room in a queue is rewound in that queue only and
-counted there. Each transmit queue keeps a line table of committed lines and
-sends every line to its FIFO as ``TAG_LINE_START``, the entries, and
-``TAG_LINE``. A distributor write has priority over a transmit read, and a
-read is forced only when the transmit FIFO is nearly empty. A line without
-packets sends only its two tags and never selects the SRAM.
+behind a speculative pointer, and commits or rewinds it in the cycle after its
+last entry. A packet of which any write found no room is rewound at its commit
+in that queue only and counted in ``TX_NO_ROOM``. The line end comes in a
+cycle of its own with no packet open. Each transmit queue keeps up to four
+line records with the line number and end pointer. A line end that finds all
+four in use drops the line and counts one in ``TX_NO_ROOM``.
+
+Each queue sends a line to its FIFO as ``TAG_LINE_START``, the committed
+entries and ``TAG_LINE``. It keeps one FIFO word in flight, so it reads at most
+once in three core cycles. A line without packets sends only its two tags and
+never selects the SRAM. Distributor writes take the SRAM first. A read waits
+for a cycle without a write and with the skid buffer empty, for at most three
+cycles, and is then forced while the write goes into a skid buffer of four
+entries. The queue does not see its FIFO's level, so this limit makes reads
+come at least once in six cycles while a line is pending, which is faster than
+the transmit port drains entries (one in 7.2 core cycles).
+
+``write_ready`` is registered. When it is high in cycle c, every write in
+cycles c to c+6 is taken. It is high while the skid buffer holds at most two
+entries. The distributor registers the four flags once more and holds its
+whole pipeline while any of them is low, so its writes stop at most two cycles
+after one falls.
+
+After a flush of its FIFO a transmit queue sends the line start again and
+reads the rest of a packet that the flush cut, dropping it up to the next
+header. In the chip every such flush comes with a reset of the queue itself.
 
 Line numbering
 ==============
 
 Line records are paired by line number, never by count. Numbers are 8 bits
-and compared modulo 256 over half the range, so a number up to 127 ahead is
-later and one up to 128 behind is earlier.
+and compared modulo 256 over half the range. In the merger a number up to 127
+ahead is later and one up to 128 behind is earlier.
 
-The line timer runs reference lines on the measured line length of the latest
-active link and numbers them. Reference line m starts at the TRS of line m on
-the latest active link. Every TRS on a receive link takes a number from the
-line timer in the cycle of its XYZ word, and that number travels with the
-``TAG_LINE`` at the end of the line.
+The line timer runs reference lines on the measured line length and numbers
+them from 0, starting at the first TRS after the link datapath leaves reset.
+Every TRS on a receive link takes a number from the line timer in the cycle
+after its XYZ word is on the pins, and that number travels with the
+``TAG_LINE`` at the end of the line. The line timer takes the link enables
+from the same synchronized ``CONTROL`` bits that mask ``trs_seen`` in the
+receive ports.
 
-A link locks at its first TRS after reset or after it is enabled. The TRS takes
-the number of the reference line whose start is nearest. When it lies exactly
-half a line from two reference line starts it takes the earlier reference
-line. At exactly half a line of skew the pairing cannot be read from timing,
-so this rule fixes it, and a testbench must expect the earlier line.
+A TRS continues its link's numbering, and takes the previous number plus one,
+when it arrives L-32 to L+32 link cycles after that link's previous TRS, both
+ends included, where L is the last measured line length. Every other TRS,
+including the first after a reset, after an enable or after a lost TRS,
+relocks the link to the reference line whose start is nearest. A TRS exactly
+half a line from two reference line starts takes the earlier one. At exactly
+half a line of skew the pairing cannot be read from timing, so this rule
+fixes it, and a testbench must expect the earlier line. Tracking each link on
+its own keeps its numbers steady at any skew up to half a line, where
+nearest-start numbering would flip between two lines.
 
-After lock, each TRS is numbered from the link's own expected position, which
-is its previous TRS plus the measured line length. A TRS within 32 words of
-that position takes the previous number plus one. A TRS that is missing moves
-the expected position on by one line length, so the next TRS takes the
-previous number plus two. A TRS more than 32 words away from the expected
-position relocks the link to the nearest reference line by the rule above.
-Tracking each link on its own keeps its numbers steady at any skew up to half
-a line, where nearest-start numbering would flip between two lines.
+Reference line m starts at the TRS of line m on the reference link, which is
+the latest active link. The reference follows its own link's TRS when that
+TRS continues its numbering or lies within 32 cycles of the expected
+reference start. It moves to a later link only when that link's TRS continues
+its own numbering, carries the current reference number and arrives after the
+reference start. A TRS exactly at the reference start keeps the current link,
+and when several links qualify in one cycle the lowest index is taken.
+
+The line length is measured only from a continuing TRS of the reference link,
+and the last four lengths are kept. After a reset all four read the nominal
+741 cycles, so ``LINE_LENGTH`` reads 741 until the first measurement.
+
+When the TRS of the reference link is missing, the timer goes on by its own
+count on the measured length. The loss is counted in ``TRS_LOST`` 32 cycles
+after the expected reference start, at most once per line, and only when the
+reference link is enabled and is itself overdue. After two losses in a row,
+or at the first check when the reference link has been disabled, the
+reference moves to the live link with the most recent TRS. A live link is
+enabled, its last TRS continued its numbering, and it is not overdue.
 
 Line lockstep
 =============
@@ -216,9 +293,9 @@ For the expected line n, each active link is in one of five states, judged on
 the record at the head of its deskew queue.
 
 * The record has number n, and the link is ready.
-* The record has a later number, and the link is empty for line n. Its
-  packets of line n, if any, travelled in its record of line n-1 because a TRS
-  was lost.
+* The record has a later number, and the link is empty for line n without a
+  count. This follows a line dropped for want of a line record, or a lost TRS
+  whose late record was released.
 * The record has an earlier number, by at most three. The merger releases it
   unread, and its packets are dropped. Such a record follows a timeout on
   that link or a spurious TRS that repeated a number.
@@ -228,6 +305,13 @@ the record at the head of its deskew queue.
 * The link has no record. It is empty for line n once ``SKEW_TIMEOUT`` core
   cycles have passed since the first active link closed line n, and counts
   one in its ``EMPTY_LINES``.
+
+A line counts as closed when a deskew queue stores its record. The close of
+line n+1 can come while line n is still being merged, so it starts a timeout
+counter of its own. Records at the head of a disabled link's queue are
+released unread whatever their number, so a link disabled in the course of a
+line loses that line and every earlier line still in its queue. The expected line number reads in ``STATUS``. It is the
+line that the merger waits for or merges.
 
 The merger starts line n when every active link is ready or empty for it and
 at least one link is ready. When no active link holds line n but one holds a
@@ -239,8 +323,9 @@ the merger for good, because no first close would ever start the timeout.
 
 ``SKEW_TIMEOUT`` resets to 927 core cycles, which is half a line (889 cycles)
 and 16 words (38 cycles). A link that misses the timeout rejoins at its next
-record, so one lost or spurious TRS costs at most one line of that link's
-packets.
+record. A spurious TRS costs at most one line of that link's packets. A lost
+TRS normally costs two, the lines before and after it, because both travel in
+one record that closes a line late and is released unread.
 
 The merger reads the records of line n from queue 0, then 1, 2 and 3, one
 entry per core cycle, so the order of packets within an output line follows
@@ -260,11 +345,16 @@ link copies otherwise differ.
 The signature is {DID[7:0], SDID[7:0], CRC[15:0]}. Only packets whose action
 has its dedup bit set are looked up. At such a packet's last entry the
 signature is compared with every valid entry of the signature table and, when
-new, inserted, both in one cycle. A hit marks the packet a duplicate, and the
-distributor rewinds it in every transmit queue and counts it in
-``DUPLICATES``. A new signature that finds the table full passes undeduplicated
-and counts in ``TABLE_FULL``. The table has ``SIG_DEPTH`` entries (32, and 16
-to 48 are allowed) and is cleared when a line's merge starts.
+new, inserted, both in one cycle (stage 4). A hit marks the packet a
+duplicate, and the distributor rewinds it in every transmit queue and counts
+it in ``DUPLICATES``. A new signature that finds the table full passes
+undeduplicated and counts in ``TABLE_FULL``.
+
+The table has ``SIG_DEPTH`` = 16 entries, the smallest of the 16 to 48
+allowed (see Size), and is cleared when a line's merge starts. It holds only
+packets whose action has the dedup bit, and a duplicate takes no entry, so a
+line can carry 16 different dedup signatures over its four links before any
+pass undeduplicated.
 
 Rule table
 ==========
@@ -273,13 +363,13 @@ The rule table has 64 entries of 23 bits. A rule matches a packet when it is
 valid, its DID equals the packet's DID, and either its SDID care bit is clear
 or its SDID equals the packet's SDID (or DBN). The lowest matching entry wins.
 A packet that matches none takes ``DEFAULT_ACTION``. The action is the
-destination mask and the dedup bit. A mask of zero drops the packet. A dropped
-packet whose action has the dedup bit still takes part in duplicate removal,
-so it counts in ``DUPLICATES`` when its signature is already in the table and
-in ``RULE_DROPS`` otherwise. Each transmit port writes
-its own link number into the channel assignment field of the payload
-identifier, with bit 8 as the even parity of bits 7:0 and bit 9 its inverse,
-before it regenerates the checksum.
+destination mask and the dedup bit. Compare and priority both take place in
+stage 3, and the action is registered with the header. A mask of zero drops
+the packet. A dropped packet whose action has the dedup bit is still looked
+up, and inserted when new, so it counts in ``DUPLICATES`` when its signature
+is already in the table and in ``RULE_DROPS`` otherwise. The drop is counted
+at the packet's last entry. The rules are reset by ``rst_n`` only and keep
+their values through soft resets and BIST.
 
 Pipeline and throughput
 =======================
@@ -289,15 +379,23 @@ cycle  stage
 =====  ===========================================================================
 0      deskew SRAM read (address, ``A_MEN`` and ``A_REN`` at the edge)
 1      ``A_DOUT`` captured by the register beside the SRAM pins, no logic between
-2      transport register at the merger after the four-to-one queue select
-3      entry decode, CRC update, rule compare on a header
-4      rule priority and action, signature lookup and insert on a last entry
-5      transport register beside the transmit SRAMs
+2      four-to-one queue select into a four-entry input buffer at the merger
+3      entry decode, CRC update, rule compare and priority on a header
+4      signature lookup and insert on a last entry
+5      output register beside the transmit SRAMs
 6      transmit SRAM write
 =====  ===========================================================================
 
 A deskew read reaches the transmit SRAM write in 6 cycles, inside the 8 that
-the requirements allow, which leaves two stages spare for timing.
+the requirements allow, which leaves two stages spare for timing. The merger
+issues a read only when the input buffer has room for it, counting the
+entries held and the reads in flight, so a stall of the distributor never
+loses an entry.
+
+The distributor commits or rewinds a packet in the cycle after its last
+write, which may be the cycle of the next packet's first write. The line end
+to the transmit queues takes a cycle of its own, and the merger starts the
+next line only after it, which costs about six cycles a line.
 
 A full four-link line is 960 entries. A receive write into the deskew SRAM
 that the merger is reading takes the single port and stalls the merger for one
@@ -305,9 +403,12 @@ cycle, at most once in seven cycles, because a receive port delivers at most
 one entry per three link words. Transmit reads cost no stall at full load. A
 line therefore clears in at most 960 x 7/6 = 1,120 cycles, plus up to 80
 cycles for pipeline fill and the switches between queues, which gives the
-limit of 1,200 cycles against a line time of 1,778 cycles. The merger measures
-each line from the start of its merge to the write of its last entry into the
-transmit queues and reports the last and worst figures in ``LINE_CLEAR``.
+limit of 1,200 cycles against a line time of 1,778 cycles. The merger's unit
+bench clears a full four-link line in 1,134 cycles with a receive write stall
+once in seven cycles. The merger counts each line from its merge decision to
+its line end at the transmit queues, saturating at FFFFh, and reports the
+last and worst figures in ``LINE_CLEAR``. A line end in the cycle of a write
+to ``LINE_CLEAR`` sets the worst figure to that line's.
 
 Input line n closes at the TRS of line n+1 on the latest link and is in the
 transmit queues at most 1,200 cycles later. Output line n+2 starts 8 link
@@ -331,19 +432,46 @@ Output timing
 =============
 
 All four transmit ports run from the one line timer, so every output link
-carries the same line at the same word position. Output line m starts 8 link
-cycles (``OUT_OFFSET``) after the TRS of line m on the latest active link and
-ends where output line m+1 starts. Word 0 of the output TRS is on the pins in
-the link cycle after the line timer's line start, so the latency from the XYZ
-word on the receive pins to word 0 on the transmit pins is the same on every
-line. When the TRS of the latest link is missing, the timer keeps its phase on
-the measured length and counts ``TRS_LOST``.
+carries the same line at the same word position. The line timer starts output
+line m (``out_line_start``) 8 link cycles (``OUT_OFFSET``) after the cycle in
+which it sees the reference link's TRS of line m, which is the cycle after
+the XYZ word is on the pins. Word 0 of the output TRS is on the pins in the
+next link cycle. Counted in link cycles at the pins, it leaves 10 cycles after
+the XYZ word of the reference link arrives, and 13 cycles after the first word
+of that TRS.
+
+An output line ends where the next one starts and lasts at least
+``window_end`` + 2 words. When the previous line has not yet reached that
+length, the next start waits for it, and the delay is taken back by
+shortening as given below. This happens on the second output line after a
+reset when lines are 740 cycles long, because the first window is sized from
+the nominal 741. The line number, the XYZ and ``window_end`` of an output
+line are fixed at its start and held for the whole line. Before the first
+output line after a reset the line number reads FFh and ``window_end`` 0, and
+the transmit links send blanking.
+
+Transmit port
+-------------
 
 Each transmit port sends the TRS in words 0 to 3, then the committed packets
 of input line m-2 back to back from word 4, each as ADF, DID, SDID, DC, user
 words and a regenerated checksum, then blanking (200h) to the end of the line.
-A line at the head of its FIFO numbered before m-2 is discarded and counted in
-``TX_STALE_LINES``, and one numbered after m-2 waits.
+In the payload identifier it writes its own link number into bits 7:6 of
+user word 3, with bit 8 as the even parity of bits 7:0 and bit 9 its inverse,
+before it regenerates the checksum.
+
+The port compares the number of the line start at the head of its FIFO with
+m-2. A line up to 127 numbers before m-2 is discarded whole and counted once
+in ``TX_STALE_LINES``, and a line up to 128 numbers after it waits. The rest
+of a line still open when output line m+1 starts is discarded and counted
+once in the same counter. Entries at the head of the FIFO outside an open
+line, such as the rest of a packet after a flush, are dropped without a
+count.
+
+A packet whose next data entry is not at the head of the FIFO when it is due,
+because the FIFO was flushed or ran dry, is completed to its DC with 200h
+words and an inverted checksum and counted in ``TX_COMPLETED``. The checksum
+then has bits 8:0 inverted and bit 9 as the inverse of the new bit 8.
 
 Packet window
 -------------
@@ -356,7 +484,9 @@ would not end before ``window_end`` is discarded whole and counted in
 ``TX_HELD_BACK``, and the next packet of that line is checked the same way.
 A packet is never cut. With lines of 740 cycles the window ends at word 738,
 and a full line of 720 ANC words ends at word 724, so full load leaves 14
-words spare.
+words spare. Held-back and stale events are spaced at least seven link cycles
+apart for their crossing into the core domain, so a run of held-back packets
+drains at one header in seven cycles.
 
 Moving to another link
 ----------------------
@@ -366,35 +496,41 @@ between the links drifts. When the new latest link is later, the timer
 lengthens one output line by the difference. When it is earlier, the timer
 shortens successive output lines by at most 8 words each until the output is
 again ``OUT_OFFSET`` after the new latest link, and the window of each
-shortened line closes earlier by the same amount. Line numbers stay
-continuous and no line is skipped. A step of 8 words keeps the window at 730
-words, which still holds a full line of 720 ANC words. Moving at once would
-cut up to half a line from one output line.
+shortened line closes earlier by the same amount. The shortening, 0 to 8
+words, is fixed when a line starts. It is counted against the shortest of the
+last four lengths, so against a 741-cycle line it can reach 9. Line numbers
+stay continuous and no line is skipped. A step of 8 words keeps the window at
+730 words, which still holds a full line of 720 ANC words. Moving at once
+would cut up to half a line from one output line.
 
 Resets
 ======
 
 The ``rst_n`` pad resets all three domains. It is asserted asynchronously and
 released through ``reset_sync`` in the core and link domains, two edges of
-their clocks after it rises. Two soft resets in ``SOFT_RESET`` reset one
-datapath while the register file, the SPI port and the other clock domain go
-on. A soft reset is held while its bit is 1. A datapath leaves reset through
+their clocks after it rises. ``SOFT_RESET`` holds two soft resets, and each
+is held while its bit is 1. The core soft reset resets the core datapath while
+the register file, the SPI port and the link domain go on. The link soft reset
+resets the link datapath and holds the core datapath with it, while the
+register file and the SPI port go on. A datapath leaves reset through
 its own ``reset_sync``, which ``STATUS`` shows, and its crossing FIFOs then end
 their flush.
 
-A crossing FIFO is flushed from both sides when either side is in reset.
-Neither side accepts or delivers a word until both sides report that the
-flush has ended, so no port accepts a transfer while the logic behind it is
-in reset.
+A crossing FIFO is flushed from both sides when either side is in reset, as
+given under Crossings. Neither side accepts or delivers a word until both
+sides report that the flush has ended, so no port accepts a transfer while
+the logic behind it is in reset. The line-clear figures and the expected line
+are cleared by every reset of the core datapath.
 
 Link datapath reset
 -------------------
 
 ``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
-ports, and holds the core datapath in reset with them. The core datapath is
-included because the line timer restarts its numbering, so every line held in
-the deskew and transmit queues would carry a number that no longer matches
-the output lines.
+ports, and ``anc_core`` holds the core datapath in reset with them. The core
+datapath is included because the line timer restarts its numbering, so every
+line held in the deskew and transmit queues would carry a number that no
+longer matches the output lines. ``STATUS`` then shows both datapaths in
+reset, and the merger sees the link reset only through its own.
 
 =========================  ==================================================================
 traffic in flight          outcome
@@ -418,7 +554,8 @@ traffic in flight          outcome
 =========================  ==================================================================
 receive packets            a packet in progress is dropped, and packets that arrive while
                            the receive FIFO flushes are dropped and counted in ``RX_DROPPED``
-line ends                  dropped while the FIFO flushes
+line ends                  a line end waits until the flush ends, and is lost only when the
+                           next one comes before that
 packets in the queues      dropped, with every line held in the core
 output links               each transmit port completes a packet in progress to its DC with
                            blanking words and an inverted checksum and counts it in
@@ -439,7 +576,10 @@ falling edge of ``spi_cs_n``, which comes at least half a period before the
 first ``spi_sclk`` edge. The request toggle, the write flag and the address and
 data holding registers are reset by ``rst_n`` only, because they must stay
 stable until the core acknowledges. A frame cut short by ``spi_cs_n`` therefore
-loses only its own shift state and never disturbs a request already made.
+loses only its own shift state and never disturbs a request already made. A
+frame in progress when ``rst_n`` rises is decoded from that point as a new
+frame, so ``spi_cs_n`` must be high while ``rst_n`` rises. In test mode the
+shift state is reset by ``rst_n`` alone.
 
 Modes
 =====
@@ -501,58 +641,63 @@ Supply and IR drop
 Static IR drop must stay at or below 2% per rail at 1.25 times full-load
 power. Drop is linear in current, so the limit at full load is 2% / 1.25 =
 1.6%, or 19 mV of the 1.2 V supply, and sign-off holds the drop at full load
-to that. The estimate below is for the typical corner and stands until the
-full-load run gives the power of the final netlist.
+to that. The figures below are estimates for the typical corner, made before
+the testbench gave any activity, and stand until the full-load run gives the
+power of the final netlist.
 
 ===========================  ============  =================================================
 part                         power         basis
 ===========================  ============  =================================================
-SRAMs                        about 10 mW   1,920 writes (42 pJ) and 1,920 reads (36 pJ) per
-                                           line of 14.8 us, from the SRAM Liberty data
-standard cells               about 20 mW   estimate from about 8,000 flops, 85% gated
-core supply at full load     about 25 mA   five VDD pads, about 5 mA each
+SRAMs                        about 10 mW   each queue writes and reads 240 entries per line
+                                           of 1,778 core cycles, about 40 pJ an access
+standard cells               about 30 mW   about 9,500 flops at 0.022 pJ a clock edge, half
+                                           of them clocked at full load, with their clock
+                                           tree and logic
+core supply at full load     about 33 mA   40 mW at 1.2 V on each rail, five pads a rail
 ===========================  ============  =================================================
 
-The grid uses Metal1 rails, Metal5 straps over the SRAMs that cross their
-Metal4 supply pins, TopMetal1 stripes and TopMetal2 stripes, and a core ring
-fed by the five VDD and five VSS pads on all four sides. At 9.4 mA/mm2 a
-TopMetal2 stripe 10 um wide that feeds a 150 um band over the 2.04 mm core
-height drops about 1 mV, and a Metal1 rail between straps 150 um apart drops
-well under 0.1 mV. The stripe pitch and width are therefore set by routing
-and by the SRAM straps rather than by the drop, and most of the budget is
-left for the ring, the vias and local current peaks. The IR check on the final
-layout judges the grid.
+The grid uses Metal1 rails, Metal5 straps 2 um wide every 15 um over the
+SRAMs that cross their Metal4 supply pins, TopMetal1 and TopMetal2 stripes
+6 um wide every 75.6 um for each net, and a 10 um core ring on both top
+metals fed by the five VDD and five VSS pads. In run r02 the stripes form a
+mesh of 0.27 and 0.18 ohm a square that drops less than 1 mV over the core at
+33 mA. Most of the drop lies in the ring and near the pads, because the west
+edge has no VDD pad and its current runs along the ring to the other edges. A
+hand estimate puts the worst point near 5 mV. The IR check on the final
+layout with the testbench's activity judges the grid.
 
 Floorplan
 =========
 
 The die is a rectangle taller than wide. The outline follows from 52% core
 utilization at RTL freeze, counted as the standard cells of the scan-inserted
-netlist before the clock tree, plus the SRAMs, over the core area.
+netlist before the clock tree, plus the SRAMs, over the core area. The first
+estimate and the figures of the first complete placement run (r02, at
+``SIG_DEPTH`` 32) are as follows.
 
-=================================  ================================================
-quantity                           value
-=================================  ================================================
-flops after scan replacement       about 8,000 x 63.5 um2 = 0.51 mm2
-other standard cells               about 20,000, 0.24 mm2
-standard cells                     about 0.75 mm2
-SRAMs                              8 x 416.64 x 191.34 um = 0.64 mm2
-core area at 52%                   (0.75 + 0.64) / 0.52 = 2.67 mm2
-core outline                       about 1.31 x 2.04 mm
-margin per side                    30 um core ring, 180 um pads, 140 um bond pads
-                                   and seal ring, 350 um in all
-die outline                        about 2.01 x 2.74 mm
-north and south pad rows           1,370 um for 16 pads of 80 um (1,280 um)
-east and west pad rows             2,100 um for 24 pads of 80 um (1,920 um)
-=================================  ================================================
+=================================  ===========================  ===========================
+quantity                           first estimate               run r02
+=================================  ===========================  ===========================
+standard cells                     about 28,000, 8,000 flops    37,679, 9,466 flops
+cells after scan replacement       about 0.75 mm2               903,237 um2
+SRAMs                              0.64 mm2                     637,759 um2
+core area at 52%                   2.67 mm2                     2.97 mm2
+core outline                       about 1.31 x 2.04 mm         1,395.84 x 2,124.36 um
+die outline                        about 2.01 x 2.74 mm         2,097 x 2,828 um
+north and south pad rows           1,370 um                     1,457 um
+east and west pad rows             2,100 um                     2,188 um
+=================================  ===========================  ===========================
 
-A scan flop is 63.5 um2 against 49.0 um2 for the plain flop, which is why
-utilization is counted after scan replacement. The pad rows have room to
-spare, so the core sets the die. The core width of 1.31 mm holds the two SRAM
-strips of 416.64 um with a center column of about 0.45 mm for the merger and
-tables, and the height follows from the area. Each of the four SRAM positions
-in a strip is then 510 um tall, which leaves about 320 um below each SRAM for
-its channel and port logic.
+The margin per side is 350 um, made of the 30 um core ring, the 180 um pads
+and 140 um of bond pads and seal ring. A scan flop is 63.5 um2 against
+49.0 um2 for the plain flop, which is why utilization is counted after scan
+replacement. The pad rows hold 16 pads of 80 um (1,280 um) on the north and
+south and 24 (1,920 um) on the east and west, so they have room to spare and
+the core sets the die. In the outline of run r02 the core width of 1.40 mm
+holds the two SRAM strips of 416.64 um with a center column of about 0.55 mm
+for the merger and tables. Each of the four SRAM positions in a strip is
+531 um tall, which leaves about 340 um below each SRAM for its channel and
+port logic. The outline is fixed again from the netlist at RTL freeze.
 
 The floorplan follows the data from west to east. The four deskew SRAMs form
 a strip near the west edge, stacked from south to north in link order beside
@@ -570,6 +715,28 @@ channels and only Metal5 crosses a strip. Signals route on Metal1 to Metal5.
 Pad order is given in the interface specification. On the north and south
 edges the I/O supply pads sit near the corners, beside the link pads that
 switch most.
+
+Size
+----
+
+Synthesis of the full RTL with ``SIG_DEPTH`` 32 gave 37,580 standard cells in
+run r05, counted without buffers, tie cells, pads and SRAMs, against the
+planned 30,000. ``SIG_DEPTH`` is therefore set to 16, the smallest
+allowed, which makes the merger about 1,700 cells smaller. The merger alone
+synthesizes as follows.
+
+==============  ==========  ==========
+``SIG_DEPTH``   merger      merger
+                cells       flops
+==============  ==========  ==========
+16              3,969       908
+32              5,680       1,436
+48              7,294       1,964
+==============  ==========  ==========
+
+The chip then has about 35,900 cells, still about 20% above the planned
+30,000, and the planned size is corrected to about 36,000 cells. No function
+was cut and no logic was added to reach a size.
 
 Clock trees
 -----------
@@ -650,8 +817,8 @@ close, and the merger and transmit port may be arbitrarily slow. It also
 leaves out four links, the SRAM pointer wrap (queues are ordered lists),
 entry-by-entry interleaving inside a packet, the rule table, CRC and
 signature table, the output line timer and window, the link datapath reset,
-and more than one fault and one reset per run. Each run has three lines and
-two packets per link.
+the relock on a record four or more lines old, and more than one fault and
+one reset per run. Each run has three lines and two packets per link.
 
 Findings
 --------
@@ -671,6 +838,9 @@ Findings
 * After a core datapath reset the merger may start again from a line that the
   transmit ports have already sent. The transmit port's stale-line rule
   discards it, and the model showed a stale line only after a reset.
+
+Each finding is listed in the design review (rows S1 and M1 to M4) with the
+run of the top-level testbench that covers it.
 
 Decisions
 ---------

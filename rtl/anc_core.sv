@@ -1,5 +1,5 @@
 module anc_core #(
-  parameter int SIG_DEPTH = 32
+  parameter int SIG_DEPTH = 16
 ) (
   input  logic            core_clk,
   input  logic            link_clk,

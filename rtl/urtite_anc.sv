@@ -1,5 +1,5 @@
 module urtite_anc #(
-  parameter int SIG_DEPTH = 32
+  parameter int SIG_DEPTH = 16
 ) (
   input  wire       core_clk,
   input  wire       link_clk,

@@ -1,0 +1,177 @@
+=============================
+Urtite-ANC known limitations
+=============================
+
+Urtite-ANC has the limitations below in its current design. Each is given
+with the consequence that a user, a test or the implementation will see.
+
+Receive ports and crossing FIFOs
+================================
+
+* A lost TRS puts the packets of the lines before and after it into one line
+  record, which closes a line late. By then the merger has normally taken the
+  link as empty for the first line and releases the late record unread, so
+  the link loses both lines' packets and counts one ``EMPTY_LINES``.
+* A spurious TRS gives its link two records with the same number, and the
+  merger releases the second one unread, so up to one line of that link's
+  packets is lost. When the spurious TRS lies in the second half of line n,
+  the rest of line n is numbered n+1 and leaves one line late.
+* User data words are not parity-checked, and the checksum covers bits 8:0
+  only. An error in bit 9 of a user word passes to the outputs unnoticed.
+* The line error bit of ``TAG_LINE`` is set by format errors and not used by
+  the deskew queue, so a line with a format error is merged like any other.
+* A line end waits in a one-deep register while the receive FIFO is closed.
+  When the FIFO stays closed for a whole line, the next line end overwrites
+  it and that line's record is lost, so the merger times the link out for it.
+* 73% of the receive port's flops sit behind a clock gate, below the 85%
+  that the chip needs, so other units must make up the share.
+* Synthesis maps the falling-edge capture registers to rising-edge flops
+  behind a clock inverter. The inverter adds to the clock arrival that the
+  link clock tree must hold within the 600 ps bar, on top of the input pad's
+  0.6 ns slower falling edge.
+* The crossing FIFOs keep their words in flops, about 19,100 um2 each and
+  153,000 um2 for all eight, which is about a sixth of the standard-cell area.
+
+Line timer
+==========
+
+* ``TRS_LOST`` counts only a missing TRS of the reference link. A lost TRS on
+  another link shows only as an ``EMPTY_LINES`` count.
+* A single reference TRS up to 32 words early or late is accepted as a
+  measurement. The shortest of the last four lengths then drops by as much,
+  so for four output lines the window closes up to 32 words earlier and a
+  full line loses its last packets to hold-back.
+* After a reset the first window is sized from the nominal 741 cycles. With
+  740-cycle lines the second output line starts 9 instead of 8 link cycles
+  after the reference TRS, and the line after it is shortened by one word.
+* The shortening is counted against the shortest of the last four lengths, so
+  against a 741-cycle line it reaches 9 words, one more than the step that the
+  output timing states.
+* The line timer trusts ``trs_seen`` to be masked by the same enable that it
+  gets as ``link_active``. ``anc_core`` takes both from one synchronizer, and
+  a change there would let a disabled link move the reference.
+* The line timer takes about 1,560 cells, which adds to the size above the
+  first estimate.
+
+Deskew queues
+=============
+
+* A line dropped because all four line records are in use has no counter. It
+  shows only as the queue overflow interrupt, which three counted events
+  also raise.
+* The queue pops its FIFO whenever a word shows, without regard to its own
+  reset. It must take the same reset as the read side of its FIFO, as it does
+  in ``anc_core``, or words are lost.
+* The event outputs of both queue controllers are combinational, so
+  ``anc_core`` registers them, and their counters follow one core cycle late.
+* At half a line of skew, with the earliest link on queue 3, about 30 entries
+  of headroom remain. More skew or a slower merge drops packets of that link
+  in ``DESKEW_NO_ROOM``.
+
+Merger and distributor
+======================
+
+* A line's merge starts only after the previous line end, which costs about
+  six cycles a line. The unit bench clears a full line in 1,134 cycles, 66
+  below the limit of 1,200.
+* The distributor holds its whole pipeline while any transmit queue has
+  ``write_ready`` low, so forced reads in one transmit queue slow the merge
+  for every link.
+* The signature table holds 16 signatures. A line with more than 16 different
+  dedup signatures passes the rest undeduplicated and counts them in
+  ``TABLE_FULL``.
+* The payload identifier's signature takes bits 9:6 of user word 3 as 0. Two
+  payload identifiers that differ only in the channel assignment field or its
+  parity are therefore one packet to the merger.
+* The rule read data comes from a 64-to-1 mux of 23 bits without a register,
+  which makes a long path into the register file's read register.
+* The merger does not see a link reset. It relies on the core datapath reset
+  that ``anc_core`` applies with every link reset.
+* Disabling a link releases every record of it at the head of its queue, so
+  the link loses the line in progress and every line still queued. Enabling a
+  link makes the merger wait for it at once, while its receive port opens a
+  line only at the next TRS, so the first one or two lines time out and count
+  in ``EMPTY_LINES``.
+* Two CRC mutants survive the merger's unit bench, because the CRC value is
+  not visible there. Only duplicate removal in ``test=dedup`` checks it.
+
+Transmit queues
+===============
+
+* The queue does not see its FIFO's level and forces a read after three
+  cycles of waiting. With one FIFO word in flight it reads at most once in
+  three core cycles.
+* A line dropped because all four line records are in use counts in
+  ``TX_NO_ROOM`` together with packets that found no room, so the two cannot
+  be told apart.
+* A line end must come with no packet open and not in the cycle of a write,
+  commit or rewind. Only assertions check this, and synthesis ignores them.
+
+Transmit ports
+==============
+
+* A packet still on the pins when the next output line starts is cut, and
+  the rest of its line is counted once as stale while the cut packet itself
+  is not counted. This cannot happen while the line timer keeps every line at
+  least ``window_end`` + 2 words long and holds its outputs for the line.
+* Entries left at the FIFO head after a flush or a dry FIFO are dropped
+  without a count.
+* A FIFO that runs dry without a flush is treated as a flush, so the packet is
+  completed with blanking and counted in ``TX_COMPLETED``.
+* Held-back and stale events are spaced seven link cycles apart for their
+  crossing. Under overload a run of held-back packets drains slowly, and the
+  rest of the line can then be counted as stale.
+* A line exactly 128 numbers after m-2 waits, while the merger takes a record
+  128 numbers away as earlier. The two rules never meet in normal traffic.
+* A link datapath reset cuts a packet in progress on the pins, because the
+  transmit port is itself in reset.
+* 73.8% of the transmit port's flops sit behind a clock gate, below the 85%
+  that the chip needs.
+* The port's state machine returns to idle from an illegal state code. That
+  branch is unreachable in normal operation and is not covered.
+
+SPI port and register file
+==========================
+
+* The SPI shift state has one asynchronous reset, made from ``rst_n`` low or
+  ``spi_cs_n`` high. In RTL simulation it acts only when that combined reset
+  is asserted, so a testbench must assert it after time zero and before the
+  first frame.
+* A frame in progress when ``rst_n`` rises is decoded from that point as a new
+  frame.
+* ``spi_cs_n`` drives the asynchronous reset of the SPI shift state, so the
+  crossing check lists that path with its reason.
+* The line length and window end cross to the core domain through a
+  handshake that runs all the time, and its 44 data flops sit outside any
+  clock gate, which costs idle power and gating share.
+
+Memory BIST and SRAMs
+=====================
+
+* The BIST controller compares the read data of all eight SRAMs, so 256
+  read bits run from both strips to one place, which is a routing risk.
+* BIST reports a fail bit per SRAM and no fail address.
+* The March C- test writes solid backgrounds (all zeros or all ones), so
+  coupling faults between bits of one word are not tested.
+* During scan shift the SRAM clock gates are open and the macros see random
+  accesses, including accesses next to a change of ``A_BIST_EN``. SRAM
+  contents are undefined after a scan test.
+* The RTL holds immediate assertions, which synthesis must be told to ignore.
+
+Size and power
+==============
+
+* At ``SIG_DEPTH`` 16 the chip has about 35,900 standard cells, about 20%
+  above the first estimate of 30,000. The outline of run r02 was made at
+  ``SIG_DEPTH`` 32 and is fixed again at RTL freeze.
+* The power figures in the specification, and the power grid sized from
+  them, are estimates made before the testbench gave any activity.
+
+Verification
+============
+
+* The Murphi model of the line lockstep leaves out four links, the SRAM
+  pointer wrap, interleaving inside a packet, the rule table, CRC and
+  signature table, the output line timer and window, the link datapath reset,
+  the relock on a record four or more lines old, and more than one fault and
+  one reset per run.
