@@ -2,7 +2,7 @@ SHELL  := /bin/bash
 CONFIG := signoff/urtite_anc.toml
 BUILD  := build
 
-.PHONY: all test ci bench mutants model cases early floorcheck signoff handoff clean
+.PHONY: all test ci bench mutants units model cases early floorcheck signoff handoff clean
 
 all: place
 
@@ -14,6 +14,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# unit benches, each against its own reference
+units:
+	bash tests/unit/run.sh
 
 # model checking, outside CI
 model:

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# unit benches on the RTL, with the kit's cell and SRAM models at run time
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/unit
+mkdir -p "$out"
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+rtl=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if 'pad_ring' not in f and 'urtite_anc' not in f))")
+
+for tool in verilator python3; do
+  command -v $tool >/dev/null || { echo "unit: missing $tool"; exit 1; }
+done
+[ -f "$cells/sg13g2_stdcell.v" ] || { echo "unit: missing kit cell models"; exit 1; }
+
+passed=0
+failed=0
+
+# bench [plusargs], expect PASS or FAIL
+run() {
+  bench=$1
+  expect=$2
+  shift 2
+  work=$out/$bench
+  mkdir -p $work
+  if [ ! -x "$work/obj/V$bench" ]; then
+    if ! timeout 900 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+        -Wno-UNOPTFLAT -Wno-SPECIFYIGN -DFUNCTIONAL --top-module $bench -Mdir $work/obj \
+        $models $rtl tests/unit/$bench.sv > $work.build.log 2>&1; then
+      echo "unit: $bench does not build, see $work.build.log"
+      failed=$((failed + 1))
+      return
+    fi
+  fi
+  timeout 600 $work/obj/V$bench "$@" > $work.$expect.log 2>&1
+  if grep -q "^PASS" $work.$expect.log && ! grep -q "^FAIL\|Assertion failed\|%Error" $work.$expect.log; then
+    seen=PASS
+  else
+    seen=FAIL
+  fi
+  if [ $seen = $expect ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  echo "unit: $bench $* expected $expect, saw $seen"
+}
+
+run cdc_fifo_tb PASS
+run rx_port_tb PASS
+run line_timer_tb PASS
+run tx_port_tb PASS
+run spi_slave_tb PASS
+run reg_file_tb PASS
+run sram_512x32_tb PASS
+run sram_512x32_tb FAIL +bad_access
+run deskew_queue_tb PASS
+run deskew_queue_tb FAIL +bad_release
+run tx_queue_tb PASS
+run tx_queue_tb FAIL +issue_delay=7
+run mbist_tb PASS
+run merger_tb PASS
+run anc_core_tb PASS
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
