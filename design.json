@@ -12,6 +12,11 @@
     "rtl/rx_port.sv",
     "rtl/line_timer.sv",
     "rtl/deskew_queue.sv",
+    "rtl/crc16_ccitt.sv",
+    "rtl/signature_table.sv",
+    "rtl/rule_table.sv",
+    "rtl/cycle_counter.sv",
+    "rtl/event_counter.sv",
     "rtl/merger.sv",
     "rtl/distributor.sv",
     "rtl/tx_queue.sv",
@@ -25,24 +30,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "link_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "urtite_anc_tb",
-    "files": ["tb/urtite_anc_tb.sv"],
+    "files": [
+      "tb/link_driver.sv",
+      "tb/link_monitor.sv",
+      "tb/urtite_anc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load",
+      "+test=idle",
+      "+test=one_link",
+      "+test=dedup",
+      "+test=routing",
+      "+test=errors",
+      "+test=skew",
+      "+test=window",
+      "+test=resets",
+      "+test=registers",
+      "+test=bist",
+      "+test=lost_trs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/anc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_clear_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_clear_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

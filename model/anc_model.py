@@ -1,0 +1,508 @@
+from dataclasses import dataclass, field
+
+BLANK = 0x200
+ONES = 0x3FF
+ZERO = 0x000
+ADF = (ZERO, ONES, ONES)
+TRS_WORDS = 4
+OUT_OFFSET = 8
+SIG_DEPTH = 16
+RULE_COUNT = 64
+PAYLOAD_ID = (0x41, 0x01)
+PAYLOAD_ID_LINK_WORD = 3
+
+LINK_NS = 20.0
+CORE_NS = 8.333
+SKEW_TIMEOUT_RESET = 927
+
+# counter offsets inside a link block at 20h + 16k
+RX_PACKETS = 0
+RX_PARITY_ERRORS = 1
+RX_CHECKSUM_ERRORS = 2
+RX_FORMAT_ERRORS = 3
+RX_DROPPED = 4
+DESKEW_NO_ROOM = 5
+EMPTY_LINES = 6
+TX_NO_ROOM = 7
+TX_HELD_BACK = 8
+TX_COMPLETED = 9
+TX_STALE_LINES = 10
+TRS_LOST = 11
+LINK_COUNTERS = 12
+
+DUPLICATES = 0x10
+TABLE_FULL = 0x11
+RULE_DROPS = 0x12
+
+
+def link_counter(link, offset):
+    return 0x20 + 16 * link + offset
+
+
+# link words
+
+def parity8(value):
+    return bin(value & 0xFF).count("1") & 1
+
+
+def with_parity(value):
+    value &= 0xFF
+    even = parity8(value)
+    return value | (even << 8) | ((even ^ 1) << 9)
+
+
+def parity_ok(word):
+    even = parity8(word)
+    return ((word >> 8) & 1) == even and ((word >> 9) & 1) == (even ^ 1)
+
+
+def checksum(words):
+    total = sum(word & 0x1FF for word in words) & 0x1FF
+    return total | ((((total >> 8) & 1) ^ 1) << 9)
+
+
+def xyz_code(line):
+    # the line number modulo 8 goes into F, V and H with valid protection bits, so output lines can be told apart
+    f = (line >> 2) & 1
+    v = (line >> 1) & 1
+    h = line & 1
+    protection = ((v ^ h) << 3) | ((f ^ h) << 2) | ((f ^ v) << 1) | (f ^ v ^ h)
+    return 0x200 | (f << 8) | (v << 7) | (h << 6) | (protection << 2)
+
+
+def make_packet(did, sdid, user_words):
+    """Packet words from DID to CS, without the ADF."""
+    body = [with_parity(did), with_parity(sdid), with_parity(len(user_words))] + list(user_words)
+    return tuple(body + [checksum(body)])
+
+
+def packet_did(words):
+    return words[0] & 0xFF
+
+
+def packet_sdid(words):
+    return words[1] & 0xFF
+
+
+def packet_dc(words):
+    return words[2] & 0xFF
+
+
+def is_payload_id(words):
+    return (packet_did(words), packet_sdid(words)) == PAYLOAD_ID and packet_dc(words) > PAYLOAD_ID_LINK_WORD
+
+
+def crc16(words):
+    crc = 0xFFFF
+    for word in words:
+        for bit in range(9, -1, -1):
+            feedback = ((crc >> 15) & 1) ^ ((word >> bit) & 1)
+            crc = (crc << 1) & 0xFFFF
+            if feedback:
+                crc ^= 0x1021
+    return crc
+
+
+def signature(words):
+    payload = list(words[2:-1])
+    if is_payload_id(words):
+        # the parity bits 9:8 follow the channel field in bits 7:6, so both are left out
+        payload[1 + PAYLOAD_ID_LINK_WORD] &= 0x3F
+    return (packet_did(words) << 24) | (packet_sdid(words) << 16) | crc16(payload)
+
+
+def transmit_words(words, link):
+    """Packet as transmit port `link` sends it: ST 352 link number, parity and checksum regenerated."""
+    body = list(words[:-1])
+    if is_payload_id(words):
+        index = 3 + PAYLOAD_ID_LINK_WORD
+        body[index] = with_parity((body[index] & 0x3F) | (link << 6))
+    return tuple(body + [checksum(body)])
+
+
+# rule table
+
+def rule_word(did, sdid, mask, dedup=False, sdid_care=True, valid=True):
+    return (int(valid) << 22) | ((did & 0xFF) << 14) | ((sdid & 0xFF) << 6) | (int(sdid_care) << 5) \
+        | ((mask & 0xF) << 1) | int(dedup)
+
+
+class RuleTable:
+    def __init__(self):
+        self.rules = [0] * RULE_COUNT
+        self.default_action = 0x0F
+
+    def copy(self):
+        other = RuleTable()
+        other.rules = list(self.rules)
+        other.default_action = self.default_action
+        return other
+
+    def action(self, did, sdid):
+        for rule in self.rules:
+            if not (rule >> 22) & 1:
+                continue
+            if ((rule >> 14) & 0xFF) != did:
+                continue
+            if (rule >> 5) & 1 and ((rule >> 6) & 0xFF) != sdid:
+                continue
+            return (rule >> 1) & 0xF, bool(rule & 1)
+        return self.default_action & 0xF, bool((self.default_action >> 4) & 1)
+
+
+# receive port
+
+@dataclass
+class ReceivedPacket:
+    link: int
+    words: tuple
+    start: int         # link cycle of the first ADF word
+    end: int           # link cycle of the CS word
+    status: str        # ok, parity, checksum, format
+
+
+@dataclass
+class Trs:
+    link: int
+    time: int          # link cycle of the 3FFh word
+    xyz: int
+
+
+def parse_link(link, words, enabled=lambda time: True):
+    """Receive-port parser: TRS markers and packets with their error class.
+
+    Words are ignored while the link is disabled, and after it is enabled again up to its next TRS.
+    """
+    trs_list = []
+    packets = []
+    count = len(words)
+    time = 0
+    open_packet = None
+    opened = 0
+    armed = False
+
+    while time < count:
+        if not enabled(time):
+            armed = False
+            open_packet = None
+            time += 1
+            continue
+        if words[time] == ONES and time + 3 < count and words[time + 1] == ZERO and words[time + 2] == ZERO:
+            if open_packet is not None:
+                packets.append(ReceivedPacket(link, tuple(open_packet), opened, time, "format"))
+                open_packet = None
+            trs_list.append(Trs(link, time, words[time + 3]))
+            armed = True
+            time += TRS_WORDS
+            continue
+        if not armed:
+            time += 1
+            continue
+
+        if open_packet is None:
+            if tuple(words[time:time + 3]) == ADF:
+                open_packet = []
+                opened = time
+                time += 3
+                continue
+            time += 1
+            continue
+
+        if tuple(words[time:time + 3]) == ADF:
+            packets.append(ReceivedPacket(link, tuple(open_packet), opened, time, "format"))
+            open_packet = []
+            opened = time
+            time += 3
+            continue
+
+        open_packet.append(words[time])
+        if len(open_packet) >= 3 and len(open_packet) == packet_dc(open_packet) + 4:
+            header_ok = all(parity_ok(word) for word in open_packet[:3])
+            if not header_ok:
+                status = "parity"
+            elif open_packet[-1] != checksum(open_packet[:-1]):
+                status = "checksum"
+            else:
+                status = "ok"
+            packets.append(ReceivedPacket(link, tuple(open_packet), opened, time, status))
+            open_packet = None
+        time += 1
+
+    return trs_list, packets
+
+
+# line lockstep, merge and distribution
+
+class Counters:
+    """Counter events with their time in link cycles, and the clears made by register writes."""
+
+    def __init__(self):
+        self.events = []
+        self.clears = {}
+        self.now = 0.0
+
+    def add(self, address, amount=1):
+        self.events.append((self.now, address, amount))
+
+    def clear(self, address, time):
+        self.clears.setdefault(address, []).append(time)
+
+    def value(self, address, until=float("inf")):
+        start = max([t for t in self.clears.get(address, []) if t <= until], default=float("-inf"))
+        total = sum(amount for time, a, amount in self.events if a == address and start <= time < until)
+        return min(total, 0xFFFF)
+
+
+@dataclass
+class Record:
+    link: int
+    number: int
+    open: int
+    close: int
+    packets: list = field(default_factory=list)
+
+
+@dataclass
+class MergedLine:
+    number: int
+    start: float
+    end: float
+    outputs: list
+    entries: int
+
+
+class AmbiguousCase(Exception):
+    pass
+
+
+def entries_of(words):
+    return 1 + (packet_dc(words) + 2) // 3
+
+
+def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeout_at=None, margin=24,
+                restart_times=(), strict=True):
+    """Line lockstep over the four deskew queues, then duplicate removal and rule lookup.
+
+    records holds each link's line records in close order. active(link, time), rules_at(time) and
+    timeout_at(time) give the register state, times in link cycles. At each restart time (a datapath
+    reset ends) the merger takes its expected line from the first record that closes after it.
+    """
+    if timeout_at is None:
+        timeout_at = lambda time: SKEW_TIMEOUT_RESET * CORE_NS / LINK_NS
+    merged = {}
+    heads = [0, 0, 0, 0]
+    restarts = sorted(restart_times) + [float("inf")]
+    restart_index = 0
+    segment_start = float("-inf")
+    free_at = float("-inf")
+    expected = None
+
+    while True:
+        boundary = restarts[restart_index]
+        if expected is None:
+            for link in range(4):
+                while heads[link] < len(records[link]) and records[link][heads[link]].close < segment_start:
+                    heads[link] += 1
+            waiting = [records[link][heads[link]] for link in range(4) if heads[link] < len(records[link])]
+            waiting = [r for r in waiting if active(r.link, r.close) and r.close < boundary]
+            if not waiting:
+                if boundary == float("inf"):
+                    break
+                segment_start = boundary
+                restart_index += 1
+                continue
+            expected = min(waiting, key=lambda r: r.close).number
+
+        heads_now = {}
+        for link in range(4):
+            while heads[link] < len(records[link]) and records[link][heads[link]].number < expected:
+                heads[link] += 1
+            if heads[link] < len(records[link]):
+                heads_now[link] = records[link][heads[link]]
+
+        closes = [r.close for link, r in heads_now.items() if r.number == expected and active(link, r.close)]
+        later = [r.close for link, r in heads_now.items() if r.number > expected and active(link, r.close)]
+        if not closes or min(closes) >= boundary:
+            if later and min(later) < boundary and (not closes or min(later) < min(closes)):
+                expected += 1
+                continue
+            if boundary == float("inf"):
+                break
+            expected = None
+            segment_start = boundary
+            free_at = boundary
+            restart_index += 1
+            continue
+
+        first = min(closes)
+        deadline = first + timeout_at(first)
+        start = max(free_at, first)
+        taken = {}
+        for link in range(4):
+            if not active(link, first):
+                continue
+            record = heads_now.get(link)
+            if record is not None and strict and abs(record.close - deadline) < margin:
+                raise AmbiguousCase(f"link {link} record {record.number} closes {record.close - deadline:+.1f} "
+                                    f"cycles from the time-out of line {expected}")
+            if record is not None and record.close < deadline:
+                start = max(start, record.close)
+                if record.number == expected:
+                    taken[link] = record
+                    heads[link] += 1
+                continue
+            counters.now = deadline
+            counters.add(link_counter(link, EMPTY_LINES))
+            start = max(start, deadline)
+
+        rules = rules_at(start)
+        if strict and any(record.packets for record in taken.values()):
+            finish = start + (sum(entries_of(w) for r in taken.values() for w in r.packets) * 7 / 6 + 80) \
+                * CORE_NS / LINK_NS
+            if rules_at(start - margin) is not rules_at(finish + margin):
+                raise AmbiguousCase(f"the rule table changes while line {expected} is merged")
+        if strict and any(active(link, first - margin) != active(link, deadline + margin) for link in range(4)):
+            raise AmbiguousCase(f"a link is switched while line {expected} waits for its records")
+        counters.now = start
+        outputs = [[], [], [], []]
+        table = []
+        entries = 0
+        for link in range(4):
+            record = taken.get(link)
+            if record is None:
+                continue
+            for words in record.packets:
+                entries += entries_of(words)
+                mask, dedup = rules.action(packet_did(words), packet_sdid(words))
+                if dedup:
+                    key = signature(words)
+                    if key in table:
+                        counters.add(DUPLICATES)
+                        continue
+                    if len(table) >= sig_depth:
+                        counters.add(TABLE_FULL)
+                    else:
+                        table.append(key)
+                if mask == 0:
+                    counters.add(RULE_DROPS)
+                    continue
+                for output in range(4):
+                    if (mask >> output) & 1:
+                        outputs[output].append(words)
+        end = start + (entries * 7 / 6 + 80) * CORE_NS / LINK_NS
+        merged[expected] = MergedLine(expected, start, end, outputs, entries)
+        free_at = end
+        expected += 1
+
+    return merged
+
+
+# output line timer and transmit ports
+
+@dataclass
+class ReferenceLine:
+    start: float
+    xyz: int
+    known: bool         # XYZ of the latest link's own TRS
+    aligned: bool       # starts at that TRS
+    steady: bool        # one normal line after a known start, no flywheel, move or relock
+    measured: float     # line length the timer runs on at this line
+    history: tuple      # the last four measured lengths
+
+
+def line_timer(trs_of, phase, line_count, active, started, blackout, counters):
+    """Reference line starts, which number every TRS and time the output lines.
+
+    trs_of maps (link, line) to the time and XYZ of that link's regular TRS. The reference follows the
+    active link of largest phase that has started. A missing TRS keeps the phase on the measured length.
+    A later link is taken by lengthening one line, an earlier one by shortening successive lines by at
+    most 8 words.
+    """
+    lines = {}
+    measured = None
+    history = ()
+    for line in range(line_count):
+        if line in blackout:
+            measured = None
+            history = ()
+            continue
+        candidates = [link for link in range(4) if started(link, line) and active(link, line)]
+        if not candidates:
+            continue
+        latest = max(candidates, key=lambda link: phase[link])
+        own = trs_of.get((latest, line))
+        previous = lines.get(line - 1)
+        if previous is None:
+            if own is not None:
+                lines[line] = ReferenceLine(own[0], own[1], True, True, False, measured, history)
+            continue
+        if own is None:
+            if measured is None:
+                continue
+            lines[line] = ReferenceLine(previous.start + measured, 0, False, False, False, measured, history)
+            counters.now = lines[line].start
+            counters.add(link_counter(0, TRS_LOST))
+            continue
+        natural = previous.start + (measured if measured is not None else own[0] - previous.start)
+        if own[0] < natural - 1:
+            start = max(own[0], natural - 8)
+            lines[line] = ReferenceLine(start, own[1], True, start == own[0], False, measured, history)
+            continue
+        steady = previous.aligned and measured is not None and abs(own[0] - natural) <= 1
+        if previous.aligned and (steady or measured is None):
+            measured = own[0] - previous.start
+            history = (history + (measured,))[-4:]
+        lines[line] = ReferenceLine(own[0], own[1], True, True, steady, measured, history)
+    return lines
+
+
+@dataclass
+class OutputLine:
+    number: int
+    start: float
+    length: int
+    length_exact: bool
+    window_end: int     # 0 where it is not settled
+    xyz: int
+    xyz_known: bool
+    packets: list = field(default_factory=list)     # per output link, words from DID to CS
+
+
+def transmit(merged, lines, number, counters, late_margin=40):
+    """Output line `number` as the four transmit ports send it."""
+    if number not in lines or number + 1 not in lines:
+        raise AmbiguousCase(f"output line {number} has no reference start")
+    reference = lines[number]
+    following = lines[number + 1]
+    length = following.start - reference.start
+    length_exact = reference.steady and following.steady
+    if len(reference.history) < 4:
+        windows = None
+    else:
+        nominal = min(reference.history) - 2
+        shortening = 0 if length_exact else max(0, reference.start + reference.measured - following.start)
+        window_end = int(nominal - shortening)
+        windows = (window_end, window_end) if length_exact else (window_end - 1, window_end + 1)
+    line = OutputLine(number, reference.start, int(length), length_exact,
+                      windows[0] if windows and windows[0] == windows[1] else 0, reference.xyz, reference.known)
+    source = merged.get(number - 2)
+    if source is not None and source.entries and source.end + late_margin > reference.start + OUT_OFFSET:
+        raise AmbiguousCase(f"line {number - 2} is merged too late for output line {number}")
+    for output in range(4):
+        sent = []
+        position = TRS_WORDS
+        for words in (source.outputs[output] if source else []):
+            size = len(words) + 3
+            if windows is None:
+                raise AmbiguousCase(f"output line {number} carries packets while its window is unsettled")
+            fits = [position + size <= window for window in windows]
+            if fits[0] != fits[1]:
+                raise AmbiguousCase(f"output line {number} link {output}: packet ends at the window edge")
+            if fits[0]:
+                sent.append(transmit_words(words, output))
+                position += size
+            else:
+                counters.now = reference.start
+                counters.add(link_counter(output, TX_HELD_BACK))
+        line.packets.append(sent)
+    return line
