@@ -23,8 +23,11 @@ units:
 model:
 	bash model/murphi/run.sh
 
+# committed cases equal what the generator writes now
 cases:
-	python3 model/make_cases.py --check
+	rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r $(BUILD)/cases tests/cases
 
 # constraints and taps on the placed database
 early: $(BUILD)/flow/place.odb
