@@ -67,3 +67,31 @@ reason = "the 10 pF board load lies above the output pad's Liberty limit (2.1 pF
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops replace plain flops at the floorplan and the chains are stitched after global placement"
+
+# crossings
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["rst_n"]
+reason = "in test mode every reset comes straight from the rst_n pad, so the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.ack_toggle", "u_core.req_toggle", "u_core.link_enable", "u_core.g_deskew[*].u_rx_fifo.rd_bin", "u_core.g_deskew[*].u_rx_fifo.rd_gray", "u_core.g_deskew[*].u_rx_fifo.u_wr_gray_at_rd.d", "u_core.g_txq[*].u_tx_fifo.rd_bin", "u_core.g_txq[*].u_tx_fifo.rd_gray", "u_core.g_txq[*].u_tx_fifo.u_wr_gray_at_rd.d", "u_core.g_event_kind[*].g_event_link[*].u_event_sync.toggle", "u_core.u_line_length_sync.acknowledge", "u_core.u_line_length_sync.request"]
+reason = "Gray pointers of the crossing FIFOs (the binary and Gray registers share their top bit), the SPI request and acknowledge toggles, the event toggles, the line-length handshake and the static link enables, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.g_deskew[*].u_rx_fifo.rd_up", "u_core.g_deskew[*].u_rx_fifo.u_wr_up.q", "u_core.soft_reset_link", "u_core.u_core_datapath_reset.stage2", "u_core.u_link_datapath_reset.stage2"]
+reason = "a datapath reset of either side flushes the crossing FIFOs through their own reset synchronizers, and the link soft reset enters the link domain through one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.req_write", "u_core.req_addr", "u_core.req_wdata", "u_core.rdata", "u_core.u_line_length_sync.held", "u_core.g_deskew[*].u_rx_fifo.g_word[*].word", "u_core.g_txq[*].u_tx_fifo.g_word[*].word"]
+reason = "held stable until the synchronized toggle or Gray pointer that selects them has crossed"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["rst_n"]
+reason = "rst_n also resets the SPI shift state together with spi_cs_n; the SPI has no free-running clock, and the frame's lead time of half a period after spi_cs_n falls covers the release"
