@@ -95,3 +95,9 @@ scheme = "other"
 modes = ["func", "bist"]
 from = ["rst_n"]
 reason = "rst_n also resets the SPI shift state together with spi_cs_n; the SPI has no free-running clock, and the frame's lead time of half a period after spi_cs_n falls covers the release"
+
+# full load: all four links at 720 words a line, each packet to one output
+[power]
+workload = "test=full_load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
