@@ -30,6 +30,8 @@ module line_timer
   logic [LINKS-1:0]       alive;
   logic [LINKS-1:0]       move;
   logic [LINKS-1:0]       candidate;
+  logic [LINKS-1:0][9:0]  link_xyz;
+  logic [LINKS-1:0]       on_next_line;
 
   logic                   ref_valid;
   logic [1:0]             ref_link;
@@ -48,6 +50,7 @@ module line_timer
   logic [10:0]            switch_since;
   logic                   ref_clk;
   logic [7:0]             nearest_number;
+  logic                   borrow_xyz;
 
   logic [3:0][10:0]       history;
   logic [10:0]            length_low;
@@ -73,7 +76,8 @@ module line_timer
 
   // per-link numbering
   for (genvar k = 0; k < LINKS; k++) begin : g_link
-    logic track_clk;
+    logic       track_clk;
+    logic [9:0] last_xyz;
 
     cycle_counter u_since (
       .clk        (link_clk),
@@ -90,6 +94,9 @@ module line_timer
     assign alive[k]       = link_active[k] & steady[k] & (since[k] <= length_high);
     assign candidate[k]   = alive[k] & (ref_link != 2'(k));
 
+    assign link_xyz[k]     = last_xyz;
+    assign on_next_line[k] = number[k] == ref_number + 8'd1;
+
     // a later link must be steady, so that one spurious TRS never moves the timing
     assign move[k] = trs_seen[k] & (ref_valid ? continues[k] & (link_number[k] == ref_number) & (ref_pos != '0) : 1'b1);
 
@@ -103,10 +110,12 @@ module line_timer
     always_ff @(posedge track_clk or negedge link_rst_n) begin
       if (!link_rst_n) begin
         number[k] <= '0;
+        last_xyz  <= '0;
         locked[k] <= 1'b0;
         steady[k] <= 1'b0;
       end else begin
         number[k] <= link_number[k];
+        last_xyz  <= trs_xyz[k];
         locked[k] <= 1'b1;
         steady[k] <= continues[k];
       end
@@ -148,6 +157,9 @@ module line_timer
     end
   end
 
+  // a line that starts without its reference TRS takes the XYZ of the most recent live TRS of that line
+  assign borrow_xyz = (|candidate) & on_next_line[switch_link];
+
   cycle_counter u_ref_pos (
     .clk        (link_clk),
     .rst_n      (link_rst_n),
@@ -183,6 +195,8 @@ module line_timer
     end else if (wrap) begin
       ref_number  <= ref_number + 8'd1;
       ref_waiting <= 1'b1;
+      if (borrow_xyz)
+        ref_xyz <= link_xyz[switch_link];
     end else begin
       if (switch_now)
         ref_link <= switch_link;

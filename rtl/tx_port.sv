@@ -74,6 +74,9 @@ module tx_port
   logic [9:0]  word;
   logic [4:0]  launch_low;
   logic [4:0]  launch_high;
+  logic [4:0]  launch_high_next;
+  logic        start_shown;
+  logic [8:0]  shown_word;
 
   // fifo head
   logic [1:0]  head_tag;
@@ -164,6 +167,8 @@ module tx_port
         end
       end
 
+      // a flush can close the fifo after the falling edge that launched an ADF, so the packet
+      // goes on from that start and is completed with blanking
       LINE_OPEN: begin
         if (head_line_end) begin
           fifo_pop   = 1'b1;
@@ -175,7 +180,7 @@ module tx_port
             stale      = 1'b1;
             state_next = DROP_LINE;
           end
-        end else if (head_header && packet_space) begin
+        end else if ((head_header || start_shown) && packet_space) begin
           if (fits) begin
             fifo_pop    = 1'b1;
             start       = 1'b1;
@@ -320,6 +325,8 @@ module tx_port
   end
 
   // user data count and checksum
+  // the checksum sums the words as launched, so a data word shown just before a flush is counted
+  assign shown_word    = {launch_high_next[3:0], launch_low};
   assign packet_enable = start || (state >= SEND_DID && state <= SEND_FILL);
 
   clock_gate u_packet_gate (
@@ -336,7 +343,7 @@ module tx_port
       checksum  <= 9'd0;
       broken    <= 1'b0;
     end else begin
-      checksum <= checksum + engine_word[8:0];
+      checksum <= checksum + shown_word;
       if (state == SEND_DATA || state == SEND_FILL) begin
         udw_count <= udw_count + 8'd1;
         if (head_data && state == SEND_DATA) begin
@@ -374,18 +381,25 @@ module tx_port
   end
 
   // DDR launch, bits 4:0 while link_clk is high and bits 9:5 while it is low
+  // both halves are taken at the falling edge, because a flush closes the fifo at any time and
+  // halves sampled half a cycle apart could come from two different words
   always_ff @(negedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n)
-      launch_low <= WORD_BLANK[4:0];
-    else
-      launch_low <= word[4:0];
+    if (!link_rst_n) begin
+      launch_low       <= WORD_BLANK[4:0];
+      launch_high_next <= WORD_BLANK[9:5];
+      start_shown      <= 1'b0;
+    end else begin
+      launch_low       <= word[4:0];
+      launch_high_next <= word[9:5];
+      start_shown      <= start;
+    end
   end
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n)
       launch_high <= WORD_BLANK[9:5];
     else
-      launch_high <= word[9:5];
+      launch_high <= launch_high_next;
   end
 
   assign pins = link_clk ? launch_low : launch_high;
