@@ -446,7 +446,10 @@ length, the next start waits for it, and the delay is taken back by
 shortening as given below. This happens on the second output line after a
 reset when lines are 740 cycles long, because the first window is sized from
 the nominal 741. The line number, the XYZ and ``window_end`` of an output
-line are fixed at its start and held for the whole line. Before the first
+line are fixed at its start and held for the whole line. When the reference
+TRS of line m has not arrived by then, the output TRS takes the XYZ of the live
+link with the most recent TRS if that TRS is numbered m, and otherwise repeats
+the previous XYZ. Before the first
 output line after a reset the line number reads FFh and ``window_end`` 0, and
 the transmit links send blanking.
 
@@ -459,6 +462,10 @@ words and a regenerated checksum, then blanking (200h) to the end of the line.
 In the payload identifier it writes its own link number into bits 7:6 of
 user word 3, with bit 8 as the even parity of bits 7:0 and bit 9 its inverse,
 before it regenerates the checksum.
+
+Both halves of an output word are sampled at the falling edge before the cycle
+that shows them, and the regenerated checksum sums the words as launched, so a
+flush that closes the transmit FIFO at any moment never mixes two words.
 
 The port compares the number of the line start at the head of its FIFO with
 m-2. A line up to 127 numbers before m-2 is discarded whole and counted once
