@@ -28,7 +28,7 @@ run() {
   if [ ! -x "$work/obj/V$bench" ]; then
     if ! timeout 900 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         -Wno-UNOPTFLAT -Wno-SPECIFYIGN -DFUNCTIONAL --top-module $bench -Mdir $work/obj \
-        $models $rtl tests/unit/$bench.sv > $work.build.log 2>&1; then
+        $models $rtl tb/link_driver.sv tests/unit/$bench.sv > $work.build.log 2>&1; then
       echo "unit: $bench does not build, see $work.build.log"
       failed=$((failed + 1))
       return
