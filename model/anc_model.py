@@ -403,56 +403,123 @@ def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeou
 class ReferenceLine:
     start: float
     xyz: int
-    known: bool         # XYZ of the latest link's own TRS
+    known: bool         # XYZ of the reference link's own TRS
     aligned: bool       # starts at that TRS
-    steady: bool        # one normal line after a known start, no flywheel, move or relock
-    measured: float     # line length the timer runs on at this line
+    steady: bool        # one normal line after an aligned start, no flywheel, move or relock
+    exact: bool         # start fixed to the cycle by a steady line before it
+    shortening: int     # words taken off this output line, fixed at its start
     history: tuple      # the last four measured lengths
 
 
-def line_timer(trs_of, phase, line_count, active, started, blackout, counters):
+def line_timer(trs_of, continuing, trs_times, line_count, active, blackout, counters):
     """Reference line starts, which number every TRS and time the output lines.
 
-    trs_of maps (link, line) to the time and XYZ of that link's regular TRS. The reference follows the
-    active link of largest phase that has started. A missing TRS keeps the phase on the measured length.
-    A later link is taken by lengthening one line, an earlier one by shortening successive lines by at
-    most 8 words.
+    trs_of maps (link, line) to the time and XYZ of that link's regular TRS, continuing holds the (link, line)
+    whose TRS continues the link's own numbering, and trs_times lists the time of every TRS of each link. The
+    timer locks to the first TRS and moves to a later link only at a continuing TRS of that link, which
+    lengthens the output line in progress. A missing reference TRS keeps the phase on the measured length.
+    After two losses in a row, or at the first check after the reference link is disabled, the timer moves
+    to the live link with the most recent TRS, and from the next line on it shortens each output line by
+    at most 8 words until the output is back in step.
     """
+    line_of = {(link, time): line for (link, line), (time, xyz) in trs_of.items()}
     lines = {}
+    reference = None
+    reference_time = None
     measured = None
     history = ()
+    losses = 0
+
+    def last_trs(link, time):
+        earlier = [t for t in trs_times[link] if t <= time]
+        return earlier[-1] if earlier else None
+
     for line in range(line_count):
         if line in blackout:
+            reference = None
             measured = None
             history = ()
             continue
-        candidates = [link for link in range(4) if started(link, line) and active(link, line)]
-        if not candidates:
-            continue
-        latest = max(candidates, key=lambda link: phase[link])
-        own = trs_of.get((latest, line))
         previous = lines.get(line - 1)
-        if previous is None:
-            if own is not None:
-                lines[line] = ReferenceLine(own[0], own[1], True, True, False, measured, history)
-            continue
-        if own is None:
-            if measured is None:
+
+        # lock, or take up the link that a settled timer would follow by now
+        if reference is None or previous is None:
+            present = [link for link in range(4) if active(link, line) and (link, line) in trs_of]
+            if not present:
+                reference = None
                 continue
-            lines[line] = ReferenceLine(previous.start + measured, 0, False, False, False, measured, history)
-            counters.now = lines[line].start
-            counters.add(link_counter(0, TRS_LOST))
+            settled = [link for link in present if (link, line - 1) in continuing]
+            if settled:
+                reference = max(settled, key=lambda link: trs_of[(link, line)][0])
+            else:
+                reference = min(present, key=lambda link: trs_of[(link, line)][0])
+            reference_time, xyz = trs_of[(reference, line)]
+            losses = 0
+            lines[line] = ReferenceLine(reference_time, xyz, True, True, False, False, 0, history)
             continue
-        natural = previous.start + (measured if measured is not None else own[0] - previous.start)
-        if own[0] < natural - 1:
-            start = max(own[0], natural - 8)
-            lines[line] = ReferenceLine(start, own[1], True, start == own[0], False, measured, history)
-            continue
-        steady = previous.aligned and measured is not None and abs(own[0] - natural) <= 1
-        if previous.aligned and (steady or measured is None):
-            measured = own[0] - previous.start
-            history = (history + (measured,))[-4:]
-        lines[line] = ReferenceLine(own[0], own[1], True, True, steady, measured, history)
+
+        expected = reference_time + measured if measured is not None else None
+        shortest = min(history) if len(history) == 4 else None
+        earliest = previous.start + shortest - previous.shortening if shortest is not None else None
+        own = trs_of.get((reference, line)) if active(reference, line) else None
+        follows = own is not None and ((reference, line) in continuing
+                                       or expected is not None and abs(own[0] - expected) <= 32)
+
+        if follows:
+            natural = previous.start + measured if measured is not None else None
+            if (reference, line) in continuing:
+                measured = own[0] - trs_of[(reference, line - 1)][0]
+                history = (history + (measured,))[-4:]
+            start = own[0] if earliest is None else max(own[0], earliest)
+            steady = start == own[0] and previous.aligned and natural is not None and abs(own[0] - natural) <= 1
+            exact = steady or (previous.exact and shortest is not None)
+            shortening = min(8, max(0, start - own[0]))
+            lines[line] = ReferenceLine(start, own[1], True, start == own[0], steady, exact, shortening, history)
+            reference_time = own[0]
+            losses = 0
+        else:
+            if expected is None:
+                reference = None
+                continue
+            start = expected if earliest is None else max(expected, earliest)
+            exact = previous.exact and shortest is not None
+            shortening = min(8, max(0, start - expected))
+            lines[line] = ReferenceLine(start, 0, False, False, False, exact, shortening, history)
+            reference_time = expected
+
+            # the check 32 cycles after the expected start, once the line has begun
+            check = expected + 32
+            enabled = active(reference, line)
+            if enabled:
+                losses += 1
+                counters.now = check
+                counters.add(link_counter(0, TRS_LOST))
+            if losses >= 2 or not enabled:
+                live = {}
+                for link in range(4):
+                    time = last_trs(link, check)
+                    if link == reference or not active(link, line) or time is None:
+                        continue
+                    number = line_of.get((link, time))
+                    if number is None or (link, number) not in continuing:
+                        continue
+                    if time + measured + 32 < check:
+                        continue
+                    live[link] = (time, number)
+                if live:
+                    reference = max(live, key=lambda link: live[link][0])
+                    time, number = live[reference]
+                    reference_time = time + (line - number) * measured
+                    losses = 0
+
+        # a later link that continues its numbering takes over and lengthens this output line
+        for link in sorted(range(4), key=lambda link: (trs_of.get((link, line), (float("inf"),))[0], link)):
+            if link == reference or (link, line) not in continuing or not active(link, line):
+                continue
+            if trs_of[(link, line)][0] > reference_time:
+                reference = link
+                reference_time = trs_of[(link, line)][0]
+                losses = 0
     return lines
 
 
@@ -475,14 +542,12 @@ def transmit(merged, lines, number, counters, late_margin=40):
     reference = lines[number]
     following = lines[number + 1]
     length = following.start - reference.start
-    length_exact = reference.steady and following.steady
+    length_exact = reference.exact and following.exact
     if len(reference.history) < 4:
         windows = None
     else:
-        nominal = min(reference.history) - 2
-        shortening = 0 if length_exact else max(0, reference.start + reference.measured - following.start)
-        window_end = int(nominal - shortening)
-        windows = (window_end, window_end) if length_exact else (window_end - 1, window_end + 1)
+        window_end = int(min(reference.history) - 2 - reference.shortening)
+        windows = (window_end, window_end) if reference.exact else (window_end - 1, window_end + 1)
     line = OutputLine(number, reference.start, int(length), length_exact,
                       windows[0] if windows and windows[0] == windows[1] else 0, reference.xyz, reference.known)
     source = merged.get(number - 2)

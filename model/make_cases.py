@@ -392,11 +392,17 @@ class Run:
 
         # line timer
         regular = {}
+        continuing = set()
         for link in range(4):
+            previous = None
             for trs in trs_lists[link]:
                 line = self.regular_line(link, trs.time)
                 if line is not None:
                     regular[(link, line)] = (trs.time, trs.xyz)
+                    if previous is not None and self.regular_line(link, previous) == line - 1 and all(
+                            enabled(link, time) and link_running(time) for time in range(previous, trs.time)):
+                        continuing.add((link, line))
+                previous = trs.time
         blackout = set()
         for a, b in link_spans:
             for line in range(self.lines):
@@ -404,13 +410,9 @@ class Run:
                         and self.starts[line] <= b + 2 * max(LINE_LENGTHS):
                     blackout.add(line)
 
-        def started(link, line):
-            last_blackout = max([n for n in blackout if n <= line], default=-1)
-            return any((link, n) in regular for n in range(last_blackout + 1, line + 1))
-
         reference = model.line_timer(
-            regular, self.skews, self.lines, lambda link, line: enabled(link, self.line_start(link, line)),
-            started, blackout, counters)
+            regular, continuing, [[trs.time for trs in trs_list] for trs_list in trs_lists], self.lines,
+            lambda link, line: enabled(link, self.line_start(link, line)), blackout, counters)
         self.reference = reference
 
         # line records

@@ -63,6 +63,7 @@ run tx_queue_tb FAIL +issue_delay=7
 run mbist_tb PASS
 run merger_tb PASS
 run anc_core_tb PASS
+run anc_core_tb FAIL +merge_bound=5
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
