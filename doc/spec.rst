@@ -387,7 +387,11 @@ cycle  stage
 =====  ===========================================================================
 
 A deskew read reaches the transmit SRAM write in 6 cycles, inside the 8 that
-the requirements allow, which leaves two stages spare for timing. The merger
+the requirements allow without contention, which leaves two stages spare for
+timing. A forced transmit read parks the distributor's writes in the transmit
+queue's skid buffer, which delays them by a few cycles (11 in all were seen in
+the core unit bench), and a line end can then overtake its parked last entry,
+so ``LINE_CLEAR`` may read up to that delay below the last SRAM write. The merger
 issues a read only when the input buffer has room for it, counting the
 entries held and the reads in flight, so a stall of the distributor never
 loses an entry.
