@@ -7,6 +7,7 @@ BUILD  := build
 all: place
 
 include flow/flow.mk
+include mk/checks.mk
 
 # function checks from the sources alone
 bench:
@@ -37,13 +38,14 @@ floorcheck: $(BUILD)/flow/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/flow/place.odb
 
 # the set that runs on every landing
-ci: cases mutants place early floorcheck
+ci: cases bench units place early floorcheck
 
 test: ci
 
 # whole sign-off from a clean checkout
 signoff: final
 	signoff run $(CONFIG) --out $(BUILD)/signoff/urtite_anc
+	$(MAKE) own-checks CHECKS_POWER="--spef $(BUILD)/signoff/urtite_anc/parasitics/typ_1p20V_25C.spef"
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

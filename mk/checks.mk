@@ -1,0 +1,20 @@
+# the project's own checks on the final netlist, beside the sign-off command
+CHECKS_ODB ?= $(BUILD)/flow/final.odb
+CHECKS_POWER ?=
+
+.PHONY: own-checks scan-shift reset-check power-check gating-check
+
+own-checks:
+	bash scripts/own_checks.sh $(CHECKS_ODB) $(CHECKS_POWER)
+
+scan-shift:
+	python3 -B scripts/scan_shift.py $(CHECKS_ODB)
+
+reset-check:
+	python3 -B scripts/reset_check.py
+
+power-check:
+	python3 -B scripts/power_ratios.py $(CHECKS_ODB) $(CHECKS_POWER)
+
+gating-check:
+	openroad -python -exit scripts/gated_flops.py $(CHECKS_ODB)
