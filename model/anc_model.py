@@ -138,6 +138,9 @@ class RuleTable:
         other.default_action = self.default_action
         return other
 
+    def effective(self):
+        return tuple((index, rule) for index, rule in enumerate(self.rules) if (rule >> 22) & 1), self.default_action
+
     def action(self, did, sdid):
         for rule in self.rules:
             if not (rule >> 22) & 1:
@@ -359,7 +362,7 @@ def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeou
         if strict and any(record.packets for record in taken.values()):
             finish = start + (sum(entries_of(w) for r in taken.values() for w in r.packets) * 7 / 6 + 80) \
                 * CORE_NS / LINK_NS
-            if rules_at(start - margin) is not rules_at(finish + margin):
+            if rules_at(start - margin).effective() != rules_at(finish + margin).effective():
                 raise AmbiguousCase(f"the rule table changes while line {expected} is merged")
         if strict and any(active(link, first - margin) != active(link, deadline + margin) for link in range(4)):
             raise AmbiguousCase(f"a link is switched while line {expected} waits for its records")
@@ -533,6 +536,22 @@ class OutputLine:
     xyz: int
     xyz_known: bool
     packets: list = field(default_factory=list)     # per output link, words from DID to CS
+
+
+def stale_lines(merged, lines, counters, margin=40):
+    """A line that reaches the transmit ports after output line n+3 has started is discarded and counted."""
+    for number, line in merged.items():
+        following = lines.get(number + 3)
+        if following is None:
+            continue
+        late = line.end - (following.start + OUT_OFFSET)
+        if abs(late) < margin:
+            raise AmbiguousCase(f"line {number} reaches the transmit ports {late:+.0f} cycles from the start of "
+                                f"output line {number + 3}")
+        if late > 0:
+            counters.now = line.end
+            for output in range(4):
+                counters.add(link_counter(output, TX_STALE_LINES))
 
 
 def transmit(merged, lines, number, counters, late_margin=40):

@@ -452,6 +452,7 @@ class Run:
                     self.dont_care.add(number)
 
         # transmit ports
+        model.stale_lines(self.merged, reference, counters)
         self.outputs = {}
         for number in self.checked_lines():
             if number not in reference or number + 1 not in reference:
@@ -553,8 +554,12 @@ class Run:
 
     def script_words(self):
         words = [op(SC_TIMEOUT, self.total + 2000)]
+        bist_start = None
         for entry, start, end in self.timed:
             kind = entry[0]
+            if bist_start is None and (kind == "bist_pin" and entry[1] or kind == "write" and entry[1] == REG_BIST
+                                       and entry[2] & 1):
+                bist_start = end
             if kind == "wait":
                 words.append(op(SC_WAIT, entry[1]))
             elif kind == "write":
@@ -584,7 +589,10 @@ class Run:
             elif kind == "mark":
                 words.append(op(SC_MARK, MARKS[entry[1]]))
             elif kind == "wait_done":
-                words.append(op(SC_WAIT_DONE, entry[1]))
+                # the bench times the run from the fall of bist_done it sees, after the script ops since the start
+                shortest = BIST_CYCLES * model.CORE_NS / model.LINK_NS - ns_to_cycle(start) + ns_to_cycle(bist_start)
+                words += [op(SC_WAIT_DONE, entry[1]), int(shortest) - 20]
+                bist_start = None
             else:
                 raise ValueError(f"{self.name}: unknown script entry {entry}")
         words.append(op(SC_END, 0))
@@ -625,6 +633,17 @@ def load_line(run, link, line, sizes=(173, 173, 173, 173)):
         run.add(link, line, run.packet(0x50 + output, line & 0xFF, size))
 
 
+def rule_sweep(run, rows):
+    """Rows get distinct words with the valid bit clear, so a write that reaches another row shows on read-back."""
+    words = {index: (0x15A5A5 ^ (index * 0x10204) ^ (index << 16)) & 0x3FFFFF for index in rows}
+    for index in rows:
+        run.spi_write(REG_RULE + index, words[index])
+    words[rows[0]] ^= 0x3FFFFF
+    run.spi_write(REG_RULE + rows[0], words[rows[0]])
+    for index in rows:
+        run.spi_read(REG_RULE + index, words[index])
+
+
 def finish(run, line, extra=()):
     run.at(line)
     run.check_counters(extra)
@@ -655,14 +674,31 @@ def full_load():
 
 
 def idle():
-    run = Run("idle", lines=16, skews=(0, 15, 30, 45), seed=12)
+    run = Run("idle", lines=20, skews=(0, 15, 30, 45), seed=12)
     start_up(run)
     run.at(7, link=3)
     run.mark("window_start")
     run.at(11, link=3)
     run.mark("window_end")
-    run.segments = [(6, 11)]
-    run.check_counters(per_link(model.RX_PACKETS, model.EMPTY_LINES) + [model.link_counter(0, model.TRS_LOST)])
+
+    # five spurious TRS in one line use up the line records of one link after another
+    run.spi_write(REG_IRQ_ENABLE, 0x04)
+    run.spi_write(REG_IRQ_STATUS, 0x04)
+    run.spi_read(REG_IRQ_STATUS, 0x00, 0x04)
+    run.ops.append(("pins", PIN_IRQ_N, PIN_IRQ_N))
+    for link in range(4):
+        line = 12 + link
+        for offset in range(100, 250, 30):
+            run.spurious.append((link, line, offset))
+        run.at(line, 0.6, link=link)
+        run.ops.append(("pins", 0, PIN_IRQ_N))
+        run.spi_read(REG_IRQ_STATUS, 0x04, 0x04)
+        run.spi_write(REG_IRQ_STATUS, 0x04)
+        run.spi_read(REG_IRQ_STATUS, 0x00, 0x04)
+        run.ops.append(("pins", PIN_IRQ_N, PIN_IRQ_N))
+    run.spi_write(REG_IRQ_ENABLE, 0x00)
+    run.segments = [(6, 18)]
+    finish(run, 18, per_link(model.RX_PACKETS, model.EMPTY_LINES) + [model.link_counter(0, model.TRS_LOST)])
     return run
 
 
@@ -688,12 +724,48 @@ def payload_id(link, byte3=0x00):
     return model.make_packet(0x41, 0x01, [model.with_parity(b) for b in (0x89, 0x0A, byte3, (link << 6) | 0x01)])
 
 
+def crc_flips(count):
+    """For each CRC bit, the change of user words (data bits with their parity) that flips that bit alone."""
+    base = [model.with_parity(0)] * count
+    reference = model.crc16([model.with_parity(count)] + base)
+    columns = []
+    for index in range(count):
+        for bit in range(8):
+            changed = list(base)
+            changed[index] = model.with_parity(1 << bit)
+            flip = [a ^ b for a, b in zip(base, changed)]
+            columns.append((model.crc16([model.with_parity(count)] + changed) ^ reference, flip))
+    rows = []
+    for crc, flip in columns:
+        for pivot, pivot_flip in rows:
+            if crc ^ pivot < crc:
+                crc ^= pivot
+                flip = [a ^ b for a, b in zip(flip, pivot_flip)]
+        if crc:
+            rows.append((crc, flip))
+            rows.sort(reverse=True)
+    flips = {}
+    for bit in range(16):
+        target = 1 << bit
+        flip = [0] * count
+        for pivot, pivot_flip in rows:
+            if target ^ pivot < target:
+                target ^= pivot
+                flip = [a ^ b for a, b in zip(flip, pivot_flip)]
+        if target:
+            raise ValueError(f"no change of {count} user words flips CRC bit {bit} alone")
+        flips[bit] = flip
+    return flips
+
+
 def dedup():
-    run = Run("dedup", lines=20, skews=(0, 20, 40, 60), seed=14)
+    run = Run("dedup", lines=26, skews=(0, 20, 40, 60), seed=14)
     rules = {index: model.rule_word(0x30 + index, 0, 1 << index, sdid_care=False) for index in range(4)}
     rules[4] = model.rule_word(0x60, 0x60, 0xF, dedup=True)
     rules[5] = model.rule_word(0x41, 0x01, 0xF, dedup=True)
     rules[6] = model.rule_word(0x52, 0, 0x1, dedup=True, sdid_care=False)
+    rules[7] = model.rule_word(0x46, 0, 0x0, dedup=True, sdid_care=False)
+    rules[8] = model.rule_word(0x42, 0, 0x0, dedup=True, sdid_care=False)
     start_up(run, rules, default=0x14)
 
     # same timecode after 32 fillers, payload identifiers differing in the channel field only
@@ -727,8 +799,41 @@ def dedup():
             run.add(link, 10, unmatched)
     run.add(3, 10, run.packet(0x70, 0x02, 5))
 
-    run.segments = [(6, 14)]
-    finish(run, 14, [model.RULE_DROPS])
+    # pairs that differ in one DID or SDID bit, each bit set first and then clear, and the other way round,
+    # with the first of each pair on link 0 and the second on link 1
+    did, sdid = 0x45, 0x2A
+    for line, field, set_first in ((11, 0, True), (12, 0, False), (13, 1, True), (14, 1, False)):
+        for bit in range(8):
+            payload = run.user_words(2)
+            pair = []
+            for value in (True, False) if set_first else (False, True):
+                fields = [did, sdid]
+                fields[field] = fields[field] | (1 << bit) if value else fields[field] & ~(1 << bit)
+                pair.append(model.make_packet(fields[0], fields[1], payload))
+            run.add(0, line, pair[0])
+            run.add(1, line, pair[1])
+
+    # pairs whose CRCs differ in one bit, in both orders
+    flips = crc_flips(3)
+    for line, set_first in ((15, True), (16, False), (17, True), (18, False)):
+        for bit in range(8) if line < 17 else range(8, 16):
+            payload = run.user_words(3)
+            other = [word ^ flip for word, flip in zip(payload, flips[bit])]
+            if bool((model.crc16([model.with_parity(3)] + payload) >> bit) & 1) != set_first:
+                payload, other = other, payload
+            run.add(0, line, model.make_packet(did, sdid, payload))
+            run.add(1, line, model.make_packet(did, sdid, other))
+
+    # a full table of dropped packets, each followed by one that differs in DID bit 2 alone, in both orders, so
+    # that every table entry is compared in that bit
+    for line, first, second in ((19, 0x46, 0x42), (20, 0x42, 0x46)):
+        for index in range(model.SIG_DEPTH):
+            run.add(0, line, model.make_packet(first, index, [model.with_parity(line)]))
+        for index in range(model.SIG_DEPTH):
+            run.add(1, line, model.make_packet(second, index, [model.with_parity(line)]))
+
+    run.segments = [(6, 24)]
+    finish(run, 24, [model.RULE_DROPS])
     return run
 
 
@@ -781,6 +886,7 @@ def corrupt_checksum(body):
 def errors():
     run = Run("errors", lines=20, skews=(0, 25, 50, 75), seed=16)
     start_up(run)
+    rule_sweep(run, list(range(0, 18)))
     faults = [None, corrupt_word(0), None, corrupt_word(1), corrupt_checksum, corrupt_word(2), None]
     for line in range(6, 10):
         for link in range(4):
@@ -813,6 +919,7 @@ def skew():
     for line in range(10, 13):
         run.silent.add((0, line))
     start_up(run, one_output_rules())
+    rule_sweep(run, list(range(18, 50)))
     for line in range(6, 16):
         for link in range(4):
             if (link, line) not in run.silent:
@@ -835,8 +942,16 @@ def window():
         for _ in range(4):
             run.add(0, line, run.packet(0x50, line, 173))
         run.add(1, line, run.packet(0x50, 0x99, size))
-    run.segments = [(6, 14)]
-    finish(run, 14, per_link(model.TX_HELD_BACK, model.TX_NO_ROOM))
+
+    # one word more on every other output
+    for output in range(1, 4):
+        line = 10 + output
+        for _ in range(4):
+            run.add(0, line, run.packet(0x50 + output, line, 173))
+        run.add(1, line, run.packet(0x50 + output, 0x99, 8))
+    rule_sweep(run, list(range(50, 64)))
+    run.segments = [(6, 16)]
+    finish(run, 16, per_link(model.TX_HELD_BACK, model.TX_NO_ROOM))
     return run
 
 
