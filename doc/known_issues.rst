@@ -175,3 +175,29 @@ Verification
   signature table, the output line timer and window, the link datapath reset,
   the relock on a record four or more lines old, and more than one fault and
   one reset per run.
+* The skew timeout register allows up to 4,095 cycles, more than two lines.
+  What happens when line n+2 closes while line n still waits is not
+  specified, so no test drives stale lines through such a timeout.
+
+Mutants the testbench does not catch
+====================================
+
+These survived the last mutant check (23 of 30 drawn mutants caught, 17 of
+20 in control logic).
+
+* An inverted bit of the payload CRC gives every packet of one length the same
+  error, so true duplicates still match. Two packets of different lengths built
+  to collide would show it.
+* The count of stale transmit lines on link 3 needs two stale lines after the
+  counters are cleared, which only a skew timeout above two lines produces.
+* The deskew queue's header test during a discarded packet, and the receive
+  port's pending rewind, only matter when a header arrives while a dropped
+  packet is still open. No test reaches that, and no proof shows it cannot
+  be reached.
+* The SRAM wrapper's read flag without its reset, and a transmit queue's clock
+  gate held open, change only hidden pins or extra clock pulses.
+* The transmit queue's skid drain needs a forced read to meet the last write of
+  a line with no later write, which no run arranges.
+* Bit 13 of the held-back counter needs more than 8,192 held-back packets,
+  which takes longer than the bench's time budget.
+* A change of the transmit port's event spacing shows at no pin in the runs.
