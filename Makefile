@@ -14,7 +14,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
 # unit benches, each against its own reference
 units:
@@ -38,7 +38,7 @@ floorcheck: $(BUILD)/flow/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/flow/place.odb
 
 # the set that runs on every landing
-ci: cases bench units place early floorcheck
+ci: cases mutants units place early floorcheck
 
 test: ci
 

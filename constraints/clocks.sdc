@@ -24,6 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# fanout limit of the cell library, stated here so that design repair keeps to it
+set_max_fanout 8 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -19,6 +19,21 @@ proc read_libs {} {
   read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
 }
 
+proc read_corner_libs {{corners {slow fast}}} {
+  global platform sram sram_master
+  set views [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+      $sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+      $sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $views $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc load_stage {odb} {
   global build
   read_libs

@@ -55,6 +55,17 @@ $(eval $(call flow_stamp,scan,flow/stitch_scan.py flow/common.tcl,$(FLOW_BUILD)/
 $(eval $(call flow_stamp,repair,flow/repair.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_2_scan.odb))
 $(eval $(call flow_stamp,units,flow/report_units.py,$(FLOW_BUILD)/3_3_repair.odb))
 $(foreach mode,$(FLOW_MODES),$(eval $(call flow_stamp,timing_$(mode),flow/report_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb)))
+$(eval $(call flow_stamp,cts,flow/clock_tree.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb))
+$(eval $(call flow_stamp,repair_func,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_cts.odb))
+$(eval $(call flow_stamp,repair_scan,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_2_func.odb))
+$(eval $(call flow_stamp,repair_bist,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_3_scan.odb))
+$(foreach corner,slow fast,$(eval $(call flow_stamp,clocks_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_5_tx.odb)))
+$(foreach corner,slow fast,$(eval $(call flow_stamp,clocks_final_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/final.odb)))
+$(eval $(call flow_stamp,tx,flow/balance_tx.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_4_bist.odb))
+$(eval $(call flow_stamp,grt,flow/global_route.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_5_tx.odb))
+$(eval $(call flow_stamp,route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/5_1_grt.odb))
+$(eval $(call flow_stamp,fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/5_2_route.odb))
+$(eval $(call flow_stamp,gds,flow/gds.py,$(FLOW_BUILD)/final.odb))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha
 	$(call flow_run,1_synth,yosys -c flow/synth.tcl)
@@ -89,13 +100,63 @@ $(FLOW_BUILD)/reports/3_timing_%.rpt: $(FLOW_BUILD)/stamps/timing_%.sha
 	@if grep -E "^\[WARNING STA-" $(FLOW_BUILD)/logs/3_4_timing_$*.log; then \
 	  rm -f $@; echo "flow: constraints of mode $* do not hold, see $(FLOW_BUILD)/logs/3_4_timing_$*.log"; exit 1; fi
 
+# clock trees, then timing repair in one session for each mode
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/stamps/cts.sha
+	$(call flow_run,4_1_cts,$(OPENROAD) flow/clock_tree.tcl)
+
+$(FLOW_BUILD)/4_2_func.odb: $(FLOW_BUILD)/stamps/repair_func.sha
+	$(call flow_run,4_2_func,env MODE=func STAGE_IN=4_1_cts.odb STAGE_OUT=4_2_func.odb $(OPENROAD) flow/repair_timing.tcl)
+
+$(FLOW_BUILD)/4_3_scan.odb: $(FLOW_BUILD)/stamps/repair_scan.sha
+	$(call flow_run,4_3_scan,env MODE=scan STAGE_IN=4_2_func.odb STAGE_OUT=4_3_scan.odb $(OPENROAD) flow/repair_timing.tcl)
+
+$(FLOW_BUILD)/4_4_bist.odb: $(FLOW_BUILD)/stamps/repair_bist.sha
+	$(call flow_run,4_4_bist,env MODE=bist STAGE_IN=4_3_scan.odb STAGE_OUT=4_4_bist.odb $(OPENROAD) flow/repair_timing.tcl)
+
+# transmit selects behind delay cells, for hold against tx_clk
+$(FLOW_BUILD)/4_5_tx.odb: $(FLOW_BUILD)/stamps/tx.sha
+	$(call flow_run,4_5_tx,$(OPENROAD) flow/balance_tx.tcl)
+
+# insertion delay and skew of each tree
+$(FLOW_BUILD)/reports/clocks_4_5_tx_%.txt: $(FLOW_BUILD)/stamps/clocks_%.sha
+	$(call flow_run,4_6_clocks_$*,env CORNER=$* STAGE=4_5_tx $(OPENROAD) flow/report_clocks.tcl)
+
+$(FLOW_BUILD)/reports/clocks_final_%.txt: $(FLOW_BUILD)/stamps/clocks_final_%.sha
+	$(call flow_run,6_clocks_$*,env CORNER=$* STAGE=final $(OPENROAD) flow/report_clocks.tcl)
+
+# global route with SRAM and antenna diodes, detailed route and fill
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/grt.sha
+	$(call flow_run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/route.sha
+	$(call flow_run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/fill.sha
+	$(call flow_run,5_3_fill,$(OPENROAD) flow/fill.tcl)
+
+# layout with cells, SRAMs, pads, seal ring and fill
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha
+	$(call flow_run,6_gds,env LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_GDS=$(FLOW_BUILD)/final.gds \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/gds.py)
+
 # a picture of the placed design
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/layout_image.py
 	@echo "read_db $(FLOW_BUILD)/place.odb; write_def $(FLOW_BUILD)/place.def" > $(FLOW_BUILD)/write_def.tcl
 	$(call flow_run,3_5_def,$(OPENROAD) $(FLOW_BUILD)/write_def.tcl)
 	$(call flow_run,3_5_image,env LAYOUT_DEF=$(FLOW_BUILD)/place.def LAYOUT_PNG=$(FLOW_BUILD)/place.png klayout -zz -r flow/layout_image.py)
 
-.PHONY: flow-force synth floorplan pads macros grid gplace scan repair timing place layout-image
+# timing of the routed chip, one mode and corner a session
+FLOW_CORNERS := slow fast
+FINAL_TIMING := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/reports/6_timing_$(mode)_$(corner).txt))
+$(FLOW_BUILD)/reports/6_timing_%.txt: $(FLOW_BUILD)/final.odb flow/report_final.tcl $(FLOW_SDC)
+	$(call flow_run,6_timing_$*,env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report_final.tcl)
+
+# a picture of the routed chip
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/layout_image.py
+	$(call flow_run,6_image,env LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PNG=$(FLOW_BUILD)/final.png klayout -zz -r flow/layout_image.py)
+
+.PHONY: flow-force synth floorplan pads macros grid gplace scan repair timing place layout-image \
+  cts clocks grt route gds final final-image final-timing
 flow-force:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -109,6 +170,15 @@ repair: $(FLOW_BUILD)/3_3_repair.odb
 timing: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/3_timing_$(mode).rpt)
 place: $(FLOW_BUILD)/place.odb
 layout-image: $(FLOW_BUILD)/place.png
+cts: $(FLOW_BUILD)/4_4_bist.odb
+clocks: $(FLOW_BUILD)/reports/clocks_4_5_tx_slow.txt $(FLOW_BUILD)/reports/clocks_4_5_tx_fast.txt
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+gds: $(FLOW_BUILD)/final.gds
+final-image: $(FLOW_BUILD)/final.png
+final-timing: $(FINAL_TIMING)
+final: place clocks $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds \
+  $(FLOW_BUILD)/reports/clocks_final_slow.txt $(FLOW_BUILD)/reports/clocks_final_fast.txt
 
 # the placed database for the checks, once every mode's constraints hold on it
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/3_3_repair.odb $(FLOW_BUILD)/reports/units.txt $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/3_timing_$(mode).rpt)

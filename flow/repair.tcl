@@ -4,12 +4,37 @@ load_stage 3_2_scan.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# output pad drivers
+# A pad's c2p input carries about 0.2 pF, which a small gate drives with a 3 ns slew that slows
+# the pad by another 3 ns. Each output pad but tx_clk, which the clock tree drives, gets a strong
+# buffer at the core edge beside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadOut16mA" || [$inst getName] eq "u_pad_ring.u_pad_tx_clk"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+  set pin [get_pins [$inst getName]/c2p]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name pad_driver -net_name pad_driver_net
+}
+
 # Slew, capacitance and fanout repair on placement parasitics, once with each set of held inputs,
 # because repair passes over nets held constant, and the scan enable is held in every mode but scan.
 read_sdc constraints/scan.sdc
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+repair_design
+
+# test_mode and bist_en are held in every mode, so the passes above skip their nets, which then
+# reach 3.4 ns of slew at the slow corner. A last pass with them released repairs those nets.
+unset_case_analysis [get_ports {test_mode scan_en bist_en}]
 estimate_parasitics -placement
 repair_design
 

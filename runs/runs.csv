@@ -8,3 +8,13 @@ r04,global placement,func,slow_1p08V_125C,,,,,,,,inclusive regions for register 
 r05,global placement,func,slow_1p08V_125C,-4.854,-76.062,-0.540,0.0995,,949109,53.5,register paths -0.415 ns; 20 transmit ports read with an ideal tx_clk
 r05,global placement,scan,slow_1p08V_125C,0.129,0.000,-0.540,0.0995,,949109,53.5,passed
 r05,global placement,bist,slow_1p08V_125C,-4.854,-76.062,-0.540,0.0995,,949109,53.5,as func
+r06,clock tree,func,slow+fast,0.090,0.000,0.080,,,,,timing repair crashed with both corners until the transmit ports were left out; transmit hold at fast -0.25 ns until the launch-register hold check was made false
+r06,clock tree,scan,slow+fast,1.400,0.000,0.080,,,,,1096 hold buffers on shift paths
+r06,clock tree,bist,slow+fast,0.060,0.000,0.080,,,,,passed
+r07,global route,func,slow+fast,,,,105,,,,failed: 105 overflow after 50 rounds with adjustments 0.65/0.5/0.15/0.15
+r07,global route,func,slow+fast,-0.460,-0.460,-0.010,0,,,,adjustments 0.4/0.3/0.1/0.1; repair from -2.15 ns; 150 hold buffers
+r08,sign-off,func,slow_1p08V_125C,-0.865,-3.604,,0,371,1736975,60.0,setup miss at the deskew unit gate; electrical and clock-slew misses; drc density and fill-to-seal-ring markers
+r08,sign-off,func,typ_1p20V_25C,,,-0.056,0,371,1736975,60.0,transmit output hold
+r08,sign-off,func,fast_1p32V_m40C,,,-0.177,0,371,1736975,60.0,transmit output hold; -0.035 ns in the receive FIFO
+r08,sign-off,scan,slow_1p08V_125C,,,-1.651,0,371,1736975,60.0,hold from rx0_data[1] into chain 1
+r08,sign-off,bist,slow_1p08V_125C,-0.865,-3.604,,0,371,1736975,60.0,as func

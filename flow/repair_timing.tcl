@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# One session for each mode, because the constraints of a mode cannot be taken back once read.
+# Both corners are loaded, so that setup is repaired at slow and hold at slow and fast together.
+set mode $::env(MODE)
+read_corner_libs
+read_db $build/$::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# With both corners loaded the forwarded clock's latency mixes them, which shows the transmit pins
+# about 3 ns short of setup, and repair_timing then crashes on their clock-as-data paths. These
+# ports are left out here and checked one corner at a time after the repair.
+set_false_path -to [get_ports {tx*_data* tx_clk}]
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+# The scan mode is repaired for hold only, since its 40 ns period leaves setup far from binding.
+# Setup repair after the scan session keeps every buffer, as the hold buffers on the shift paths
+# look idle to a mode that holds scan_en at 0 and were removed by the bist session otherwise.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 10
+} elseif {$mode eq "bist"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+
+# Slew, capacitance and fanout after the tree and the hold buffers, which drove long SRAM input
+# nets with slews of 2 ns at the slow corner against the SRAM's 0.6 ns limit.
+repair_design
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,94 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# One corner a session, as a forwarded clock's latency mixes corners when several are loaded.
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+read_corner_libs $corner
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[string match *route* $stage] || $stage eq "final"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Latency of the edge that a clock pin samples on. A register behind an inverted clock samples
+# on the source's falling edge, so half a period is taken off its arrival.
+proc latency {pin period} {
+  set rise [get_property $pin arrival_max_rise]
+  if {$rise eq "" || $rise > 1e20} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  if {$rise > [get_property $pin arrival_max_fall]} {
+    set rise [expr {$rise - $period / 2.0}]
+  }
+  return $rise
+}
+
+proc summary {name pins period} {
+  if {![llength $pins]} {
+    error "no clock pins in group $name"
+  }
+  set values [lmap pin $pins {latency $pin $period}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# registers at the end of input paths and at the start of output paths
+proc port_registers {clock} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell]} {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name==CLK"]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $cell]} {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name==CLK"]
+    }
+  }
+  set registers [all_registers -clock $clock -clock_pins]
+  lmap pin [lsort -unique [lmap pin $pins {get_full_name $pin}]] {
+    expr {[lsearch -exact [lmap register $registers {get_full_name $register}] $pin] >= 0 ? [get_pins $pin] : [continue]}
+  }
+}
+
+set report [open $build/reports/clocks_${stage}_$corner.txt w]
+puts $report "clock latency at the $corner corner, stage $stage, in ns"
+puts $report [format "%-34s %6s %8s %8s %8s %8s" group pins min mean max skew]
+foreach clock {core_clk link_clk spi_sclk} {
+  set period [get_property [get_clocks $clock] period]
+  puts $report [summary "$clock registers" [all_registers -clock $clock -clock_pins] $period]
+  set ports [port_registers $clock]
+  if {[llength $ports]} {
+    puts $report [summary "$clock port registers" $ports $period]
+  }
+}
+
+# SRAM clocks against the registers that capture their read data
+set period [get_property [get_clocks core_clk] period]
+puts $report [summary "SRAM clock pins" [get_pins */A_CLK] $period]
+set capture {}
+foreach pin [get_pins */A_DOUT*] {
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter direction==input] {
+    set cell [get_cells -of_objects $load]
+    lappend capture {*}[get_pins -quiet -of_objects $cell -filter "name==CLK"]
+  }
+}
+puts $report [summary "SRAM read data registers" $capture $period]
+
+# forwarded clock and the transmit launch registers
+set period [get_property [get_clocks link_clk] period]
+puts $report [summary "tx_clk pad input" [get_pins u_pad_ring.u_pad_tx_clk/c2p] $period]
+puts $report [summary "transmit launch registers" [get_pins -quiet *u_tx_port.launch_*/CLK] $period]
+puts $report [summary "receive capture registers" [get_pins -quiet *u_rx_port.*_half*/CLK] $period]
+close $report
+
+report_clock_skew
+report_clock_latency
