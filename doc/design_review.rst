@@ -121,8 +121,9 @@ merger was written, each for a rule that the design now holds. Runs named
      - Parallel BIST on eight SRAMs at 120 MHz draws about 3.7 times the
        full-load SRAM power, and no drop check covers that mode.
      - medium
-     - BIST runs two SRAMs at a time, one in each strip, in four passes, so it
-       draws no more SRAM power than full load.
+     - BIST runs one SRAM at a time in eight passes, so it draws the access
+       power of a single SRAM, which is below the full-load SRAM power. Two at
+       a time would draw about 1.6 times the full-load SRAM power.
      - ``test=bist``, and the script that compares the SRAM power of the BIST
        run with the full-load run on the final netlist
    * - R12

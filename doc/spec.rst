@@ -613,14 +613,15 @@ pass the clock while ``scan_en`` is high, and every reset comes straight from
 ``rst_n`` in test mode. The scan constraints leave ``scan_en`` free, so shift
 and capture paths are both timed.
 
-Memory BIST runs March C- (10N) at 120 MHz over all eight SRAMs, two at a
-time (SRAM k and 4+k, one in each strip), in four passes of 5,120 cycles
-(171 us in all). Eight SRAMs at once would draw about 3.7 times the full-load
-SRAM power, which the grid is not sized for. A run starts on a rising edge of
-``bist_en`` or on a write of 1 to ``BIST[0]``, and a start while a run is in
-progress is ignored. Results show on ``bist_done`` and ``bist_fail`` and in
-``BIST`` with one fail bit per SRAM (0 to 3 for the deskew queues, 4 to 7 for
-the transmit queues). The SRAM datasheet forbids any access in the cycle
+Memory BIST runs March C- (10N) at 120 MHz over all eight SRAMs, one at a
+time in index order, in eight passes of 5,120 cycles (341 us in all). A pass
+accesses its SRAM in every cycle, so BIST draws the access power of a single
+SRAM, which stays below the SRAM power at full load. Two SRAMs at a time would
+already exceed it, and the grid is sized for full load. A run starts on a
+rising edge of ``bist_en`` or on a write of 1 to ``BIST[0]``, and a start while
+a run is in progress is ignored. Results show on ``bist_done`` and
+``bist_fail`` and in ``BIST`` with one fail bit per SRAM (0 to 3 for the deskew
+queues, 4 to 7 for the transmit queues). The SRAM datasheet forbids any access in the cycle
 before and after ``A_BIST_EN`` changes, so the SRAM wrapper keeps one idle
 edge, with ``A_MEN`` and ``A_BIST_MEN`` low, on each side of every change,
 and an assertion in the wrapper checks it.
@@ -632,13 +633,43 @@ Clock gating
 ------------
 
 Clock gates come in two levels. A coarse gate per unit stops the merger, the
-distributor, each queue controller and the packet path of each receive and
-transmit port. Fine gates cover register groups such as table rows, FIFO
-words, counters and pipeline registers. At least 85% of flops sit behind a
-gate. The DDR capture and launch registers, the TRS detectors and the
-synchronizers stay ungated, because the line markers never stop. Coarse gates
-sit below the first level of each clock tree, not at its root. An SRAM is
-selected and clocked only for an access.
+distributor, the rule table, each queue controller, the register file, the
+BIST controller and the packet path of each receive and transmit port. Fine
+gates cover register groups such as table rows, FIFO words, counters and
+pipeline registers, and they are clocked from their unit's coarse gate. At
+least 85% of flops sit behind a gate. The DDR capture and launch registers,
+the TRS detectors and the synchronizers stay ungated, because the line markers
+never stop. Coarse gates sit below the first level of each clock tree, not at
+its root. An SRAM is selected and clocked only for an access.
+
+A coarse enable is the OR of the fine enables below it and of the conditions
+under which the unit's other registers can change, so gating never moves a
+register update by a cycle. No coarse enable is registered. The gates of the
+merger's four input buffer slots are the exception and sit on ``core_clk``
+directly, because the rule lookup starts at the head slot and its launch clock
+cannot take the insertion delay of a second gate.
+
+==================  ==========================================================
+unit                coarse gate open while
+==================  ==========================================================
+``deskew_queue``    a receive FIFO word, an SRAM write, a merger read or a
+                    line release is pending
+``merger``          a line record is held or closed, a line is being merged,
+                    its buffer moves, or a release or event is being sent
+``distributor``     a header is looked up or an entry, commit or line end is
+                    in the output stages
+``rule_table``      a rule register is written
+``tx_queue``        a write, commit, rewind, line end, skid entry or
+                    transmit read is pending
+``reg_file``        a register request is in flight or an event arrives
+``mbist``           a run is in progress
+``rx_port``         the parser is inside a packet or sees a 000h word
+``tx_port``         a packet is being sent
+==================  ==========================================================
+
+The 33 link-domain event synchronizers keep their core-clock destination
+flops running, because counting the events in the link domain would need a
+crossing for every counter read and clear.
 
 In idle (line markers only) the core logic wakes for a few cycles per line to
 pass the line records, and no SRAM is selected. The standard-cell power must

@@ -115,13 +115,13 @@ module cdc_fifo #(
     .q     (rd_gray_at_wr)
   );
 
-  // storage words
+  // storage words, behind the pointer gate because a word is written only with a pointer step
   for (genvar index = 0; index < DEPTH; index++) begin : g_word
     logic             word_clk;
     logic [WIDTH-1:0] word;
 
     clock_gate u_word_gate (
-      .clk     (wr_clk),
+      .clk     (wr_pointer_clk),
       .enable  (wr_take & (wr_bin[ADDR_WIDTH-1:0] == ADDR_WIDTH'(index))),
       .test_en (wr_scan_en),
       .gclk    (word_clk)

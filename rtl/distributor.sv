@@ -59,9 +59,22 @@ module distributor (
 
   logic [3:0] packet_mask;
   logic       packet_clk;
+  logic       unit_clk;
+  logic       unit_enable;
+  logic       output_enable;
+
+  // unit clock, running while a header is looked up or a packet or line end is in the output stages
+  assign unit_enable = header_pop | output_enable;
+
+  clock_gate u_unit_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   clock_gate u_packet_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (header_pop),
     .test_en (scan_en),
     .gclk    (packet_clk)
@@ -103,7 +116,7 @@ module distributor (
   logic        transfer;
 
   clock_gate u_stage4_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (advance & stage_valid),
     .test_en (scan_en),
     .gclk    (stage4_clk)
@@ -124,7 +137,6 @@ module distributor (
   logic       write_active;
   logic       end_duplicate;
   logic       output_clk;
-  logic       output_enable;
   logic       entry_clk;
 
   assign write_active = transfer & ~stage4_token;
@@ -132,7 +144,7 @@ module distributor (
                        | line_done | ev_rule_drop;
 
   clock_gate u_output_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (output_enable),
     .test_en (scan_en),
     .gclk    (output_clk)
@@ -166,7 +178,7 @@ module distributor (
   end
 
   clock_gate u_entry_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (transfer),
     .test_en (scan_en),
     .gclk    (entry_clk)

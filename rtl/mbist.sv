@@ -29,7 +29,7 @@ module mbist (
   state_t      state;
   logic        unit_clk;
   logic        launch;
-  logic [1:0]  pass;
+  logic [2:0]  pass;
   logic [2:0]  element;
   logic        second_op;
   logic [8:0]  count;
@@ -38,13 +38,13 @@ module mbist (
   logic        is_write;
   logic        march;
   logic        element_end;
-  logic [3:0]  pass_select;
+  logic [7:0]  pass_select;
   logic        check_stage1;
   logic        check_stage2;
   logic        expect_stage1;
   logic        expect_stage2;
-  logic [1:0]  pass_stage1;
-  logic [1:0]  pass_stage2;
+  logic [2:0]  pass_stage1;
+  logic [2:0]  pass_stage2;
 
   assign launch = start & ~running;
 
@@ -62,11 +62,10 @@ module mbist (
   assign march = state == STATE_MARCH;
   assign element_end = (count == 9'd511) & (second_op | ~two_ops);
 
-  // SRAM k and 4+k, one in each strip, share a pass
-  assign pass_select = 4'b0001 << pass;
-  assign bist_sel = (state == STATE_SELECT_FIRST) | (state == STATE_SELECT_SECOND) | march
-                  ? {pass_select, pass_select} : 8'd0;
-  assign bist_men = march ? {pass_select, pass_select} : 8'd0;
+  // one SRAM a pass, to hold the BIST access power to that of a single queue
+  assign pass_select = 8'b0000_0001 << pass;
+  assign bist_sel = (state == STATE_SELECT_FIRST) | (state == STATE_SELECT_SECOND) | march ? pass_select : 8'd0;
+  assign bist_men = march ? pass_select : 8'd0;
   assign bist_wen = is_write;
   assign bist_ren = ~is_write;
   assign bist_addr = descending ? ~count : count;
@@ -107,8 +106,8 @@ module mbist (
           if (element_end) begin
             if (element == 3'd5) begin
               element <= '0;
-              pass    <= pass + 2'd1;
-              if (pass == 2'd3)
+              pass    <= pass + 3'd1;
+              if (pass == 3'd7)
                 state <= STATE_DRAIN_FIRST;
               else
                 state <= STATE_SELECT_FIRST;
@@ -149,7 +148,7 @@ module mbist (
       for (int index = 0; index < 8; index++) begin
         if (launch)
           fail_map[index] <= 1'b0;
-        else if (check_stage2 && pass_stage2 == index[1:0] && sram_dout[index] != {32{expect_stage2}})
+        else if (check_stage2 && pass_stage2 == index[2:0] && sram_dout[index] != {32{expect_stage2}})
           fail_map[index] <= 1'b1;
       end
     end

@@ -74,6 +74,8 @@ module merger
   logic [2:0]  count;
   logic [15:0] clear_cycles;
 
+  logic unit_clk;
+  logic unit_enable;
   logic control_clk;
   logic control_enable;
 
@@ -126,7 +128,7 @@ module merger
   logic            close_clk;
 
   clock_gate u_close_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (|line_closed | |closed),
     .test_en (scan_en),
     .gclk    (close_clk)
@@ -223,7 +225,7 @@ module merger
                         | next_started;
 
   clock_gate u_control_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (control_enable),
     .test_en (scan_en),
     .gclk    (control_clk)
@@ -362,6 +364,8 @@ module merger
     end
     assign take_input = push & (pop ? (count == 3'(index + 1)) : (count == 3'(index)));
 
+    // the slot gates stay on core_clk, because the rule lookup starts at slot 0 and cannot take the
+    // insertion delay of the unit gate on its launch clock
     clock_gate u_slot_gate (
       .clk     (core_clk),
       .enable  (take_next | take_input),
@@ -413,7 +417,7 @@ module merger
   logic stage_clk;
 
   clock_gate u_stage_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (pop),
     .test_en (scan_en),
     .gclk    (stage_clk)
@@ -492,7 +496,7 @@ module merger
   assign data_count_mod3 = 2'(data_count % 8'd3);
 
   clock_gate u_context_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (pop & ~head_token),
     .test_en (scan_en),
     .gclk    (context_clk)
@@ -522,7 +526,7 @@ module merger
   signature_table #(
     .DEPTH (SIG_DEPTH)
   ) u_signature_table (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .clear   (start_merge),
@@ -531,6 +535,25 @@ module merger
     .commit  (advance),
     .hit     (signature_hit),
     .full    (table_full)
+  );
+
+  // unit clock
+  // buffer moves, lookups and the line end come only while a line is open (state not WAIT), so the
+  // control enable covers them and keeps the distributor's signals out of this enable path
+  assign unit_enable = control_enable
+                     | |line_closed
+                     | |closed
+                     | line_clear_reset
+                     | |line_release
+                     | |ev_empty_line
+                     | ev_duplicate
+                     | ev_table_full;
+
+  clock_gate u_unit_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
   );
 
   // events and releases, one cycle each
@@ -546,7 +569,7 @@ module merger
       release_next = last_arrival;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       line_release <= '0;
       ev_empty_line <= '0;
@@ -573,7 +596,7 @@ module merger
   logic status_clk;
 
   clock_gate u_status_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (line_done | line_clear_reset),
     .test_en (scan_en),
     .gclk    (status_clk)
@@ -594,5 +617,10 @@ module merger
   end
 
   assign expected_line = expected;
+
+  always @(posedge core_clk) begin
+    unit_gate_covers: assert (!(push || pop || lookup || line_done) || unit_enable)
+      else $error("merger: register update outside the unit clock");
+  end
 
 endmodule

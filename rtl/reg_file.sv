@@ -79,6 +79,7 @@ module reg_file (
   logic [7:0]  access_addr;
   logic [22:0] access_wdata;
   logic        access_clk;
+  logic        bist_done_seen;
 
   sync_2ff u_req_sync (
     .clk   (core_clk),
@@ -104,9 +105,27 @@ module reg_file (
     end
   end
 
+  // unit clock, for a request in flight or an event
+  logic unit_enable;
+  logic unit_clk;
+  logic any_event;
+
+  assign any_event = |{ev_duplicate, ev_table_full, ev_rule_drop, ev_trs_lost,
+                       ev_rx_packet_ok, ev_rx_parity_error, ev_rx_checksum_error, ev_rx_format_error,
+                       ev_rx_dropped, ev_deskew_no_room, ev_empty_line, ev_tx_no_room,
+                       ev_tx_held_back, ev_tx_completed, ev_tx_stale, ev_line_overflow};
+  assign unit_enable = request | decode_valid | access_valid | any_event | (bist_done & ~bist_done_seen);
+
+  clock_gate u_unit_gate (
+    .clk     (core_clk),
+    .enable  (unit_enable),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // the spi holds these until it sees the acknowledge
   clock_gate u_access_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (request),
     .test_en (scan_en),
     .gclk    (access_clk)
@@ -137,7 +156,7 @@ module reg_file (
   // the 45 link counters are selected from registered one-hot fields, which
   // keeps their clear and read paths short at 120 MHz
   clock_gate u_decode_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (decode_valid),
     .test_en (scan_en),
     .gclk    (decode_clk)
@@ -166,7 +185,7 @@ module reg_file (
   logic [4:0] irq_enable;
 
   clock_gate u_control_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (write_strobe && access_addr == ADDR_CONTROL),
     .test_en (scan_en),
     .gclk    (control_clk)
@@ -180,7 +199,7 @@ module reg_file (
   end
 
   clock_gate u_soft_reset_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (write_strobe && access_addr == ADDR_SOFT_RESET),
     .test_en (scan_en),
     .gclk    (soft_reset_clk)
@@ -197,7 +216,7 @@ module reg_file (
   end
 
   clock_gate u_default_action_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (write_strobe && access_addr == ADDR_DEFAULT_ACTION),
     .test_en (scan_en),
     .gclk    (default_action_clk)
@@ -211,7 +230,7 @@ module reg_file (
   end
 
   clock_gate u_skew_timeout_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (write_strobe && access_addr == ADDR_SKEW_TIMEOUT),
     .test_en (scan_en),
     .gclk    (skew_timeout_clk)
@@ -225,7 +244,7 @@ module reg_file (
   end
 
   clock_gate u_irq_enable_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (write_strobe && access_addr == ADDR_IRQ_ENABLE),
     .test_en (scan_en),
     .gclk    (irq_enable_clk)
@@ -239,7 +258,6 @@ module reg_file (
   end
 
   // interrupt
-  logic       bist_done_seen;
   logic [4:0] irq_set;
   logic [4:0] irq_clear;
   logic [4:0] irq_status;
@@ -254,7 +272,7 @@ module reg_file (
   assign irq_clear = write_strobe && access_addr == ADDR_IRQ_STATUS ? access_wdata[4:0] : 5'd0;
 
   clock_gate u_irq_status_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (|{irq_set, irq_clear}),
     .test_en (scan_en),
     .gclk    (irq_status_clk)
@@ -285,7 +303,7 @@ module reg_file (
   logic [15:0] trs_lost;
 
   event_counter u_duplicates (
-    .clk       (core_clk),
+    .clk       (unit_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .increment (ev_duplicate),
@@ -294,7 +312,7 @@ module reg_file (
   );
 
   event_counter u_table_full (
-    .clk       (core_clk),
+    .clk       (unit_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .increment (ev_table_full),
@@ -303,7 +321,7 @@ module reg_file (
   );
 
   event_counter u_rule_drops (
-    .clk       (core_clk),
+    .clk       (unit_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .increment (ev_rule_drop),
@@ -332,7 +350,7 @@ module reg_file (
 
     for (genvar offset = 0; offset < LINK_COUNTERS; offset++) begin : g_counter
       event_counter u_counter (
-        .clk       (core_clk),
+        .clk       (unit_clk),
         .rst_n     (core_rst_n),
         .scan_en   (scan_en),
         .increment (link_events[link][offset]),
@@ -344,7 +362,7 @@ module reg_file (
 
   // the line timer reports a lost TRS for the whole chip, so only link 0 has this counter
   event_counter u_trs_lost (
-    .clk       (core_clk),
+    .clk       (unit_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .increment (ev_trs_lost),
@@ -392,7 +410,7 @@ module reg_file (
   end
 
   clock_gate u_rdata_gate (
-    .clk     (core_clk),
+    .clk     (unit_clk),
     .enable  (read_strobe),
     .test_en (scan_en),
     .gclk    (rdata_clk)

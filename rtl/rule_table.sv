@@ -16,7 +16,16 @@ module rule_table (
   localparam int RULES = 64;
 
   logic [22:0]      rule [RULES];
-  logic [RULES-1:0]       match;
+  logic [RULES-1:0] match;
+  logic             table_clk;
+
+  // table clock, only for a register write
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (write),
+    .test_en (scan_en),
+    .gclk    (table_clk)
+  );
 
   // rows
   for (genvar index = 0; index < RULES; index++) begin : g_row
@@ -24,7 +33,7 @@ module rule_table (
     logic [22:0] row_value;
 
     clock_gate u_row_gate (
-      .clk     (clk),
+      .clk     (table_clk),
       .enable  (write & (write_index == index)),
       .test_en (scan_en),
       .gclk    (row_clk)

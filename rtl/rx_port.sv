@@ -69,6 +69,8 @@ module rx_port
   logic [8:0]   sum_next;
   logic [9:0]   hold0;
   logic [9:0]   hold1;
+  logic         path_enable;
+  logic         path_clk;
   logic         packet_enable;
   logic         packet_clk;
   logic         hold0_clk;
@@ -292,10 +294,18 @@ module rx_port
   end
 
   // the packet path runs only while a packet or an adf is in progress
-  assign packet_enable = line_open & ((parse_state != PARSE_HUNT) | word_zero);
+  assign path_enable = (parse_state != PARSE_HUNT) | word_zero;
+  assign packet_enable = line_open & path_enable;
+
+  clock_gate u_path_gate (
+    .clk     (link_clk),
+    .enable  (path_enable),
+    .test_en (scan_en),
+    .gclk    (path_clk)
+  );
 
   clock_gate u_packet_gate (
-    .clk     (link_clk),
+    .clk     (path_clk),
     .enable  (packet_enable),
     .test_en (scan_en),
     .gclk    (packet_clk)
@@ -316,7 +326,7 @@ module rx_port
   end
 
   clock_gate u_hold0_gate (
-    .clk     (link_clk),
+    .clk     (path_clk),
     .enable  ((in_header | in_data) & (slot == 2'd0)),
     .test_en (scan_en),
     .gclk    (hold0_clk)
@@ -327,7 +337,7 @@ module rx_port
   end
 
   clock_gate u_hold1_gate (
-    .clk     (link_clk),
+    .clk     (path_clk),
     .enable  ((in_header | in_data) & (slot == 2'd1)),
     .test_en (scan_en),
     .gclk    (hold1_clk)

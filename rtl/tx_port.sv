@@ -310,9 +310,9 @@ module tx_port
     end
   end
 
-  // header words
+  // header words, behind the packet gate that opens on the same start
   clock_gate u_header_gate (
-    .clk     (link_clk),
+    .clk     (packet_clk),
     .enable  (start),
     .test_en (scan_en),
     .gclk    (header_clk)

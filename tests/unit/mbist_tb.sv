@@ -69,6 +69,7 @@ module mbist_tb;
   int operations [8];
   int sequence_errors = 0;
   int expected_index = 0;
+  int pass_index = 0;
   int expected_write [$];
   int expected_address [$];
   int expected_value [$];
@@ -114,13 +115,14 @@ module mbist_tb;
       if (bist_men[index]) begin
         selected++;
         operations[index]++;
-        if (!bist_men[index ^ 4])
-          fail_check($sformatf("SRAM %0d accessed without its pair", index));
+        if (index < pass_index)
+          fail_check($sformatf("SRAM %0d accessed after SRAM %0d", index, pass_index));
+        pass_index = index;
       end
       if (bist_men[index] && !bist_sel[index])
         fail_check($sformatf("SRAM %0d accessed while not selected", index));
     end
-    if (selected > 2)
+    if (selected > 1)
       fail_check($sformatf("%0d SRAMs accessed at once", selected));
 
     // operation order on SRAM 0
@@ -143,6 +145,7 @@ module mbist_tb;
 
   task automatic run_bist(input int expected_cycles, input logic [7:0] expected_map, input bit restart_in_run);
     running_cycles = 0;
+    pass_index = 0;
     @(negedge clk);
     start = 1'b1;
     @(negedge clk);
@@ -172,7 +175,7 @@ module mbist_tb;
     int cycles;
     build_sequence();
     // one idle cycle, two select cycles per pass, 10N operations per pass, two release cycles
-    cycles = 1 + 4 * (2 + 10 * 512) + 2;
+    cycles = 1 + 8 * (2 + 10 * 512) + 2;
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -191,7 +194,7 @@ module mbist_tb;
     if (sequence_errors != 0 || expected_index != expected_write.size())
       fail_check($sformatf("March C- order on SRAM 0: %0d mismatches in %0d operations", sequence_errors, expected_index));
 
-    // a stuck data bit on SRAM 4, found in the first pass, kept through a start while running
+    // a stuck data bit on SRAM 4, found in the fifth pass, kept through a start while running
     fault_mask[4] = 32'h0000_0080;
     run_bist(cycles, 8'h10, 1'b1);
     fault_mask[4] = 32'h0;
