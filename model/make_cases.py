@@ -24,7 +24,7 @@ SPI_GAP_NS = 100.0
 SPI_MIN_GAP_NS = 50.0
 WRITE_BITS = 48
 READ_BITS = 56
-BIST_CYCLES = 4 * 5120
+BIST_CYCLES = 8 * 5120
 
 # a write acts a few link cycles after its frame, a read samples between header and data
 WRITE_SETTLE = 3
@@ -1102,11 +1102,15 @@ def registers():
 
 
 def bist():
-    run = Run("bist", lines=40, skews=(0, 40, 80, 120), seed=21)
+    run = Run("bist", lines=64, skews=(0, 40, 80, 120), seed=21)
     start_up(run, one_output_rules())
-    for line in list(range(6, 9)) + list(range(21, 24)):
+    for line in list(range(6, 9)) + list(range(33, 36)):
         for link in range(4):
             load_line(run, link, line, sizes=(60, 30))
+
+    # bist_done may rise up to 3,467 link cycles after the run length, the script goes on 67 cycles after it
+    length = math.ceil(BIST_CYCLES * model.CORE_NS / model.LINK_NS)
+    wait_done = ("wait_done", length + 3467, length + 67)
 
     run.at(8, 0.5)
     run.spi_write(REG_BIST, 0x1)
@@ -1114,23 +1118,23 @@ def bist():
     run.spi_read(REG_STATUS, 0x2, 0x2)
     run.ops.append(("pins", 0, PIN_DONE))
     run.spi_write(REG_BIST, 0x1)
-    run.ops.append(("wait_done", 12000, 8600))
+    run.ops.append(wait_done)
     run.ops.append(("pins", PIN_DONE, PIN_DONE | PIN_FAIL))
-    run.at(21)
+    run.at(33)
     run.spi_read(REG_BIST, 0x0002, 0xFF07)
     run.spi_read(REG_IRQ_STATUS, 0x01, 0x01)
     run.spi_read(REG_STATUS, 0x0, 0x2)
 
     # start by pin on an idle link
-    run.at(26)
+    run.at(38)
     run.ops.append(("bist_pin", 1))
-    run.ops.append(("wait_done", 12000, 8600))
+    run.ops.append(wait_done)
     run.ops.append(("pins", PIN_DONE, PIN_DONE | PIN_FAIL))
     run.ops.append(("bist_pin", 0))
-    run.at(38)
+    run.at(62)
     run.ops.append(("pins", PIN_DONE, PIN_DONE | PIN_FAIL))
     run.spi_read(REG_BIST, 0x0002, 0xFF07)
-    run.segments = [(6, 9), (22, 25)]
+    run.segments = [(6, 9), (34, 37)]
     run.counter_skip |= {model.link_counter(link, model.EMPTY_LINES) for link in range(4)}
     run.counter_skip |= {model.link_counter(link, model.TX_STALE_LINES) for link in range(4)}
     run.counter_skip |= {model.link_counter(link, model.TX_COMPLETED) for link in range(4)}
