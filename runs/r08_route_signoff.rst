@@ -74,32 +74,43 @@ slack        output hold on the transmit pins -0.177 ns at fast (11 of 21) and -
 slack        scan hold -1.65 ns at slow, -1.10 ns at typical, -0.76 ns at fast, from
              ``rx0_data[1]`` into the first register of chain 1
 electrical   106 slew misses at slow, the worst 2.01 ns at an SRAM data input against
-             0.595 ns, 55 fanout misses up to 38, 6 capacitance misses up to 356 fF
+             0.595 ns, and 6 capacitance misses up to 356 fF
 clocks       clock-pin slew 216 ps at typical against 150 ps, 25 of 9,065 pins, at the
              leaves of a gated transmit-queue clock whose buffer sits 300 um away
 routing      54 port nets reach TopMetal2 at their bond pads, above Metal5
 drc          density: Activ 34.86% against 35% (AFil.g), and 23 windows of 800 um under
              25% on Metal2 to Metal4 (MFil.h) in the middle of the core
-drc          front end: 177 AFil.c1 and 170 GFil.d markers, all where the Activ and
+drc          front end: 169 AFil.c1 and 167 GFil.d markers, all where the Activ and
              GatPoly tiles meet the seal ring's inner edge
+record       runs/signoff.csv holds no row yet
 mutants      24 of 30 caught (open, on the pending list)
 ===========  ===========================================================================
 
 The back-end deck reported 1,040 Pad.fR markers at the bond pads, which sign-off notes for the
-kit's bond pad and does not count.
+kit's bond pad and does not count. The run ended with::
+
+   SIGNOFF FAIL urtite_anc (not signed off): 23 passed; failed: routing, drc, slack, clocks,
+   electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+It took 61 minutes, of which drc took 59 (3,557 s). The run's figures include 1,107 cycles of
+line clearing, 1.099 mm2 of cells in a core of 2.893 mm2, 3,472 mm of wire and 93.6 mW.
 
 Causes and changes for the next run
 -----------------------------------
 
-The fanout misses come from the placer's buffers, which design repair did not fix because the
-constraints set no fanout limit. ``set_max_fanout 8`` is now in the constraints. The slew misses
+Fanout passed in sign-off, which leaves antenna diodes aside, although OpenSTA counted up to 38
+loads on some of the placer's buffers. Design repair did not touch them because the constraints
+set no fanout limit, so ``set_max_fanout 8`` is now in the constraints. The slew misses
 at the SRAM inputs follow the hold buffers, so each timing repair session now ends with design
 repair. The slews on the ``test_mode`` and ``bist_en`` nets remained because every mode holds
 them constant, so design repair now makes a last pass with them released. The transmit output
 hold misses are on the select paths, where sign-off gives no credit for the shared clock
-buffers, so each select now takes three delay cells. A trial of these changes to the stage
+buffers, so each select now takes three delay cells. A trial of these changes up to the stage
 ``4_5_tx`` gave no fanout miss, 17 slew misses outside the pads (test_mode nets, before the last
-change) and +0.26 ns of transmit hold at fast on placement parasitics.
+change) and +0.26 ns of transmit hold at fast on placement parasitics. A second trial with all
+changes had 2 slew misses outside the pads at ``4_5_tx`` and reached global route with no
+overflow, setup at -0.70 ns and hold at -0.02 ns (both corners, global-route parasitics). It was
+not routed in detail.
 
 The scan hold miss at the chain input follows the setup repairs of the bist session and of the
 global route stage, which removed 25 and 3 buffers. In a mode that holds ``scan_en`` at 0 the hold

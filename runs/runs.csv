@@ -13,8 +13,9 @@ r06,clock tree,scan,slow+fast,1.400,0.000,0.080,,,,,1096 hold buffers on shift p
 r06,clock tree,bist,slow+fast,0.060,0.000,0.080,,,,,passed
 r07,global route,func,slow+fast,,,,105,,,,failed: 105 overflow after 50 rounds with adjustments 0.65/0.5/0.15/0.15
 r07,global route,func,slow+fast,-0.460,-0.460,-0.010,0,,,,adjustments 0.4/0.3/0.1/0.1; repair from -2.15 ns; 150 hold buffers
-r08,sign-off,func,slow_1p08V_125C,-0.865,-3.604,,0,371,1736975,60.0,setup miss at the deskew unit gate; electrical and clock-slew misses; drc density and fill-to-seal-ring markers
-r08,sign-off,func,typ_1p20V_25C,,,-0.056,0,371,1736975,60.0,transmit output hold
-r08,sign-off,func,fast_1p32V_m40C,,,-0.177,0,371,1736975,60.0,transmit output hold; -0.035 ns in the receive FIFO
-r08,sign-off,scan,slow_1p08V_125C,,,-1.651,0,371,1736975,60.0,hold from rx0_data[1] into chain 1
-r08,sign-off,bist,slow_1p08V_125C,-0.865,-3.604,,0,371,1736975,60.0,as func
+r08,sign-off,func,slow_1p08V_125C,-0.865,-3.604,,0,360,1736975,60.0,setup miss at the deskew unit gate; electrical and clock-slew misses; drc density and fill-to-seal-ring markers
+r08,sign-off,func,typ_1p20V_25C,,,-0.056,0,360,1736975,60.0,transmit output hold
+r08,sign-off,func,fast_1p32V_m40C,,,-0.177,0,360,1736975,60.0,transmit output hold; -0.035 ns in the receive FIFO
+r08,sign-off,scan,slow_1p08V_125C,,,-1.651,0,360,1736975,60.0,hold from rx0_data[1] into chain 1
+r08,sign-off,bist,slow_1p08V_125C,-0.865,-3.604,,0,360,1736975,60.0,as func
+r09,clock tree,func,typ_1p20V_25C,,,,,,,,unit clock gates: idle 31.6% and one link 49.1% of full load (were 38.5% and 54.3%); BIST SRAM power 0.547 mW against 1.243 mW; placed register WNS -0.837 ns at slow
