@@ -46,6 +46,7 @@ test: ci
 signoff: final
 	signoff run $(CONFIG) --out $(BUILD)/signoff/urtite_anc
 	$(MAKE) own-checks CHECKS_POWER="--spef $(BUILD)/signoff/urtite_anc/parasitics/typ_1p20V_25C.spef"
+	$(MAKE) signal-layers
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -145,18 +145,12 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/layout_image.py
 	$(call flow_run,3_5_def,$(OPENROAD) $(FLOW_BUILD)/write_def.tcl)
 	$(call flow_run,3_5_image,env LAYOUT_DEF=$(FLOW_BUILD)/place.def LAYOUT_PNG=$(FLOW_BUILD)/place.png klayout -zz -r flow/layout_image.py)
 
-# timing of the routed chip, one mode and corner a session
-FLOW_CORNERS := slow fast
-FINAL_TIMING := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/reports/6_timing_$(mode)_$(corner).txt))
-$(FLOW_BUILD)/reports/6_timing_%.txt: $(FLOW_BUILD)/final.odb flow/report_final.tcl $(FLOW_SDC)
-	$(call flow_run,6_timing_$*,env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report_final.tcl)
-
 # a picture of the routed chip
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/layout_image.py
 	$(call flow_run,6_image,env LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PNG=$(FLOW_BUILD)/final.png klayout -zz -r flow/layout_image.py)
 
 .PHONY: flow-force synth floorplan pads macros grid gplace scan repair timing place layout-image \
-  cts clocks grt route gds final final-image final-timing
+  cts clocks grt route gds final final-image
 flow-force:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -176,7 +170,6 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 gds: $(FLOW_BUILD)/final.gds
 final-image: $(FLOW_BUILD)/final.png
-final-timing: $(FINAL_TIMING)
 final: place clocks $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds \
   $(FLOW_BUILD)/reports/clocks_final_slow.txt $(FLOW_BUILD)/reports/clocks_final_fast.txt
 

@@ -8,11 +8,9 @@ read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string match *route* $stage] || $stage eq "final"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+# Placement parasitics at every stage. OpenRCX with the platform's rules left some routed clock
+# nets with no wire capacitance here, so its figures are not used.
+estimate_parasitics -placement
 
 # Latency of the edge that a clock pin samples on. A register behind an inverted clock samples
 # on the source's falling edge, so half a period is taken off its arrival.

@@ -2,7 +2,7 @@
 CHECKS_ODB ?= $(BUILD)/flow/final.odb
 CHECKS_POWER ?=
 
-.PHONY: own-checks scan-shift reset-check power-check gating-check
+.PHONY: own-checks scan-shift reset-check power-check gating-check signal-layers
 
 own-checks:
 	bash scripts/own_checks.sh $(CHECKS_ODB) $(CHECKS_POWER)
@@ -18,3 +18,7 @@ power-check:
 
 gating-check:
 	openroad -python -exit scripts/gated_flops.py $(CHECKS_ODB)
+
+# routed signal wires stay on Metal1 to Metal5; bond-pad pins are left to the pad cells
+signal-layers:
+	openroad -python -exit scripts/check_signal_layers.py $(CHECKS_ODB)

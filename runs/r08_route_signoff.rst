@@ -93,7 +93,9 @@ kit's bond pad and does not count. The run ended with::
    electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 It took 61 minutes, of which drc took 59 (3,557 s). The run's figures include 1,107 cycles of
-line clearing, 1.099 mm2 of cells in a core of 2.893 mm2, 3,472 mm of wire and 93.6 mW.
+line clearing, 1.099 mm2 of cells in a core of 2.893 mm2 (60.0% with the SRAMs), 3,472 mm of
+wire, 93.6 mW and 0.31% of static drop. Its clock figures at slow are 2.76 ns of latency, 1.41 ns
+of skew and 1.05 ns of port skew, which its clocks check accepted.
 
 Causes and changes for the next run
 -----------------------------------
@@ -112,14 +114,14 @@ changes had 2 slew misses outside the pads at ``4_5_tx`` and reached global rout
 overflow, setup at -0.70 ns and hold at -0.02 ns (both corners, global-route parasitics). It was
 not routed in detail.
 
-The scan hold miss at the chain input follows the setup repairs of the bist session and of the
+The scan hold miss at the chain input most likely follows the setup repairs of the bist session and of the
 global route stage, which removed 25 and 3 buffers. In a mode that holds ``scan_en`` at 0 the hold
 buffers on a shift path time nothing, so they look idle. Both setup repairs now keep every buffer.
 
 An attempt to repair hold on the routed database used OpenROAD's own extraction, which gave zero
 wire capacitance on some clock nets and hold misses of 0.49 ns that sign-off does not see. Its
 incremental global route also stopped with congestion. It was abandoned, and no ECO stage is in
-the flow.
+the flow. The clock report now uses placement parasitics at every stage for the same reason.
 
 The fill now keeps 3 um from the seal ring's inner edge, and each tile holds 5 x 4.6 um of
 Activ and 5 x 4.8 um of GatPoly. Measured inside the seal ring, that raised Activ from 36.4% to
