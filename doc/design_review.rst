@@ -165,7 +165,8 @@ merger was written, each for a rule that the design now holds. Runs named
      - After lock, each link's TRS is numbered from its own expected position
        with a tolerance of 32 words either way. At first lock a TRS exactly
        half a line from two reference lines takes the earlier one.
-     - ``test=skew``
+     - ``test=skew`` (skews up to 360 words), and the line timer's unit bench
+       for the exact tie and for skew steps of 32 and 33 words
    * - S3
      - The latest link is disabled and the next latest link is earlier by up
        to half a line. Moving the output timer at once shortens one output
