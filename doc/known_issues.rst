@@ -170,6 +170,8 @@ Size and power
 Verification
 ============
 
+* The twelve bench runs take 41 to 47 s together under load, above the
+  40 s aim, since BIST runs eight passes; the bist run is the longest.
 * The Murphi model of the line lockstep leaves out four links, the SRAM
   pointer wrap, interleaving inside a packet, the rule table, CRC and
   signature table, the output line timer and window, the link datapath reset,

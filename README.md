@@ -43,7 +43,7 @@ Open (each in `signoff/pending`):
 - DRC: 360 markers in the fill next to the seal ring, the Activ density (34.86% against 35%) and
   Metal2 to Metal4 fill windows in the core.
 - Idle and one-link power ratios (r09: 31.6% and 49.1% against 15% and 40%).
-- Mutants: 24 of 30 caught against 26.
+- Mutants: 23 of 30 caught on the current RTL (24 of 30 in r08) against 26.
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row); the project's own check of routed signal wires stands in and passes.
 - The runs table of the sign-off command (`runs/signoff.csv`) is not recorded yet.
