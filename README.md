@@ -42,6 +42,8 @@ Open (each in `signoff/pending`):
 - Electrical slew and capacitance on SRAM data inputs and a few nets, and clock-pin slew on 25 pins.
 - DRC: 360 markers in the fill next to the seal ring, the Activ density (34.86% against 35%) and
   Metal2 to Metal4 fill windows in the core.
+- Placed register-to-register WNS on the current RTL: -0.837 ns at slow on the 64-rule compare
+  (the placement of `make test`), against -0.42 ns; it was -0.415 ns in r05 before the unit clock gates.
 - Idle and one-link power ratios (r09: 31.6% and 49.1% against 15% and 40%).
 - Mutants: 23 of 30 caught on the current RTL (24 of 30 in r08) against 26.
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
