@@ -40,7 +40,8 @@ module distributor (
 );
 
   // rule lookup on the header entering stage 3
-  logic [4:0] action;
+  logic [7:0]      group_found;
+  logic [7:0][4:0] group_action;
 
   rule_table u_rule_table (
     .clk            (core_clk),
@@ -53,8 +54,8 @@ module distributor (
     .read_data      (rule_read_data),
     .did            (header_did),
     .sdid           (header_sdid),
-    .default_action (default_action),
-    .action         (action)
+    .group_found    (group_found),
+    .group_action   (group_action)
   );
 
   logic [3:0] packet_mask;
@@ -80,15 +81,43 @@ module distributor (
     .gclk    (packet_clk)
   );
 
+  // lookup register, the eight group results of the header and the default action at its compare
+  logic [7:0]      lookup_found;
+  logic [7:0][4:0] lookup_action;
+  logic [4:0]      lookup_default;
+
   always_ff @(posedge packet_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      packet_mask <= '0;
-      packet_lookup <= 1'b0;
+      lookup_found <= '0;
+      lookup_action <= '0;
+      lookup_default <= '0;
     end else begin
-      packet_mask <= action[4:1];
-      packet_lookup <= action[0];
+      lookup_found <= group_found;
+      lookup_action <= group_action;
+      lookup_default <= default_action;
     end
   end
+
+  // group priority, the lower group wins at every node
+  logic [15:1]      found;
+  logic [15:1][4:0] chosen;
+  logic [4:0]       action;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      found[8+group] = lookup_found[group];
+      chosen[8+group] = lookup_action[group];
+    end
+    for (int node = 7; node >= 1; node--) begin
+      found[node] = found[2*node] | found[2*node+1];
+      chosen[node] = found[2*node] ? chosen[2*node] : chosen[2*node+1];
+    end
+  end
+
+  // rule actions are {mask, dedup}, the default register is {dedup, mask}
+  assign action = found[1] ? chosen[1] : {lookup_default[3:0], lookup_default[4]};
+  assign packet_mask = action[4:1];
+  assign packet_lookup = action[0];
 
   // hold the pipeline while a transmit queue is short of room, and keep a line end out of the cycle that
   // commits or rewinds the line's last packet. The next packet's start may share that cycle.

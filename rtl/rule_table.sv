@@ -9,8 +9,8 @@ module rule_table (
   output logic [22:0] read_data,
   input  logic [7:0]  did,
   input  logic [7:0]  sdid,
-  input  logic [4:0]  default_action,
-  output logic [4:0]  action
+  output logic [7:0]       group_found,
+  output logic [7:0][4:0]  group_action
 );
 
   localparam int RULES = 64;
@@ -60,23 +60,24 @@ module rule_table (
     end
   end
 
-  // priority tree, the lower index wins at every node
-  // node n has children 2n and 2n+1, and rule i sits at leaf RULES+i
-  logic [2*RULES-1:1]      found;
-  logic [2*RULES-1:1][4:0] chosen;
+  // priority within groups of eight rules, the lower index wins at every node
+  // node n has children 2n and 2n+1, rule i sits at leaf RULES+i, and group g is node 8+g.
+  // The distributor registers the group results and resolves the groups in the next cycle.
+  logic [2*RULES-1:8]      found;
+  logic [2*RULES-1:8][4:0] chosen;
 
   always_comb begin
     for (int index = 0; index < RULES; index++) begin
       found[RULES+index] = match[index];
       chosen[RULES+index] = rule[index][4:0];
     end
-    for (int node = RULES - 1; node >= 1; node--) begin
+    for (int node = RULES - 1; node >= 8; node--) begin
       found[node] = found[2*node] | found[2*node+1];
       chosen[node] = found[2*node] ? chosen[2*node] : chosen[2*node+1];
     end
   end
 
-  // rule actions are {mask, dedup}, the default register is {dedup, mask}
-  assign action = found[1] ? chosen[1] : {default_action[3:0], default_action[4]};
+  assign group_found = found[15:8];
+  assign group_action = chosen[15:8];
 
 endmodule
