@@ -25,10 +25,14 @@ foreach inst [$block getInsts] {
 
 # Slew, capacitance and fanout repair on placement parasitics, once with each set of held inputs,
 # because repair passes over nets held constant, and the scan enable is held in every mode but scan.
+# The flow repairs to 1 ns of slew, well inside the library's 2.5 ns, because long nets at 1.5 ns
+# made the worst setup paths of run r08. The constraints keep the library's limit for sign-off.
 read_sdc constraints/scan.sdc
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/func.sdc
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 repair_design
 
