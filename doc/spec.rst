@@ -363,8 +363,11 @@ The rule table has 64 entries of 23 bits. A rule matches a packet when it is
 valid, its DID equals the packet's DID, and either its SDID care bit is clear
 or its SDID equals the packet's SDID (or DBN). The lowest matching entry wins.
 A packet that matches none takes ``DEFAULT_ACTION``. The action is the
-destination mask and the dedup bit. Compare and priority both take place in
-stage 3, and the action is registered with the header. A mask of zero drops
+destination mask and the dedup bit. The compare and the priority within
+eight groups of eight rules take place in stage 3, and the eight group results
+are registered with the header together with ``DEFAULT_ACTION``. The priority
+between the groups follows in stage 4, so a packet keeps the action of the
+rules and default at its compare even when a register write follows. A mask of zero drops
 the packet. A dropped packet whose action has the dedup bit is still looked
 up, and inserted when new, so it counts in ``DUPLICATES`` when its signature
 is already in the table and in ``RULE_DROPS`` otherwise. The drop is counted
@@ -380,8 +383,8 @@ cycle  stage
 0      deskew SRAM read (address, ``A_MEN`` and ``A_REN`` at the edge)
 1      ``A_DOUT`` captured by the register beside the SRAM pins, no logic between
 2      four-to-one queue select into a four-entry input buffer at the merger
-3      entry decode, CRC update, rule compare and priority on a header
-4      signature lookup and insert on a last entry
+3      entry decode, CRC update, rule compare and priority within groups on a header
+4      group priority, signature lookup and insert on a last entry
 5      output register beside the transmit SRAMs
 6      transmit SRAM write
 =====  ===========================================================================
