@@ -570,6 +570,9 @@ def transmit(merged, lines, number, counters, late_margin=40):
     line = OutputLine(number, reference.start, int(length), length_exact,
                       windows[0] if windows and windows[0] == windows[1] else 0, reference.xyz, reference.known)
     source = merged.get(number - 2)
+    if source is not None and source.end - late_margin > following.start + OUT_OFFSET:
+        # reaches the transmit ports after the next output line has started, so it is discarded as stale
+        source = None
     if source is not None and source.entries and source.end + late_margin > reference.start + OUT_OFFSET:
         raise AmbiguousCase(f"line {number - 2} is merged too late for output line {number}")
     for output in range(4):

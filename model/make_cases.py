@@ -758,6 +758,22 @@ def crc_flips(count):
     return flips
 
 
+def crc_collision(run, did, sdid, short, long):
+    """Two packets of `short` and `long` user words (long at least 3) with the same DID, SDID and CRC."""
+    first = run.packet(did, sdid, short)
+    target = model.crc16(first[2:-1])
+    payload = run.user_words(long)
+    flips = crc_flips(long)
+    difference = model.crc16([model.with_parity(long)] + payload) ^ target
+    for bit in range(16):
+        if (difference >> bit) & 1:
+            payload = [word ^ flip for word, flip in zip(payload, flips[bit])]
+    second = model.make_packet(did, sdid, payload)
+    if model.signature(second) != model.signature(first):
+        raise ValueError(f"no CRC collision for {short} and {long} user words")
+    return [first, second]
+
+
 def dedup():
     run = Run("dedup", lines=26, skews=(0, 20, 40, 60), seed=14)
     rules = {index: model.rule_word(0x30 + index, 0, 1 << index, sdid_care=False) for index in range(4)}
@@ -832,6 +848,17 @@ def dedup():
         for index in range(model.SIG_DEPTH):
             run.add(1, line, model.make_packet(second, index, [model.with_parity(line)]))
 
+    # packets of different lengths whose CRCs collide are duplicates, whichever comes first; an error that the CRC
+    # makes at a fixed step shows up differently in each length and splits the pair
+    lengths = ((1, 3), (2, 3), (1, 4), (2, 4), (3, 4), (2, 5), (3, 5), (4, 5), (1, 6), (5, 6), (4, 7), (6, 7))
+    for line, longer_first in ((21, False), (22, True)):
+        for index, (short, long) in enumerate(lengths):
+            pair = crc_collision(run, 0x45, 0x30 + index, short, long)
+            if longer_first:
+                pair.reverse()
+            run.add(2, line, pair[0])
+            run.add(3, line, pair[1])
+
     run.segments = [(6, 24)]
     finish(run, 24, [model.RULE_DROPS])
     return run
@@ -865,9 +892,31 @@ def routing():
     run.spi_write(REG_RULE + 2, model.rule_word(0x62, 0x05, 0b1001))
     run.spi_write(REG_RULE + 4, model.rule_word(0x64, 0x00, 0b1000, sdid_care=False, valid=False))
     run.spi_write(REG_DEFAULT_ACTION, 0x00)
-    run.segments = [(6, 15)]
-    finish(run, 15, [model.DUPLICATES, model.TABLE_FULL])
+    late_lines(run, 13)
+    run.segments = [(6, 18)]
+    finish(run, 18, [model.DUPLICATES, model.TABLE_FULL]
+           + per_link(model.DESKEW_NO_ROOM, model.EMPTY_LINES, model.TX_STALE_LINES))
     return run
+
+
+def late_lines(run, line):
+    """Two lines that reach the transmit ports after the next output line has started, counted as stale.
+
+    The earliest link loses two TRS, so its record of `line` closes two lines late but inside a skew timeout of
+    4,095 cycles. The next line waits for that link's next record, and the line after it carries no packets.
+    The earliest link closes `line` before any other link closes the line two later, so no line closes while
+    the line two before it still waits.
+    """
+    earliest = min(range(4), key=lambda link: run.skews[link])
+    run.at(line - 1, 0.5)
+    run.spi_write(REG_SKEW_TIMEOUT, 0xFFF)
+    run.lost |= {(earliest, line + 1), (earliest, line + 2)}
+    for late in (line, line + 1):
+        for link in range(4):
+            if link != earliest:
+                load_line(run, link, late)
+    for link in range(4):
+        run.add(link, line + 3, run.packet(0x65, 0x01, 20))
 
 
 def corrupt_word(index):
@@ -949,6 +998,13 @@ def window():
         for _ in range(4):
             run.add(0, line, run.packet(0x50 + output, line, 173))
         run.add(1, line, run.packet(0x50 + output, 0x99, 8))
+
+    # while each of these outputs sends its full line, the next line ends with a burst to it from a link that
+    # is quiet on the line after, and nothing follows, so a write parked by a forced read must still drain
+    for output, link in ((1, 3), (2, 2), (3, 1)):
+        line = 11 + output
+        for _ in range(2):
+            run.add(link, line, run.packet(0x50 + output, 0x40 + line, 173))
     rule_sweep(run, list(range(50, 64)))
     run.segments = [(6, 16)]
     finish(run, 16, per_link(model.TX_HELD_BACK, model.TX_NO_ROOM))
