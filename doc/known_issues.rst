@@ -170,36 +170,49 @@ Size and power
 Verification
 ============
 
-* The twelve bench runs take 41 to 47 s together under load, above the
-  40 s aim, since BIST runs eight passes; the bist run is the longest.
+* The twelve bench runs take about 27 s one after another. The bist run is
+  the longest at 5 s, since BIST runs eight passes.
+* The bench launches input words and samples the outputs on clocks derived
+  from its own ``link_clk``. That is exact only while ``tx_clk`` follows
+  ``link_clk`` without delay, as it does in RTL and in the delay-free
+  gate-level runs.
 * The Murphi model of the line lockstep leaves out four links, the SRAM
   pointer wrap, interleaving inside a packet, the rule table, CRC and
   signature table, the output line timer and window, the link datapath reset,
   the relock on a record four or more lines old, and more than one fault and
   one reset per run.
 * The skew timeout register allows up to 4,095 cycles, more than two lines.
-  What happens when line n+2 closes while line n still waits is not
-  specified, so no test drives stale lines through such a timeout.
+  The specification states only that a line reaching its transmit port after
+  its output line has started is counted as stale. What is merged when line
+  n+2 closes while line n still waits is not specified further. The routing
+  run drives one such case, two late lines on every link, and checks the
+  outputs and counters against the model.
 
 Mutants the testbench does not catch
 ====================================
 
-These survived the last mutant check (23 of 30 drawn mutants caught, 17 of
+These survived the last mutant check (25 of 30 drawn mutants caught, 18 of
 20 in control logic).
 
-* An inverted bit of the payload CRC gives every packet of one length the same
-  error, so true duplicates still match. Two packets of different lengths built
-  to collide would show it.
-* The count of stale transmit lines on link 3 needs two stale lines after the
-  counters are cleared, which only a skew timeout above two lines produces.
 * The deskew queue's header test during a discarded packet, and the receive
   port's pending rewind, only matter when a header arrives while a dropped
-  packet is still open. No test reaches that, and no proof shows it cannot
-  be reached.
-* The SRAM wrapper's read flag without its reset, and a transmit queue's clock
-  gate held open, change only hidden pins or extra clock pulses.
+  packet is still open. Each guards the same case, so either one alone keeps
+  the outputs right. A trial case that cut a packet by disabling a link with a
+  full deskew queue changed no output with either mutant. No proof shows that
+  the case cannot be reached.
+* The SRAM wrapper's read flag without its reset only adds a capture of read
+  data after a reset, which nothing uses before the next real read.
+* A transmit queue's clock gate held open adds clock edges to registers that
+  keep their value.
+* The full line table of transmit queue 1 needs four lines waiting in one
+  transmit queue. A line reaches its queue about one line before it is sent,
+  so two or three wait at most in the runs.
 * The transmit queue's skid drain needs a forced read to meet the last write of
-  a line with no later write, which no run arranges.
-* Bit 13 of the held-back counter needs more than 8,192 held-back packets,
-  which takes longer than the bench's time budget.
-* A change of the transmit port's event spacing shows at no pin in the runs.
+  a line with no later write. The window run sends a burst to each output
+  while it sends a full line, and that did not reach it.
+* Bit 13 of the held-back counter needs 8,192 held-back packets. A line holds
+  back only a few, so that takes well over 1,600 lines, far beyond the
+  bench's time.
+* The CRC pairs of the dedup run catch an error that depends on the packet's
+  length. An inversion of the same CRC bit for every packet would still pass,
+  because true duplicates still match.
