@@ -170,7 +170,7 @@ Size and power
 Verification
 ============
 
-* The twelve bench runs take about 27 s one after another. The bist run is
+* The twelve bench runs take about 31 s one after another. The bist run is
   the longest at 5 s, since BIST runs eight passes.
 * The bench launches input words and samples the outputs on clocks derived
   from its own ``link_clk``. That is exact only while ``tx_clk`` follows
@@ -181,6 +181,10 @@ Verification
   signature table, the output line timer and window, the link datapath reset,
   the relock on a record four or more lines old, and more than one fault and
   one reset per run.
+* The skew run drives links 2.3 lines apart to fill a transmit queue's four
+  line records, beyond the half line of skew that the links are specified for.
+  Its expected outputs rest on the specification's rules for numbering,
+  relocking and taking over the reference at that distance.
 * The skew timeout register allows up to 4,095 cycles, more than two lines.
   The specification states only that a line reaching its transmit port after
   its output line has started is counted as stale. What is merged when line
@@ -191,8 +195,8 @@ Verification
 Mutants the testbench does not catch
 ====================================
 
-These survived the last mutant check (25 of 30 drawn mutants caught, 18 of
-20 in control logic).
+These survived the last mutant check (26 of 30 drawn mutants caught, 18 of
+20 in control logic, which meets both bars).
 
 * The deskew queue's header test during a discarded packet, and the receive
   port's pending rewind, only matter when a header arrives while a dropped
@@ -204,9 +208,6 @@ These survived the last mutant check (25 of 30 drawn mutants caught, 18 of
   data after a reset, which nothing uses before the next real read.
 * A transmit queue's clock gate held open adds clock edges to registers that
   keep their value.
-* The full line table of transmit queue 1 needs four lines waiting in one
-  transmit queue. A line reaches its queue about one line before it is sent,
-  so two or three wait at most in the runs.
 * The transmit queue's skid drain needs a forced read to meet the last write of
   a line with no later write. The window run sends a burst to each output
   while it sends a full line, and that did not reach it.

@@ -212,7 +212,10 @@ last entry. A packet of which any write found no room is rewound at its commit
 in that queue only and counted in ``TX_NO_ROOM``. The line end comes in a
 cycle of its own with no packet open. Each transmit queue keeps up to four
 line records with the line number and end pointer. A line end that finds all
-four in use drops the line and counts one in ``TX_NO_ROOM``.
+four in use drops the line and counts one in ``TX_NO_ROOM``. Within the half
+line of skew that the links are specified for, at most three records are in
+use. All four fill only when a link keeps its own numbering more than about two
+lines ahead of the output lines.
 
 Each queue sends a line to its FIFO as ``TAG_LINE_START``, the committed
 entries and ``TAG_LINE``. It keeps one FIFO word in flight, so it reads at most

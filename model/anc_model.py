@@ -400,6 +400,55 @@ def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeou
     return merged
 
 
+def line_tables(merged, lines, counters, margin=40, depth=4):
+    """Line records of the transmit queues, four per queue.
+
+    A record is held from its line end until the line's last word is in the transmit FIFO. A line end that finds
+    every record in use drops the line from that queue and counts one in TX_NO_ROOM. The queue reads in order,
+    so a line whose packets wait for their output line holds back the records of every line after it. Only
+    certain outcomes are modelled: a line end that may or may not find the table full raises AmbiguousCase.
+    """
+    order = sorted(merged.values(), key=lambda line: line.end)
+    for output in range(4):
+        held = []
+        for line in order:
+            pending = []
+            for earlier in held:
+                sent = lines.get(earlier.number + 2)
+                if sent is None:
+                    pending.append(earlier)
+                    continue
+                begin = max(sent.start + OUT_OFFSET, earlier.end)
+                length = sum(len(words) + 3 for words in earlier.outputs[output])
+                if line.end > begin + TRS_WORDS + length + margin:
+                    continue
+                pending.append(earlier)
+            if len(pending) < depth:
+                held = pending + [line]
+                continue
+
+            # the oldest line must still be sending more than a FIFO's worth of entries
+            oldest = pending[0]
+            sent = lines.get(oldest.number + 2)
+            packets = oldest.outputs[output]
+            entries = [entries_of(words) for words in packets]
+            certain = False
+            if sent is not None and len(pending) == depth and packets and entries[-1] > 9 \
+                    and oldest.end + margin < sent.start + OUT_OFFSET and len(sent.history) == 4 \
+                    and TRS_WORDS + sum(len(words) + 3 for words in packets) <= min(sent.history) - 2 - sent.shortening:
+                # the last entry goes into the FIFO of 8 words only once the port has taken the ninth from the
+                # end, and here that one lies in the last packet, 3 + 3i words after its ADF begins
+                position = TRS_WORDS + sum(len(words) + 3 for words in packets[:-1]) + 3 + 3 * (entries[-1] - 9)
+                certain = line.end < sent.start + OUT_OFFSET + position - margin
+            if not certain:
+                raise AmbiguousCase(f"transmit queue {output} may find its line table full at the end of line "
+                                    f"{line.number}")
+            counters.now = line.end
+            counters.add(link_counter(output, TX_NO_ROOM))
+            line.outputs[output] = []
+            held = pending
+
+
 # output line timer and transmit ports
 
 @dataclass

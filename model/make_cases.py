@@ -110,6 +110,7 @@ class Run:
         self.name = name
         self.lines = lines
         self.skews = list(skews)
+        self.steps = {}
         self.random = random.Random(seed)
         self.lengths = []
         self.starts = [ORIGIN]
@@ -132,8 +133,18 @@ class Run:
 
     # input streams
 
+    def skew_at(self, link, line):
+        skew = self.skews[link]
+        for first, value in sorted(self.steps.get(link, ())):
+            if line >= first:
+                skew = value
+        return skew
+
     def line_start(self, link, line):
-        return self.starts[line] + self.skews[link]
+        return self.starts[line] + self.skew_at(link, line)
+
+    def largest_skew(self):
+        return max(self.skews + [value for steps in self.steps.values() for first, value in steps])
 
     def add(self, link, line, words, corrupt=None, offset=None):
         self.items.setdefault((link, line), []).append((tuple(words), corrupt, offset))
@@ -348,7 +359,7 @@ class Run:
         while self.starts[self.lines] < script_end + 400:
             self.lines += 1
             self.extend(self.lines + 2)
-        total = self.starts[self.lines] + max(self.skews)
+        total = self.starts[self.lines] + self.largest_skew()
 
         control = self.register_at(REG_CONTROL, 0xF)
         enabled = lambda link, time: bool((control(time) >> link) & 1)
@@ -401,12 +412,13 @@ class Run:
                     regular[(link, line)] = (trs.time, trs.xyz)
                     if previous is not None and self.regular_line(link, previous) == line - 1 and all(
                             enabled(link, time) and link_running(time) for time in range(previous, trs.time)):
-                        continuing.add((link, line))
+                        if self.continues(trs.time - previous):
+                            continuing.add((link, line))
                 previous = trs.time
         blackout = set()
         for a, b in link_spans:
             for line in range(self.lines):
-                if self.starts[line] + max(self.skews) + model.OUT_OFFSET >= a - 8 \
+                if self.starts[line] + self.largest_skew() + model.OUT_OFFSET >= a - 8 \
                         and self.starts[line] <= b + 2 * max(LINE_LENGTHS):
                     blackout.add(line)
 
@@ -429,7 +441,7 @@ class Run:
                     continue
                 if any(a - RESET_MARGIN <= close <= b + RESET_MARGIN for a, b in core_spans):
                     continue
-                if line is not None:
+                if line is not None and (link, line) not in continuing:
                     self.check_pairing(link, line, opened)
                 number = line if line is not None else self.nearest_line(opened)
                 packets = [p.words for p in received[link] if p.status == "ok" and opened < p.end < close
@@ -443,6 +455,7 @@ class Run:
             records, enabled, self.rule_tables(), counters, sig_depth=sig_depth,
             timeout_at=lambda time: (timeout(time) & 0xFFF) * model.CORE_NS / model.LINK_NS,
             restart_times=restarts)
+        model.line_tables(self.merged, reference, counters)
 
         # output lines whose data was in flight when a datapath reset came
         for a, b in core_spans + link_spans:
@@ -473,6 +486,14 @@ class Run:
     def blackout_ends(self, blackout):
         return [line for line in sorted(blackout) if line + 1 not in blackout and line + 1 < self.lines]
 
+    def continues(self, interval):
+        """A TRS continues its link's numbering within 32 cycles of the measured length, 740 or 741 here."""
+        inside = [abs(interval - length) <= 32 for length in LINE_LENGTHS]
+        if any(inside) != all(inside):
+            raise model.AmbiguousCase(f"{self.name}: a TRS {interval} cycles after the previous one may or may not "
+                                      f"continue its link's numbering")
+        return all(inside)
+
     def regular_line(self, link, time):
         if (link, time) not in self.line_index:
             return None
@@ -480,7 +501,11 @@ class Run:
         return None if (link, line) in self.lost or (link, line) in self.silent else line
 
     def check_pairing(self, link, line, time):
-        """A regular TRS must lie clearly nearest to its own reference line, so locking and tracking agree."""
+        """A TRS that relocks must lie clearly nearest to its own reference line, so locking and tracking agree.
+
+        A TRS that continues its link's numbering takes the previous number plus one at any distance from the
+        reference line.
+        """
         own = self.reference.get(line)
         if own is None:
             return
@@ -962,7 +987,7 @@ def errors():
 
 
 def skew():
-    run = Run("skew", lines=22, skews=(360, 240, 120, 0), seed=17)
+    run = Run("skew", lines=38, skews=(360, 240, 120, 0), seed=17)
     for line in range(5):
         run.silent.add((0, line))
     for line in range(10, 13):
@@ -973,8 +998,27 @@ def skew():
         for link in range(4):
             if (link, line) not in run.silent:
                 load_line(run, link, line)
-    run.segments = [(6, 19)]
-    finish(run, 19, per_link(model.DESKEW_NO_ROOM, model.EMPTY_LINES, model.TX_STALE_LINES))
+    run.at(19)
+    run.spi_write(REG_SKEW_TIMEOUT, 0x40)
+    run.check_counters(per_link(model.DESKEW_NO_ROOM, model.EMPTY_LINES, model.TX_STALE_LINES))
+
+    # the later links jump to 340 cycles past the reference one after another, each taking it over, while link 3
+    # keeps its own numbering and ends up more than two lines ahead of the output lines
+    for line, link, skew in ((20, 2, 700), (22, 1, 1040), (24, 0, 1380), (26, 2, 1720)):
+        run.steps.setdefault(link, []).append((line, skew))
+    for line in range(20, 33):
+        for output in (0, 2, 3):
+            if (output + line) % 2 and line != 26:
+                run.add(3, line, run.packet(0x50 + output, line, 30))
+
+    # a full window for output 1 holds its line table while three lines without output 1 packets queue behind,
+    # so the fourth line end finds every record in use and its packet for output 1 is dropped
+    for size in (255, 255, 189):
+        run.add(3, 26, run.packet(0x51, 26, size))
+    for line in (30, 31, 32):
+        run.add(3, line, run.packet(0x51, 0x40 + line, 20))
+    run.segments = [(6, 34)]
+    finish(run, 33, per_link(model.EMPTY_LINES, model.TX_NO_ROOM, model.TX_HELD_BACK))
     return run
 
 
