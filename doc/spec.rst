@@ -667,9 +667,14 @@ unit                coarse gate open while
 ``tx_port``         a packet is being sent
 ==================  ==========================================================
 
-The 33 link-domain event synchronizers keep their core-clock destination
-flops running, because counting the events in the link domain would need a
-crossing for every counter read and clear.
+The 33 link-domain events are counted in the core domain, because counting
+them in the link domain would need a crossing for every counter read and
+clear. Only the two flops of each event synchronizer run on the free core
+clock. The event toggles in the link domain and the edge detectors behind the
+synchronizers each share one gate per domain, open while any event is raised
+or any synchronized toggle differs from its detector. The line length crossing
+(``bus_sync``) gates its holding and destination registers in the same way, so
+they load once per handshake rather than in every cycle.
 
 In idle (line markers only) the core logic wakes for a few cycles per line to
 pass the line records, and no SRAM is selected. The standard-cell power must
@@ -789,6 +794,21 @@ the receive capture registers on the west and the launch registers and the
 center, and its branches are balanced so that registers on port paths lie
 within 3% of the period (600 ps) of the mean arrival. The ``core_clk`` tree
 starts at the north pad and is rooted at the center of the core.
+
+In idle only the free-running part of each tree switches: the buffers from the
+root to the coarse clock gates and to the registers that no gate covers. The
+builder is therefore given ``sg13g2_buf_4`` for the tree and ``sg13g2_buf_2``
+for the leaves, 200 um apart and without dummy loads, and the gated subtrees
+use the same cells. Each leaf buffer is placed at the centre of its registers. A buffer whose clock pins see
+more than 0.17 ns of slew at the slow corner (about 0.13 ns at the typical
+corner, against the sign-off bar of 0.15 ns) is taken one size up, and a pin
+that still misses the bar gets a repeater halfway along its wire.
+
+The registers without a gate get a branch of their own, which the builder
+makes early. Delay cells ahead of it bring the ``link_clk`` branch within
+0.6 ns of the mean of the gated registers. On ``core_clk`` the branch is left
+up to 1 ns early, because its FIFO flush and reset synchronizers drive the
+enables of coarse gates, whose clock pins sit high in the tree.
 
 Timing budgets
 ==============

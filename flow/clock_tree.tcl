@@ -10,16 +10,50 @@ set_dont_use $::env(DONT_USE_CELLS)
 # leaves with the launch registers.
 # The Liberty fanout limit of 8 holds on clock nets too, so leaves are clustered by 8 at most.
 # Non-default rules are left off because timing repair on the built tree stops with ODB-0445.
+# The free-running top of each tree and its leaves are the idle power of the chip, so the tree
+# is built from sg13g2_buf_4 with sg13g2_buf_2 at the leaves, 200 um apart, and without the
+# dummy loads that the builder adds for balance. Buffers that miss the clock slew bar are
+# upsized below.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_4 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -sink_buffer_max_cap_derate 1.0 -distance_between_buffers 200 -dont_use_dummy_load \
+  -apply_ndr none -repair_clock_nets
 report_cts -out_file $build/reports/4_cts.txt
+
+# leaf buffers
+# The builder places a leaf buffer on its own grid, which left some up to 300 um from registers
+# that the placer had spread out. Each buffer that drives only registers, gates and SRAMs is
+# moved to the centre of its loads.
+foreach cell [get_cells clkbuf_*] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]] -filter direction==input]
+  set x 0
+  set y 0
+  foreach load $loads {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    set location [$inst getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  if {[llength $loads]} {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # free and gated branches
 # The builder gives the registers without a clock gate a branch of their own, which arrives well
 # before the registers behind one or two levels of gates. Delay cells ahead of that branch move
 # its mean arrival up to the mean of the gated registers, which saves hold buffers and setup.
+# On core_clk the free registers (FIFO flush and reset synchronizers) also drive the enables of
+# coarse clock gates, whose clock pins sit high in the tree, so that branch is left up to 1 ns
+# early. A second delay cell there cost 0.6 ns on the enable of the merger's gate.
+set early_limit [dict create core_clk 1.0 link_clk 0.6]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -94,7 +128,7 @@ foreach clock {core_clk link_clk} {
   for {set step 0} {$step < 8} {incr step} {
     set gap [expr {[mean_arrival $gated] - [mean_arrival $free]}]
     puts [format "%s: %d free and %d gated registers, free branch %.3f ns early" $clock [llength $free] [llength $gated] $gap]
-    if {$gap < 0.6} {
+    if {$gap < [dict get $early_limit $clock]} {
       break
     }
     set net [get_nets -of_objects [lindex $inputs 0]]
@@ -106,6 +140,68 @@ foreach clock {core_clk link_clk} {
 
 # legal rows for the tree buffers
 detailed_placement
+
+# clock slew
+# Sign-off holds clock pins to 0.15 ns at the typical corner, which is about 0.20 ns at the slow
+# corner loaded here. A tree buffer whose loads see more than 0.17 ns is taken one size up, and
+# the pass repeats because a larger buffer loads the one above it. Where the builder left one net
+# spread over the die, even the largest buffer misses the bar, so each load that misses it gets a
+# repeater halfway along its wire, and the round repeats.
+proc slow_loads {net} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter direction==input] {
+    if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) > 0.17} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set repeaters 0
+for {set round 0} {$round < 5} {incr round} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach cell [get_cells clkbuf_*] {
+      set size [lsearch -exact $sizes [get_property $cell ref_name]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      if {[llength [slow_loads [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]]]]} {
+        replace_cell [get_full_name $cell] [lindex $sizes [expr {$size + 1}]]
+        incr upsized
+      }
+    }
+    puts "clock slew round $round pass $pass: $upsized buffers upsized"
+    if {!$upsized} {
+      break
+    }
+  }
+
+  set far {}
+  foreach cell [get_cells clkbuf_*] {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]]
+    foreach load [slow_loads $net] {
+      lappend far $cell $net $load
+    }
+  }
+  puts "clock slew round $round: [expr {[llength $far] / 3}] loads behind a repeater"
+  if {![llength $far]} {
+    break
+  }
+  foreach {cell net load} $far {
+    set from [[sta::sta_to_db_inst $cell] getLocation]
+    set to [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
+    set x [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}]
+    set y [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $load -location [list $x $y] \
+      -buffer_name clkbuf_repeater_$repeaters -net_name clknet_repeater_$repeaters
+    incr repeaters
+  }
+}
+detailed_placement
+
 check_placement -verbose
 global_connect
 

@@ -554,15 +554,36 @@ module anc_core #(
   assign link_events[7] = ev_tx_stale_link;
   assign link_events[8] = {3'b000, ev_trs_lost_link};
 
+  // event toggles and edge detectors
+  // Only the synchronizer flops run on the free clocks. A toggle changes only with its event and
+  // an edge detector only while its pulse is out, so one gate in each domain serves all of them.
+  logic link_event_clk;
+  logic core_event_clk;
+
+  clock_gate u_link_event_gate (
+    .clk     (link_clk),
+    .enable  (|link_events),
+    .test_en (scan_en),
+    .gclk    (link_event_clk)
+  );
+
+  clock_gate u_core_event_gate (
+    .clk     (core_clk),
+    .enable  (|core_events),
+    .test_en (scan_en),
+    .gclk    (core_event_clk)
+  );
+
   for (genvar kind = 0; kind < 9; kind++) begin : g_event_kind
     for (genvar link = 0; link < ((kind == 8) ? 1 : 4); link++) begin : g_event_link
       pulse_sync u_event_sync (
-        .src_clk   (link_clk),
-        .src_rst_n (link_rst_n),
-        .pulse_in  (link_events[kind][link]),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_n),
-        .pulse_out (core_events[kind][link])
+        .src_clk      (link_event_clk),
+        .src_rst_n    (link_rst_n),
+        .pulse_in     (link_events[kind][link]),
+        .dst_clk      (core_clk),
+        .dst_edge_clk (core_event_clk),
+        .dst_rst_n    (core_rst_n),
+        .pulse_out    (core_events[kind][link])
       );
     end
   end
@@ -582,6 +603,7 @@ module anc_core #(
   bus_sync #(
     .WIDTH (22)
   ) u_line_length_sync (
+    .scan_en   (scan_en),
     .src_clk   (link_clk),
     .src_rst_n (link_rst_n),
     .src_data  ({window_end, line_length}),

@@ -1,6 +1,7 @@
 module bus_sync #(
   parameter int WIDTH = 16
 ) (
+  input  logic             scan_en,
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_data,
@@ -15,13 +16,26 @@ module bus_sync #(
   logic             request_synced;
   logic             acknowledge_synced;
   logic             request_seen;
+  logic             sample;
+  logic             load;
+  logic             sample_clk;
+  logic             load_clk;
 
   // source side: sample, hold, toggle the request
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  assign sample = request == acknowledge_synced;
+
+  clock_gate u_sample_gate (
+    .clk     (src_clk),
+    .enable  (sample),
+    .test_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       held    <= '0;
       request <= 1'b0;
-    end else if (request == acknowledge_synced) begin
+    end else if (sample) begin
       held    <= src_data;
       request <= ~request;
     end
@@ -35,11 +49,20 @@ module bus_sync #(
   );
 
   // destination side: load while the held value is stable
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  assign load = request_synced != request_seen;
+
+  clock_gate u_load_gate (
+    .clk     (dst_clk),
+    .enable  (load),
+    .test_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_data     <= '0;
       request_seen <= 1'b0;
-    end else if (request_synced != request_seen) begin
+    end else if (load) begin
       dst_data     <= held;
       request_seen <= request_synced;
     end

@@ -3,6 +3,7 @@ module pulse_sync (
   input  logic src_rst_n,
   input  logic pulse_in,
   input  logic dst_clk,
+  input  logic dst_edge_clk,
   input  logic dst_rst_n,
   output logic pulse_out
 );
@@ -25,7 +26,8 @@ module pulse_sync (
     .q     (toggle_synced)
   );
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  // dst_edge_clk may be gated, but it must run in every cycle in which pulse_out is high
+  always_ff @(posedge dst_edge_clk or negedge dst_rst_n) begin
     if (!dst_rst_n)
       toggle_seen <= 1'b0;
     else
