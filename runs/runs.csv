@@ -19,3 +19,5 @@ r08,sign-off,func,fast_1p32V_m40C,,,-0.177,0,360,1736975,60.0,transmit output ho
 r08,sign-off,scan,slow_1p08V_125C,,,-1.651,0,360,1736975,60.0,hold from rx0_data[1] into chain 1
 r08,sign-off,bist,slow_1p08V_125C,-0.865,-3.604,,0,360,1736975,60.0,as func
 r09,clock tree,func,typ_1p20V_25C,,,,,,,,unit clock gates: idle 31.6% and one link 49.1% of full load (were 38.5% and 54.3%); BIST SRAM power 0.547 mW against 1.243 mW; placed register WNS -0.837 ns at slow
+r10,global placement,func,slow_1p08V_125C,-4.322,-65.265,-0.541,,,869629,52.0,register paths +0.750 ns (was -0.837 ns); 20 transmit ports read with an ideal tx_clk
+r10,global route,func,slow+fast,-0.110,,0.050,0,,,,after repair at global route
