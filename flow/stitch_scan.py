@@ -128,6 +128,8 @@ bands = [core[len(core) * band // 5:len(core) * (band + 1) // 5] for band in ran
 members = bands + [flops["link", False], flops["link", True], flops["spi", False]]
 
 scan_enable = pad_net("scan_en", "p2c")
+test_mode = pad_net("test_mode", "p2c")
+input_gate = db.findMaster("sg13g2_and2_1")
 report = open(f"{build}/reports/scan_chains.txt", "w")
 for index, insts in enumerate(members):
     link, bit = index // 2, index % 2
@@ -144,8 +146,19 @@ for index, insts in enumerate(members):
             sys.exit(f"chain {index} holds only synchronizer first stages")
         chain.append(chain.pop(movable))
 
+    # chain input
+    # The receive pad reaches the chain's first flop through an AND with test_mode. Outside test
+    # mode the gate holds the scan input low, so the functional receive timing, which bounds the
+    # pad's paths to 8 ns, never meets the hold delay that the shift path needs in scan mode.
+    gate = odb.dbInst_create(block, input_gate, f"scan_input_{index}")
+    gate.findITerm("A").connect(scan_in)
+    gate.findITerm("B").connect(test_mode)
+    gate.findITerm("X").connect(odb.dbNet_create(block, f"scan_input_net_{index}"))
+    gate.setLocation(*location(chain[0]))
+    gate.setPlacementStatus("PLACED")
+
     # shift path
-    previous = scan_in
+    previous = gate.findITerm("X").getNet()
     for inst in chain:
         inst.findITerm("SCE").connect(scan_enable)
         inst.findITerm("SCD").connect(previous)

@@ -200,12 +200,16 @@ def wire_layers(wire):
 
 
 def unbuffered(net):
-    """The net behind any buffers that repair put in."""
+    """The net behind any buffers and delay cells that repair put in, and behind a chain's input gate."""
     for _ in range(32):
         source = next((term for term in net.getITerms() if term.isOutputSignal()), None) if net else None
-        if source is None or not re.match(r"sg13g2_buf_\d+$", source.getInst().getMaster().getName()):
+        if source is None:
             return net
-        net = source.getInst().findITerm("A").getNet()
+        inst = source.getInst()
+        passing = re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", inst.getMaster().getName())
+        if not passing and not (inst.getName().startswith("scan_input_") and inst.getMaster().getName() == "sg13g2_and2_1"):
+            return net
+        net = inst.findITerm("A").getNet()
     return net
 
 

@@ -18,6 +18,12 @@ def output_net(inst):
     return None
 
 
+def chain_input(iterm):
+    """The A input of the AND with test_mode that stitching puts ahead of each chain."""
+    inst = iterm.getInst()
+    return inst.getName().startswith("scan_input_") and iterm.getMTerm().getName() == "A"
+
+
 def scan_loads(net, seen):
     """Scan flops whose scan input the net drives, directly or through buffers."""
     loads = []
@@ -25,7 +31,7 @@ def scan_loads(net, seen):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SCD":
             loads.append(inst)
-        elif iterm.isInputSignal() and PASS_THROUGH.match(inst.getMaster().getName()):
+        elif iterm.isInputSignal() and (PASS_THROUGH.match(inst.getMaster().getName()) or chain_input(iterm)):
             following = output_net(inst)
             if following is not None and following.getId() not in seen:
                 seen.add(following.getId())
