@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 # transmit pin's DDR select and the tx_clk pad sit on leaves of equal latency, so a pin switches
 # only a mux delay after tx_clk, which misses hold at the fast corner by up to 0.45 ns once the
 # 5% derate splits the two, and a clock that is data earns no credit for the shared buffers.
-# Three delay cells on each select move the switching about 0.6 ns later at the fast corner. The register
-# halves reach the same pins through the mux data inputs and keep their timing.
+# One delay cell on each select moves the switching about 0.24 ns later at the fast corner and
+# 0.64 ns at slow. Three on every select would take tx3_data[4] from its 0.27 ns of setup slack at
+# slow in run r08 to about -1 ns, so the ECO stage adds cells pin by pin on extracted parasitics.
+# The register halves reach the same pins through the mux data inputs and keep their timing.
 proc select_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -43,10 +45,8 @@ foreach select $selects {
   lassign $select name terminal
   lassign [[$block findInst $name] getLocation] x y
   set pin [get_pins [string map {[ \\[ ] \\]} $name/$terminal]]
-  for {set stage 0} {$stage < 3} {incr stage} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name tx_select_delay -net_name tx_select_delay_net
-  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name tx_select_delay -net_name tx_select_delay_net
 }
 
 detailed_placement

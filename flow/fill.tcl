@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage 5_2_route.odb
+load_stage $::env(STAGE_IN)
 
 # fill cells only, since decap cells placed after routing break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -15,6 +15,7 @@ foreach net [$block getNets] {
   }
 }
 
-save_stage final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+set stage [file rootname $::env(STAGE_OUT)]
+save_stage $::env(STAGE_OUT)
+write_def $build/$stage.def
+write_verilog $build/$stage.v

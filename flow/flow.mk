@@ -43,6 +43,7 @@ $(FLOW_BUILD)/stamps/$(1).sha: flow-force | $(3)
 endef
 
 FLOW_SDC := $(wildcard constraints/*.sdc)
+ECO_SPEF := $(FLOW_BUILD)/extract/parasitics/slow_1p08V_125C.spef
 FLOW_MODES := func scan bist
 
 $(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/synth.tcl,))
@@ -65,6 +66,15 @@ $(eval $(call flow_stamp,tx,flow/balance_tx.tcl flow/common.tcl $(FLOW_SDC),$(FL
 $(eval $(call flow_stamp,grt,flow/global_route.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_5_tx.odb))
 $(eval $(call flow_stamp,route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/5_1_grt.odb))
 $(eval $(call flow_stamp,fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/5_2_route.odb))
+$(eval $(call flow_stamp,extract,signoff/urtite_anc.toml,$(FLOW_BUILD)/5_3_fill.odb))
+$(eval $(call flow_stamp,eco_func,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(ECO_SPEF)))
+$(eval $(call flow_stamp,eco_scan,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_2_eco_func.odb))
+$(eval $(call flow_stamp,eco_bist,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_3_eco_scan.odb))
+$(eval $(call flow_stamp,eco_setup,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_4_eco_bist.odb))
+$(eval $(call flow_stamp,eco_tx,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_BUILD)/6_4_eco_bist.odb,$(FLOW_BUILD)/reports/6_transmit_setup.txt))
+$(eval $(call flow_stamp,eco_grt,flow/eco.tcl flow/common.tcl,$(FLOW_BUILD)/6_5_eco_tx.odb))
+$(eval $(call flow_stamp,eco_route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/6_6_eco_grt.odb))
+$(eval $(call flow_stamp,eco_fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/6_7_eco_route.odb))
 $(eval $(call flow_stamp,gds,flow/gds.py,$(FLOW_BUILD)/final.odb))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha
@@ -129,10 +139,45 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/grt.sha
 	$(call flow_run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/route.sha
-	$(call flow_run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call flow_run,5_2_route,env STAGE_IN=5_1_grt.odb STAGE_OUT=5_2_route.odb $(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/fill.sha
-	$(call flow_run,5_3_fill,$(OPENROAD) flow/fill.tcl)
+$(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/stamps/fill.sha
+	$(call flow_run,5_3_fill,env STAGE_IN=5_2_route.odb STAGE_OUT=5_3_fill.odb $(OPENROAD) flow/fill.tcl)
+
+# The ECO times the filled database against the parasitics that sign-off itself extracts from it,
+# with a copy of the sign-off configuration that points at that database.
+$(ECO_SPEF): $(FLOW_BUILD)/stamps/extract.sha
+	sed -e 's|^synth = .*|synth = "$(FLOW_BUILD)/synth.v"|' -e 's|^odb = .*|odb = "$(FLOW_BUILD)/5_3_fill.odb"|' \
+	  -e 's|^gds = .*|gds = "$(FLOW_BUILD)/final.gds"|' signoff/urtite_anc.toml > $(FLOW_BUILD)/extract.toml
+	$(call flow_run,6_1_extract,signoff run $(FLOW_BUILD)/extract.toml --only parasitics --out $(FLOW_BUILD)/extract)
+
+# timing ECO on the routed chip: one session for each mode, the transmit pins one corner at a time,
+# then the touched nets are routed again and the rows filled
+ECO_ENV = ECO_PARASITICS=$(FLOW_BUILD)/extract/parasitics
+
+$(FLOW_BUILD)/6_2_eco_func.odb: $(FLOW_BUILD)/stamps/eco_func.sha
+	$(call flow_run,6_2_eco_func,env $(ECO_ENV) ECO_STEP=func STAGE_IN=5_3_fill.odb STAGE_OUT=6_2_eco_func.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_3_eco_scan.odb: $(FLOW_BUILD)/stamps/eco_scan.sha
+	$(call flow_run,6_3_eco_scan,env $(ECO_ENV) ECO_STEP=scan STAGE_IN=6_2_eco_func.odb STAGE_OUT=6_3_eco_scan.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_4_eco_bist.odb: $(FLOW_BUILD)/stamps/eco_bist.sha
+	$(call flow_run,6_4_eco_bist,env $(ECO_ENV) ECO_STEP=bist STAGE_IN=6_3_eco_scan.odb STAGE_OUT=6_4_eco_bist.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/reports/6_transmit_setup.txt: $(FLOW_BUILD)/stamps/eco_setup.sha
+	$(call flow_run,6_5_eco_setup,env $(ECO_ENV) ECO_STEP=transmit_setup STAGE_IN=6_4_eco_bist.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_5_eco_tx.odb: $(FLOW_BUILD)/stamps/eco_tx.sha
+	$(call flow_run,6_5_eco_tx,env $(ECO_ENV) ECO_STEP=transmit STAGE_IN=6_4_eco_bist.odb STAGE_OUT=6_5_eco_tx.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_6_eco_grt.odb: $(FLOW_BUILD)/stamps/eco_grt.sha
+	$(call flow_run,6_6_eco_grt,env ECO_STEP=route STAGE_IN=6_5_eco_tx.odb STAGE_OUT=6_6_eco_grt.odb $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/6_7_eco_route.odb: $(FLOW_BUILD)/stamps/eco_route.sha
+	$(call flow_run,6_7_eco_route,env STAGE_IN=6_6_eco_grt.odb STAGE_OUT=6_7_eco_route.odb $(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/eco_fill.sha
+	$(call flow_run,6_8_eco_fill,env STAGE_IN=6_7_eco_route.odb STAGE_OUT=final.odb $(OPENROAD) flow/fill.tcl)
 
 # layout with cells, SRAMs, pads, seal ring and fill
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha
@@ -150,7 +195,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/layout_image.py
 	$(call flow_run,6_image,env LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_PNG=$(FLOW_BUILD)/final.png klayout -zz -r flow/layout_image.py)
 
 .PHONY: flow-force synth floorplan pads macros grid gplace scan repair timing place layout-image \
-  cts clocks grt route gds final final-image
+  cts clocks grt route fill eco gds final final-image
 flow-force:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -168,6 +213,8 @@ cts: $(FLOW_BUILD)/4_4_bist.odb
 clocks: $(FLOW_BUILD)/reports/clocks_4_5_tx_slow.txt $(FLOW_BUILD)/reports/clocks_4_5_tx_fast.txt
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+fill: $(FLOW_BUILD)/5_3_fill.odb
+eco: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 final-image: $(FLOW_BUILD)/final.png
 final: place clocks $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds \
