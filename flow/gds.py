@@ -88,14 +88,20 @@ def region(number, datatype):
 
 def tile_fill(name, area, shapes, footprint):
     tile = chip.create_cell(name)
-    for number, box in shapes:
-        tile.shapes(layer(number, 22)).insert(box)
+    for number, shape in shapes:
+        tile.shapes(layer(number, 22)).insert(shape)
+    remaining = pya.Region()
     top.fill_region(area, tile.cell_index(), footprint, pya.Vector(footprint.width(), 0),
-                    pya.Vector(0, footprint.height()), None, None, pya.Vector(0, 0))
+                    pya.Vector(0, footprint.height()), None, remaining, pya.Vector(0, 0))
+    return area - remaining
 
 
 def box(left, bottom, right, top):
     return pya.Box(int(left * micron), int(bottom * micron), int(right * micron), int(top * micron))
+
+
+def sized(distance, shapes):
+    return shapes.sized(int(round(distance * micron)))
 
 
 # Fill area: inside the seal ring and outside every cell, pad and bond pad. The kit's Activ and
@@ -106,20 +112,111 @@ inside = seal.holes()
 if inside.is_empty():
     sys.exit("no opening inside the seal ring (EdgeSeal 39/0)")
 
-# The seal ring draws Activ right at its inner edge, so fill keeps 3 um from it (AFil.c1, GFil.d).
-inside = inside.sized(-3 * micron)
+# The seal ring draws Activ, pSD and every metal right at its inner edge. Fill keeps 5 um from it,
+# the seal ring's own 4.9 um clearance for drawn Activ (Seal.b).
+inside = sized(-5, inside)
 
-# Activ and GatPoly side by side, 1.5 um clear of cell outlines. The cells leave GatPoly near 13%
-# of the die, under the 15% that GFil.g asks, and Activ near 30%, so each pattern holds both:
-# Activ 5 x 4.6 um, 1.1 um gap (GFil.d), GatPoly 5 x 4.8 um, 1.1 um gap, on a 5.6 um row pitch
-# (AFil.b, GFil.c).
-front_area = inside - cells.sized(int(1.5 * micron))
-tile_fill("activ_poly_fill", front_area, [(1, box(0, 0, 5.0, 4.6)), (5, box(6.1, 0, 11.1, 4.8))],
-          box(0, 0, 12.2, 5.6))
+# front-end keep-outs, from the shapes next to the open area only
+open_area = inside - cells
+near = sized(2, open_area)
+
+
+def near_shapes(distance, layers):
+    shapes = pya.Region()
+    for number, datatype in layers:
+        shapes += pya.Region(pya.RecursiveShapeIterator(chip, top, layer(number, datatype), near, True))
+    shapes.merge()
+    return sized(distance, shapes)
+
+
+activ_area = (open_area - near_shapes(1.1, [(5, 0), (6, 0)]) - near_shapes(0.42, [(1, 0)])
+              - near_shapes(1.0, [(31, 0), (32, 0), (26, 0)]) - near_shapes(1.5, [(46, 21)])
+              - near_shapes(0, [(1, 23)]))
+poly_area = (open_area - near_shapes(1.1, [(1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (31, 0), (32, 0),
+                                           (26, 0)])
+             - near_shapes(0, [(5, 23)]))
+
+# Activ and GatPoly fill in three passes, each in what the earlier ones left
+# The deck divides by the whole die, scribe included, where the cells give Activ 32.3% against
+# 35% (AFil.g) and GatPoly 12.4% against 15% (GFil.g). Each shape sits 0.4 um inside its tile, so
+# abutting tiles keep AFil.b and GFil.c. No rule spaces Activ fill from GatPoly fill short of an
+# overlap (GFil.j), and the kit's own pattern leaves 0.1 um between them.
+both = activ_area & poly_area
+used = tile_fill("activ_poly_fill", both, [(1, box(0.4, 0.4, 5.4, 5.4)), (5, box(5.8, 0.4, 10.8, 5.4))],
+                 box(0, 0, 11.2, 5.8))
+activ_area -= used
+activ_area -= tile_fill("activ_fill", activ_area, [(1, box(0.4, 0.4, 2.6, 2.6))], box(0, 0, 3.0, 3.0))
+tile_fill("activ_fill_small", activ_area, [(1, box(0.4, 0.4, 1.4, 1.4))], box(0, 0, 1.8, 1.8))
+poly_area -= used
+poly_area -= sized(0.4, pya.Region(top.begin_shapes_rec(layer(1, 22))))
+poly_area -= tile_fill("poly_fill", poly_area, [(5, box(0.4, 0.4, 3.4, 3.4))], box(0, 0, 3.8, 3.8))
+tile_fill("poly_fill_small", poly_area, [(5, box(0.4, 0.4, 1.4, 1.4))], box(0, 0, 1.8, 1.8))
 
 # Metal1 squares 0.42 um clear of other Metal1 (MFil.c), ahead of the kit's fill on the other metals
-metal1_area = inside - cells.sized(1 * micron) - region(8, 0).sized(int(0.42 * micron))
+metal1_area = inside - sized(1, cells) - sized(0.42, region(8, 0))
 tile_fill("metal1_fill", metal1_area, [(8, box(0, 0, 4.0, 4.0))], box(0, 0, 5.0, 5.0))
+
+# Metal2 to Metal4 fill between the routes inside the pad ring
+# The kit's squares on a 2.5 to 3 um grid find little room between routes, which left these layers
+# near 15% over the logic and under the 25% of MFil.h. The free space is cut on a 5 um grid into
+# pieces of at most 4.5 um (MFil.a2), and whatever is narrower than 1 um is dropped (MFil.a1). The
+# clearance to the routes is above the 0.42 um of MFil.c to limit coupling, and was chosen to give
+# each layer about 30% in its emptiest window.
+blocks = pya.Region()
+pads = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("RM_", "bondpad")):
+        blocks.insert(instance.bbox())
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
+        pads.insert(instance.bbox())
+pads.merge()
+routing_area = pads.holes() - sized(1, blocks)
+frame = routing_area.bbox()
+if frame.empty():
+    sys.exit("no opening inside the pad ring")
+pitch = 5 * micron
+cuts = pya.Region()
+for x in range(frame.left // pitch * pitch, frame.right + pitch, pitch):
+    cuts.insert(pya.Box(x - pitch // 20, frame.bottom - pitch, x + pitch // 20, frame.top + pitch))
+for y in range(frame.bottom // pitch * pitch, frame.top + pitch, pitch):
+    cuts.insert(pya.Box(frame.left - pitch, y - pitch // 20, frame.right + pitch, y + pitch // 20))
+cuts.merge()
+
+# Tiles of 100 um start on the cut grid, so every tile edge runs along the middle of a cut.
+tile = 100
+origin = [frame.left // (tile * micron) * tile, frame.bottom // (tile * micron) * tile]
+for number, clearance in [(10, 0.6), (30, 0.8), (50, 1.8)]:
+    fill = pya.Region()
+    tiles = pya.TilingProcessor()
+    tiles.dbu = chip.dbu
+    tiles.threads = 4
+    tiles.tile_origin(*origin)
+    tiles.tile_size(tile, tile)
+    tiles.tiles((frame.right - origin[0] * micron) // (tile * micron) + 1,
+                (frame.top - origin[1] * micron) // (tile * micron) + 1)
+    tiles.tile_border(5, 5)
+    tiles.input("metal", chip, top.cell_index(), layer(number, 0))
+    tiles.input("pins", chip, top.cell_index(), layer(number, 2))
+    tiles.input("nofill", chip, top.cell_index(), layer(number, 23))
+    tiles.input("trans", chip, top.cell_index(), layer(26, 0))
+    tiles.input("area", routing_area)
+    tiles.input("cuts", cuts)
+    tiles.output("fill", fill)
+    half = micron // 2
+    tiles.queue(f"""
+        var free = (area & _tile.sized({5 * micron})) - (metal + pins).sized({int(clearance * micron)}) - nofill
+                   - trans.sized({micron}) - cuts;
+        _output(fill, free.sized(-{half}).sized({half}) & _tile)
+    """)
+    tiles.execute(f"fill layer {number}")
+
+    # Where two obstacles meet at a corner, a piece can keep a diagonal neck under 1 um, or come
+    # closer than 0.42 um to the next one (MFil.a1, MFil.b). Such pieces are dropped whole.
+    narrow = fill.width_check(micron, False, pya.Region.Euclidian).polygons(1)
+    close = fill.space_check(int(0.42 * micron), False, pya.Region.Euclidian).polygons(1)
+    fill -= fill.interacting(narrow + close)
+    top.shapes(layer(number, 22)).insert(fill)
 
 unfilled = os.path.join(build, "unfilled.gds")
 chip.write(unfilled)
@@ -128,13 +225,29 @@ chip.write(unfilled)
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
                 "-rd", f"output_file={gds_file}", "-rd", "no_activ", unfilled], check=True)
 
-# global densities, for the record
+
+# global densities over the whole die, as the kit's deck counts them
+class Area(pya.TileOutputReceiver):
+    total = 0
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.total += value
+
+
 chip = pya.Layout()
 chip.read(gds_file)
 top = chip.cell(design)
-area = inside.area() + 0.0
+die = top.dbbox()
 for name, number in [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30),
                      ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]:
-    drawn = region(number, 0) + region(number, 22)
-    drawn.merge()
-    print(f"density {name} {100 * (drawn & inside).area() / area:.1f}%")
+    tiles = pya.TilingProcessor()
+    tiles.threads = 4
+    tiles.tile_size(200, 200)
+    tiles.frame = die
+    tiles.input("drawn", chip, top.cell_index(), layer(number, 0))
+    tiles.input("fill", chip, top.cell_index(), layer(number, 22))
+    area = Area()
+    tiles.output("area", area)
+    tiles.queue("_output(area, ((drawn + fill) & _tile).area)")
+    tiles.execute(f"density {name}")
+    print(f"density {name} {100 * area.total * chip.dbu ** 2 / die.area():.2f}%")
