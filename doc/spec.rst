@@ -617,7 +617,11 @@ chain 5 the rising-edge link flops, chain 6 the falling-edge link flops and
 chain 7 the SPI flops, each shifted by its own pad clock at 25 MHz. Clock gates
 pass the clock while ``scan_en`` is high, and every reset comes straight from
 ``rst_n`` in test mode. The scan constraints leave ``scan_en`` free, so shift
-and capture paths are both timed.
+and capture paths are both timed. Each chain input reaches its first flop
+through an AND gate with ``test_mode``. Outside test mode the gate holds the
+scan input low, so the receive pads, whose paths the functional constraints
+bound to 8 ns as crossings, never carry the hold delay that shifting needs
+against the full clock insertion delay.
 
 Memory BIST runs March C- (10N) at 120 MHz over all eight SRAMs, one at a
 time in index order, in eight passes of 5,120 cycles (341 us in all). A pass
