@@ -21,3 +21,4 @@ r08,sign-off,bist,slow_1p08V_125C,-0.865,-3.604,,0,360,1736975,60.0,as func
 r09,clock tree,func,typ_1p20V_25C,,,,,,,,unit clock gates: idle 31.6% and one link 49.1% of full load (were 38.5% and 54.3%); BIST SRAM power 0.547 mW against 1.243 mW; placed register WNS -0.837 ns at slow
 r10,global placement,func,slow_1p08V_125C,-4.322,-65.265,-0.541,,,869629,52.0,register paths +0.750 ns (was -0.837 ns); 20 transmit ports read with an ideal tx_clk
 r10,global route,func,slow+fast,-0.110,,0.050,0,,,,after repair at global route
+r11,clock tree,func,typ_1p20V_25C,,,,,,,,small-buffer clock trees and gated event crossings: idle 21.5% and one link 41.5% of full load (were 31.6% and 49.1%); full load 14.7 mW (was 21.5 mW)
