@@ -10,6 +10,7 @@ module anc_core_tb;
 
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
+  logic launch_clk = 1'b0;
   logic spi_sclk = 1'b0;
   logic rst_n = 1'b1;
   logic spi_cs_n = 1'b1;
@@ -53,16 +54,22 @@ module anc_core_tb;
 
   for (genvar k = 0; k < 4; k++) begin : links
     link_driver driver (
-      .link_clk (link_clk),
-      .link     (k),
-      .test     (test),
-      .pins     (rx_pins[k])
+      .launch_clk (launch_clk),
+      .link       (k),
+      .test       (test),
+      .pins       (rx_pins[k])
     );
   end
 
   always #4.1665 core_clk = ~core_clk;
 
   always #10 link_clk = ~link_clk;
+
+  // the link drivers launch 1 ns after each link clock edge
+  initial begin
+    #11 launch_clk = 1'b1;
+    forever #10 launch_clk = ~launch_clk;
+  end
 
   always @(posedge core_clk) edge_count <= edge_count + 1;
 

@@ -25,7 +25,10 @@ run() {
   shift 2
   work=$out/$bench
   mkdir -p $work
-  if [ ! -x "$work/obj/V$bench" ]; then
+  # a bench is built again whenever the content of any of its sources changes
+  sources=$(cat $models $rtl tb/link_driver.sv tests/unit/$bench.sv | sha256sum | cut -d' ' -f1)
+  if [ ! -x "$work/obj/V$bench" ] || [ "$(cat $work/sources.sha 2>/dev/null)" != "$sources" ]; then
+    rm -rf $work/obj $work/sources.sha
     if ! timeout 900 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         -Wno-UNOPTFLAT -Wno-SPECIFYIGN -DFUNCTIONAL --top-module $bench -Mdir $work/obj \
         $models $rtl tb/link_driver.sv tests/unit/$bench.sv > $work.build.log 2>&1; then
@@ -33,6 +36,7 @@ run() {
       failed=$((failed + 1))
       return
     fi
+    echo "$sources" > $work/sources.sha
   fi
   timeout 600 $work/obj/V$bench "$@" > $work.$expect.log 2>&1
   if grep -q "^PASS" $work.$expect.log && ! grep -q "^FAIL\|Assertion failed\|%Error" $work.$expect.log; then
