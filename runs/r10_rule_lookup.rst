@@ -36,3 +36,35 @@ Placement keeps the core at 52% of the scan-inserted cells and SRAMs: 1,380.48 x
 a die of 2,082 x 2,805 um. Global routing used 35% of Metal2, 25% of Metal3, 14% of Metal4 and
 2.6% of Metal5. The placer put the distributor at 77% and the merger at 22% of the core's height,
 both in the centre column.
+
+Routing and sign-off without the deck
+-------------------------------------
+
+The same build went on through detailed routing (53 minutes, no router or antenna violation after
+three antenna rounds), fill and the GDS with the fill of that commit, 84 minutes in all for
+``make final``. ``signoff run`` then ran every check but drc, mutants and record on it.
+Lock, design, size, bench, placement, structure, antenna, parasitics, grid, corners, macros,
+equiv, crossings, coverage, constrained, exceptions, sdc, gatesim, power, ir, rtl and lvs
+(23 of 23) passed. The misses:
+
+===========  ===========================================================================
+check        items
+===========  ===========================================================================
+slack        setup -0.42 ns at slow, 40 endpoints, from a deskew queue's ``records_full``
+             to the merger's unit gate enable
+slack        output setup -1.934 ns at slow on ``tx3_data[4]``, 9 of 24 transmit pins:
+             the three delay cells on each select
+slack        hold -0.055 ns (link domain, receive port to receive FIFO words)
+slack        scan hold -1.19 ns at slow from ``rx1_data[1]`` into a chain head
+electrical   120 slew misses at slow: 4.0 ns at a receive FIFO word gate's enable,
+             driven by an ``sg13g2_nor3_1`` 240 um away, and 1.1 to 1.55 ns at SRAM
+             address, data, REN and WEN pins against 0.595 ns; 2 capacitance misses
+clocks       clock-pin slew 187 ps at typical on 29 pins; link_clk port registers 0.89 ns
+             from their mean against 0.6 ns
+routing      the 54 bond-pad pins on TopMetal2 (the tool row)
+===========  ===========================================================================
+
+Figures of that run: 92.5 mW at full load, 3,545 mm of wire, 1.108 mm2 of cells in a core of
+2.901 mm2. The chain heads' receive pads now pass an AND with ``test_mode`` (commit de264cb),
+the selects take one delay cell each with the rest added by the ECO stage pin by pin, and the
+clock tree of r11 replaces the one used here; those changes make the next run.
