@@ -22,5 +22,5 @@ r09,clock tree,func,typ_1p20V_25C,,,,,,,,unit clock gates: idle 31.6% and one li
 r10,global placement,func,slow_1p08V_125C,-4.322,-65.265,-0.541,,,869629,52.0,register paths +0.750 ns (was -0.837 ns); 20 transmit ports read with an ideal tx_clk
 r10,global route,func,slow+fast,-0.110,,0.050,0,,,,after repair at global route
 r11,clock tree,func,typ_1p20V_25C,,,,,,,,small-buffer clock trees and gated event crossings: idle 21.5% and one link 41.5% of full load (were 31.6% and 49.1%); full load 14.7 mW (was 21.5 mW)
-r10,sign-off without drc,func,slow_1p08V_125C,-0.420,-9.263,-0.055,0,,1107500,38.2,gate enable setup; output setup -1.934 ns on tx3_data[4]; 120 slew misses
-r10,sign-off without drc,scan,slow_1p08V_125C,,,-1.188,0,,1107500,38.2,hold into chain heads from the receive pads
+r10,sign-off without drc,func,slow_1p08V_125C,-0.420,-9.263,-0.055,0,,1745300,60.1,gate enable setup; output setup -1.934 ns on tx3_data[4]; 120 slew misses
+r10,sign-off without drc,scan,slow_1p08V_125C,,,-1.188,0,,1745300,60.1,hold into chain heads from the receive pads
