@@ -42,9 +42,11 @@ ci: cases mutants units place early floorcheck
 
 test: ci
 
-# whole sign-off from a clean checkout
+# whole sign-off from a clean checkout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/urtite_anc
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/urtite_anc
 	$(MAKE) own-checks CHECKS_POWER="--spef $(BUILD)/signoff/urtite_anc/parasitics/typ_1p20V_25C.spef"
 	$(MAKE) signal-layers
 
