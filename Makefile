@@ -46,9 +46,11 @@ test: ci
 SIGNOFF_FLAGS ?=
 
 signoff: final
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/urtite_anc
-	$(MAKE) own-checks CHECKS_POWER="--spef $(BUILD)/signoff/urtite_anc/parasitics/typ_1p20V_25C.spef"
-	$(MAKE) signal-layers
+	@status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/urtite_anc || status=1; \
+	$(MAKE) own-checks CHECKS_POWER="--spef $(BUILD)/signoff/urtite_anc/parasitics/typ_1p20V_25C.spef" || status=1; \
+	$(MAKE) signal-layers || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

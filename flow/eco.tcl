@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/common.tcl
 # The edits are timed against sign-off's own extraction of the filled database (CORNER.spef in
 # ECO_PARASITICS), because OpenROAD's extraction gave zero wire capacitance on some clock nets here.
 # The make rule gets those files from 'signoff run --only parasitics' on that database, so a clean
-# checkout builds them like every other stage. Later sessions read the same files, so a net that an
-# earlier session rewired keeps part of its old parasitics, and new nets are timed without wires.
+# checkout builds them like every other stage. Later sessions read the same files, so nets that an
+# earlier session made or rewired get a wire estimate of their own (estimate_wires).
 set step $::env(ECO_STEP)
 set corners [dict create \
   slow {slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
@@ -101,6 +101,220 @@ proc read_parasitics {names} {
   }
 }
 
+# Bounding box of a net's pins in um, 0 for a net with fewer than two placed pins.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}
+}
+
+# A net that the extraction does not describe, because it is new or has a new driver, gets a wire
+# load from its pins' bounding box, where it would otherwise be timed with no wire at all (EST-0027).
+# 0.4 fF/um is about the 90th percentile of sign-off's extraction of this chip over the bounding box,
+# twice the platform's figure, because routes to the SRAM pins detour around the macros.
+proc estimate_wires {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+/\S+)$} $line -> name] || [string match u_pad_ring.* $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [sta::sta_to_db_net $net] eq "NULL"} {
+      continue
+    }
+    set span [net_span [sta::sta_to_db_net $net]]
+    if {$span > 0} {
+      set_load [expr {0.0004 * $span}] $net
+      incr count
+    }
+  }
+  puts "eco: wire estimates on $count nets"
+}
+
+# Pins above 85% of their limit, which is 0.5 ns at an SRAM input at slow. Board-facing pad pins
+# are left out, since their 10 pF load lies outside any cell's limit.
+proc near_limit {check} {
+  sta::redirect_string_begin
+  report_check_types $check -max_count 5000 -digits 4
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+} $line -> pin limit value]
+        && $value > 0.85 * $limit && ![string match u_pad_ring.*/pad $pin]} {
+      lappend found $pin $limit $value
+    }
+  }
+  return $found
+}
+
+proc escape {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# The instance part of a pin name is literal, and its pin part may be a bus bit.
+proc find_pin {name} {
+  set cut [string last / $name]
+  get_pins "[escape [string range $name 0 $cut-1]]/[string range $name $cut+1 end]"
+}
+
+proc slews_met {targets} {
+  dict for {pin target} $targets {
+    if {[get_property [find_pin $pin] slew_max] > $target} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Larger sizes of a driver's own function: two steps at most, buffers and inverters up to 8.
+# Registers keep their size, because a resized register moves and its leaf clock net is routed
+# again, which took four SRAM data registers over the clock-pin slew limit at typical.
+proc larger_sizes {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]
+      || [regexp {dlygate|lgcp|antenna|tie|fill|IOPad|^sg13g2_s?df|^sg13g2_dl[hl]} $base]} {
+    return {}
+  }
+  set sizes {}
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size || ($larger > 8 && [regexp {_(buf|inv)$} $base])} {
+      continue
+    }
+    set cell ${base}_$larger
+    set usable [expr {[get_lib_cells -quiet */$cell] ne ""}]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $cell]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend sizes $cell
+    }
+  }
+  if {![regexp {_(buf|inv)$} $base]} {
+    set sizes [lrange $sizes 0 1]
+  }
+  return $sizes
+}
+
+# Each net with a pin near its slew limit, or a driver near its capacitance limit, gets a stronger
+# driver: a larger size of the same cell, judged on the net's extracted wire, else an sg13g2_buf_4 or
+# _8 beside the driver, judged on the wire it had before. Sizes here double the capacitance limit,
+# so a driver near that limit takes at least one step. Fanout is not judged, since OpenROAD counts
+# antenna diodes as loads and sign-off does not.
+proc fix_slew {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set worst [dict create]
+  foreach {check} {-max_slew -max_capacitance} {
+    foreach {pin limit value} [near_limit $check] {
+      set net [get_full_name [get_nets -of_objects [find_pin $pin]]]
+      if {$check eq "-max_slew"} {
+        dict set nets $net targets $pin [expr {0.85 * $limit}]
+      } else {
+        dict set nets $net capacitance 1
+      }
+      set ratio [expr {$value / $limit}]
+      if {![dict exists $worst $net] || [dict get $worst $net] < $ratio} {
+        dict set worst $net $ratio
+      }
+    }
+  }
+
+  # A clock gate that drives its tree's root buffer from far away delays the whole branch (1.1 ns
+  # at one SRAM's gate), so its output is held to 0.7 ns like a pin with that limit.
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==sg13g2_slgcp_1"] -filter "direction==output"] {
+    set value [get_property $pin slew_max]
+    if {$value > 0.85 * 0.7} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict set nets $net targets [get_full_name $pin] [expr {0.85 * 0.7}]
+      dict set worst $net [expr {$value / 0.7}]
+    }
+  }
+
+  # a driver's own target holds for its loads too, which a buffer beside it will drive
+  dict for {net entry} $nets {
+    if {![dict exists $entry targets]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets [escape $net]] -filter "direction==output"]
+    if {[llength $driver] == 1 && [dict exists $entry targets [get_full_name $driver]]} {
+      set target [dict get $entry targets [get_full_name $driver]]
+      foreach load [get_pins -of_objects [get_nets [escape $net]] -filter "direction==input"] {
+        if {![dict exists $entry targets [get_full_name $load]]} {
+          dict set nets $net targets [get_full_name $load] $target
+        }
+      }
+    }
+  }
+
+  set order [lsort -real -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $worst]]
+  set left 0
+  foreach {net ratio} $order {
+    set targets [expr {[dict exists $nets $net targets] ? [dict get $nets $net targets] : {}}]
+    set sta_net [get_nets [escape $net]]
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $net has no single driver, left as it is"
+      incr left
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    set done ""
+
+    foreach cell [larger_sizes $master] {
+      replace_cell $inst $cell
+      if {[slews_met $targets]} {
+        set done "[get_full_name $inst] $master to $cell"
+        break
+      }
+    }
+    if {$done eq ""} {
+      replace_cell $inst $master
+      sta::redirect_string_begin
+      report_net -digits 5 [escape $net]
+      if {![regexp {Wire capacitance: (?:[0-9.]+-)?([0-9.]+)} [sta::redirect_string_end] -> wire]} {
+        error "no wire capacitance reported for $net"
+      }
+      lassign [$db_inst getLocation] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location $location \
+        -buffer_name slew_buffer -net_name slew_net
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
+      set_load $wire [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+      set done "[get_full_name $buffer] sg13g2_buf_4 beside [get_full_name $driver]"
+      if {![slews_met $targets]} {
+        replace_cell $buffer sg13g2_buf_8
+        set done "[get_full_name $buffer] sg13g2_buf_8 beside [get_full_name $driver]"
+      }
+    }
+    set met [slews_met $targets]
+    if {!$met} {
+      incr left
+    }
+    puts "eco: $net at [format %.2f $ratio] of its limit, $done[expr {$met ? {} : {, still over}}]"
+  }
+  puts "eco: slew repair left $left nets over 85% of a limit"
+}
+
 switch $step {
   func - scan - bist {
     load_corners {slow typ fast}
@@ -115,17 +329,19 @@ switch $step {
     # given in repair_timing.tcl.
     set_false_path -to [get_ports [concat $transmit_ports tx_clk]]
 
+    estimate_wires
+
     remove_fillers
     set before [record_design]
     report_worst_slack -max
     report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
+    report_check_types -max_slew -max_capacitance -violators -max_count 40
 
     # slew and capacitance, then again with the mode inputs released, as repair.tcl does
+    fix_slew
     if {$step eq "func"} {
-      repair_design
       unset_case_analysis [get_ports {test_mode scan_en bist_en}]
-      repair_design
+      fix_slew
       set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]
     }
 
@@ -140,13 +356,19 @@ switch $step {
     }
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
+    # the buffers of both repairs, with their wires estimated, and hold again after their slews
+    estimate_wires
+    fix_slew
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    estimate_wires
+
     place_new_cells $before
     global_connect
     destroy_touched_wires $before
 
     report_worst_slack -max
     report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
+    report_check_types -max_slew -max_capacitance -violators -max_count 40
     save_stage $::env(STAGE_OUT)
   }
 
@@ -157,6 +379,7 @@ switch $step {
     read_sdc constraints/func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     read_parasitics slow
+    estimate_wires
     set report [open $build/reports/6_transmit_setup.txt w]
     foreach port [get_ports $transmit_ports] {
       set path [find_timing_paths -to $port -path_delay max -group_path_count 1]
@@ -173,6 +396,7 @@ switch $step {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
     read_parasitics fast
+    estimate_wires
     set block [ord::get_db_block]
     set before [record_design]
 
@@ -237,6 +461,75 @@ switch $step {
     set_global_routing_layer_adjustment Metal5 0.1
     pin_access
     global_route -congestion_report_file $build/reports/6_eco_congestion.rpt -verbose
+    save_stage $::env(STAGE_OUT)
+  }
+
+  clock {
+    load_corners typ
+    read_db $build/$::env(STAGE_IN)
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_parasitics typ
+    remove_fillers
+    set before [record_design]
+
+    # clock-pin slew
+    # Sign-off holds every clock pin to 0.15 ns at the typical corner on its own extraction, and the
+    # small tree buffers of the clock tree stage, sized on placement estimates, miss that on long
+    # leaf nets. Each tree buffer that drives a clock pin above 0.13 ns goes one size up, on the
+    # same wires, until none does or the buffer is the largest.
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set drivers [dict create]
+      foreach pin [get_pins -hierarchical */CLK] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.13} {
+          continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==output]]
+        if {[lsearch -exact $sizes [get_property $driver ref_name]] >= 0} {
+          dict set drivers [get_full_name $driver] $driver
+        }
+      }
+      set upsized 0
+      dict for {name driver} $drivers {
+        set size [lsearch -exact $sizes [get_property $driver ref_name]]
+        if {$size < [llength $sizes] - 1} {
+          replace_cell $driver [lindex $sizes [expr {$size + 1}]]
+          incr upsized
+        }
+      }
+      puts "eco: clock slew pass $pass, $upsized tree buffers upsized"
+      if {!$upsized} {
+        break
+      }
+    }
+
+    # A load that still misses with the largest buffer sits far out on its net, so it gets a
+    # repeater halfway from the buffer.
+    set repeaters 0
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.13} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter direction==output]]
+      if {[lsearch -exact $sizes [get_property $driver ref_name]] < 0} {
+        continue
+      }
+      set from [[sta::sta_to_db_inst $driver] getLocation]
+      set to [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}]
+      set y [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
+      incr repeaters
+    }
+    puts "eco: $repeaters clock repeaters"
+
+    place_new_cells $before
+    global_connect
+    destroy_touched_wires $before
     save_stage $::env(STAGE_OUT)
   }
 

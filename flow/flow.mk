@@ -67,7 +67,8 @@ $(eval $(call flow_stamp,grt,flow/global_route.tcl flow/common.tcl $(FLOW_SDC),$
 $(eval $(call flow_stamp,route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/5_1_grt.odb))
 $(eval $(call flow_stamp,fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/5_2_route.odb))
 $(eval $(call flow_stamp,extract,signoff/urtite_anc.toml,$(FLOW_BUILD)/5_3_fill.odb))
-$(eval $(call flow_stamp,eco_func,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(ECO_SPEF)))
+$(eval $(call flow_stamp,eco_clock,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(ECO_SPEF)))
+$(eval $(call flow_stamp,eco_func,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_1_eco_clock.odb))
 $(eval $(call flow_stamp,eco_scan,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_2_eco_func.odb))
 $(eval $(call flow_stamp,eco_bist,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_3_eco_scan.odb))
 $(eval $(call flow_stamp,eco_setup,flow/eco.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/6_4_eco_bist.odb))
@@ -151,12 +152,15 @@ $(ECO_SPEF): $(FLOW_BUILD)/stamps/extract.sha
 	  -e 's|^gds = .*|gds = "$(FLOW_BUILD)/final.gds"|' signoff/urtite_anc.toml > $(FLOW_BUILD)/extract.toml
 	$(call flow_run,6_1_extract,signoff run $(FLOW_BUILD)/extract.toml --only parasitics --out $(FLOW_BUILD)/extract)
 
-# timing ECO on the routed chip: one session for each mode, the transmit pins one corner at a time,
+# timing ECO on the routed chip: clock-pin slew first, then one session for each mode, the transmit pins one corner at a time,
 # then the touched nets are routed again and the rows filled
 ECO_ENV = ECO_PARASITICS=$(FLOW_BUILD)/extract/parasitics
 
+$(FLOW_BUILD)/6_1_eco_clock.odb: $(FLOW_BUILD)/stamps/eco_clock.sha
+	$(call flow_run,6_1_eco_clock,env $(ECO_ENV) ECO_STEP=clock STAGE_IN=5_3_fill.odb STAGE_OUT=6_1_eco_clock.odb $(OPENROAD) flow/eco.tcl)
+
 $(FLOW_BUILD)/6_2_eco_func.odb: $(FLOW_BUILD)/stamps/eco_func.sha
-	$(call flow_run,6_2_eco_func,env $(ECO_ENV) ECO_STEP=func STAGE_IN=5_3_fill.odb STAGE_OUT=6_2_eco_func.odb $(OPENROAD) flow/eco.tcl)
+	$(call flow_run,6_2_eco_func,env $(ECO_ENV) ECO_STEP=func STAGE_IN=6_1_eco_clock.odb STAGE_OUT=6_2_eco_func.odb $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_BUILD)/6_3_eco_scan.odb: $(FLOW_BUILD)/stamps/eco_scan.sha
 	$(call flow_run,6_3_eco_scan,env $(ECO_ENV) ECO_STEP=scan STAGE_IN=6_2_eco_func.odb STAGE_OUT=6_3_eco_scan.odb $(OPENROAD) flow/eco.tcl)
