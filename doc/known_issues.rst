@@ -161,11 +161,42 @@ Memory BIST and SRAMs
 Size and power
 ==============
 
-* At ``SIG_DEPTH`` 16 the chip has about 35,900 standard cells, about 20%
-  above the first estimate of 30,000. The outline of run r02 was made at
-  ``SIG_DEPTH`` 32 and is fixed again at RTL freeze.
+* At ``SIG_DEPTH`` 16 the chip has 36,882 logic cells at synthesis, about
+  23% above the first estimate of 30,000. The floorplan sizes the core from
+  the scan-inserted netlist at 52% each time, so the outline moves a few
+  micrometres with every RTL change.
 * The power figures in the specification, and the power grid sized from
   them, are estimates made before the testbench gave any activity.
+* Idle draws about 21% of full load and one loaded link about 41%, against
+  15% and 40%. In idle the synchronizer flops, the DDR capture and launch
+  registers, the TRS detectors and the free-running tops of the clock trees
+  must keep running, and they alone draw about 20% of full load. Meeting
+  15% needs fewer always-on crossings, for example events sent encoded
+  through one handshake per link.
+
+Layout and timing
+=================
+
+* The transmit pins meet output setup at slow and output hold at fast only
+  within a narrow window. The ECO puts delay cells on a pin's DDR select
+  only as far as its setup slack at slow allows, and pins with 0.68 to
+  0.74 ns of that slack keep up to -0.30 ns of output hold at fast.
+* The falling-edge receive capture registers are clocked through an
+  inverter and are the latest link_clk port registers, up to 1.03 ns after
+  the mean at slow on sign-off's extraction, against 0.6 ns. The clock tree
+  stage balances that tree on placement parasitics, which put them only
+  0.24 ns after the mean.
+* The ECO judges new nets by a wire load of 0.4 fF/um over their pins' box,
+  a figure taken from one extraction of this chip, and later sessions read
+  the extraction made before the ECO, so a net routed again keeps part of
+  its old parasitics. Two SRAM inputs routed again after the ECO exceed
+  their slew limit slightly.
+* The GDS stage draws its own Metal2 to Metal4 fill between the routes,
+  denser than the kit's fill. Its coupling capacitance is not in the
+  parasitics that timing is signed off with.
+* Each chain input passes an AND with ``test_mode``, so the receive pads
+  reach the chain heads in scan mode only. Stuck-at faults on that gate's
+  ``test_mode`` input are not covered by the functional runs.
 
 Verification
 ============

@@ -1,0 +1,51 @@
+r12: current RTL to GDS with the ECO stage, and a whole sign-off run
+====================================================================
+
+The run built the current RTL (the two-cycle rule lookup of r10, the clock trees and gated
+crossings of r11) through every stage of ``make final`` in one build folder, in steps as the
+flow changes landed: placement to global route at commit de264cb, detailed routing and fill at
+a849279, then the extraction, the ECO and the GDS at 5c4b04c. Each stage reran only when the
+content of its inputs changed, so no stage of the result predates its own inputs. Run times at
+8 threads: placement 4 minutes, clock tree and timing repair 4, global route 5, detailed route
+40, ECO 20 (of which 10 in detailed routing), GDS 7.
+
+Chain inputs
+------------
+
+Each chain input now passes an AND with ``test_mode`` (commit de264cb). In r10 the scan hold at the
+chain heads (-1.19 ns) and the 8 ns crossing bound on the same receive pads in func and bist could
+not both be met. Here scan hold at the chain heads is met, and no chain-head path shows in the
+func or bist reports.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) starts from sign-off's own extraction of the filled database.
+Its clock step took 36 tree buffers one or two sizes up and put 6 repeaters ahead of far clock
+pins. The func session sized up or buffered 87 nets over 85% of a slew or capacitance limit,
+most of them SRAM inputs driven by ``sg13g2_buf_1`` placement buffers and the write data
+registers of the deskew SRAMs, and repaired hold. The scan session added 16 hold buffers, and
+the transmit step put one or two delay cells on the selects of 9 pins. Detailed routing of the
+touched nets ended with no violation after one antenna round.
+
+``signoff run --only slack,electrical,clocks`` before (on ``5_3_fill.odb``) and after the ECO:
+
+==========================================  ===========================  ===========================
+item                                        before                       after
+==========================================  ===========================  ===========================
+slew at slow                                101 pins, 2.123 ns at an     2 pins, 0.691 ns at
+                                            SRAM data input              ``A_ADDR[4]`` (0.595)
+setup at slow, registers                    -0.133 ns, 41 endpoints      met
+hold, registers (slow, typ, fast)           -0.484, -0.252, -0.107 ns    met
+output setup at slow                        -0.410 ns, 2 pins            -0.028 ns, 1 pin
+output hold at fast                         -0.392 ns, 12 pins           -0.300 ns, 10 pins
+clock-pin slew at typical                   288.6 ps, 84 pins            152.3 ps, 2 pins
+link_clk port registers from their mean     0.904 ns                     1.028 ns
+scan port registers from their mean         1.32 ns (core), 1.59 (link)  1.31 ns (core)
+==========================================  ===========================  ===========================
+
+The transmit step adds a delay cell only where the pin's setup slack at slow pays for it, and
+several pins had 0.68 to 0.74 ns, so output hold at fast stays. The falling-edge receive capture
+registers are the latest link_clk port registers, up to 1.03 ns after the mean at slow on the
+extraction, while the flow's own placement-parasitic report put them 0.24 ns after it, so the
+clock tree stage's balance of that tree needs the extracted figures.
