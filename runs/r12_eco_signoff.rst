@@ -49,3 +49,19 @@ several pins had 0.68 to 0.74 ns, so output hold at fast stays. The falling-edge
 registers are the latest link_clk port registers, up to 1.03 ns after the mean at slow on the
 extraction, while the flow's own placement-parasitic report put them 0.24 ns after it, so the
 clock tree stage's balance of that tree needs the extracted figures.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on this build at commit 2a9e71e. It ended::
+
+   SIGNOFF OPEN urtite_anc (not signed off): 25 passed; open: routing, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+DRC passed in 3,370 s, with the 1,040 Pad.fR markers where a bond pad meets its I/O cell left
+uncounted inside the kit's black boxes, so the fill of commit a849279 holds on the routed chip.
+LVS passed 23 of 23. The open items are those of the table above, each under its row in
+``signoff/pending``, and the routing check's bond-pad row. The run wrote its 16 figures to
+``runs/signoff.csv``: 85.9 mW at full load (pads 66.7 mW, SRAMs 1.25 mW, clock network 5.3 mW),
+0.37% of static drop on VDD, 3,511 mm of wire, 1.009 mm2 of cells and 0.638 mm2 of SRAMs in a core
+of 2.910 mm2 (56.6%), 36,881 logic cells and 9,116 registers.

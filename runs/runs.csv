@@ -24,3 +24,8 @@ r10,global route,func,slow+fast,-0.110,,0.050,0,,,,after repair at global route
 r11,clock tree,func,typ_1p20V_25C,,,,,,,,small-buffer clock trees and gated event crossings: idle 21.5% and one link 41.5% of full load (were 31.6% and 49.1%); full load 14.7 mW (was 21.5 mW)
 r10,sign-off without drc,func,slow_1p08V_125C,-0.420,-9.263,-0.055,0,,1745300,60.1,gate enable setup; output setup -1.934 ns on tx3_data[4]; 120 slew misses
 r10,sign-off without drc,scan,slow_1p08V_125C,,,-1.188,0,,1745300,60.1,hold into chain heads from the receive pads
+r12,global placement,func,slow_1p08V_125C,-4.138,-61.550,-0.544,,,873227,52.0,register paths +0.513 ns; 20 transmit ports read with an ideal tx_clk
+r12,global route,func,slow+fast,0.030,,-0.120,0,,,,after repair at global route; new clock tree
+r12,sign-off,func,slow_1p08V_125C,-0.028,-0.028,-0.039,0,0,1646999,56.6,registers met; output setup on tx0_data[0]; 2 SRAM input slews
+r12,sign-off,func,fast_1p32V_m40C,,,-0.300,0,0,1646999,56.6,output hold on 10 of 21 transmit pins
+r12,sign-off,scan,slow_1p08V_125C,,,-0.039,0,0,1646999,56.6,chain heads met; output hold on tx3_data[4]

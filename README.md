@@ -5,73 +5,84 @@ receive links from a quad-link framer, checks and buffers their SMPTE ST 291 pac
 links line by line with duplicate removal, sends each packet by a 64-entry rule table to one, several or
 all of four transmit links, and regenerates the packets there two lines later. The core runs at 120 MHz
 and the links at 50 MHz on DDR pins. The chip is one flat level, `urtite_anc`: an 80-pad ring, about
-36,000 standard cells and eight 512x32 SRAMs on a 2,080 x 2,801 um die.
+37,000 standard cells and eight 512x32 SRAMs on a 2,083 x 2,809 um die.
 
 ![routed chip](runs/final.png)
 
-The picture is the routed and filled chip of run r08: deskew SRAMs on the west, transmit SRAMs on the
-east, each facing its channel, and the merger and distributor in the centre column.
+The picture is the routed chip of run r12: deskew SRAMs on the west, transmit SRAMs on the east,
+each facing its channel, and the merger and distributor in the centre column.
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run (r08) ends in SIGNOFF FAIL; every miss
-stands in `signoff/pending` with its figure. The RTL was frozen at commit ef53e90 for
-the first layout; after that the own power check called for unit clock gates and a one-SRAM BIST,
-which came in at commit 31dc7ec.
+The design is **not signed off**. The last whole sign-off run, r12, ends in SIGNOFF OPEN: 25 checks
+pass, DRC and LVS among them, and the four that fail (slack, clocks, electrical and routing) stand in
+`signoff/pending` with their figures. Every register path meets setup and hold in every mode and
+corner. What is left lies at the transmit pins, in the link clock tree and at two SRAM inputs.
 
-The layout and sign-off figures below come from run r08: the RTL of commit ef53e90 through the flow
-of commit 7f61139 (the flow edits listed at the end of `runs/r08_route_signoff.rst` came after that
-layout and are not routed yet). The power figures marked r09 come from the RTL of commit 31dc7ec
-through the clock tree stage, not routed. The bench, unit-bench and mutant figures come from commit
-311a536.
+Run r12 is the RTL of commit b513b55, the last RTL change, built by `make final` in one build folder
+as the flow changes landed: placement to global route at de264cb, detailed routing at a849279, the
+ECO and the GDS at 5c4b04c. Each stage reran only when the content of its inputs changed. Then
+`make signoff SIGNOFF_FLAGS=--record` ran at 2a9e71e and wrote `runs/signoff.csv`. A `make signoff`
+from an empty build folder on one commit has not yet run on this RTL. The power ratios marked r11
+come from a trial of the same clock tree through timing repair, not routed. The bench, unit-bench,
+mutant and CI figures come from commit ec01cc3 (`.ci/run` from a fresh clone, 19 minutes 47 s).
+
+RTL freeze was declared at commit ef53e90 for run r08. Three changes came after it, each for a
+reason from a report: the unit clock gates and the one-SRAM BIST (31dc7ec, power report), the rule
+lookup over two cycles (3c1fb42, placed timing of -0.837 ns) and the gated event and line-length
+crossings (0652374, power report).
 
 Closed:
-- Full-size RTL of every unit, the reference model, the twelve-run top-level testbench (all pass) and the
-  unit benches (all pass).
+- Full-size RTL of every unit, the reference model, the twelve-run top-level testbench (all pass,
+  about 31 s in sequence) and the sixteen unit-bench runs (all pass).
+- Mutants: 26 of 30 caught, 18 of 20 in control logic (both bars met).
+- Placed register-to-register WNS at slow: +0.513 ns (r12 placement), against -0.42 ns.
 - Line clear of a full four-link line: 1,107 cycles against 1,200 (bench `full_load`).
 - Read-to-write bound: 6 cycles without contention against 8 (unit bench `anc_core_tb`).
-- Crossings, equivalence, RTL-to-netlist comparison, gate-level simulation of all twelve runs, coverage,
-  structure, placement, macros, power grid, static IR drop, SDC, exceptions and constrained checks of
-  the sign-off command.
+- DRC with seal ring and fill, LVS, antenna, crossings, equivalence, RTL-to-netlist comparison,
+  gate-level simulation of all twelve runs, coverage, structure, placement, macros, power grid,
+  static IR drop, power, SDC, exceptions and constrained checks of the sign-off command (r12).
 - Floorplan, pin order, SRAM orientation and scan targets (`scripts/check_floorplan.py`, 54 of 54).
-- Share of flops behind clock gates and scan shift through all eight chains (own checks).
+@@OWN@@
 
 Open (each in `signoff/pending`):
-- Setup at slow (-0.865 ns on a deskew queue's unit clock gate), hold in scan mode from `rx0_data[1]`
-  (-1.65 ns) and on the transmit pins at fast (-0.177 ns).
-- Electrical slew and capacitance on SRAM data inputs and a few nets, and clock-pin slew on 25 pins.
-- DRC: 360 markers in the fill next to the seal ring, the Activ density (34.86% against 35%) and
-  Metal2 to Metal4 fill windows in the core.
-- Placed register-to-register WNS on the current RTL: -0.837 ns at slow on the 64-rule compare
-  (the placement of `make test`), against -0.42 ns; it was -0.415 ns in r05 before the unit clock gates.
-- Idle and one-link power ratios (r09: 31.6% and 49.1% against 15% and 40%).
-- Mutants: 23 of 30 caught on the current RTL (24 of 30 in r08) against 26.
+- Output hold on the transmit pins: -0.300 ns at fast on 10 of 21 pins, and output setup -0.028 ns
+  at slow on one pin. The ECO adds select delay only as far as setup at slow allows.
+- Link clock tree: the falling-edge receive capture registers sit up to 1.03 ns from the mean of
+  the link port registers at slow, against 0.6 ns; clock-pin slew 152 ps on 2 of 9,116 pins against
+  150 ps; scan-mode core port registers 1.31 ns from their mean against 1.2 ns.
+- Slew at two SRAM inputs: 0.691 and 0.612 ns against 0.595 ns at slow, on nets that the ECO routed
+  again.
+- Idle and one-link power ratios (r11: 21.5% and 41.5% against 15% and 40%). The flops and clock
+  branches that must keep running in idle draw about 20% of full load by themselves, so 15% needs
+  an architecture change (fewer always-on crossings).
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row); the project's own check of routed signal wires stands in and passes.
-- The runs table of the sign-off command (`runs/signoff.csv`) is not recorded yet.
 - The locked limit's planned size of 60,000 cells is twice the planned 30,000, so it does not bind.
 
 ## Targets
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup, every mode and corner | 0 ns | -0.865 ns (func and bist, slow); scan +0.056 ns | r08 | open |
-| hold, every mode and corner | 0 ns | -1.651 ns (scan, slow); -0.177 ns (func, fast, transmit pins) | r08 | open |
-| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.31% (VDD), 0.26% (VSS) | r08 | met |
-| idle standard-cell power | 15% of full load, no SRAM selected | 31.6%, no SRAM selected | r09 | open |
-| one link loaded | 40% of full load | 49.1% | r09 | open |
-| flops behind clock gates | 85% | 93.3% of 9,065 | r08 netlist, own check | met |
-| line clear, full four-link line | 1,200 cycles | 1,107 | bench `full_load`, 311a536 | met |
-| deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, 311a536 | met |
-| BIST SRAM power (review finding R11) | full-load SRAM power, 1.243 mW | 0.547 mW | r09 | met |
-| memory BIST in simulation of the final netlist | pass | all twelve runs pass on the routed netlist (gatesim) | r08 | met |
-| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift | r08 netlist, own check | met |
-| DRC and LVS, seal ring and fill included | clean | DRC 360 markers, LVS 23 of 23 | r08 | open |
-| core utilization at RTL freeze | 52% | 52.0% (scan-inserted cells and SRAMs), 60.0% routed | r02, r08 | met |
-| size | about 30,000 cells | 36,470 logic cells at `SIG_DEPTH` 16 | r08 | plan corrected to 36,000 |
-| total power at full load | none | 93.6 mW, of which pads 66.7 mW and SRAMs 1.26 mW | r08 | recorded |
+| setup, every mode and corner | 0 ns | registers met; output setup -0.028 ns on `tx0_data[0]` (slow) | r12 | open |
+| hold, every mode and corner | 0 ns | registers met; output hold -0.300 ns on the transmit pins (fast) | r12 | open |
+| clock tree: port registers, clock-pin slew | 0.6 ns from the mean, 150 ps | 1.03 ns (link, slow), 152 ps on 2 pins | r12 | open |
+| electrical: slew, capacitance, fanout | Liberty limits | 2 SRAM input slews over (0.691 ns against 0.595) | r12 | open |
+| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.37% (VDD), 0.33% (VSS) | r12 | met |
+| idle standard-cell power | 15% of full load, no SRAM selected | @@IDLE@@ | @@PWRRUN@@ | open |
+| one link loaded | 40% of full load | @@ONE@@ | @@PWRRUN@@ | open |
+| flops behind clock gates | 85% | @@GATE@@ | r12 netlist, own check | met |
+| line clear, full four-link line | 1,200 cycles | 1,107 | bench `full_load`, r12 | met |
+| deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, ec01cc3 | met |
+| BIST SRAM power (review finding R11) | full-load SRAM power | @@BIST@@ | @@PWRRUN@@ | met |
+| memory BIST in simulation of the final netlist | pass | all twelve runs pass on the routed netlist (gatesim) | r12 | met |
+| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift, 9,116 flops | r12 netlist, own check | met |
+| DRC and LVS, seal ring and fill included | clean | DRC clean, LVS 23 of 23 | r12 | met |
+| core utilization at RTL freeze | 52% | 52% of scan-inserted cells and SRAMs, 56.6% routed | r12 | met |
+| size | about 30,000 cells | 36,882 logic cells at `SIG_DEPTH` 16 | r12 | plan corrected to 37,000 |
+| total power at full load | none | 85.9 mW, of which pads 66.7 mW and SRAMs 1.25 mW | r12 | recorded |
 
-Core 1,379 x 2,098 um, die 2,080 x 2,801 um (r08).
+Core 1,381.92 x 2,105.46 um, die 2,083 x 2,809 um (r12).
 
 ## Build and test
 
