@@ -167,8 +167,8 @@ Size and power
   micrometres with every RTL change.
 * The power figures in the specification, and the power grid sized from
   them, are estimates made before the testbench gave any activity.
-* Idle draws about 21% of full load and one loaded link about 41%, against
-  15% and 40%. In idle the synchronizer flops, the DDR capture and launch
+* Idle draws 26.2% of full load and one loaded link 45.1% on the routed
+  chip, against 15% and 40%. In idle the synchronizer flops, the DDR capture and launch
   registers, the TRS detectors and the free-running tops of the clock trees
   must keep running, and they alone draw about 20% of full load. Meeting
   15% needs fewer always-on crossings, for example events sent encoded

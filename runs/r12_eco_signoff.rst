@@ -65,3 +65,24 @@ LVS passed 23 of 23. The open items are those of the table above, each under its
 ``runs/signoff.csv``: 85.9 mW at full load (pads 66.7 mW, SRAMs 1.25 mW, clock network 5.3 mW),
 0.37% of static drop on VDD, 3,511 mm of wire, 1.009 mm2 of cells and 0.638 mm2 of SRAMs in a core
 of 2.910 mm2 (56.6%), 36,881 logic cells and 9,116 registers.
+
+The project's own checks ran after the verdict on the same netlist, with sign-off's extraction
+at typical: scan shift through all eight chains (9,116 flops) and the four-state reset check pass,
+94.7% of the flops sit behind a clock gate, and no routed signal wire lies above Metal5 (0 of
+53,056 nets). The power check failed, as ``make signoff`` reports with its exit status:
+
+======================  ===========  ===========================
+workload                standard     of full load
+                        cells
+======================  ===========  ===========================
+full load               18.211 mW
+idle                    4.775 mW     26.2% (limit 15%)
+one link                8.207 mW     45.1% (limit 40%)
+BIST                    7.449 mW     SRAMs 0.547 mW, against 1.243 mW at full load
+======================  ===========  ===========================
+
+No SRAM is selected in idle. Against the clock-tree figures of r11 (21.5% and 41.5%), the hold
+buffers, the ECO's larger clock buffers and the extracted wire raise idle by 1.6 mW.
+
+Not run: ``make signoff`` from an empty build folder on one commit, and the strict antenna deck
+that the kit's notes describe.

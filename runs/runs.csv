@@ -29,3 +29,4 @@ r12,global route,func,slow+fast,0.030,,-0.120,0,,,,after repair at global route;
 r12,sign-off,func,slow_1p08V_125C,-0.028,-0.028,-0.039,0,0,1646999,56.6,registers met; output setup on tx0_data[0]; 2 SRAM input slews
 r12,sign-off,func,fast_1p32V_m40C,,,-0.300,0,0,1646999,56.6,output hold on 10 of 21 transmit pins
 r12,sign-off,scan,slow_1p08V_125C,,,-0.039,0,0,1646999,56.6,chain heads met; output hold on tx3_data[4]
+r12,own checks,func,typ_1p20V_25C,,,,,,,,idle 26.2% and one link 45.1% of full load (18.211 mW) on the routed chip; gating 94.7%; 8 of 8 chains shift

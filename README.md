@@ -23,8 +23,7 @@ Run r12 is the RTL of commit b513b55, the last RTL change, built by `make final`
 as the flow changes landed: placement to global route at de264cb, detailed routing at a849279, the
 ECO and the GDS at 5c4b04c. Each stage reran only when the content of its inputs changed. Then
 `make signoff SIGNOFF_FLAGS=--record` ran at 2a9e71e and wrote `runs/signoff.csv`. A `make signoff`
-from an empty build folder on one commit has not yet run on this RTL. The power ratios marked r11
-come from a trial of the same clock tree through timing repair, not routed. The bench, unit-bench,
+from an empty build folder on one commit has not yet run on this RTL. The bench, unit-bench,
 mutant and CI figures come from commit ec01cc3 (`.ci/run` from a fresh clone, 19 minutes 47 s).
 
 RTL freeze was declared at commit ef53e90 for run r08. Three changes came after it, each for a
@@ -43,7 +42,9 @@ Closed:
   gate-level simulation of all twelve runs, coverage, structure, placement, macros, power grid,
   static IR drop, power, SDC, exceptions and constrained checks of the sign-off command (r12).
 - Floorplan, pin order, SRAM orientation and scan targets (`scripts/check_floorplan.py`, 54 of 54).
-@@OWN@@
+- Own checks on the r12 netlist: scan shift through all eight chains (9,116 flops), no control output
+  unknown after reset (0 of 25), 94.7% of flops behind a clock gate, no SRAM selected in idle, BIST
+  SRAM power 0.547 mW against 1.243 mW at full load, and no routed signal wire above Metal5.
 
 Open (each in `signoff/pending`):
 - Output hold on the transmit pins: -0.300 ns at fast on 10 of 21 pins, and output setup -0.028 ns
@@ -53,9 +54,10 @@ Open (each in `signoff/pending`):
   150 ps; scan-mode core port registers 1.31 ns from their mean against 1.2 ns.
 - Slew at two SRAM inputs: 0.691 and 0.612 ns against 0.595 ns at slow, on nets that the ECO routed
   again.
-- Idle and one-link power ratios (r11: 21.5% and 41.5% against 15% and 40%). The flops and clock
-  branches that must keep running in idle draw about 20% of full load by themselves, so 15% needs
-  an architecture change (fewer always-on crossings).
+- Idle and one-link power ratios: 26.2% and 45.1% of full load on the routed chip (r12), against 15%
+  and 40% (21.5% and 41.5% after the clock tree in r11, before hold repair, the ECO and extraction).
+  The flops and clock branches that must keep running in idle draw about 20% of full load by
+  themselves, so 15% needs an architecture change (fewer always-on crossings).
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row); the project's own check of routed signal wires stands in and passes.
 - The locked limit's planned size of 60,000 cells is twice the planned 30,000, so it does not bind.
@@ -69,12 +71,12 @@ Open (each in `signoff/pending`):
 | clock tree: port registers, clock-pin slew | 0.6 ns from the mean, 150 ps | 1.03 ns (link, slow), 152 ps on 2 pins | r12 | open |
 | electrical: slew, capacitance, fanout | Liberty limits | 2 SRAM input slews over (0.691 ns against 0.595) | r12 | open |
 | static IR drop at full load | 1.6% (2% at 1.25 x) | 0.37% (VDD), 0.33% (VSS) | r12 | met |
-| idle standard-cell power | 15% of full load, no SRAM selected | @@IDLE@@ | @@PWRRUN@@ | open |
-| one link loaded | 40% of full load | @@ONE@@ | @@PWRRUN@@ | open |
-| flops behind clock gates | 85% | @@GATE@@ | r12 netlist, own check | met |
+| idle standard-cell power | 15% of full load, no SRAM selected | 26.2% (4.775 of 18.211 mW), no SRAM selected | r12 | open |
+| one link loaded | 40% of full load | 45.1% (8.207 of 18.211 mW) | r12 | open |
+| flops behind clock gates | 85% | 94.7% of 9,116 | r12 netlist, own check | met |
 | line clear, full four-link line | 1,200 cycles | 1,107 | bench `full_load`, r12 | met |
 | deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, ec01cc3 | met |
-| BIST SRAM power (review finding R11) | full-load SRAM power | @@BIST@@ | @@PWRRUN@@ | met |
+| BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | r12 | met |
 | memory BIST in simulation of the final netlist | pass | all twelve runs pass on the routed netlist (gatesim) | r12 | met |
 | every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift, 9,116 flops | r12 netlist, own check | met |
 | DRC and LVS, seal ring and fill included | clean | DRC clean, LVS 23 of 23 | r12 | met |
