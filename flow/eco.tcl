@@ -102,6 +102,18 @@ proc read_parasitics {names} {
 }
 
 # Bounding box of a net's pins in um, 0 for a net with fewer than two placed pins.
+# the database of the step, its mode's constraints and sign-off's parasitics at the given corners
+proc open_session {names mode} {
+  global build
+  load_corners $names
+  read_db $build/$::env(STAGE_IN)
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  read_parasitics $names
+}
+
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -317,13 +329,7 @@ proc fix_slew {} {
 
 switch $step {
   func - scan - bist {
-    load_corners {slow typ fast}
-    read_db $build/$::env(STAGE_IN)
-    set ::clock_tree_built 1
-    read_sdc constraints/$step.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_dont_use $::env(DONT_USE_CELLS)
-    read_parasitics {slow typ fast}
+    open_session {slow typ fast} $step
 
     # The transmit pins are balanced in the transmit step, one corner at a time, for the reason
     # given in repair_timing.tcl.
@@ -373,12 +379,7 @@ switch $step {
   }
 
   transmit_setup {
-    load_corners slow
-    read_db $build/$::env(STAGE_IN)
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    read_parasitics slow
+    open_session slow func
     estimate_wires
     set report [open $build/reports/6_transmit_setup.txt w]
     foreach port [get_ports $transmit_ports] {
@@ -389,13 +390,7 @@ switch $step {
   }
 
   transmit {
-    load_corners fast
-    read_db $build/$::env(STAGE_IN)
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_dont_use $::env(DONT_USE_CELLS)
-    read_parasitics fast
+    open_session fast func
     estimate_wires
     set block [ord::get_db_block]
     set before [record_design]
@@ -465,12 +460,7 @@ switch $step {
   }
 
   clock {
-    load_corners typ
-    read_db $build/$::env(STAGE_IN)
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    read_parasitics typ
+    open_session typ func
     remove_fillers
     set before [record_design]
 
