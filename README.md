@@ -118,4 +118,4 @@ The test command is `make test`; `.ci/run` installs what it needs and calls it.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, known limitations |
-| `runs/` | the runs table, run records and layout pictures |
+| `runs/` | the runs table, run records, layout pictures, and `signoff.csv`, which `signoff run --record` writes |
