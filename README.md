@@ -24,7 +24,8 @@ as the flow changes landed: placement to global route at de264cb, detailed routi
 ECO and the GDS at 5c4b04c. Each stage reran only when the content of its inputs changed. Then
 `make signoff SIGNOFF_FLAGS=--record` ran at 2a9e71e and wrote `runs/signoff.csv`. A `make signoff`
 from an empty build folder on one commit has not yet run on this RTL. The bench, unit-bench,
-mutant and CI figures come from commit ec01cc3 (`.ci/run` from a fresh clone, 19 minutes 47 s).
+mutant and CI figures come from commit da6dc1b (`.ci/run` from a fresh clone with an empty HOME,
+11 minutes 7 s; 19 minutes 47 s at ec01cc3 on a busier machine).
 
 RTL freeze was declared at commit ef53e90 for run r08. Three changes came after it, each for a
 reason from a report: the unit clock gates and the one-SRAM BIST (31dc7ec, power report), the rule
@@ -75,7 +76,7 @@ Open (each in `signoff/pending`):
 | one link loaded | 40% of full load | 45.1% (8.207 of 18.211 mW) | r12 | open |
 | flops behind clock gates | 85% | 94.7% of 9,116 | r12 netlist, own check | met |
 | line clear, full four-link line | 1,200 cycles | 1,107 | bench `full_load`, r12 | met |
-| deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, ec01cc3 | met |
+| deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, da6dc1b | met |
 | BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | r12 | met |
 | memory BIST in simulation of the final netlist | pass | all twelve runs pass on the routed netlist (gatesim) | r12 | met |
 | every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift, 9,116 flops | r12 netlist, own check | met |
