@@ -6,6 +6,28 @@ proc pin_slew {pin} {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
+# One sg13g2_buf_8 ahead of the given pins of a net, a share of the way from the driver to their
+# centre.
+proc place_repeater {net driver pins share} {
+  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  set x [expr {($x + $share * ([tcl::mathop::+ {*}$xs] / [llength $xs] - $x)) / 1000.0}]
+  set y [expr {($y + $share * ([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)) / 1000.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_repeater_$::clock_repeaters -net_name eco_clock_repeater_net_$::clock_repeaters
+  incr ::clock_repeaters
+}
+
+# pins further than this from their driver, in um
+set ::far_distance 200
+set ::clock_repeaters 0
+
 # Sign-off holds every clock pin, SRAMs and clock gates included, to 0.15 ns at the typical corner
 # on its own extraction, so the session must hold that corner's parasitics. Each round takes the
 # driver of every pin over the limit one size up. Where the driver is already the largest, or is a
@@ -15,7 +37,6 @@ proc repair_clock_slew {limit} {
   set families [dict create \
     buf {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     inv {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
-  set repeaters 0
   for {set round 0} {$round < 8} {incr round} {
     set slow [dict create]
     foreach pin [clock_pins] {
@@ -32,10 +53,29 @@ proc repair_clock_slew {limit} {
 
     set upsized 0
     set repeatable {}
+    set far_buffered 0
     dict for {name pins} $slow {
       set net [get_nets -of_objects [lindex $pins 0]]
       set driver [get_cells -of_objects [get_pins -of_objects $net -filter direction==output]]
       set master [get_property $driver ref_name]
+
+      # A slow pin far from its driver is slow by its wire's resistance, which no larger driver
+      # cures: after the first ECO round of r17 a leaf buffer sized up to sg13g2_buf_8 still left
+      # 211 ps at the one register of its cluster that lay 330 um away, once the net was routed
+      # again. Such pins get a repeater of their own near them at once.
+      set far {}
+      lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $::far_distance * 1000} {
+          lappend far $pin
+        }
+      }
+      if {[llength $far] && ![string match eco_clock_repeater_* [get_full_name $driver]]} {
+        place_repeater $net $driver $far 0.8
+        incr far_buffered
+        continue
+      }
       set larger ""
       dict for {family sizes} $families {
         set size [lsearch -exact $sizes $master]
@@ -55,27 +95,15 @@ proc repair_clock_slew {limit} {
     # A net gets one, halfway from a buffer to the centre of the slow pins. Behind a clock gate it
     # goes beside the gate instead, since the gate's weak output would give the repeater itself a
     # slow input edge.
-    set buffered 0
+    set buffered $far_buffered
     if {!$upsized} {
       foreach {net driver pins} $repeatable {
-        lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-        set xs {}
-        set ys {}
-        foreach pin $pins {
-          lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
-          lappend xs $load_x
-          lappend ys $load_y
-        }
         set share [expr {[regexp {^sg13g2_(buf|inv)_} [get_property $driver ref_name]] ? 0.5 : 0.1}]
-        set x [expr {($x + $share * ([tcl::mathop::+ {*}$xs] / [llength $xs] - $x)) / 1000.0}]
-        set y [expr {($y + $share * ([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)) / 1000.0}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location [list $x $y] \
-          -buffer_name eco_clock_repeater_$repeaters -net_name eco_clock_repeater_net_$repeaters
-        incr repeaters
+        place_repeater $net $driver $pins $share
         incr buffered
       }
     }
-    puts "eco: clock slew round $round, $upsized drivers upsized, $buffered repeaters"
+    puts "eco: clock slew round $round, $upsized drivers upsized, $buffered repeaters ($far_buffered for far pins)"
     if {!$upsized && !$buffered} {
       break
     }

@@ -369,6 +369,121 @@ proc fix_slew {} {
   puts "eco: slew repair left $left nets over 85% of a limit"
 }
 
+# Hold delay cells on a path that misses setup. After the first ECO round of r17 the one setup miss
+# left (-0.18 ns at the unit clock gate of deskew queue 1) ran through three sg13g2_dlygate4sd3_1
+# that hold repair had put on the register's output for another of its loads, 2.4 ns at slow, and
+# repair_timing neither removes nor resizes such cells when it keeps buffers. A run of delay cells
+# on such a path either passes the path's load straight from the run's input, where the cells then
+# serve only their other loads and the load's own hold slack stays above the margin, or else each
+# cell of the run takes a faster delay cell while the hold slack through it stays above the margin.
+# Cells that have no hold path in this mode (infinite slack) serve another mode's hold and are only
+# ever bypassed, never made faster: in a trial the bist session made faster three cells that the
+# scan session had just put on shift paths.
+proc relieve_hold_cells {margin} {
+  set faster [dict create \
+    sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} \
+    sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1}]
+
+  # Runs of delay cells with the load pin after each, found first, since an edit leaves paths
+  # stale. The order of a path's pins is not relied on: a run ends at the cell whose output net
+  # holds a pin of the path that is not a delay cell's, and starts at the cell whose input is not
+  # driven by another delay cell of the path.
+  set runs [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set on_path [dict create]
+    set cells [dict create]
+    foreach pin [[$end path] pins] {
+      dict set on_path [get_full_name $pin] 1
+      set inst [get_cells -quiet -of_objects $pin]
+      if {[llength $inst] == 1 && [dict exists $faster [get_property $inst ref_name]]} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+    foreach name [dict keys $cells] {
+      set db_inst [sta::sta_to_db_inst [get_cells [escape $name]]]
+      set load ""
+      foreach iterm [[[$db_inst findITerm X] getNet] getITerms] {
+        set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && [dict exists $on_path [string map {\\ {}} $load_name]]} {
+          set load [string map {\\ {}} $load_name]
+        }
+      }
+      if {$load eq "" || [dict exists $cells [string map {\\ {}} [file dirname $load]]]} {
+        continue
+      }
+      set run [list $name]
+      set current $db_inst
+      while 1 {
+        set driver ""
+        foreach iterm [[[$current findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [string map {\\ {}} [[$iterm getInst] getName]]
+          }
+        }
+        if {$driver eq "" || ![dict exists $cells $driver] || $driver in $run} {
+          break
+        }
+        set run [linsert $run 0 $driver]
+        set current [sta::sta_to_db_inst [get_cells [escape $driver]]]
+      }
+      dict set runs $load $run
+    }
+  }
+  puts "eco: [dict size $runs] runs of delay cells on setup misses"
+
+  set bypassed 0
+  set swapped 0
+  set done [dict create]
+  dict for {load_name run} $runs {
+    set load [sta::sta_to_db_pin [find_pin $load_name]]
+    set first [sta::sta_to_db_inst [get_cells [escape [lindex $run 0]]]]
+    set last [sta::sta_to_db_inst [get_cells [escape [lindex $run end]]]]
+    set input [[$first findITerm A] getNet]
+    set output [$load getNet]
+    if {$output ne [[$last findITerm X] getNet]} {
+      continue
+    }
+    set others [expr {[llength [$output getITerms]] > 2}]
+    if {$others} {
+      $load disconnect
+      $load connect $input
+      if {[get_property [find_pin $load_name] slack_min] >= $margin} {
+        puts "eco: $load_name taken from [llength $run] delay cells, hold slack [format %.3f [get_property [find_pin $load_name] slack_min]] ns"
+        incr bypassed
+        continue
+      }
+      $load disconnect
+      $load connect $output
+    }
+    foreach name $run {
+      if {[dict exists $done $name]} {
+        continue
+      }
+      dict set done $name 1
+      set inst [get_cells [escape $name]]
+      set pin [get_pins -of_objects $inst -filter "direction==output"]
+      set master [get_property $inst ref_name]
+      if {[get_property $pin slack_min] > 1e10} {
+        continue
+      }
+      set kept $master
+      foreach cell [dict get $faster $master] {
+        replace_cell $inst $cell
+        if {[get_property $pin slack_min] < $margin} {
+          break
+        }
+        set kept $cell
+      }
+      replace_cell $inst $kept
+      if {$kept ne $master} {
+        puts "eco: $name $master to $kept, hold slack through it [format %.3f [get_property $pin slack_min]] ns"
+        incr swapped
+      }
+    }
+  }
+  puts "eco: on setup misses, $bypassed loads taken from delay cells and $swapped delay cells made faster"
+}
+
 switch $step {
   func - scan - bist {
     open_session {slow typ fast} $step
@@ -400,8 +515,12 @@ switch $step {
     # both at slow, so no delay meets both, and bist setup repair resizes the scan hold buffers
     # until the bound holds.
     if {$step ne "scan"} {
-      repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
+      relieve_hold_cells 0.1
     }
+
+    # The scan session repairs setup too, for the reset tree that test_mode hangs on rst_n under
+    # its 8 ns bound (repair_timing.tcl gives the miss that r17 left when it did not).
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
     # the buffers of both repairs, with their wires estimated, and hold again after their slews

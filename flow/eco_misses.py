@@ -2,8 +2,8 @@ import json
 import re
 import sys
 
-# Misses of one ECO round's input, from sign-off's report of its extraction, slack and electrical
-# checks. The first line gives the count that the round loop in flow.mk compares.
+# Misses of one ECO round's input, from sign-off's report of its extraction, slack, electrical and
+# clocks checks. The first line gives the count that the round loop in flow.mk compares.
 path = sys.argv[1]
 try:
     with open(path) as handle:
@@ -19,11 +19,13 @@ extraction = checks.get("parasitics", {}).get("status")
 if extraction != "pass":
     sys.exit(f"eco: the extraction in {path} did not pass ({extraction})")
 
-# Port budgets (input_ and output_ items) are set by the clock trees, and a round can only trade
-# output hold against output setup at the transmit pins, so they are listed apart and left to sign-off.
+# Port budgets (input_ and output_ items) and the skew of port registers (port_skew items) are set
+# by the clock trees, and a round can only trade output hold against output setup at the transmit
+# pins, so they are listed apart and left to sign-off. Clock-pin slew is the ECO's clock step's to
+# repair, so it counts.
 lines = []
 misses = 0
-for name in ("slack", "electrical"):
+for name in ("slack", "electrical", "clocks"):
     check = checks.get(name)
     if check is None or not check.get("items"):
         sys.exit(f"eco: {path} holds no items of the {name} check")
@@ -36,12 +38,14 @@ for name in ("slack", "electrical"):
             continue
         if status not in ("fail", "open"):
             sys.exit(f"eco: item {item.get('name')} of the {name} check in {path} ended as {status}")
-        if name == "slack" and re.match(r"(input|output)_", item.get("name", "")):
+        if (name == "slack" and re.match(r"(input|output)_", item.get("name", ""))) or (
+            name == "clocks" and item.get("name", "").startswith("port_skew/")
+        ):
             lines.append(f"port {name} {item['name']} {text}")
             continue
 
         # a failed item that gives no count stands for one miss
-        found = re.search(r"(\d+) pins over|(\d+) of \d+ endpoints miss", text)
+        found = re.search(r"(\d+) of \d+ (?:pins over|endpoints miss)|(\d+) pins over", text)
         count = int(found.group(1) or found.group(2)) if found else 1
         misses += count
         lines.append(f"fail {name} {item['name']} {count} {text}")

@@ -138,8 +138,8 @@ $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/stamps/fill.sha
 
 # ECO rounds
 # A round extracts and times its input with sign-off itself ('signoff run --only
-# parasitics,slack,electrical'), repairs against that extraction, routes the touched nets again and
-# fills the rows, and its output is the next round's input. Round N works in eco_N, and
+# parasitics,slack,electrical,clocks'), repairs against that extraction, routes the touched nets
+# again and fills the rows, and its output is the next round's input. Round N works in eco_N, and
 # eco_N/misses.txt holds the misses of its input.
 ECO_ROUNDS ?= 3
 ECO_JUDGED := 1 2 3 4
@@ -175,7 +175,7 @@ $(call eco_dir,$(1))/misses.txt: $(FLOW_BUILD)/stamps/eco_$(1)/judge.sha
 	  -e 's|^gds = .*|gds = "$(FLOW_BUILD)/final.gds"|' signoff/urtite_anc.toml > $$(@D)/extract.toml
 	@echo "flow: 6_0_judge of $(call eco_input,$(1)) in $$(@D)"
 	@start=$$$$(date +%s); \
-	signoff run $$(@D)/extract.toml --only parasitics,slack,electrical --out $$(@D)/extract > $$(@D)/logs/6_0_judge.log 2>&1; \
+	signoff run $$(@D)/extract.toml --only parasitics,slack,electrical,clocks --out $$(@D)/extract > $$(@D)/logs/6_0_judge.log 2>&1; \
 	status=$$$$?; \
 	echo "flow: 6_0_judge took $$$$(( $$$$(date +%s) - start )) s, sign-off exit $$$$status"; \
 	if [ $$$$status -gt 1 ]; then tail -n 40 $$(@D)/logs/6_0_judge.log; exit 1; fi

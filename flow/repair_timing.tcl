@@ -20,12 +20,16 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# The scan mode is repaired for hold only, since its 40 ns period leaves setup far from binding.
-# Setup repair after the scan session keeps every buffer, as the hold buffers on the shift paths
+# Setup repair after the func session keeps every buffer, as the hold buffers on the shift paths
 # look idle to a mode that holds scan_en at 0 and were removed by the bist session otherwise.
+# Scan mode has setup paths of its own despite its 40 ns period: test_mode takes every reset
+# straight from rst_n, so the whole reset tree lies under the 8 ns bound from that pad in this
+# mode alone. Run r17, which repaired scan for hold only, missed recovery there by 0.38 ns at slow
+# (rst_n to the falling-edge transmit launch registers at the east edge, through a chain of
+# sg13g2_buf_1 that placement had left with 1.6 ns slews).
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 10
-} elseif {$mode eq "bist"} {
+} else {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10

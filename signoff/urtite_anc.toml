@@ -63,6 +63,15 @@ input_ns = [0.0, 5.0]
 name = ["u_pad_ring.u_pad_tx*/pad", "u_pad_ring.u_pad_spi_miso/pad", "u_pad_ring.u_pad_irq_n/pad", "u_pad_ring.u_pad_bist_done/pad", "u_pad_ring.u_pad_bist_fail/pad"]
 reason = "the 10 pF board load lies above the output pad's Liberty limit (2.1 pF slow, 4.2 pF typical, 6.5 pF fast) but inside its delay tables, which reach 15 pF"
 
+# Every launch register of a transmit data pin hangs on the delayed data branch of the transmit
+# tree (flow/transmit_branch.tcl), about 1.0 ns after the tx_clk select at fast and 2.8 ns at slow,
+# so that each pin changes a designed time after tx_clk and each register changes after its select
+# has turned away from it. In scan mode scan_en makes every scan register a port register, and these
+# would otherwise be held to the link_clk mean. The names end in * for the suffix that synthesis adds.
+[[timing.offset]]
+name = ["u_core.g_tx[*].u_tx_port.launch_low[*]*", "u_core.g_tx[*].u_tx_port.launch_high[*]*", "u_core.g_tx[*].u_tx_port.g_pin[*].u_output.rise_data*", "u_core.g_tx[*].u_tx_port.g_pin[*].u_output.fall_data*"]
+reason = "the transmit launch registers share the delayed branch of their pin's DDR select, so that every transmit pin changes a set time after tx_clk at its pad (spec, transmit output stage); tx_clk is the data of its own mux, so the transmit timing is held by this offset and not by the mean of the link registers"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
