@@ -201,13 +201,14 @@ Layout and timing
 * The transmit launch registers lie 0.89 to 1.91 ns after the link_clk
   mean at slow on placement parasitics (run r16), by design, since they
   share the delayed branch of their pin's select. In func and bist their pins
-  are timed against ``tx_clk``. In scan mode ``scan_en`` makes them port
-  registers, and the 20 launch registers of bits 4:2 lie up to 1.78 ns from
-  the mean against 1.2 ns on the extraction of run r17. An offset entry
-  naming them stopped the sign-off command's clocks check with "matches no
-  register", which points to the entry being read in func mode, where they
-  are no port registers. A test-mode path past the three delay
-  cells of the transmit branch would bring them into the window.
+  are timed against ``tx_clk``. In scan mode ``scan_en`` makes every scan
+  register a port register, and the 20 launch registers of bits 4:2 lay up to
+  1.78 ns from the mean against 1.2 ns on the extraction of run r17. The
+  sign-off configuration lists all 40 launch registers as registers clocked
+  apart for pin timing (``[[timing.offset]]``); its names end in ``*`` for the
+  suffix that synthesis adds to a register's name. The entry of run r17
+  lacked that ``*`` and matched no register. With the entry, the scan-mode
+  link_clk item passes on r17's chip after its first ECO round.
 * With every core_clk register a port register in scan mode, the tree must
   hold each register within 1.2 ns of its mean. Behind the root gate, the
   always-on group and the registers that no unit gate covers arrived up to

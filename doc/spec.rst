@@ -1157,9 +1157,12 @@ center, and its branches are balanced so that registers on port paths lie
 within 3% of the period (600 ps) of the mean arrival. The transmit selects,
 the ``tx_clk`` select and the launch registers leave that tree for a branch of
 their own (see Transmit output stage). In func and bist their pins are timed
-against ``tx_clk``, so they are not port registers there. In scan mode
-``scan_en`` makes them port registers of ``link_clk``, and the delayed branch
-puts them outside that window (see the known limitations). The ``core_clk`` tree starts
+against ``tx_clk``. In scan mode ``scan_en`` makes every scan register a
+port register of its clock, and the delayed branch puts the launch registers
+up to 1.78 ns after the ``link_clk`` mean at slow (run r17). The sign-off
+configuration therefore lists them as registers clocked apart for pin timing
+(``[[timing.offset]]``), with this section's reason, and holds the other
+``link_clk`` registers to the window. The ``core_clk`` tree starts
 at the north pad and is rooted at the center of the core.
 
 In idle only the free-running part of each tree switches. On ``link_clk``

@@ -484,6 +484,51 @@ proc relieve_hold_cells {margin} {
   puts "eco: on setup misses, $bypassed loads taken from delay cells and $swapped delay cells made faster"
 }
 
+# Nets on func-mode paths with little setup slack, which the scan session's hold repair must leave
+# alone. In a trial on r17's first-round output the scan session put two sg13g2_dlygate4sd3_1 on
+# a core_clk path of the deskew queue's read side, for the hold of a path from the link_clk side
+# that only scan mode times, and left bist 0.58 ns short of setup at the retiming clock gate;
+# the next func session would take them out again, and the rounds would not converge. That path
+# had about 0.9 ns of func setup slack before those cells, so the func session lists every net on
+# a path with less than 1.5 ns, twice the 0.7 ns of one sg13g2_dlygate4sd3_1 at slow.
+proc write_setup_critical_nets {file slack} {
+  set nets [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 5000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1 && [sta::sta_to_db_net $net] ne "NULL"} {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [join [dict keys $nets] \n]
+  close $out
+  puts "eco: [dict size $nets] nets on func paths with under $slack ns of setup slack"
+}
+
+# Marks those nets do-not-touch for the given script and takes the marks off again, so that none
+# is saved with the database. Nets that were marked before stay marked.
+proc with_nets_kept {file script} {
+  set marked {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach name [split [read $handle] \n] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$name ne "" && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend marked $net
+      }
+    }
+    close $handle
+  }
+  puts "eco: [llength $marked] func-critical nets kept out of this repair"
+  uplevel 1 $script
+  foreach net $marked {
+    $net setDoNotTouch 0
+  }
+}
+
 switch $step {
   func - scan - bist {
     open_session {slow typ fast} $step
@@ -521,13 +566,29 @@ switch $step {
     # The scan session repairs setup too, for the reset tree that test_mode hangs on rst_n under
     # its 8 ns bound (repair_timing.tcl gives the miss that r17 left when it did not).
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 2 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    set critical $build/setup_critical_nets.txt
+    if {$step eq "scan"} {
+      with_nets_kept $critical {
+        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+      }
+    } else {
+      repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    }
 
     # the buffers of both repairs, with their wires estimated, and hold again after their slews
     estimate_wires
     fix_slew
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    if {$step eq "scan"} {
+      with_nets_kept $critical {
+        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+      }
+    } else {
+      repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    }
     estimate_wires
+    if {$step eq "func"} {
+      write_setup_critical_nets $critical 1.5
+    }
 
     place_new_cells $before
     global_connect

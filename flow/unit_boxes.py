@@ -12,10 +12,11 @@ UNITS = [
     ("distributor", r"u_core\.u_distributor|u_core\.u_rule_table"),
     ("transmit queues", r"u_core\.g_txq\[|u_core\.g_sram\[\d+\]\.u_tx_sram"),
     ("transmit ports", r"u_core\.g_tx\["),
-    ("control", r"u_core\.u_spi_slave|u_core\.u_reg_file|u_core\.g_event_kind|u_core\.u_line_length_sync"),
+    ("control", r"u_core\.u_spi_slave|u_core\.u_reg_file|u_core\.u_line_length_sync"),
+    ("wake channels", r"u_core\.g_channel\[|u_core\.u_core_root_gate"),
     ("BIST", r"u_core\.u_mbist"),
 ]
-CLOCK = re.compile(r"^(clkbuf|clkload|eco_clock|link_clk_balance|tx_select|clock_)")
+CLOCK = re.compile(r"^(clkbuf|clkload|eco_clock|core_clk_early|transmit_(trunk|leaf|delay|root|spine|group)|clock_)")
 SKIP = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
 
