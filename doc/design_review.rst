@@ -28,8 +28,9 @@ and gated synchronizers) before its RTL was written. Runs named
        once in seven cycles, so a line takes 1,260 to 1,344 cycles against the
        limit of 1,200.
      - high
-     - A transmit read waits for a cycle that the distributor leaves free and
-       is forced only when its FIFO is nearly empty. Only receive writes stall
+     - A transmit read waits for a cycle that the distributor leaves free, for
+       at most three cycles, and is then forced while the distributor's write
+       is parked in a skid buffer. Only receive writes stall
        the merger, so a line clears in 960 x 7/6 = 1,120 cycles plus fill and
        queue switching. The deskew peak at half a line of skew is about 480
        of 512 entries.
@@ -201,9 +202,10 @@ and gated synchronizers) before its RTL was written. Runs named
      - A line end that finds every record in use drops its packets and leaves
        no record. When no active link holds line n and one holds a later line,
        line n is skipped on every link.
-     - ``test=skew`` (``SKEW_TIMEOUT`` at FFFh and one link stalled until the
-       other queues fill their records, expecting the queue overflow
-       interrupt, the dropped line skipped and the later lines sent)
+     - ``merger_tb`` phase "skipped line" (no link closes line 35 and every
+       link closes line 36, so line 35 is skipped and line 36 sent). No
+       top-level run stalls the merger until every deskew queue fills its
+       records, so the whole failing case is not run.
    * - M2
      - The only active link loses the TRS that ends line n, so it never closes
        line n and the timeout never starts. The model hangs as in S1.
@@ -219,8 +221,11 @@ and gated synchronizers) before its RTL was written. Runs named
      - A record up to three lines before the expected one is released unread.
        One four or more lines before it makes the merger take its expected line
        from the next record, as after a reset.
-     - ``test=lost_trs`` (with link 0 alone, a core soft reset and then a
-       spurious TRS that repeats a line number)
+     - ``merger_tb`` phases "timeout" (a late record released unread) and
+       "renumbered lines" (numbering 50 lines back, so the merger takes its
+       expected line from the next record). No top-level run combines one
+       active link, a core soft reset and a spurious TRS that repeats a
+       number, so the whole failing case is not run.
    * - M4
      - After a core datapath reset the merger takes its expected line from the
        first record, which can be a line that the transmit ports have already
@@ -237,7 +242,7 @@ and gated synchronizers) before its RTL was written. Runs named
        select mux delay against 5% derate on both clock paths, with no credit
        for shared buffers because the clock is the data. The pad also passes a
        falling data edge about 0.5 ns faster than a rising ``tx_clk`` edge at
-       fast (1.42 ns against 1.92 ns). Run r12 left output hold at -0.300 ns
+       fast (1.42 ns against 1.91 ns). Run r12 left output hold at -0.300 ns
        on 10 pins at fast and output setup at -0.028 ns at slow after per-pin
        delay cells. The select was inferred logic that synthesis could
        restructure, and ``tx_clk`` left from a tree net and not through a
@@ -262,7 +267,10 @@ and gated synchronizers) before its RTL was written. Runs named
        edge copies take their own inverter beside it, so its new value
        reaches the mux a clock-to-output delay after the select has turned.
        In scan mode, where ``scan_en`` makes them port registers, they lie
-       up to 1.78 ns from the ``link_clk`` mean (run r17), which stays open.
+       up to 1.78 ns from the ``link_clk`` mean (run r17). The sign-off
+       configuration lists them as registers clocked apart for pin timing
+       (``[[timing.offset]]``), and with that entry the scan-mode item passes
+       on the chip of run r17 after its first ECO round.
      - run r17 (output hold from every launch register at fast)
    * - P1
      - One link loaded. Each read of a receive FIFO raises ``core_wake``,
@@ -289,7 +297,7 @@ and gated synchronizers) before its RTL was written. Runs named
    * - P3
      - Idle at half a line of skew. The merger runs its skew timeout from the
        first line end to the last and keeps the root gate open for about 53%
-       of the line, so idle comes to about 16% of full load.
+       of the line, so idle comes to about 17% of full load.
      - medium
      - Not fixed in this change. The specification states that the idle
        budget holds up to about 230 link cycles of skew. Letting the merger
@@ -301,7 +309,8 @@ and gated synchronizers) before its RTL was written. Runs named
        limit of twelve, so it runs only in the power check. On the database
        after clock tree synthesis, with placement parasitics, it came to
        14.9% (2.460 of 16.514 mW) against 9.9% for idle, a margin of 0.1%
-       that routed wires can take. The routed chip was not measured.
+       that routed wires can take. On the routed chip of run r17 after its
+       first ECO round it came to 19.6%, so the row stays open.
    * - P4
      - The link side of the wake channels had no clock gate and was missing
        from the idle budget (about 94 flops, 0.24 mW on the free link clock).

@@ -19,18 +19,18 @@ are taken at the pad pin against the pin of the named clock.
 port                    dir    side   clock                     timing budget
 ======================  =====  =====  ========================  ===============================================
 ``core_clk``            in     north                            8.333 ns period (120 MHz)
-``rst_n``               in     north  asynchronous              none, released through synchronizers
+``rst_n``               in     north  asynchronous              8 ns to every register, no hold check
 ``spi_sclk``            in     north                            50 ns minimum period, runs only in frames
 ``spi_cs_n``            in     north  ``spi_sclk`` rising       20 ns input delay, falling edge at least half a
                                                                 period before the first rising ``spi_sclk``
 ``spi_mosi``            in     north  ``spi_sclk`` rising       20 ns input delay
 ``spi_miso``            out    north  ``spi_sclk`` rising       20 ns output delay
-``irq_n``               out    north  ``core_clk``              registered, asynchronous to the board
+``irq_n``               out    north  ``core_clk``              8 ns from the register, no hold check
 ``test_mode``           in     south  static                    held for the whole mode
 ``scan_en``             in     south  scan clocks               timed at 40 ns in scan mode, 0 otherwise
 ``bist_en``             in     south  asynchronous              synchronized, a rising edge starts BIST
-``bist_done``           out    south  ``core_clk``              registered, asynchronous to the board
-``bist_fail``           out    south  ``core_clk``              registered, asynchronous to the board
+``bist_done``           out    south  ``core_clk``              8 ns from the register, no hold check
+``bist_fail``           out    south  ``core_clk``              8 ns from the register, no hold check
 ``link_clk``            in     west                             20 ns period (50 MHz)
 ``rx0_data[4:0]`` to    in     west   ``link_clk``, both edges  0 to 4.5 ns input delay at each edge
 ``rx3_data[4:0]``
@@ -42,8 +42,10 @@ port                    dir    side   clock                     timing budget
 Pads
 ----
 
-Pads are listed from south to north on the west and east edges and from west
-to east on the north and south edges.
+Signal pads are listed in their order from south to north on the west and
+east edges and from west to east on the north and south edges. On the north
+and south edges the supply pads are only counted, and the pinout in the
+integration notes gives every pad in order.
 
 =====  =====  ==============================================================================
 edge   sites  pads

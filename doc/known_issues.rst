@@ -28,8 +28,8 @@ Receive ports and crossing FIFOs
 * The falling-edge capture registers are rising-edge flops behind one
   ``clock_inverter`` per port. The inverter adds to the clock arrival that
   the link clock tree must hold within the 600 ps bar, on top of the input
-  pad's 0.6 ns slower falling edge, so the clock tree stage taps it from a
-  higher net of the link tree.
+  pad's slower falling edge (0.55 to 0.75 ns later than the rising edge at
+  slow), so the clock tree stage taps it from a higher net of the link tree.
 * The crossing FIFOs keep their words in flops, about 19,100 um2 each and
   153,000 um2 for all eight, which is about a sixth of the standard-cell area.
 
@@ -140,11 +140,9 @@ SPI port and register file
   first frame.
 * A frame in progress when ``rst_n`` rises is decoded from that point as a new
   frame.
-* ``spi_cs_n`` drives the asynchronous reset of the SPI shift state, so the
-  crossing check lists that path with its reason.
-* The line length and window end cross to the core domain through a
-  handshake that runs all the time, and its 44 data flops sit outside any
-  clock gate, which costs idle power and gating share.
+* The SPI shift state is reset by ``spi_cs_n`` together with ``rst_n``, so
+  the crossing check lists the ``rst_n`` path into it, with a reason that
+  covers ``spi_cs_n``.
 
 Memory BIST and SRAMs
 =====================
@@ -228,9 +226,10 @@ Layout and timing
   timing run and a detailed route of the touched nets.
 * The ECO stage stops with an error when three rounds leave misses, or when
   a round leaves as many as it found, and then writes no ``final.odb``.
-  Misses of the port budgets do not count, because the clock trees set them
-  and a round can only trade output hold against output setup at the
-  transmit pins. Sign-off still reports them.
+  Misses of the port budgets and of the port-register skew do not count,
+  because the clock trees set them and a round can only trade output hold
+  against output setup at the transmit pins. Sign-off still reports them.
+  Clock-pin slew does count, since the round's clock step repairs it.
 * The GDS stage draws its own Metal2 to Metal4 fill between the routes,
   denser than the kit's fill. Its coupling capacitance is not in the
   parasitics that timing is signed off with.
@@ -241,7 +240,7 @@ Layout and timing
 Verification
 ============
 
-* The twelve bench runs take 45 to 59 s one after another on a shared
+* The twelve bench runs take 45 to 59 s one after another on a loaded
   machine, over the 40 s that the sign-off command notes, which makes its
   gate-level and mutant runs slower. The bist run is the longest, since BIST
   runs eight passes and now carries header-error trains on link 1.
@@ -249,6 +248,11 @@ Verification
   from its own ``link_clk``. That is exact only while ``tx_clk`` follows
   ``link_clk`` without delay, as it does in RTL and in the delay-free
   gate-level runs.
+* Two failing cases of the design review are covered only by their rules in
+  the merger's unit bench, not by a top-level run: a merger stalled until
+  every deskew queue fills its four line records (M1), and one active link
+  with a core soft reset and then a spurious TRS that repeats a line number
+  (M3).
 * The Murphi model of the line lockstep leaves out four links, the SRAM
   pointer wrap, interleaving inside a packet, the rule table, CRC and
   signature table, the output line timer and window, the link datapath reset,
@@ -268,8 +272,9 @@ Verification
 Mutants the testbench does not catch
 ====================================
 
-``make mutants`` catches 27 of the 30 mutants drawn on this RTL, against a
-bar of 26, and 17 of the 20 in control logic, against 14. The six survivors
+``make mutants`` draws two sets on this RTL. It catches 27 of the 30 mutants
+drawn over all logic, against a bar of 26, and 17 of the 20 drawn in control
+logic, against 14, after two equivalent ones. The three survivors of each set
 are below. None of the first five changes a pin of the chip in any run that
 the specification allows, so the top-level testbench cannot catch them. The
 unit benches check the rule that each one breaks where the specification

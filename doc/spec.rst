@@ -44,8 +44,9 @@ unit                   clock  function
 Every kit cell sits behind a wrapper. ``sram_512x32`` holds
 ``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``clock_gate`` holds ``sg13g2_slgcp_1``,
 ``clock_inverter`` holds the ``sg13g2_inv_2`` that clocks the falling half of
-each receive port, ``sync_2ff`` and ``reset_sync`` hold the synchronizer
-flops, and ``pad_ring`` holds all 80 pad cells.
+each receive port, ``ddr_output`` holds the ``sg13g2_mux2_1`` of each
+transmit pin and of ``tx_clk``, ``sync_2ff`` and ``reset_sync`` hold the
+synchronizer flops, and ``pad_ring`` holds all 80 pad cells.
 
 Clocks
 ======
@@ -89,9 +90,20 @@ line timer               register file         line length and window end throug
 ``rst_n``, ``bist_en``   each domain           ``reset_sync`` and ``sync_2ff``
 =======================  ====================  ======================================================
 
-Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-8 ns with ``set_false_path -hold`` on the same paths. That is less than one
-core period, so a Gray pointer never skews by more than one count.
+In the func and bist modes every crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of 8 ns with ``set_false_path -hold``
+on the same paths. That is less than one core period, so a Gray pointer never
+skews by more than one count. In scan mode the tester drives all three clocks
+from one 25 MHz timing set, so paths between them are timed as synchronous and
+need no bound.
+
+Two more bounds hold in every mode. ``rst_n`` is asserted without a clock and
+released through a synchronizer in each domain, so its delay from the pad to
+every register is bounded at 8 ns with no hold check. In scan mode, where
+``test_mode`` takes every register's reset from ``rst_n``, this bound covers
+the whole reset tree. ``irq_n``, ``bist_done`` and ``bist_fail`` are levels
+that the host samples on its own clock, so only their delay from the register
+to the pad is bounded, also at 8 ns with no hold check.
 
 A crossing FIFO is flushed when either of its sides is reset. The two resets
 are combined and clear a two-flop chain in each clock domain, so a reset pulse
@@ -873,17 +885,21 @@ Always-on branches
 The always-on registers of the core domain (21 flops: the four wake
 synchronizers, the reset, ``bist_en``, SPI request, ``bus_sync`` request and
 link-reset status synchronizers, and the ``bist_en`` edge detector), with the
-four ``core_wake`` levels behind their own gates, are
-placed as one group beside the root gate, which sits at the
-root of the ``core_clk`` tree at the center of the core. The root gate adds
+four ``core_wake`` levels behind their own gates, hang from the free part
+of the ``core_clk`` tree next to the root gate, which sits at the root of the
+tree at the center of the core. The flow does not place them as one group
+(see the known limitations). The root gate adds
 one gate delay (about 0.2 ns at the slow corner, an estimate) to every
 ``core_run_clk`` register, and its subtrees are built as the gated subtrees
 were.
 
-Hold on a path that leaves an always-on register is met by the clock arrival
-and placement, not by buffers. The always-on branch of each tree is delayed to
-arrive no earlier than 0.1 ns before the gated registers that it feeds, and
-each always-on register is placed next to the logic it drives. The paths from
+Hold on a path that leaves an always-on register is met mainly by the clock
+arrival. Delay cells ahead of the free branch of each tree bring it to within
+0.6 ns of the mean of the gated registers on ``link_clk`` and within 1.0 ns on
+``core_clk``. The core branch is left earlier, because its free registers also
+drive the enables of coarse gates whose clock pins sit high in the tree, and a
+second delay cell there cost 0.6 ns on the enable of the merger's gate. Hold
+repair covers what remains. The paths from
 the ``unit_busy`` registers into the root gate's enable start late by the
 insertion delay of the gated tree, and their budget is the period less that
 delay, the OR and the wire to the root, about 3 ns of slack at the slow
@@ -1103,7 +1119,8 @@ and signature table fill the center column between the strips, where the four
 queue read buses meet. The SPI port and register file lie at the north of the
 center column below their pads, and the BIST controller at the south. The
 SRAMs block Metal1 to Metal4, so the read and write buses run along the
-channels and only Metal5 crosses a strip. Signals route on Metal1 to Metal5.
+channels and only Metal5 crosses a strip. Signals route on Metal2 to Metal5,
+and Metal1 is left to cell pins and rails.
 
 Every SRAM input that logic drives is driven by an ``sg13g2_buf_4`` of its
 own, placed in the first row below the 10 um keep-out under its pin and held
@@ -1179,12 +1196,15 @@ routing, the ECO stage repeats the repair on sign-off's extraction at the
 typical corner with a bar of 0.13 ns, over the clock pins of registers, clock
 gates and SRAMs. There a net whose driver is a clock gate or already the
 largest buffer gets one repeater ahead of its slow pins, and new nets are
-given a wire estimate before the next round.
+given a wire estimate before the next round. A slow pin more than 200 um from
+its driver gets an ``sg13g2_buf_8`` repeater at once, placed 0.8 of the way
+from the driver, because the wire and not the driver sets its slew and no
+larger driver helps.
 
 The registers without a gate get a branch of their own, which the builder
 makes early. Delay cells ahead of it bring the ``link_clk`` branch within
-0.6 ns of the mean of the gated registers. On ``core_clk`` the always-on
-branch is the group beside the root gate, delayed as given under Power.
+0.6 ns of the mean of the gated registers, and on ``core_clk`` within 1.0 ns,
+as given under Power.
 
 Port-register branches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1195,8 +1215,7 @@ buffers of the tree. The falling half (bits 4:0) is clocked through one
 ``clock_inverter`` per port, and that inverter is the root of the half's own
 branch. It is kept as one cell through the tree build, where
 ``repair_clock_inverters`` would otherwise clone it next to each register. The
-falling half also carries the 0.6 ns by which the input pad delays the
-falling edge.
+falling half also carries the extra delay of the input pad's falling edge.
 
 After the build and its slew repair each group is given a target: 0.1 ns
 after the mean of all ``link_clk`` registers for a rising group and 0.1 ns
@@ -1284,9 +1303,9 @@ On the receive side the falling-edge registers take bits 4:0 and the
 rising-edge registers take bits 9:5. The minimum input delay is 0, so for
 hold the data path from the pad must be longer than the clock path by the
 register's hold time and 50 ps.
-The input pad delays the falling edge about 0.6 ns more than the rising edge
-at the slow corner, which the falling-edge registers must absorb within the
-same bar. Every output drives a 10 pF board load, above the output pad's
+The input pad delays the falling edge more than the rising edge, by 0.55 to
+0.75 ns at the slow corner as its input slew rises from 0.12 to 0.5 ns, and
+the falling-edge registers must absorb that within the same bar. Every output drives a 10 pF board load, above the output pad's
 Liberty capacitance limit (2.1 pF at the slow corner) but inside its timing
 tables (up to 15 pF).
 
@@ -1307,7 +1326,9 @@ Each half is loaded on the edge opposite to the one that shows it. At an edge
 the select turns away from the register that is about to change, and that
 register changes a clock-to-output delay later, so the pin switches only
 through the select. Both the select path and the register path are timed to
-the pins, with no exception.
+the pins, with no exception. The flow's repair sessions leave the transmit pins
+out, because with two corners loaded the forwarded clock's latency mixes them,
+and the flow's clock report times the pins one corner at a time instead.
 
 The selects and launch registers hang on a transmit branch of the
 ``link_clk`` tree, built by the flow after the tree (``transmit_branch.tcl``).
@@ -1325,11 +1346,11 @@ A data pin therefore changes a set offset after ``tx_clk`` at its pad. Because
 the clock is the data, the shared trunk earns no credit for on-chip variation
 beyond the pessimism removal of the timer, and the 5% derate splits both paths
 in full. The output pad passes a falling data edge faster than a rising
-``tx_clk`` edge (1.42 ns against 1.91 ns at fast). The offset must cover that
+``tx_clk`` edge (1.42 ns against 1.91 ns at fast, on placement parasitics). The offset must cover that
 difference, the derate and the hold uncertainty at fast, and it must leave
 the framer's 4.5 ns of setup inside the half period at slow, where the input
 pad also delays the falling ``link_clk`` edge that launches ``launch_low``
-0.74 ns more than the rising edge. Three delay cells and the three buffers of
+0.74 ns more than the rising edge. Three delay cells and the four buffers of
 the data tree give an offset from the tap of 0.99 ns at fast and 2.82 ns at
 slow, and the pins lie within 0.21 ns of each other at slow.
 
