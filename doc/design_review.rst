@@ -255,8 +255,9 @@ and gated synchronizers) before its RTL was written. Runs named
        with the data selects a set offset after the ``tx_clk`` select, which
        the specification derives at slow and fast. The per-pin delay cells
        of the ECO are removed.
-     - run r17 (output setup and hold of all 20 data pins at slow, typical
-       and fast in func, scan and bist)
+     - run r18 (output setup and hold of all 20 data pins at slow, typical
+       and fast in func, scan and bist on the final chip: +0.304 ns of
+       setup at slow and +0.325 ns of hold at fast)
    * - T2
      - The hold false path from the launch registers to the transmit pins
        removed the only check of the race between a launch register's new
@@ -270,8 +271,8 @@ and gated synchronizers) before its RTL was written. Runs named
        up to 1.78 ns from the ``link_clk`` mean (run r17). The sign-off
        configuration lists them as registers clocked apart for pin timing
        (``[[timing.offset]]``), and with that entry the scan-mode item passes
-       on the chip of run r17 after its first ECO round.
-     - run r17 (output hold from every launch register at fast)
+       on the final chip of run r18 (0.955 ns against 1.2 ns).
+     - run r18 (output hold from every launch register at fast)
    * - P1
      - One link loaded. Each read of a receive FIFO raises ``core_wake``,
        whose level and hold counter ran on ``core_run_clk`` and kept the root
@@ -309,8 +310,8 @@ and gated synchronizers) before its RTL was written. Runs named
        limit of twelve, so it runs only in the power check. On the database
        after clock tree synthesis, with placement parasitics, it came to
        14.9% (2.460 of 16.514 mW) against 9.9% for idle, a margin of 0.1%
-       that routed wires can take. On the routed chip of run r17 after its
-       first ECO round it came to 19.6%, so the row stays open.
+       that routed wires can take. On the final routed chip of run r18 it
+       came to 19.8% (4.097 of 20.717 mW), so the row stays open.
    * - P4
      - The link side of the wake channels had no clock gate and was missing
        from the idle budget (about 94 flops, 0.24 mW on the free link clock).

@@ -347,8 +347,8 @@ kept in the known limitations.
 
 * The transmit pins change a designed offset after ``tx_clk`` (see the
   specification's Transmit output stage). On sign-off's extraction of the
-  routed chip of run r17 the pins keep +0.308 ns of output setup at the slow
-  corner and +0.322 ns of output hold at the fast corner against the 4.5 ns
+  final routed chip of run r18 the pins keep +0.304 ns of output setup at the
+  slow corner and +0.325 ns of output hold at the fast corner against the 4.5 ns
   budget, so the board's skew between ``tx_clk`` and its data must stay
   within those margins.
 * The links may be up to half a line apart, and each link carries at most
@@ -359,8 +359,8 @@ kept in the known limitations.
 * User data words are not parity-checked, and the checksum covers bits 8:0
   only, so an error in bit 9 of a user word reaches the outputs.
 * In idle the chip draws 12.4% of its full-load standard-cell power and
-  39.4% with one link loaded, against 15% and 40% (run r17). With the
-  links 360 link cycles apart, idle rises to 19.6%, because the core
+  39.6% with one link loaded, against 15% and 40% (run r18). With the
+  links 360 link cycles apart, idle rises to 19.8%, because the core
   stays awake while it waits for the latest link.
 * BIST reports one fail bit per SRAM and no fail address.
 

@@ -163,18 +163,19 @@ Size and power
 * At ``SIG_DEPTH`` 16 the chip has 36,882 logic cells at synthesis, about
   23% above the first estimate of 30,000. The outline is fixed at the
   figures of RTL freeze, so a later netlist change moves the utilization
-  (52.0% at r12) and not the die.
+  (52.0% at r12, 52.7% at r18) and not the die. The final chip of run r18
+  has 37,909 cells, buffers and ties aside.
 * The power figures in the specification, and the power grid sized from
   them, are estimates made before the testbench gave any activity.
 * Idle drew 26.2% of full load and one loaded link 45.1% on the routed chip
   of run r12. With the core root gate and the wake channels the routed chip
-  of run r17 draws 12.4% and 39.4% of 20.576 mW, so the one-link figure has
-  0.12 mW of margin. Full load rose by 2.4 mW against r12, mostly in the
+  of run r18 draws 12.4% and 39.6% of 20.717 mW, so the one-link figure has
+  0.08 mW of margin. Full load rose by 2.5 mW against r12, mostly in the
   clock network.
 * Idle holds its target only while the links arrive close together, because
   the merger keeps the root gate open while it waits for the last line end.
-  At 360 link cycles of skew idle comes to 19.6% of full load on the r17
-  chip (the specification's estimate was about 17%).
+  At 360 link cycles of skew idle comes to 19.8% of full load on the final
+  chip of run r18 (the specification's estimate was about 17%).
 
 Layout and timing
 =================
@@ -183,9 +184,9 @@ Layout and timing
   tree of the transmit branch, which scales by about 2.9 between fast and
   slow. With placement parasitics after timing repair it leaves 0.260 ns of
   output setup at slow and 0.354 ns of output hold at fast in func and bist,
-  and 0.675 ns of hold at typical. It has not yet been timed on a routed and
-  extracted layout, where the long trunk and the east-edge wires will shift
-  both.
+  and 0.675 ns of hold at typical. On sign-off's extraction of the final
+  chip of run r18 it leaves +0.304 ns of output setup at slow and +0.325 ns
+  of output hold at fast.
 * In run r12 the falling-edge receive capture registers were the latest
   link_clk port registers, up to 1.03 ns after the mean at slow on
   sign-off's extraction, against 0.6 ns, while placement parasitics put them
@@ -194,8 +195,10 @@ Layout and timing
   target, which put the falling halves 0.12 to 0.53 ns before the mean and
   the rising halves between -0.45 and +0.36 ns at slow on placement
   parasitics (run r16). A moved inverter arrives up to 0.35 ns
-  later than the net it joins predicts, and no routed run has yet checked
-  the result on an extraction.
+  later than the net it joins predicts. On sign-off's extraction of the
+  final chip of run r18 the worst register, a falling-edge capture register
+  of receive port 0, lies 0.510 ns before the mean at slow, which leaves
+  0.09 ns of the window.
 * The transmit launch registers lie 0.89 to 1.91 ns after the link_clk
   mean at slow on placement parasitics (run r16), by design, since they
   share the delayed branch of their pin's select. In func and bist their pins
@@ -206,16 +209,20 @@ Layout and timing
   apart for pin timing (``[[timing.offset]]``); its names end in ``*`` for the
   suffix that synthesis adds to a register's name. The entry of run r17
   lacked that ``*`` and matched no register. With the entry, the scan-mode
-  link_clk item passes on r17's chip after its first ECO round.
+  link_clk item passes on the final chip of run r18 at 0.955 ns, set by a
+  ``launch_high_next`` register beside the launch registers.
 * With every core_clk register a port register in scan mode, the tree must
   hold each register within 1.2 ns of its mean. Behind the root gate, the
   always-on group and the registers that no unit gate covers arrived up to
   2.6 ns early (run r16), so the clock tree stage puts 179 delay cells ahead
   of early leaf nets, and the tree then spans -0.86 to +0.72 ns at slow on
   placement parasitics. The registers that drive the root gate's enable are
-  among the delayed ones, which costs setup on that enable.
+  among the delayed ones, which costs setup on that enable. On the final
+  chip of run r18 the scan-mode core_clk registers lie within 0.846 ns of
+  their mean at slow.
 * Timing repair after the tree inserts about 3,400 hold buffers (1,482 in
-  func mode and 1,895 in scan mode, run r16). The specification's budget
+  func mode and 1,895 in scan mode, runs r16 to r18), and the final netlist
+  of run r18 holds 3,844 delay cells. The specification's budget
   counts hold buffers on always-on paths as the port-register paths only,
   and the flow does not yet place the always-on group so that its hold is
   met by placement and skew.
@@ -230,6 +237,15 @@ Layout and timing
   because the clock trees set them and a round can only trade output hold
   against output setup at the transmit pins. Sign-off still reports them.
   Clock-pin slew does count, since the round's clock step repairs it.
+* The final chip meets setup at slow by 2 ps, at the enable of a line-record
+  clock gate in deskew queue 1 (run r18). The ECO stops at the first round
+  without misses and adds no margin, so a change of extraction or of the
+  timer can turn that path into a miss.
+* In scan mode ``test_mode`` takes every register's reset from ``rst_n``,
+  and the 8 ns bound on ``rst_n`` then covers the whole reset tree. Timing
+  repair before routing and the ECO's scan session repair setup in scan mode
+  for it, and the final chip of run r18 keeps +0.354 ns of recovery slack
+  there (r17 missed by 0.462 ns).
 * The GDS stage draws its own Metal2 to Metal4 fill between the routes,
   denser than the kit's fill. Its coupling capacitance is not in the
   parasitics that timing is signed off with.

@@ -1176,7 +1176,8 @@ the ``tx_clk`` select and the launch registers leave that tree for a branch of
 their own (see Transmit output stage). In func and bist their pins are timed
 against ``tx_clk``. In scan mode ``scan_en`` makes every scan register a
 port register of its clock, and the delayed branch puts the launch registers
-up to 1.78 ns after the ``link_clk`` mean at slow (run r17). The sign-off
+up to 1.78 ns after the ``link_clk`` mean at slow (run r17, before the
+offset entry). The sign-off
 configuration therefore lists them as registers clocked apart for pin timing
 (``[[timing.offset]]``), with this section's reason, and holds the other
 ``link_clk`` registers to the window. The ``core_clk`` tree starts

@@ -39,3 +39,9 @@ r17,global route,func,slow+fast,-0.120,,-0.120,0,,,52.7,after repair on global r
 r17,ECO judge before round 1,func,slow_1p08V_125C,-1.623,-29.930,-0.605,,,,,"1,015 misses; every transmit pin met in every mode and corner"
 r17,ECO judge after round 1,func,slow_1p08V_125C,-0.179,-0.200,-0.052,,,,,39 misses: scan recovery -0.462 and scan hold -0.224; electrical met
 r17,own checks,func,typ_1p20V_25C,,,,,,,,idle 12.4% and one link 39.4% of full load (20.576 mW) after round 1; idle at 360 link cycles of skew 19.6%; gating 91.7%; 8 of 8 chains
+r18,global route,func,slow+fast,-0.120,,-0.120,0,,,52.7,after repair on global routes; -2.50 ns before it at a deskew queue unit gate; as r17
+r18,ECO judge before round 1,func,slow_1p08V_125C,-1.626,-32.180,-0.583,,,,,"1,380 misses with clocks judged: clock-pin slew 881 ps on 126 pins, scan recovery -0.230"
+r18,ECO judge after round 1,func,slow_1p08V_125C,0.026,,-0.011,,,,,6 misses: one hold path at fast in each mode
+r18,ECO judge after round 2,all,all,0.002,0.000,0.047,,,,,0 misses: slack 63 of 63; clocks 27 of 27; electrical 28 of 28
+r18,sign-off,all,all,0.002,0.000,0.047,0,0,1079930,,SIGNOFF OPEN: 28 checks pass; open only the routing tool row; DRC clean and LVS 23 of 23
+r18,own checks,func,typ_1p20V_25C,,,,,,,,idle 12.4% and one link 39.6% of full load (20.717 mW); idle at 360 link cycles of skew 19.8% (fails); gating 91.7%; 8 of 8 chains; BIST 9 of 9

@@ -9,34 +9,30 @@ and the links at 50 MHz on DDR pins. The chip is one flat level, `urtite_anc`: a
 
 ![routed chip](runs/final.png)
 
-The picture is the routed chip of run r17 after its first ECO round, without fill, drawn by
-`flow/unit_image.py`: deskew SRAMs (grey) on the west and transmit SRAMs on the east, each facing its
-channel. Cells are coloured by unit: receive ports dark blue, deskew queues cyan, line timer purple,
-merger red, distributor and rule table orange, register file and SPI pink (the wake channels take no
-colour of their own), transmit ports brown, transmit queues green, BIST olive, clock tree black, and
-repair buffers that drive no named cell grey. Gates take the unit of the nearest named cell that they
-drive, since flat synthesis names only registers.
+The picture is the final routed chip of run r18, without fill, drawn by `flow/unit_image.py`: deskew
+SRAMs (grey) on the west and transmit SRAMs on the east, each facing its channel. Cells are coloured
+by unit: receive ports dark blue, deskew queues cyan, line timer purple, merger red, distributor and
+rule table orange, register file and SPI pink, wake channels and the core root gate plum, transmit
+ports brown, transmit queues green, BIST olive, clock tree black, and repair buffers that drive no
+named cell grey. Gates take the unit of the nearest named cell that they drive, since flat synthesis
+names only registers.
 
 ## Status
 
-The design is **not signed off**. The closing run, r17, built commit f501dce from an empty build folder
-through routing and the first ECO round, and the whole sign-off command ran on its routed, filled chip
-before the ECO. LVS passed 23 of 23, and its DRC had not ended when these figures were written. Of its
-other checks, slack, electrical and clocks are open, crossings failed on a gap in the configuration
-that is now mended, and the routing check keeps its `tool:` row. The ECO stage's own sign-off judge
-then measured the chip after its first round, and the own checks ran on it. The second ECO round and a
-sign-off of its result did not fit in the session, so `make signoff` did not reach its end and
-`final.odb` was not written. The run record is `runs/r17_closing.rst`, and every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The whole sign-off command of the closing run ended SIGNOFF OPEN
+with 28 checks passed and one open item, the routing check's count of bond-pad pins, which is a
+fault of the command (a `tool:` row). Of the project's own checks, idle power with the links 360
+link cycles apart misses its 15% target (19.8%), and every other own check passes.
 
-On the chip after the first ECO round every transmit pin meets output setup and hold in every mode and
-corner, no pin misses a slew, capacitance or fanout limit, and the SRAM input slews of r12 are gone.
-Setup misses by 0.179 ns at one deskew queue's unit clock gate, hold by up to 0.224 ns on six paths,
-and recovery in scan mode by 0.462 ns from `rst_n` to the twelve falling-edge launch registers of
-transmit bits 4:2. Idle draws 12.4% of full load and one loaded link 39.4%, against 15% and 40%.
+The closing run, r18, built commit fa94c14 from an empty build folder with
+`make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8` and ran to its end: synthesis, placement, clock
+trees, routing, two ECO rounds, the GDS with seal ring and fill, the whole sign-off command and the
+project's own checks. The run record is `runs/r18_closing.rst`, and `runs/signoff.csv` holds the
+figures that the sign-off command recorded. Later commits change only documents, run records and
+the wording of the pending list.
 
-The bench, unit-bench, mutant and CI figures come from commit 9901f82 (`.ci/run` from a fresh clone
-with an empty HOME, 26 minutes 4 s on a machine shared with a sign-off run; 22 minutes 24 s at f501dce).
+The bench, unit-bench, mutant and CI figures come from commit fa94c14 (`.ci/run` from a fresh clone
+with an empty HOME, 14 minutes 38 s).
 
 RTL freeze was declared at commit ef53e90 for run r08. Five changes came after it, each for a
 reason from a report: the unit clock gates and the one-SRAM BIST (31dc7ec, power report), the rule
@@ -46,76 +42,73 @@ clock inverter wrapper of each receive port (f571335 and 68fed1d, r12 port timin
 root gate with the wake channels (d85e349 and c6afe96, r12 power ratios).
 
 Closed:
-- Full-size RTL of every unit, the reference model, the twelve-run top-level testbench (all pass,
-  59 s in sequence on a loaded machine, against the 40 s that the sign-off command notes) and the
-  nineteen unit-bench runs (all pass).
-- Mutants: 27 of 30 caught, 17 of 20 in control logic (both bars met), `make mutants` on the RTL
-  with the core root gate at 3c4d6c6; mutants and coverage pass again in the CI runs at f501dce and
-  9901f82.
-  The six survivors are listed in the known limitations.
+- Full-size RTL of every unit, the reference model, the twelve-run top-level testbench (all pass)
+  and the nineteen unit-bench runs (all pass).
+- Mutants: 27 of 30 caught over all logic and 17 of 20 in control logic (both bars met), in the
+  whole sign-off run of r18 and in CI at fa94c14. The three survivors of each set are listed in
+  the known limitations.
+- Timing: setup, hold, recovery, removal and pulse width pass in func, scan and bist at slow,
+  typical and fast on the sign-off command's extraction of the final chip (63 of 63 items). The
+  worst setup slack is +0.002 ns, at the enable of a line-record clock gate in deskew queue 1, and
+  the worst hold slack +0.047 ns (scan, fast).
 - Transmit pins: a designed DDR output stage with its own branch of the link tree, no per-pin delay
-  cells and no hold exception. Output setup +0.308 ns at slow and output hold +0.322 ns at fast on
-  sign-off's extraction of the r17 chip, in every mode.
-- Slew, capacitance and fanout on the r17 chip after the first ECO round, the SRAM inputs among
-  them, each now driven by its own buffer below the pin.
-- ECO rounds judged by the sign-off command's own extraction, bounded at three and failing when a
-  round makes no progress (r17: 1,015 misses before the first round, 39 after it).
-- Line clear of a full four-link line: 1,107 cycles against 1,200 (bench `full_load`).
-- Read-to-write bound: 6 cycles without contention against 8 (unit bench `anc_core_tb`).
-- Own checks on the r17 chip: every scan chain shifts (9,371 flops) and a capture cycle matches the
-  netlist's own logic (0 of 74,048 predicted values wrong), memory BIST over all eight SRAMs passes
-  and names the SRAM with a planted stuck cell, no control output is unknown after reset, 91.7% of
-  flops sit behind a clock gate, no SRAM is selected in idle.
-- Whole sign-off run of r17 (chip before the ECO): lock, design, size, bench, coverage, mutants,
-  gate-level simulation of all twelve runs, RTL-to-netlist comparison, equivalence, structure,
-  placement, macros, power grid, antenna, corners, parasitics, static IR drop, power, SDC,
-  exceptions and constrained checks pass, and LVS passes 23 of 23.
-- Crossings: the configuration now lists the wake channels' crossings, and `signoff run --only
-  parasitics,clocks,crossings` on the chip after the first ECO round passes crossings (11 of 11).
+  cells and no hold exception. Output setup +0.304 ns at slow and output hold +0.325 ns at fast.
+- Clock trees: every port-register window met (link_clk 0.510 ns against 0.6 ns in func; core_clk
+  0.846 ns and link_clk 0.955 ns against 1.2 ns in scan), clock-pin slew at most 129 ps against
+  150 ps (27 of 27 items).
+- Slew, capacitance and fanout: no pin over a limit (28 of 28 items), the SRAM inputs among them.
+- ECO rounds judged by the sign-off command's own extraction: 1,380 misses before the first round,
+  6 after it and none after the second.
+- Physical checks of the final GDS with seal ring and fill: DRC clean (863 rules with density),
+  LVS 23 of 23, antenna, power grid, placement, macros and static IR drop (0.28% on VDD, 0.40% on
+  VSS at full load).
+- Power: idle 12.4% and one link 39.6% of full load on the routed chip (limits 15% and 40%), no
+  SRAM selected in idle, 91.7% of flops behind a clock gate.
+- Own checks on the final netlist: every scan chain shifts and a capture cycle matches the netlist's
+  own logic, memory BIST over all eight SRAMs passes and names the SRAM with a planted stuck cell, no
+  control output is unknown after reset.
+- Line clear of a full four-link line: 1,107 cycles against 1,200 (bench `full_load`), and
+  read-to-write bound 6 cycles without contention against 8 (unit bench `anc_core_tb`).
+- Hand-off views of the final database, all 13 with their manifest (`make handoff`).
 
 Open (each in `signoff/pending`):
-- Setup -0.179 ns at the unit clock gate of deskew queue 1 and hold up to -0.224 ns on six paths
-  after the first ECO round (r17), which a second round was expected to repair.
-- Recovery in scan mode, -0.462 ns from `rst_n` to the falling-edge launch registers of transmit
-  bits 4:2 (r17). The ECO's scan session repairs hold only, so no round removes it.
-- Clock tree: clock-pin slew 211 ps at typical on 1 of 9,371 pins against 150 ps, and in scan mode
-  the transmit launch registers of bits 4:2 up to 1.78 ns from the link_clk mean against 1.2 ns,
-  since they sit on the delayed transmit branch (r17 after ECO). The func-mode link_clk window and
-  the scan-mode core_clk window, both missed in r12, are met.
-- DRC of the r17 chip: the whole run's result was not in when these figures were written (r12:
-  clean with seal ring and fill). LVS of the same run passed 23 of 23.
-- Idle at 360 link cycles of skew: 19.6% of full load against 15%, because the merger keeps the
-  core root gate open while it waits for the latest link (review row P3).
+- Idle at 360 link cycles of skew: 19.8% of full load against 15%, because the merger keeps the
+  core root gate open while it waits for the latest link (review row P3). The idle run of the
+  testbench has the links close together, and this workload of the project's own puts them half a
+  line apart.
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
-  pins (a `tool:` row); the project's own check of routed signal wires stands in and passes.
+  pins (a `tool:` row). The check was tried again in r18 with signoff 1.6d and printed the same 54
+  nets. The project's own check of routed signal wires stands in and passes, with 0 of 57,071
+  routed signal nets above Metal5.
 
 ## Targets
 
-Figures of run r17 (commit f501dce). "After ECO" is the chip after the first ECO round, measured
-by the ECO's sign-off judge, `signoff run --only` and the own checks; "whole run" is the whole
-sign-off command on the routed chip before the ECO.
+Figures of run r18 (commit fa94c14), from the whole sign-off run on the final chip and from the own
+checks that `make signoff` ran after it, unless named.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| setup, every mode and corner | 0 ns | -0.179 ns at a deskew unit gate (func, slow); recovery -0.462 ns in scan | r17 after ECO | open |
-| hold, every mode and corner | 0 ns | -0.052 ns (func, slow) to -0.224 ns (scan, slow), 6 paths | r17 after ECO | open |
-| transmit pins, output setup and hold | 0 ns | +0.308 ns setup at slow, +0.322 ns hold at fast, every mode | r17 | met |
-| clock tree: port registers, clock-pin slew | 0.6 ns (link), 1.2 ns (scan), 150 ps | link (func) and core (scan) within their windows; link in scan 1.775 ns at the transmit launch registers; 211 ps on 1 pin | r17 after ECO | open |
-| electrical: slew, capacitance, fanout | Liberty limits | none over, SRAM inputs included | r17 after ECO | met |
-| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.27% (VDD), 0.40% (VSS) | r17 whole run | met |
-| idle standard-cell power | 15% of full load, no SRAM selected | 12.4% (2.546 of 20.576 mW), no SRAM selected | r17 after ECO | met |
-| one link loaded | 40% of full load | 39.4% (8.109 of 20.576 mW) | r17 after ECO | met |
-| idle at 360 link cycles of skew | 15% of full load | 19.6% (4.028 of 20.576 mW) | r17 after ECO | open |
-| flops behind clock gates | 85% | 91.7% of 9,371 | r17 after ECO | met |
-| line clear, full four-link line | 1,200 cycles | 1,107 | bench `full_load`, f501dce | met |
-| deskew read to transmit write, no contention | 8 cycles | 6 | unit bench `anc_core_tb`, f501dce | met |
-| BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | r17 after ECO | met |
-| memory BIST in simulation of the final netlist | pass | all eight SRAMs pass; a planted stuck cell names its SRAM | r17 after ECO | met |
-| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift (9,371 flops); capture matches the netlist | r17 after ECO | met |
-| DRC and LVS, seal ring and fill included | clean | LVS 23 of 23; DRC not ended when written (r12: clean) | r17 whole run | open |
-| core utilization at RTL freeze | 52% | 52.7% at placement | r17 | met |
-| size | about 30,000 cells | the size check passes against the 60,000 ceiling | r17 whole run | plan corrected to 37,000 |
-| total power at full load | none | 88.5 mW, of which pads 66.7 mW and SRAMs 1.24 mW | r17 after ECO | recorded |
+| target | limit | measured | state |
+|---|---|---|---|
+| setup, every mode and corner | 0 ns | +0.002 ns (func and bist, slow); scan +3.69 ns; recovery +0.354 ns (scan) | met |
+| hold, every mode and corner | 0 ns | +0.047 ns (scan, fast); removal +0.239 ns | met |
+| transmit pins, output setup and hold | 0 ns | +0.304 ns setup at slow, +0.325 ns hold at fast, every mode | met |
+| link_clk port registers | 0.6 ns (func), 1.2 ns (scan) | 0.510 ns, 0.955 ns | met |
+| core_clk port registers in scan | 1.2 ns | 0.846 ns | met |
+| clock-pin slew | 150 ps | 129 ps | met |
+| electrical: slew, capacitance, fanout | Liberty limits | none over, SRAM inputs included | met |
+| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.28% (VDD), 0.40% (VSS) | met |
+| idle standard-cell power | 15% of full load, no SRAM selected | 12.4% (2.562 of 20.717 mW), no SRAM selected | met |
+| one link loaded | 40% of full load | 39.6% (8.212 of 20.717 mW) | met |
+| idle at 360 link cycles of skew (own workload) | 15% of full load | 19.8% (4.097 of 20.717 mW) | open |
+| flops behind clock gates | 85% | 91.7% of 9,371 | met |
+| line clear, full four-link line | 1,200 cycles | 1,107 (bench `full_load`) | met |
+| deskew read to transmit write, no contention | 8 cycles | 6 (unit bench `anc_core_tb`, fa94c14) | met |
+| BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | met |
+| memory BIST in simulation of the final netlist | pass | all eight SRAMs pass; a planted stuck cell names its SRAM | met |
+| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift (9,371 flops); capture matches the netlist | met |
+| DRC and LVS, seal ring and fill included | clean | DRC clean (863 rules with density; 1,040 markers inside the kit's pad black boxes not counted); LVS 23 of 23 | met |
+| core utilization at RTL freeze | 52% | 52.7% at placement | met |
+| size | about 30,000 cells | 37,909 cells, buffers and ties aside (the size check's bound is 90,000 from the limit of 60,000) | plan corrected to 37,000 |
+| total power at full load | none | 88.4 mW (sign-off's power check), of which pads 66.7 mW and SRAMs 1.26 mW | recorded |
 
 Core 1,381.92 x 2,105.46 um, die 2,083 x 2,809 um.
 
@@ -132,7 +125,7 @@ flow scripts' platform files from `$FLOW_HOME`; nothing of either is copied into
 | `make units` | the unit benches |
 | `make model` | the Murphi model of the line lockstep (outside CI) |
 | `make place` | synthesis, floorplan, pads, SRAMs, power grid, global placement, scan, repair |
-| `make final` | clock trees, routing, fill and the GDS with seal ring |
+| `make final` | clock trees, routing, fill, the ECO rounds and the GDS with seal ring |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
 | `make own-checks` | scan shift, scan capture, memory BIST, four-state reset, power ratios, BIST SRAM power, gating share |
 | `make handoff` | the hand-off views of the final database, with their manifest |
@@ -150,10 +143,10 @@ the next pattern shifts in. Every value that shifts out, and every output before
 match an evaluation of the netlist's cells from their Liberty functions, which uses no scan connection.
 Values that depend on SRAM read data are not predicted and are counted. Each check fails when given a
 planted fault in the run that must pass (`--stuck-in-clean SRAM`, `--break-chain CHAIN`).
-On `final.v` of a rebuild of main after the ECO, the memory BIST check passed all 9 runs in 214 s and
-the scan capture check found 0 of 72,104 predicted values wrong over 8 patterns in 281 s, with 1,024
-values unpredicted and 6,010 captures that differ from their load. With chain 6 cut in a copy of the
-same netlist (`--break-chain 6`) it failed with 200 values wrong, 90 on chain 6 and 106 on chain 5.
+On `final.v` of the closing run r18, the memory BIST check passed all 9 runs in 162 s and the scan
+capture check found 0 of 74,048 predicted values wrong over 8 patterns in 195 s, with 1,120 values
+unpredicted and 6,672 captures that differ from their load. With chain 6 cut in a copy of the same
+netlist (`--break-chain 6`) it failed with 195 values wrong, 98 on chain 6 and 92 on chain 5.
 
 ## Hand-off
 
@@ -169,20 +162,28 @@ empty. The pinout, supplies, clocks, reset and programming sequences and the boa
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. It is the design of commit f501dce, whose closing run r17 is
-described above, with the documents and checks that followed it. No `make signoff` of one commit
-ran to its end, so the release rests on the best routed chips of that run:
+Release 1.0 is **not signed off**. The sign-off command ends SIGNOFF OPEN on it, with its one open
+item a fault of the command, and the project's own idle-skew check misses its target.
 
-- The chip after the first ECO round is the best for timing and power. It misses setup by 0.179 ns,
-  hold by up to 0.224 ns and scan-mode recovery by 0.462 ns, keeps one clock pin at 211 ps and the
-  transmit launch registers 1.78 ns from the link_clk mean in scan mode, and meets the electrical
-  limits and both power ratios. It has no GDS, DRC or LVS of its own yet.
-- The chip before the ECO is the one that the whole sign-off run judged, and `make handoff` wrote all
-  13 views of it (GDS with seal ring and fill, LEF, both netlists, Liberty models and SPEF at three
-  corners, SDC of three modes) with their manifest; the manifest's head is in the run record.
+The release is tagged `v1.0`. Its design, flow, constraints and sign-off configuration are those of
+commit fa94c14, on which `make signoff` ran from an empty build folder as run r18 and gave the
+figures above, followed by `make handoff` on the same final database. The commits after fa94c14
+change documents, run records, `runs/signoff.csv` and the wording of the two rows of
+`signoff/pending`, and nothing that the flow or the sign-off command builds from.
 
-Every miss stands in `signoff/pending` with its figure and cause. The views are built in
-`build/handoff` by `make handoff` after `make final`, and are not kept in git.
+- Signed off by the sign-off command's checks on the final chip: function (bench, coverage,
+  mutants, gate-level simulation, RTL-to-netlist comparison, equivalence), timing in every mode
+  and corner, clock trees, electrical limits, crossings, constraints and exceptions, placement,
+  routing but for the bond-pad row, antenna, power grid, static IR drop, power, DRC and LVS of
+  the GDS with seal ring and fill.
+- Left in `signoff/pending`: the routing check's count of 54 bond-pad ports on TopMetal2 (a `tool:`
+  row, for which the own signal-layer check stands in and passes), and idle at 360 link cycles of
+  skew at 19.8% of full load against 15%, because the merger keeps the core root gate open while it
+  waits for the latest link.
+- Hand-off views: `make handoff` builds the GDS with seal ring and fill, the LEF abstract, the
+  netlist with and without supply pins, the Liberty model and SPEF at slow, typical and fast, and
+  the SDC of the func, scan and bist modes into `build/handoff`, with `build/handoff/MANIFEST`.
+  They are not kept in git. The manifest's head for r18 is in the run record.
 
 ## Repository
 
