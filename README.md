@@ -32,7 +32,8 @@ figures that the sign-off command recorded. Later commits change only documents,
 the wording of the pending list.
 
 The bench, unit-bench, mutant and CI figures come from commit fa94c14 (`.ci/run` from a fresh clone
-with an empty HOME, 14 minutes 38 s).
+with an empty HOME, 14 minutes 38 s). `.ci/run` passed again on commit ad9f803, which carries the
+documents of this release, in 16 minutes 17 s.
 
 RTL freeze was declared at commit ef53e90 for run r08. Five changes came after it, each for a
 reason from a report: the unit clock gates and the one-SRAM BIST (31dc7ec, power report), the rule
