@@ -5,7 +5,8 @@ source constraints/clocks.sdc
 source constraints/functional.sdc
 
 # memory BIST mode
-# the functional mode with bist_en held high, which starts and keeps the March test running
+# The functional mode with bist_en high. Its rising edge starts one run of eight passes, and
+# holding it high does not repeat the run.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports bist_en]

@@ -11,8 +11,13 @@ are counterexamples that the Murphi model of the line lockstep gave before the
 merger was written, each for a rule that the design now holds. Rows T1 and
 T2 come from a review of the transmit pin timing after run r12, and rows P1
 to P6 from a review of the idle-power change (core root gate, wake channels
-and gated synchronizers) before its RTL was written. Runs named
-``test=`` are runs of the top-level testbench.
+and gated synchronizers) before its RTL was written. Rows V1 to V7 come from
+a review of the release 1.1 change (the merger's sleep during the skew wait),
+given only the requirements and the changed specification. Runs named
+``test=`` are runs of the top-level testbench, and ``merger_sleep_tb`` is the
+unit bench of release 1.1 that runs the merger of release 1.0 beside the new
+one, feeds both the same inputs, models the root gate for the new one and
+compares every output in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +305,10 @@ and gated synchronizers) before its RTL was written. Runs named
        first line end to the last and keeps the root gate open for about 53%
        of the line, so idle comes to about 17% of full load.
      - medium
-     - Not fixed in this change. The specification states that the idle
-       budget holds up to about 230 link cycles of skew. Letting the merger
-       sleep while it waits needs its timeout compared against an always-on
-       time base and its control enable reworked.
+     - Not fixed in release 1.0, whose specification held the idle budget
+       only up to about 230 link cycles of skew. Release 1.1 lets the merger
+       sleep while it waits, with its timeout counted on the free
+       ``core_clk`` (rows V1 to V7).
      - ``test=idle_skew`` (links 360 link cycles apart, no packets), whose
        figure the power check reports as ``power_idle_skew_ratio`` against
        the 15% limit. It is not among the bench runs, which are at their
@@ -349,6 +354,74 @@ and gated synchronizers) before its RTL was written. Runs named
        in ``RX_FORMAT_ERRORS`` and ``RX_PARITY_ERRORS``), and the
        ``wake_channel`` unit bench (trains 3 and 4 cycles apart on all nine
        signals at once, and an event in each cycle of a wake-up)
+   * - V1
+     - The timeout rule contradicted itself. A wake in the cycle in which the
+       count equals ``SKEW_TIMEOUT`` works only if a link is empty from that
+       cycle on. Read the other way, the merge falls due one cycle after the
+       only wake, with the root gate closed, and waits about 850 cycles for
+       the next line end.
+     - high
+     - A link without a record is empty while the count is at least
+       ``SKEW_TIMEOUT``, and the first such cycle is the wake cause. A due
+       decision is a term of the control gate.
+     - ``merger_sleep_tb``: a silent link for three lines, the latest line
+       end from two cycles before to two cycles after the timeout, and
+       ``SKEW_TIMEOUT`` written at the running count less one to plus three.
+       Its run with ``+ignore_timeout_wake`` fails, with the missed merge.
+   * - V2
+     - The merger's row in the coarse-gate table still opened its gate while
+       a line record is held, which keeps the root gate open for the whole
+       wait, as in release 1.0 (19.8% of full load at 360 link cycles).
+     - high
+     - The row gives the release 1.1 terms, and the skew timer's gate is
+       outside the merger's activity.
+     - ``merger_sleep_tb`` requires the modelled root gate to be closed for
+       at least 93% of the half-line waits (98.9% measured), and the power
+       check's ``test=idle_skew`` on the routed chip.
+   * - V3
+     - The skew timer on the free branch gives three paths without a budget:
+       control registers into the timer loads and into the timer gate's
+       enable (about 1 ns less for setup), and the compare into the root
+       gate's enable. In scan the 26 timer flops arrive early.
+     - medium
+     - The specification budgets the three paths. The timer gate takes its
+       clock from a leaf net of the always-on registers, behind the free
+       branch's delay cells, and drives the timer through buffers of eight
+       loads at most. The timer's enable leaves out the deep classification
+       terms of the control enable. The first routed trial hung the gate at
+       the ``core_wake`` gates' branch, 4.1 ns ahead of the control
+       registers, and missed setup by 3.37 ns there.
+     - sign-off slack and clock checks of every mode on the changed chip
+   * - V4
+     - The same outputs cycle for cycle cannot hold in scan capture, where
+       the timer steps while the merger's gates may hold.
+     - low
+     - The claim is limited to the func and bist modes.
+     - ``merger_sleep_tb``, and every top-level bench run on the patched RTL
+   * - V5
+     - The budget counted 13 timer flops of the 26 behind the gate, took
+       0.33 mW per 10% of the line awake where run r18 gives 0.36 mW, and
+       overstated the one-link margin.
+     - low
+     - Figures corrected: 2.79 mW (13.5%) in idle at half a line, one-link
+       margin 0.055 mW without the saving of the sleep.
+     - power check on the routed chip
+   * - V6
+     - ``SKEW_TIMEOUT`` above one line with a silent link lets a third line
+       close while both counts run, and no rule covered it.
+     - low
+     - The specification gives the intended range (up to one line) and
+       states that larger values behave exactly as in release 1.0.
+     - ``merger_sleep_tb`` at ``SKEW_TIMEOUT`` 4,095 with a silent link over
+       four lines, and at 0 and 1
+   * - V7
+     - Text defects: the settle count was not defined, scan entry was said to
+       reset the timer, and the tie of the timeout with the latest line end
+       was defined at a point that the top-level pins cannot place.
+     - low
+     - The settle count is defined, scan entry resets nothing, and the tie is
+       tested where the head record can be driven.
+     - ``merger_sleep_tb``, latest line end in the cycle of the timeout
 
 One proposal was not taken. Reading the queues earliest link first would
 raise the deskew headroom, but it would make the output packet order depend

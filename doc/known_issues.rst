@@ -349,3 +349,41 @@ root gate check of ``anc_core_tb``. Two more limits of the checks remain:
   top-level testbench and the core unit bench. The crossing FIFO's unit bench
   ties both wakes high, so it runs the FIFO with its synchronizers clocked in
   every cycle as before.
+
+Release 1.1 change
+==================
+
+* The change stage finds the endpoints whose logic changed by simulating
+  both synthesized netlists on 14,336 random vectors, in batches whose bits
+  are set with a probability of 1/2 down to 1/64 or up to 63/64, and by
+  comparing the registers, ports and macro outputs that each endpoint depends
+  on. That is not a proof. A cone that differs only on vectors that the
+  batches miss would keep its old logic, and only the sign-off command's
+  equivalence check of the final netlist against the resynthesised RTL would
+  find it.
+* Synthesis of the patched RTL maps unchanged logic differently in places,
+  so some endpoints whose function is the same depend on a different set of
+  registers in the two netlists. Their cones are rebuilt too. In the
+  development run of release 1.1 these were next-state inputs of the wake
+  channels' event counts and of two transmit queues, about a third of the 64
+  endpoints that the stage rebuilt.
+* A new cone stops at a net of the release that computes the same function
+  from the same registers, so it reuses the release's logic there. Such a
+  net, and every register output that a new cone reads, then drives its new
+  loads through a buffer beside its driver whenever a load lies more than
+  100 um away or the net would pass eight loads.
+* A removed cell whose output carries an antenna diode is kept, with its
+  cone behind it, because ``repair_antennas`` names new diodes by their
+  count and stopped with a crash on the name of a removed one. Those cells
+  drive only their diode.
+* The change stage sizes its new cells on placement wires and inserts no
+  buffers of its own on data nets besides those above. The resizer's
+  buffering on a routed net stopped with a crash in an ECO round
+  (``GlobalRouter::getPinGridPositions``), so the stage leaves the ECO rounds
+  only sizing, hold buffers and the relief of hold delay cells to do on the
+  new paths.
+* The unit bench that compares the two releases compares ``header_did`` in
+  every cycle. It comes from the merger's input buffer, which is not reset, so
+  after a phase whose outputs differ the next phase can report a leftover
+  difference. Only the first difference of a failing run points at the
+  fault.

@@ -438,6 +438,84 @@ entry per core cycle, so the order of packets within an output line follows
 the link number. It releases each record when it has read its last entry, and
 it releases the record of an empty link without reading.
 
+Waiting for the latest link
+---------------------------
+
+From release 1.1 the merger sleeps while it waits for the latest link, and
+the core root gate can close meanwhile. Release 1.0 clocked the merger's
+control registers for the whole wait, so the root gate stayed open from the
+first line end to the last.
+
+The skew timer (``started``, ``timer``, ``next_started`` and ``next_timer``)
+counts core cycles on the free ``core_clk`` behind a gate of its own
+(``u_timer_gate``). That gate is open while either count runs, while a count
+is due to start and while the merger moves on to the next line. A clear only
+matters while a count runs, so these terms cover every change of the timer.
+The timer counts exactly as before, so ``SKEW_TIMEOUT`` keeps its meaning.
+
+After every decision the merger lets the classification settle for one to
+three cycles (the settle count) before it evaluates again. The control gate
+is open only while a control register would change:
+
+* a line is open (the merger is not waiting), or the settle count runs,
+* a line close is registered,
+* a record arrives at or leaves the head of a queue with no record behind it
+  (``line_valid`` differs from its registered copy), or the set of active
+  links differs from its register,
+* a decision is due on the registered classification (a release, the first
+  line after a reset, a merge or a skip),
+* the input buffer, a read in flight or the stage register is not empty.
+
+The classification itself is not compared, because its compare against the
+expected line is too deep for a clock gate's enable. A head record that
+leaves with another behind it changes only the line number, and that comes
+with a release, which the state or the settle count covers. A new expected
+line comes with the settle count too. An assertion in the merger checks in
+simulation that the registered classification is current in every cycle in
+which the control gate is closed.
+
+While the records of the early links wait at the head of their queues and
+the latest link has closed nothing, none of these holds. With the other units
+idle the root gate then closes, and only the skew timer and the always-on
+registers are clocked. Two events end the wait:
+
+* The latest link's line end. Its token wakes the core through the link's
+  wake channel, the deskew queue stores the record, and the registered close
+  and the new classification open the control gate.
+* The timeout. A link without a record is empty for the line while the
+  running count is at least ``SKEW_TIMEOUT``. The first such cycle, in which
+  the count equals ``SKEW_TIMEOUT``, is a wake cause of the root gate, so the
+  decision falls in that cycle with the clock running, and the merge starts
+  with the missing link empty. A count starts at 1, so with ``SKEW_TIMEOUT``
+  at 0 a running count is a wake cause in every cycle.
+
+Every decision therefore falls in the same cycle as in release 1.0, and in
+the func and bist modes the two releases give the same outputs cycle for
+cycle. Scan capture is not compared, since the gates pass the clock there. When the timeout and the
+latest link's line end come in the same cycle, the timeout wins, because the
+decision reads the registered classification, which shows a record one cycle
+after it reaches the head of its queue. The link then counts one in
+``EMPTY_LINES``, and its record is released unread when the merger next
+evaluates. A register write that lowers ``SKEW_TIMEOUT`` below the running
+count during a wait is seen in the cycle after the write, while the write's
+own activity holds the root gate open, and the merge starts then.
+
+A reset of either datapath, ``rst_n`` and BIST entry open the root gate (see
+Resets and the clock gates) and reset the skew timer with the control
+registers, since they share the merger's reset. Scan entry holds the root
+gate open and resets nothing, and the timer then counts on every edge as the
+control registers are clocked. A link disabled during the wait counts as
+absent at the next decision, which the register write wakes. A link enabled
+during the wait is active at once, so when it holds no record of the line it
+is empty at the timeout and counts one in ``EMPTY_LINES``, as in release
+1.0. A link that sends no line end costs one wake per line, at the timeout.
+
+``SKEW_TIMEOUT`` is meant for values up to one line (1,778 cycles). With the
+largest value (4,095) the count stops at the bound and the wake cause stays
+asserted for the rest of such a wait, so the root gate stays open as in
+release 1.0. Above one line a silent link lets a third line close while both
+counts run, and the merger then behaves exactly as release 1.0 did.
+
 Duplicate removal
 =================
 
@@ -807,8 +885,11 @@ unit                coarse gate open while
 ==================  ==========================================================
 ``deskew_queue``    a receive FIFO word, an SRAM write, a merger read or a
                     line release is pending
-``merger``          a line record is held or closed, a line is being merged,
-                    its buffer moves, or a release or event is being sent
+``merger``          a line record is closed, arrives or leaves, a decision is
+                    due, a line is being merged, its buffer moves, or a
+                    release or event is being sent (release 1.0: also while
+                    any line record is held). The skew timer's gate is not
+                    part of the merger's activity
 ``distributor``     a header is looked up or an entry, commit or line end is
                     in the output stages
 ``rule_table``      a rule register is written
@@ -845,7 +926,8 @@ datapath is in reset, or while a wake cause is present:
 * the ``link_wake`` of any link, as seen in the core domain,
 * an SPI request that the register file has not taken,
 * a ``bus_sync`` request that has not been loaded,
-* a change of the synchronized ``bist_en``.
+* a change of the synchronized ``bist_en``,
+* the merger's skew timer reaching ``SKEW_TIMEOUT`` (release 1.1).
 
 The ``unit_busy`` registers need no clock while the gate is closed, because
 the gate closes only when they all hold zero, and nothing is active then. So a
@@ -854,7 +936,10 @@ If the gate is closed in cycle c, then in cycle c-1 no unit was active, so no
 register below the gate changed at the edge between them and the logic is
 where it was. Its inputs from the always-on registers change only with a wake
 cause, which opens the gate in the same cycle, and the wake and flush terms of
-the units' activity keep it open in the cycle after. Nothing therefore has to
+the units' activity keep it open in the cycle after. The merger's skew timer
+is the one always-on group that counts while the gate is closed. The logic
+below the gate reads it only through the timeout, whose first cycle is a wake
+cause. Nothing therefore has to
 change while the gate is closed, and the gate costs no cycle of latency. A
 reset asserted in the middle of a cycle opens the gate at once, and the
 registers it holds need no clock meanwhile. The flush terms then keep the gate
@@ -885,10 +970,11 @@ Always-on branches
 The always-on registers of the core domain (21 flops: the four wake
 synchronizers, the reset, ``bist_en``, SPI request, ``bus_sync`` request and
 link-reset status synchronizers, and the ``bist_en`` edge detector), with the
-four ``core_wake`` levels behind their own gates, hang from the free part
+four ``core_wake`` levels behind their own gates, and from release 1.1 the
+merger's skew timer (26 flops behind ``u_timer_gate``), hang from the free part
 of the ``core_clk`` tree next to the root gate, which sits at the root of the
 tree at the center of the core. The flow does not place them as one group
-(see the known limitations). The root gate adds
+(see Urtite-ANC known limitations). The root gate adds
 one gate delay (about 0.2 ns at the slow corner, an estimate) to every
 ``core_run_clk`` register, and its subtrees are built as the gated subtrees
 were.
@@ -975,15 +1061,50 @@ Full load is therefore taken as 17.7 mW, and idle comes to 2.17 / 17.7 =
 12.3% (11.9% of the r12 full load). The limit of 15% is 2.66 mW, so the
 margin is 0.49 mW, or 18% of the limit.
 
-The idle figure holds only for small skew between the links, because the
-merger runs its skew timeout from the first line end to the last and keeps the
-root gate open meanwhile, with its own control registers (about 50 flops,
-0.28 mW when clocked). Every 10% of the line spent waiting costs about
-0.20 mW, so the idle budget holds up to about 230 link cycles of skew between
-the earliest and the latest link. At half a line of skew the root gate is
-open about 53% of the time and idle comes to about 3.03 mW (17.1%), over the
-limit. A link that is enabled but carries no TRS keeps the gate open for the
-927 cycles of the timeout in every line in the same way.
+In release 1.0 the idle figure held only for small skew, because the merger
+kept the root gate open from the first line end to the last. Run r18 measured
+4.097 mW (19.8% of its full load of 20.717 mW) with the links 360 link cycles
+apart, against 2.562 mW (12.4%) at the 45 cycles of the idle workload. The
+root gate was open about 53% of the line against about 10%, so each 10% of
+the line spent awake cost about 0.36 mW, twice the estimate above.
+
+Release 1.1 sleeps through the wait (see Waiting for the latest link). The
+budget below is for idle at half a line of skew, on the figures of run r18.
+The limit is 15% of 20.717 mW, or 3.108 mW.
+
+=============================  ===========  ==============================================
+idle-at-skew part              power        basis
+=============================  ===========  ==============================================
+idle parts                     2.562 mW     idle of run r18, which still holds its
+                                            108-cycle wait awake
+separate wakes                 0.12 mW      each link's line end wakes the core on its
+                                            own, three more wakes of about 20 cycles a
+                                            line (3.4% of the line) at 0.36 mW per 10%
+skew timer                     0.09 mW      26 flops on the free ``core_clk`` at 5.5 uW,
+                                            clocked while the count runs, at most 927 of
+                                            1,778 cycles, with its gate and counter logic
+cells of the change            0.02 mW      enable logic and hold buffers on the new
+                                            paths
+total                          2.79 mW
+=============================  ===========  ==============================================
+
+That is 13.5% of full load, with a margin of 0.32 mW, or 10% of the limit.
+None of the parts grows past half a line, because the count never runs longer
+than ``SKEW_TIMEOUT`` and the line ends wake the core at most four times a
+line whatever their spacing, so the budget holds at every skew from 0 to half
+a line. Between 0 and 45 cycles the wakes merge into one and the figure is
+that of idle. A link that is enabled but sends no TRS adds one wake per line
+at the timeout, about 0.02 mW.
+
+With one link loaded the merger's wait (about 270 cycles) now sleeps when no
+wake of link 0 falls in it, which saves at most 0.1 mW, and the cells of the
+change add about 0.02 mW to the 8.212 mW of run r18. The one-link budget is
+therefore the r18 figure, 39.6% against the limit of 40% (8.287 mW). Without
+the saving its margin is 0.055 mW, the smallest in the power plan, so only a
+measured run on the routed chip can confirm it. At half a line of skew the
+loaded link's wakes keep the root gate open for most of the wait in any
+case, so the one-link figure does not grow with skew by more than the skew
+timer (0.09 mW).
 
 With one link loaded, link 0 carries 236 entries a line in four packets. Its
 receive FIFO wakes the core at every third entry and at each packet's token,
@@ -1376,6 +1497,49 @@ slack                                                    +0.260 ns    +0.354 ns
 
 Bits 4:2, which have no test-mode gate, keep at least 0.538 ns of setup
 slack at slow. Output setup at fast and hold at slow are both above 1.3 ns.
+
+Release 1.1 change
+==================
+
+Release 1.1 is release 1.0 with the merger's sleep during the skew wait (see
+Waiting for the latest link), made as an engineering change on the routed
+chip of release 1.0. Release 1.0's RTL, constraints and flow scripts are kept
+as they are, so the build makes its database first, and the change is a
+patch to a copy of the RTL and a scripted stage on that database.
+
+The stage synthesises the patched RTL with the release's synthesis script and
+compares the two synthesized netlists endpoint by endpoint. An endpoint is an
+input of a register, clock gate, SRAM or pad, and its cone is the logic back
+to register, clock gate, SRAM, pad and port outputs, which keep their names
+in both netlists. The cones whose function changed are built anew from the
+patched netlist into the routed database, joined to the same registers, and
+the old cells that then drive nothing are removed. Every other cell keeps its
+place, master and wiring. The change touches the enables of the merger's
+control and unit gates, its activity output into ``unit_busy``, the root
+gate's enable, and the clock of the skew timer. The timer's new gate takes
+its clock from the nearest leaf net of the free ``core_clk`` branch that
+clocks always-on registers, behind that branch's delay cells, and drives the
+26 timer registers through buffers of at most eight loads each.
+
+The skew timer and its gate then sit on the free branch, about 1 ns ahead of
+the merger's control registers (an estimate from the insertion delays of run
+r18, where those registers sit behind the root gate, the unit gate and the
+control gate, about 5.6 ns from the clock pad at the slow corner). That
+gives three paths a budget of their own:
+
+* from the control registers into the timer's loads and into the timer
+  gate's enable, which lose that time for setup (about 7 ns of the 8.33 ns
+  period remain, and the enable cone is about 15 gates deep),
+* from the timer into the control registers, which gain it for setup and
+  need hold repair,
+* from the timer's compare into the root gate's enable, which starts early
+  and has most of the period.
+
+The change is timed, repaired and routed by the release's ECO rounds, judged
+by the sign-off command's extraction, with 50 ps of setup margin asked at
+the slow corner in every mode. The sign-off limits stay at zero slack, so a
+shortfall of margin is reported with its cause, and only a negative slack is
+a miss.
 
 Lockstep model
 ==============

@@ -554,11 +554,9 @@ switch $step {
     }
 
     # Setup repair keeps every buffer, since the hold buffers on the shift paths look idle to a
-    # mode that holds scan_en at 0. Scan runs before bist on purpose. The pad of a chain input
-    # also reaches the first register's SCD pin in func and bist, under the 8 ns crossing bound
-    # from link_clk. In run r08 chain 1 had 0.55 ns of setup slack there and -1.65 ns of scan hold,
-    # both at slow, so no delay meets both, and bist setup repair resizes the scan hold buffers
-    # until the bound holds.
+    # mode that holds scan_en at 0. Scan runs before bist on purpose. A chain input reaches its
+    # first register through an AND with test_mode (stitch_scan.py), so in func and bist the pad's
+    # path stops at that gate and the shift path's hold delay meets no crossing bound.
     if {$step ne "scan"} {
       relieve_hold_cells 0.1
     }

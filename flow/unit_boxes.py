@@ -5,6 +5,7 @@ from collections import deque
 import odb
 
 UNITS = [
+    ("ECO cells", r"eco1_|u_core\.u_merger\.u_timer_gate"),
     ("receive ports", r"u_core\.g_rx\["),
     ("deskew queues", r"u_core\.g_deskew\[|u_core\.g_sram\[\d+\]\.u_deskew_sram"),
     ("line timer", r"u_core\.u_line_timer"),

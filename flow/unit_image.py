@@ -5,7 +5,7 @@ import pya
 COLOURS = {
     "receive_ports": 0x08306b, "deskew_queues": 0x17becf, "line_timer": 0x9467bd, "merger": 0xd62728,
     "distributor": 0xff7f0e, "transmit_queues": 0x2ca02c, "transmit_ports": 0x8c564b, "control": 0xe377c2, "wake_channels": 0x7b4173,
-    "BIST": 0xbcbd22, "clock_tree": 0x000000, "other": 0xb0b0b0, "SRAM": 0x7f7f7f, "pad": 0xd0d0d0,
+    "BIST": 0xbcbd22, "ECO_cells": 0xffd700, "clock_tree": 0x000000, "other": 0xb0b0b0, "SRAM": 0x7f7f7f, "pad": 0xd0d0d0,
 }
 
 layout = pya.Layout()

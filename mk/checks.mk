@@ -2,11 +2,12 @@
 CHECKS_ODB ?= $(BUILD)/flow/final.odb
 CHECKS_NETLIST ?= $(BUILD)/flow/final.v
 CHECKS_POWER ?=
+CHECKS_ROOT ?= .
 
 .PHONY: own-checks scan-shift scan-capture memory-bist reset-check power-check gating-check signal-layers
 
 own-checks:
-	bash scripts/own_checks.sh $(CHECKS_ODB) $(CHECKS_POWER)
+	CHECKS_ROOT=$(CHECKS_ROOT) bash scripts/own_checks.sh $(CHECKS_ODB) $(CHECKS_POWER)
 
 scan-shift:
 	python3 -B scripts/scan_shift.py $(CHECKS_ODB)
@@ -18,7 +19,7 @@ memory-bist:
 	python3 -B scripts/memory_bist.py $(CHECKS_NETLIST)
 
 reset-check:
-	python3 -B scripts/reset_check.py
+	python3 -B scripts/reset_check.py --root $(CHECKS_ROOT)
 
 power-check:
 	python3 -B scripts/power_ratios.py $(CHECKS_ODB) $(CHECKS_POWER)

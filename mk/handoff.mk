@@ -1,9 +1,13 @@
-# hand-off views, written from the final database into the build folder
+# Hand-off views, written from the final database into the build folder. make handoff writes those
+# of release 1.1, and make handoff-1.0 those of release 1.0 into folders of their own.
 HANDOFF_DESIGN := urtite_anc
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff-logs
-HANDOFF_ODB := $(FLOW_BUILD)/final.odb
-HANDOFF_GDS := $(FLOW_BUILD)/final.gds
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(BUILD)/handoff-logs
+HANDOFF_EXTRACT ?= $(BUILD)/handoff-extract
+HANDOFF_ODB ?= $(R11)/final.odb
+HANDOFF_GDS ?= $(R11)/final.gds
+HANDOFF_SYNTH ?= $(R11)/synth.v
+HANDOFF_CONFIG ?= $(R11_CONFIG)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan bist
 HANDOFF_VIEW := $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
@@ -26,11 +30,16 @@ define handoff_run
 	fi
 endef
 
-.PHONY: handoff handoff-manifest handoff-force pinout pinout-table
+.PHONY: handoff handoff-1.0 handoff-manifest handoff-force pinout pinout-table
 handoff-force:
 
 handoff: $(HANDOFF_FILES) pinout
 	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(FLOW_BUILD)/final.odb HANDOFF_GDS=$(FLOW_BUILD)/final.gds \
+	  HANDOFF_SYNTH=$(FLOW_BUILD)/synth.v HANDOFF_CONFIG=$(CONFIG) HANDOFF_DIR=$(BUILD)/handoff-1.0 \
+	  HANDOFF_LOGS=$(BUILD)/handoff-1.0-logs HANDOFF_EXTRACT=$(BUILD)/handoff-1.0-extract
 
 # every view present and not empty, with its size and digest
 handoff-manifest:
@@ -62,13 +71,12 @@ $(HANDOFF_VIEW)_%.sdc: flow/handoff_sdc.py $(wildcard constraints/*.sdc)
 
 # Parasitics come from the sign-off command's own extraction of the final database, in a folder
 # of their own, with a copy of the configuration that points at this build.
-HANDOFF_EXTRACT := $(BUILD)/handoff-extract
 HANDOFF_PARASITICS := $(HANDOFF_EXTRACT)/run/parasitics
 
-$(HANDOFF_EXTRACT)/done: $(HANDOFF_SOURCE) $(CONFIG)
+$(HANDOFF_EXTRACT)/done: $(HANDOFF_SOURCE) $(HANDOFF_CONFIG)
 	@mkdir -p $(HANDOFF_EXTRACT)
-	sed -e 's|^synth = .*|synth = "$(FLOW_BUILD)/synth.v"|' -e 's|^odb = .*|odb = "$(HANDOFF_ODB)"|' \
-	  -e 's|^gds = .*|gds = "$(HANDOFF_GDS)"|' $(CONFIG) > $(HANDOFF_EXTRACT)/$(HANDOFF_DESIGN).toml
+	sed -e 's|^synth = .*|synth = "$(HANDOFF_SYNTH)"|' -e 's|^odb = .*|odb = "$(HANDOFF_ODB)"|' \
+	  -e 's|^gds = .*|gds = "$(HANDOFF_GDS)"|' $(HANDOFF_CONFIG) > $(HANDOFF_EXTRACT)/$(HANDOFF_DESIGN).toml
 	$(call handoff_run,extract,signoff run $(HANDOFF_EXTRACT)/$(HANDOFF_DESIGN).toml --only parasitics --out $(HANDOFF_EXTRACT)/run)
 	@touch $@
 

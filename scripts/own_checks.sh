@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 odb=${1:-build/flow/final.odb}
+root=${CHECKS_ROOT:-.}
 netlist=${odb%.odb}.v
 shift $(( $# > 0 ? 1 : 0 ))
 logs=build/checks/logs
@@ -35,7 +36,7 @@ run_check() {
 run_check scan_shift 1800 python3 -B scripts/scan_shift.py "$odb"
 run_check scan_capture 900 python3 -B scripts/scan_capture.py "$netlist" "$odb"
 run_check memory_bist 900 python3 -B scripts/memory_bist.py "$netlist"
-run_check reset 600 python3 -B scripts/reset_check.py
+run_check reset 600 python3 -B scripts/reset_check.py --root "$root"
 run_check power 3600 python3 -B scripts/power_ratios.py "$odb" "$@"
 run_check gating 600 openroad -python -exit scripts/gated_flops.py "$odb"
 
