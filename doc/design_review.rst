@@ -385,12 +385,12 @@ compares every output in every cycle.
        gate's enable. In scan the 26 timer flops arrive early.
      - medium
      - The specification budgets the three paths. The timer gate takes its
-       clock from a leaf net of the always-on registers, behind the free
-       branch's delay cells, and drives the timer through buffers of eight
-       loads at most. The timer's enable leaves out the deep classification
-       terms of the control enable. The first routed trial hung the gate at
-       the ``core_wake`` gates' branch, 4.1 ns ahead of the control
-       registers, and missed setup by 3.37 ns there.
+       clock from the free branch of the always-on registers at the arrival
+       of the merger's unit gate, and drives the timer through buffers of
+       eight loads at most. The timer's enable and the control enable leave
+       out the deep classification compare. The first routed trial hung the
+       gate at the ``core_wake`` gates' branch, 4.1 ns ahead of the control
+       registers, and missed setup by 3.37 ns at its enable.
      - sign-off slack and clock checks of every mode on the changed chip
    * - V4
      - The same outputs cycle for cycle cannot hold in scan capture, where

@@ -376,12 +376,20 @@ Release 1.1 change
   cone behind it, because ``repair_antennas`` names new diodes by their
   count and stopped with a crash on the name of a removed one. Those cells
   drive only their diode.
-* The change stage sizes its new cells on placement wires and inserts no
-  buffers of its own on data nets besides those above. The resizer's
-  buffering on a routed net stopped with a crash in an ECO round
-  (``GlobalRouter::getPinGridPositions``), so the stage leaves the ECO rounds
-  only sizing, hold buffers and the relief of hold delay cells to do on the
-  new paths.
+* The change stage places its new cells by the middle of their pins, puts a
+  buffer behind a new gate whose output wire passes 150 um, and sizes the new
+  cells on placement wires, with every cell of the release held. It asks the
+  resizer for sizing only, because any other move that touches a held cell
+  stops it with an error. In the ECO rounds the resizer's buffering of a net
+  rebuilt in the same session once stopped with a crash
+  (``GlobalRouter::getPinGridPositions``) and otherwise fails on these nets
+  with a warning (RSZ-0075), so the rounds mend the new paths by sizing, hold
+  buffers and the relief of hold delay cells.
+* The relief of hold delay cells on setup misses treats a clock tree's
+  balance delay cell on the launch path as a hold cell. In a development
+  run it made one ``core_clk_balance`` cell ahead of the always-on registers
+  faster (``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``), which moves
+  the clock of those registers and of the skew timer earlier.
 * The unit bench that compares the two releases compares ``header_did`` in
   every cycle. It comes from the merger's input buffer, which is not reset, so
   after a phase whose outputs differ the next phase can report a leftover

@@ -1513,27 +1513,39 @@ input of a register, clock gate, SRAM or pad, and its cone is the logic back
 to register, clock gate, SRAM, pad and port outputs, which keep their names
 in both netlists. The cones whose function changed are built anew from the
 patched netlist into the routed database, joined to the same registers, and
-the old cells that then drive nothing are removed. Every other cell keeps its
+the old cells that then drive nothing are removed. A new cone stops early at
+a net of the release that computes the same function, and such a net drives
+its new loads through a buffer beside its driver where they lie far away, so
+that the release's own paths keep their load. Every other cell keeps its
 place, master and wiring. The change touches the enables of the merger's
 control and unit gates, its activity output into ``unit_busy``, the root
-gate's enable, and the clock of the skew timer. The timer's new gate takes
-its clock from the nearest leaf net of the free ``core_clk`` branch that
-clocks always-on registers, behind that branch's delay cells, and drives the
-26 timer registers through buffers of at most eight loads each.
+gate's enable, and the clock of the skew timer.
 
-The skew timer and its gate then sit on the free branch, about 1 ns ahead of
-the merger's control registers (an estimate from the insertion delays of run
-r18, where those registers sit behind the root gate, the unit gate and the
-control gate, about 5.6 ns from the clock pad at the slow corner). That
-gives three paths a budget of their own:
+The new cells are placed halfway between the pins that drive them and the
+pins that they drive, a new gate with an output wire longer than 150 um
+drives it through a buffer, and the new cells are sized on placement wires
+before routing. The timer's new gate takes its clock from the free branch
+of the always-on registers, at the net whose arrival is nearest to that of
+the merger's unit gate, the gate just below the root gate on the timer's old
+clock path. It drives the 26 timer registers through buffers of at most
+eight loads each.
+
+The timer's gate then sits about 3.7 ns from the clock pad at the slow corner
+and its registers about 4.3 ns, against 5.6 to 5.9 ns for the merger's control
+registers and 3.5 ns for the merger's unit gate (placement wires, development
+run r19). That gives three paths a budget of their own:
 
 * from the control registers into the timer's loads and into the timer
-  gate's enable, which lose that time for setup (about 7 ns of the 8.33 ns
-  period remain, and the enable cone is about 15 gates deep),
-* from the timer into the control registers, which gain it for setup and
-  need hold repair,
+  gate's enable, which lose about 1.5 ns for setup, so the timer's enable
+  leaves out the classification and the decision, and keeps the starts and
+  the line advance,
+* from the timer through its compare and the decision into the merger's
+  unit gate and control gate, which gain about 0.8 ns,
 * from the timer's compare into the root gate's enable, which starts early
   and has most of the period.
+
+The timer's paths into the control registers and into its neighbours on the
+scan chains start early and need hold repair.
 
 The change is timed, repaired and routed by the release's ECO rounds, judged
 by the sign-off command's extraction, with 50 ps of setup margin asked at

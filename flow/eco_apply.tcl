@@ -238,34 +238,44 @@ puts $handle [join [lsort $removed] \n]
 close $handle
 puts "eco: [llength $created] cells added, [llength $removed] cells removed"
 
-# New cells start at the middle of the placed pins that they connect to, in a few passes so that
-# cells joined only to new cells follow them.
+# A new cell starts halfway between the middle of the pins that drive it and the middle of the pins
+# that it drives, so that a wide gate of far inputs does not sit among its inputs with a long
+# output wire. Passes repeat so that cells joined only to new cells follow them.
+proc peer_middle {inst output} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isOutputSignal] != $output} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && ([dict exists $::before_cells [$peer getName]] || [dict exists $::placed [$peer getName]])} {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set placed [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $created {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer ne $inst && ([dict exists $before_cells [$peer getName]] || [dict exists $placed [$peer getName]])} {
-          lassign [$peer getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
+    set sides [concat [peer_middle $inst 0] [peer_middle $inst 1]]
+    if {[llength $sides] == 0} {
+      continue
     }
-    if {[llength $xs] > 0} {
-      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
-    }
+    set x [expr {int(([lindex $sides 0] + [lindex $sides end-1]) / 2)}]
+    set y [expr {int(([lindex $sides 1] + [lindex $sides end]) / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
   }
 }
 foreach inst $created {
@@ -326,7 +336,8 @@ proc tree_nets {leaves} {
 }
 
 # The clock pin of a new gate joins the free tree at the net whose arrival is nearest to that of its
-# target gate. Its test-enable pin joins the net of the nearest gate on the same source.
+# target gate. Its test-enable pin joins the net of the nearest gate on the same source that has room
+# for another load under the fanout limit of eight.
 foreach entry $deferred {
   lassign $entry iterm pin siblings
   set inst [$iterm getInst]
@@ -353,11 +364,24 @@ foreach entry $deferred {
   lassign [$inst getLocation] x y
   set best ""
   foreach name $siblings {
+    set sibling_net [[find_iterm [find_inst $name] $pin] getNet]
+    set sinks 0
+    foreach other [$sibling_net getITerms] {
+      if {[$other isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8} {
+      continue
+    }
     lassign [[find_inst $name] getLocation] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $name]
     }
+  }
+  if {$best eq ""} {
+    error "eco: every net on the $pin source of [$inst getName] has eight loads"
   }
   set net [[find_iterm [find_inst [lindex $best 1]] $pin] getNet]
   $iterm connect $net
@@ -481,6 +505,51 @@ dict for {name loads} $new_loads {
   }
 }
 puts "eco: $isolated nets of the release drive their new loads through a buffer"
+
+# A new gate whose output wire spans more than 150 um drives it through a buffer beside it, since the
+# smallest gates cannot drive such a wire and the ECO rounds cannot buffer it.
+set strengthened 0
+foreach inst $created {
+  if {![string match eco1_cell_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                     - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span <= 150 || [llength $loads] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco1_driver_$strengthened"]
+    set output [odb::dbNet_create $block "eco1_driver_net_$strengthened"]
+    incr strengthened
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer X] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    lappend created $buffer
+  }
+}
+puts "eco: $strengthened new gates drive their long wires through a buffer"
 
 # only new cells move while the rows are legalized
 proc place_created {} {
