@@ -12,6 +12,12 @@ reset and test pins sit on the north and south edges. The ports, link formats
 and registers are specified in the interface specification, and the behaviour
 behind them in the specification.
 
+These notes hold for both releases. Release 1.1 changes only how the merger
+is clocked while it waits for the latest link, which shows at no port and
+in no register, so its pins, outline, constraints and sequences are those of
+release 1.0. Its idle power at large skew between the links is lower (see
+the power report).
+
 Pinout
 ======
 

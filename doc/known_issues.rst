@@ -172,10 +172,24 @@ Size and power
   of run r18 draws 12.4% and 39.6% of 20.717 mW, so the one-link figure has
   0.08 mW of margin. Full load rose by 2.5 mW against r12, mostly in the
   clock network.
-* Idle holds its target only while the links arrive close together, because
-  the merger keeps the root gate open while it waits for the last line end.
-  At 360 link cycles of skew idle comes to 19.8% of full load on the final
-  chip of run r18 (the specification's estimate was about 17%).
+* In release 1.0 idle holds its target only while the links arrive close
+  together, because the merger keeps the root gate open while it waits for
+  the last line end. At 360 link cycles of skew idle comes to 19.8% of full
+  load on the final chip of run r18. Release 1.1 sleeps through the wait and
+  draws 12.2% there (run r19). Its skew timer then counts on the free
+  ``core_clk``, and with ``SKEW_TIMEOUT`` at 4,095 the root gate stays open
+  for the rest of a wait that reaches the bound.
+* BIST on the changed chip of run r19 draws 10.550 mW of standard-cell power
+  against 9.307 mW on release 1.0 (run r18), mostly in the clock network and
+  registers. BIST holds the core datapath in reset, which holds the merger's
+  register of the active links at zero while the link enables stay set, and
+  release 1.1's control enable compares the two, so the merger's unit and
+  control gates stay open for the whole run. That cause is read from the RTL
+  and was not confirmed by a run. Qualifying that term with the merger's reset
+  removes it, and a trial build of that change (not signed off) rebuilt 65
+  cones instead of 64 with a worse start (-0.28 ns on placement wires), so it
+  is left to a later release. BIST's SRAM power is unchanged, and no target
+  covers BIST's standard-cell power.
 
 Layout and timing
 =================
@@ -335,6 +349,16 @@ stuck at 0                           at least seven link cycles apart. That is
                                      simulation on top of the 40 s that all runs
                                      may take together.
 ===================================  ==============================================  ======================
+
+On release 1.1's patched RTL the whole sign-off run of r19 drew the same
+sets, with 26 of 30 caught over all logic (bar 26) and 17 of 20 in control
+logic. Beside three survivors of release 1.0's list (the deskew queue's
+header term, ``read_pending`` of deskew SRAM 3 and the transmit FIFO's second
+synchronizer flop without their resets) one more survived: the merger's
+``record_far`` without its reset. After a reset the merger's control clock
+runs at once, because the reset clears its register of active links while the
+link enables stay set, so ``record_far`` is loaded before any decision reads
+it, and no output changes. No test catches it.
 
 The bist run takes ``RX_FORMAT_ERRORS`` of link 1 to 8,843 with header errors
 every three words, so one counter does pass 8,191 in the testbench. The

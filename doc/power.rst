@@ -1,10 +1,11 @@
 Power report
 ============
 
-The figures below come from the final routed chip of run r18, built by ``make signoff`` from an
-empty build folder on commit fa94c14, with the sign-off command's extraction of that chip. Both
-power ratios of the requirements meet their targets on it. Idle with the links half a line apart,
-a workload of the project's own, misses the idle target.
+The figures below come from the changed chip of release 1.1 in run r19 and from the final routed chip
+of release 1.0 in run r18. Run r19 rebuilt release 1.0's database from an empty build folder, bit for
+bit that of r18, and ran the change's stages of commit 631b885 on it. Both use the sign-off
+command's extraction of their chip. On release 1.1 every power target is met, idle at half a line of
+skew among them.
 
 Workloads and method
 --------------------
@@ -30,40 +31,48 @@ idle skew   idle with the links 360 link cycles apart, about half a line
 Power by workload
 -----------------
 
-Power in mW, run r18. Standard cells are the clock network, registers and logic together.
+Power in mW of release 1.1, run r19. Standard cells are the clock network, registers and logic
+together.
 
 ==========  ==============  =============  =========  =====  =====  ======  ======  ================
 workload    standard cells  clock network  registers  logic  SRAMs  pads    total   cells of full
                                                                                     load
 ==========  ==============  =============  =========  =====  =====  ======  ======  ================
-full load   20.717          7.119          8.256      5.342  1.243  66.716  88.675  100.0%
-idle        2.562           1.656          0.721      0.185  0.002  31.115  33.678  12.4%
-one link    8.212           3.896          2.850      1.466  0.228  39.922  48.361  39.6%
-BIST        9.307           5.732          2.849      0.726  0.547  31.123  40.976  44.9%
-idle skew   4.097           2.837          1.074      0.186  0.002  31.115  35.213  19.8%
+full load   20.453          6.985          8.116      5.352  1.243  66.716  88.411  100.0%
+idle        2.411           1.540          0.683      0.188  0.002  31.115  33.527  11.8%
+one link    7.829           3.614          2.745      1.471  0.228  39.923  47.979  38.3%
+BIST        10.550          6.542          3.280      0.728  0.547  31.123  42.219  51.6%
+idle skew   2.504           1.566          0.744      0.194  0.002  31.115  33.620  12.2%
 ==========  ==============  =============  =========  =====  =====  ======  ======  ================
 
 ===========================================  ===========  ===========  ===========  =======
-target                                       limit        r12          r18          state
+target                                       limit        r18          r19          state
+                                                          (1.0)        (1.1)
 ===========================================  ===========  ===========  ===========  =======
-idle standard-cell power                     15%          26.2%        12.4%        met
-one link loaded, standard-cell power         40%          45.1%        39.6%        met
+idle standard-cell power                     15%          12.4%        11.8%        met
+one link loaded, standard-cell power         40%          39.6%        38.3%        met
 SRAMs selected in the idle window            none         none         none         met
-idle at 360 link cycles of skew              15%          not run      19.8%        missed
+idle at 360 link cycles of skew              15%          19.8%        12.2%        met
 ===========================================  ===========  ===========  ===========  =======
 
 The SRAM figures rest on the macro's Liberty model, whose internal power is not derived from
 the layout (the layout is an abstract), so they are estimates. The pad figures are those of the
 I/O cells' Liberty at 3.3 V into the 10 pF board load of every output, and they dominate the
-total. The core root gate stops the core tree in idle, so the clock network draws 1.656 mW there
-against 2.837 mW in r12, and the registers 0.721 mW against 1.722 mW. Full load rose from 18.211 to
-20.717 mW, mostly in the clock network, with the delay cells ahead of the early core_clk leaves and
-about 3,400 hold buffers. The one-link figure keeps 0.08 mW of margin. With the links half a line
-apart the merger keeps the root gate open while it waits for the latest link, so idle then misses
-its target, as the specification's budget states.
+total.
 
-The sign-off command's own power check on the same chip and full-load run gives 88.36 mW in all,
-of which 66.70 mW in the pads and 1.26 mW in the SRAMs.
+With the links half a line apart release 1.0 drew 4.097 mW, because its merger kept the core root
+gate open while it waited for the latest link, and its clock network alone drew 2.837 mW. Release
+1.1 draws 2.504 mW there, 0.093 mW more than in idle, against the 0.23 mW that the specification's
+budget allowed for the separate wakes, the skew timer and the change's cells. Idle itself fell by
+0.151 mW and one link by 0.383 mW, since the merger now also sleeps through the shorter waits of
+those workloads. Full load fell by 0.264 mW, mostly in the clock network, as the merger's control
+registers are no longer clocked while a record merely waits. BIST rose from 9.307 to 10.550 mW, because the
+reset that BIST holds on the core datapath keeps the merger's register of the active links at zero
+against the set link enables, and release 1.1's control enable compares the two (see the known
+limitations; the cause is read from the RTL).
+
+The sign-off command's own power check on the changed chip and the full-load run gives 88.11 mW in
+all, of which 66.70 mW in the pads and 1.26 mW in the SRAMs (release 1.0 in run r18: 88.36 mW).
 
 Static IR drop
 --------------
@@ -74,16 +83,17 @@ figure at 1.25 times full load is 1.25 times the solved one. The SRAMs enter as 
 their supply pins, with their power from the Liberty model, so the drop inside a macro is not
 included and the figures near the SRAMs are estimates.
 
-=====  ==================================================  ============  ============  =========
-rail   supply pads                                         full load     1.25 times    limit at
-                                                           (run r18)     full load     1.25 times
-=====  ==================================================  ============  ============  =========
-VDD    south_vdd0, south_vdd1, north_vdd0, north_vdd1,     0.28%         0.35%         2%
-       east_vdd                                            (3.35 mV)     (4.2 mV)
-VSS    south_vss0, south_vss1, north_vss0, north_vss1,     0.40%         0.51%         2%
-       west_vss                                            (4.85 mV)     (6.1 mV)
-=====  ==================================================  ============  ============  =========
+=====  ==================================================  ============  ============  ============  =========
+rail   supply pads                                         full load     full load     1.25 times    limit at
+                                                           (r18, 1.0)    (r19, 1.1)    full load     1.25 times
+                                                                                       (r19)
+=====  ==================================================  ============  ============  ============  =========
+VDD    south_vdd0, south_vdd1, north_vdd0, north_vdd1,     0.28%         0.28%         0.35%         2%
+       east_vdd                                            (3.35 mV)     (3.33 mV)     (4.2 mV)
+VSS    south_vss0, south_vss1, north_vss0, north_vss1,     0.40%         0.40%         0.50%         2%
+       west_vss                                            (4.85 mV)     (4.83 mV)     (6.0 mV)
+=====  ==================================================  ============  ============  ============  =========
 
-The solver was given 21.7 mW of core power, the standard cells and SRAMs of the full-load run of the
-sign-off command itself on the final chip of run r18 (r12: 0.37% and 0.33% at 19.2 mW).
+The solver was given the standard cells and SRAMs of the full-load run of the sign-off command itself
+on each chip, 21.7 mW in run r18 and about 21.4 mW in run r19 (r12: 0.37% and 0.33% at 19.2 mW).
 The I/O supply pads (IOVDD, IOVSS) feed the pad ring only and are not part of this analysis.

@@ -45,3 +45,13 @@ r18,ECO judge after round 1,func,slow_1p08V_125C,0.026,,-0.011,,,,,6 misses: one
 r18,ECO judge after round 2,all,all,0.002,0.000,0.047,,,,,0 misses: slack 63 of 63; clocks 27 of 27; electrical 28 of 28
 r18,sign-off,all,all,0.002,0.000,0.047,0,0,1079930,,SIGNOFF OPEN: 28 checks pass; open only the routing tool row; DRC clean and LVS 23 of 23
 r18,own checks,func,typ_1p20V_25C,,,,,,,,idle 12.4% and one link 39.6% of full load (20.717 mW); idle at 360 link cycles of skew 19.8% (fails); gating 91.7%; 8 of 8 chains; BIST 9 of 9
+r19,release 1.0 rebuilt from an empty build folder,all,all,0.002,0.000,0.047,,,,,final.odb bit-identical to r18 (SHA-256 5b8788d5...); ECO 1380 then 6 then 0 misses
+r19,change trial 1 judge,func,slow_1p08V_125C,-3.374,,-1.658,,,,,310 misses: timer gate enable from the control registers 4.1 ns late; GCLK fanout 26; clock slew 719 ps
+r19,change trial 2 judge,func,slow_1p08V_125C,-1.472,,-0.469,,,,,136 misses; the first round's repair_timing stopped with a crash (signal 11)
+r19,change trial 3 judge,func,slow_1p08V_125C,-0.615,,-0.371,,,,,81 misses: unit gate enable through three hold delay cells; fanout 9 on 4 nets
+r19,change trial 4 judge,func,slow_1p08V_125C,-0.618,,-0.396,,,,,43 misses; the round could not buffer a new nand4 on a 54 fF wire
+r19,change trial 5 judge,func,slow_1p08V_125C,-0.208,,-0.411,,,,,32 misses; fanout 9 on the scan-enable net of the timer gate
+r19,change judge before its round,func,slow_1p08V_125C,-0.213,,-0.381,,,,,25 misses: unit gate enable and timer shift paths
+r19,change judge after round 1,all,all,0.194,0.000,0.050,,,,,0 misses: slack 63 of 63; clocks 27 of 27; electrical 28 of 28
+r19,sign-off of the changed chip,all,all,0.194,0.000,0.050,0,0,1081970,,SIGNOFF FAIL: 28 pass; frozen placement lists 4 moved cells (passes 6 of 6 with the list of 631b885); routing tool row
+r19,own checks on the changed chip,func,typ_1p20V_25C,,,,,,,,idle 11.8% and one link 38.3% of 20.453 mW; idle at 360 link cycles of skew 12.2%; gating 91.7%; 8 of 8 chains; BIST 9 of 9

@@ -15,3 +15,19 @@ urtite_anc,setup_slack_ns,0.001953
 urtite_anc,synth_cells,47341
 urtite_anc,timed_endpoints,84474
 urtite_anc,wire_length_um,3.74839e+06
+urtite_anc_eco1,bench_line_clear_cycles,1107
+urtite_anc_eco1,bench_window_end_ns,210771
+urtite_anc_eco1,bench_window_start_ns,121911
+urtite_anc_eco1,cell_area_um2,1.08197e+06
+urtite_anc_eco1,core_area_um2,2.90958e+06
+urtite_anc_eco1,die_area_um2,5.85115e+06
+urtite_anc_eco1,excepted_endpoints,14796
+urtite_anc_eco1,exceptions,20
+urtite_anc_eco1,hold_slack_ns,0.050052
+urtite_anc_eco1,max_delays_ns,8
+urtite_anc_eco1,period_ns,8.333
+urtite_anc_eco1,power_mw,88.1061
+urtite_anc_eco1,setup_slack_ns,0.194389
+urtite_anc_eco1,synth_cells,47218
+urtite_anc_eco1,timed_endpoints,84478
+urtite_anc_eco1,wire_length_um,3.76816e+06
