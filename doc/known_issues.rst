@@ -387,10 +387,9 @@ Release 1.1 change
   find it.
 * Synthesis of the patched RTL maps unchanged logic differently in places,
   so some endpoints whose function is the same depend on a different set of
-  registers in the two netlists. Their cones are rebuilt too. In the
-  development run of release 1.1 these were next-state inputs of the wake
-  channels' event counts and of two transmit queues, about a third of the 64
-  endpoints that the stage rebuilt.
+  registers in the two netlists. Their cones are rebuilt too. In run r19
+  these were 24 next-state inputs of the wake channels' event counts, of the
+  64 endpoints that the stage rebuilt.
 * A new cone stops at a net of the release that computes the same function
   from the same registers, so it reuses the release's logic there. Such a
   net, and every register output that a new cone reads, then drives its new

@@ -151,3 +151,12 @@ routing.
 SHA-256 274550c3...) into ``build/handoff`` from the same database, with the sign-off command's own
 extraction and one Liberty model per corner, and the pinout check against the integration notes
 passed.
+
+Release 1.0 on its own
+----------------------
+
+With its settings moved to ``signoff/urtite_anc_common.toml``, ``signoff run signoff/urtite_anc.toml``
+ran on the rebuilt release 1.0 database and the GDS of the rebuild (44 minutes)::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN urtite_anc (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults

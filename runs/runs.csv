@@ -55,3 +55,4 @@ r19,change judge before its round,func,slow_1p08V_125C,-0.213,,-0.381,,,,,25 mis
 r19,change judge after round 1,all,all,0.194,0.000,0.050,,,,,0 misses: slack 63 of 63; clocks 27 of 27; electrical 28 of 28
 r19,sign-off of the changed chip,all,all,0.194,0.000,0.050,0,0,1081970,,SIGNOFF FAIL: 28 pass; frozen placement lists 4 moved cells (passes 6 of 6 with the list of 631b885); routing tool row
 r19,own checks on the changed chip,func,typ_1p20V_25C,,,,,,,,idle 11.8% and one link 38.3% of 20.453 mW; idle at 360 link cycles of skew 12.2%; gating 91.7%; 8 of 8 chains; BIST 9 of 9
+r19,sign-off of release 1.0 with the split configuration,all,all,0.002,0.000,0.047,0,0,,,SIGNOFF OPEN: 29 pass; record 18 of 18 against r18; open only the routing tool row

@@ -34,6 +34,9 @@ the frozen check on the same database then passed 6 of 6. Every own check passes
 cycles of skew at 12.2% of full load against 15%. The one `make signoff` from an empty build folder
 on a single commit, which closes release 1.1, is open.
 
+CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
+66d3ba1 in 17 minutes 44 s, beside a sign-off run, and on commit 809d3ab in 9 minutes 20 s.
+
 Closed for release 1.1 (run r19, commit 631b885 for the change, fa94c14 for the base):
 - The specification of the change, a review of it given only the requirements and the changed
   specification (rows V1 to V7 of the design review), and the RTL change with its unit bench as
@@ -180,6 +183,9 @@ commit fa94c14, on which `make signoff` ran from an empty build folder as run r1
 r19 rebuilt it from an empty build folder and its `final.odb` has the SHA-256 of r18 (5b8788d5...).
 Its sign-off settings now sit in `signoff/urtite_anc_common.toml`, which its configuration and
 release 1.1's include, and `make signoff-1.0` and `make handoff-1.0` build and check it on its own.
+The sign-off command with the split configuration on the rebuilt database of r19 ended SIGNOFF OPEN
+again, with 29 checks passed, its figures within 2% of those recorded in r18 (record 18 of 18), and
+only the routing `tool:` row open.
 
 ## Repository
 
