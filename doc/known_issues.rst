@@ -306,9 +306,11 @@ Mutants the testbench does not catch
 drawn over all logic, against a bar of 26, and 17 of the 20 drawn in control
 logic, against 14, after two equivalent ones. The three survivors of each set
 are below. None of the first five changes a pin of the chip in any run that
-the specification allows, so the top-level testbench cannot catch them. The
-unit benches check the rule that each one breaks where the specification
-states one.
+the specification allows, so the top-level testbench cannot catch them. A
+unit bench checks the rule that each of the six breaks. The checks of the
+SRAM's read flag, the synchronizer stages and the counters at 8,200 were
+added last, and each of them was run once on a copy of the RTL with that
+change made by hand and failed there.
 
 ===================================  ==============================================  ======================
 survivor                             why no output changes                           caught by
@@ -319,15 +321,15 @@ deskew queue 1, header term of       A header meets a discarded packet that is  
                                      opens with a token, and the only loss of
                                      FIFO words, a flush, comes with a reset of
                                      the deskew queue.
-deskew SRAM 3, ``read_pending``      The flag is cleared at the first edge of the    none
-without its reset                    reset instead of at once. That adds one
-                                     capture of read data, which nothing uses
+deskew SRAM 3, ``read_pending``      The flag is cleared at the first edge of the    ``sram_512x32_tb``,
+without its reset                    reset instead of at once. That adds one         read flag cleared at
+                                     capture of read data, which nothing uses        the reset
                                      before the next read, and one cycle of
                                      activity while the reset holds the root
                                      gate open anyway.
-transmit FIFO 0, second flop of      Any reset of the read side also clears its      none
-``u_wr_up_at_rd`` without its reset  own ``up`` chain, which keeps that side
-                                     flushing, and the flush clocks the view with
+transmit FIFO 0, second flop of      Any reset of the read side also clears its      ``cdc_fifo_tb``, every
+``u_wr_up_at_rd`` without its reset  own ``up`` chain, which keeps that side         synchronizer stage
+                                     flushing, and the flush clocks the view with    cleared at each reset
                                      the reset value of its first flop before the
                                      chain can rise again.
 transmit queue 2, skid buffer left   A read then takes the SRAM ahead of a parked    ``tx_queue_tb``, read
@@ -343,8 +345,8 @@ receive push of link 1 inverted      The wake channel of link 1 sees an entry in
 into its wake channel                every idle cycle, so ``link_wake`` stays high   gate in the idle lines
                                      and the root gate never closes. Only the
                                      power changes.
-``TX_HELD_BACK`` of link 0, bit 13   It needs 8,192 held-back packets, which come    none
-stuck at 0                           at least seven link cycles apart. That is
+``TX_HELD_BACK`` of link 0, bit 13   It needs 8,192 held-back packets, which come    ``reg_file_tb``, every
+stuck at 0                           at least seven link cycles apart. That is       counter read at 8,200
                                      57,344 link cycles (1.15 ms), about 11 s of
                                      simulation on top of the 40 s that all runs
                                      may take together.
@@ -358,7 +360,11 @@ synchronizer flop without their resets) one more survived: the merger's
 ``record_far`` without its reset. After a reset the merger's control clock
 runs at once, because the reset clears its register of active links while the
 link enables stay set, so ``record_far`` is loaded before any decision reads
-it, and no output changes. No test catches it.
+it, and no output changes. The unit bench of release 1.1's merger catches
+it in its phase "core reset with far records", which checks that the
+registered classification reads zero as soon as the core reset is asserted
+with far records at the head of every queue. That check too failed when run
+on a copy of the merger without the reset of ``record_far``.
 
 The bist run takes ``RX_FORMAT_ERRORS`` of link 1 to 8,843 with header errors
 every three words, so one counter does pass 8,191 in the testbench. The

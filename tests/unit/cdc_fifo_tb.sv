@@ -110,15 +110,37 @@ module cdc_fifo_tb;
       closed_edges++;
   end
 
+  // every synchronizer stage must read 0 as soon as its reset is asserted
+  logic [13:0] stages_set [2] = '{'0, '0};
+
+  function automatic logic [13:0] sync_stages(input bit write_side);
+    if (write_side)
+      return {dut.u_wr_up.stage1, dut.u_wr_up.stage2, dut.u_rd_up.stage1, dut.u_rd_up.stage2,
+              dut.u_rd_up_at_wr.stage1, dut.u_rd_up_at_wr.stage2,
+              dut.u_rd_gray_at_wr.stage1, dut.u_rd_gray_at_wr.stage2};
+    return {dut.u_wr_up.stage1, dut.u_wr_up.stage2, dut.u_rd_up.stage1, dut.u_rd_up.stage2,
+            dut.u_wr_up_at_rd.stage1, dut.u_wr_up_at_rd.stage2,
+            dut.u_wr_gray_at_rd.stage1, dut.u_wr_gray_at_rd.stage2};
+  endfunction
+
   task automatic reset_side(input bit write_side, input realtime width);
+    logic [13:0] stages_before;
+    logic [13:0] stages_after;
     #(0.37);
     closed_edges = 0;
+    stages_before = sync_stages(write_side);
     if (write_side)
       wr_rst_n = 1'b0;
     else
       rd_rst_n = 1'b0;
     expected.delete();
-    #(width);
+    #(0.001);
+    stages_after = sync_stages(write_side);
+    stages_set[write_side] |= stages_before;
+    if (stages_after != '0)
+      fail($sformatf("%0s reset leaves synchronizer stages %b set", write_side ? "write" : "read",
+                     stages_after));
+    #(width - 0.001);
     if (write_side)
       wr_rst_n = 1'b1;
     else
@@ -230,6 +252,9 @@ module cdc_fifo_tb;
     reset_cases("slow write");
     drain();
 
+    if (stages_set[1] != '1 || stages_set[0] != '1)
+      fail($sformatf("synchronizer stages never set at a reset: write %b, read %b", ~stages_set[1],
+                     ~stages_set[0]));
     if (popped < 1000)
       fail($sformatf("only %0d words moved", popped));
     $display("cdc_fifo_tb: %0d pushed, %0d popped", pushed, popped);

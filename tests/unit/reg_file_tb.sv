@@ -344,12 +344,21 @@ module reg_file_tb;
     join
     check_read(8'h11, 32'd1);
 
-    // saturation
+    // every counter must count past 8,192 and then saturate
+    for (int i = 0; i < 48; i++)
+      spi_write(counter_addr(i), 32'd0);
     @(posedge core_clk);
-    #1 events[2] = 1'b1;
-    repeat (70000) @(posedge core_clk);
-    #1 events[2] = 1'b0;
-    check_read(8'h12, 32'h0000_FFFF);
+    #1 events = '1;
+    repeat (8200) @(posedge core_clk);
+    #1 events = '0;
+    for (int i = 0; i < 48; i++)
+      check_read(counter_addr(i), 32'd8200);
+    @(posedge core_clk);
+    #1 events = '1;
+    repeat (60000) @(posedge core_clk);
+    #1 events = '0;
+    for (int i = 0; i < 48; i++)
+      check_read(counter_addr(i), 32'h0000_FFFF);
     spi_write(8'h12, 32'd0);
     check_read(8'h12, 32'h0000_0000);
 

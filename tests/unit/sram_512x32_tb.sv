@@ -220,6 +220,23 @@ module sram_512x32_tb;
     // the read register is clocked once per read
     check(dout_edges == reads, $sformatf("%0d read register edges for %0d reads", dout_edges, reads));
 
+    // the read flag must clear as soon as the reset is asserted, before any clock edge
+    @(negedge clk);
+    men = 1'b1;
+    wen = 1'b0;
+    ren = 1'b1;
+    addr = 9'd7;
+    @(negedge clk);
+    men = 1'b0;
+    ren = 1'b0;
+    check(dut.read_pending === 1'b1, "read flag not set after a read");
+    rst_n = 1'b0;
+    #1;
+    check(dut.read_pending === 1'b0, "read flag still set with the reset asserted");
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+    read_word(7, 32'h0BAD_0007);
+
     if (errors == 0)
       $display("PASS sram_512x32_tb");
     else
