@@ -317,7 +317,7 @@ compares every output in every cycle.
        14.9% (2.460 of 16.514 mW) against 9.9% for idle, a margin of 0.1%
        that routed wires can take. On the final routed chip of run r18 it
        came to 19.8% (4.097 of 20.717 mW), so the row stays open for
-       release 1.0. On release 1.1's changed chip of run r19 it comes to
+       release 1.0. On release 1.1's changed chip of runs r19 and r20 it comes to
        12.2% (2.504 of 20.453 mW).
    * - P4
      - The link side of the wake channels had no clock gate and was missing
@@ -380,7 +380,7 @@ compares every output in every cycle.
      - ``merger_sleep_tb`` requires the modelled root gate to be closed for
        at least 93% of the half-line waits (98.9% measured), and the power
        check's ``test=idle_skew`` on the routed chip: 12.2% of full load in
-       run r19, against 19.8% for release 1.0 in run r18.
+       runs r19 and r20, against 19.8% for release 1.0 in run r18.
    * - V3
      - The skew timer on the free branch gives three paths without a budget:
        control registers into the timer loads and into the timer gate's
@@ -395,7 +395,7 @@ compares every output in every cycle.
        gate at the ``core_wake`` gates' branch, 4.1 ns ahead of the control
        registers, and missed setup by 3.37 ns at its enable.
      - sign-off slack and clock checks of every mode on the changed chip of
-       run r19: setup +0.194 ns at slow, hold +0.050 ns, 63 of 63 slack and
+       runs r19 and r20: setup +0.194 ns at slow, hold +0.050 ns, 63 of 63 slack and
        27 of 27 clock items
    * - V4
      - The same outputs cycle for cycle cannot hold in scan capture, where
@@ -410,7 +410,7 @@ compares every output in every cycle.
      - low
      - Figures corrected: 2.79 mW (13.5%) in idle at half a line, one-link
        margin 0.055 mW without the saving of the sleep.
-     - power check on the routed chip of run r19: idle at half a line of
+     - power check on the routed chip of runs r19 and r20: idle at half a line of
        skew 2.504 mW (12.2%), one link 7.829 mW (38.3%)
    * - V6
      - ``SKEW_TIMEOUT`` above one line with a silent link lets a third line

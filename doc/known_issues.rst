@@ -176,10 +176,10 @@ Size and power
   together, because the merger keeps the root gate open while it waits for
   the last line end. At 360 link cycles of skew idle comes to 19.8% of full
   load on the final chip of run r18. Release 1.1 sleeps through the wait and
-  draws 12.2% there (run r19). Its skew timer then counts on the free
+  draws 12.2% there (runs r19 and r20). Its skew timer then counts on the free
   ``core_clk``, and with ``SKEW_TIMEOUT`` at 4,095 the root gate stays open
   for the rest of a wait that reaches the bound.
-* BIST on the changed chip of run r19 draws 10.550 mW of standard-cell power
+* BIST on the changed chip of runs r19 and r20 draws 10.550 mW of standard-cell power
   against 9.307 mW on release 1.0 (run r18), mostly in the clock network and
   registers. BIST holds the core datapath in reset, which holds the merger's
   register of the active links at zero while the link enables stay set, and
@@ -352,7 +352,7 @@ stuck at 0                           at least seven link cycles apart. That is  
                                      may take together.
 ===================================  ==============================================  ======================
 
-On release 1.1's patched RTL the whole sign-off run of r19 drew the same
+On release 1.1's patched RTL the sign-off runs of r19 and r20 drew the same
 sets, with 26 of 30 caught over all logic (bar 26) and 17 of 20 in control
 logic. Beside three survivors of release 1.0's list (the deskew queue's
 header term, ``read_pending`` of deskew SRAM 3 and the transmit FIFO's second
@@ -393,7 +393,7 @@ Release 1.1 change
   find it.
 * Synthesis of the patched RTL maps unchanged logic differently in places,
   so some endpoints whose function is the same depend on a different set of
-  registers in the two netlists. Their cones are rebuilt too. In run r19
+  registers in the two netlists. Their cones are rebuilt too. In runs r19 and r20
   these were 24 next-state inputs of the wake channels' event counts, of the
   64 endpoints that the stage rebuilt.
 * A new cone stops at a net of the release that computes the same function

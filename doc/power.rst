@@ -1,9 +1,10 @@
 Power report
 ============
 
-The figures below come from the changed chip of release 1.1 in run r19 and from the final routed chip
-of release 1.0 in run r18. Run r19 rebuilt release 1.0's database from an empty build folder, bit for
-bit that of r18, and ran the change's stages of commit 631b885 on it. Both use the sign-off
+The figures below come from the changed chip of release 1.1 in the closing run r20 and from the final
+routed chip of release 1.0 in run r18. Run r20 was one ``make signoff`` from an empty build folder on
+commit 00017a1. It rebuilt release 1.0's database bit for bit that of r18 and made the change on it,
+with a final database bit for bit that of development run r19. Both releases use the sign-off
 command's extraction of their chip. On release 1.1 every power target is met, idle at half a line of
 skew among them.
 
@@ -31,7 +32,7 @@ idle skew   idle with the links 360 link cycles apart, about half a line
 Power by workload
 -----------------
 
-Power in mW of release 1.1, run r19. Standard cells are the clock network, registers and logic
+Power in mW of release 1.1, run r20. Standard cells are the clock network, registers and logic
 together.
 
 ==========  ==============  =============  =========  =====  =====  ======  ======  ================
@@ -46,7 +47,7 @@ idle skew   2.504           1.566          0.744      0.194  0.002  31.115  33.6
 ==========  ==============  =============  =========  =====  =====  ======  ======  ================
 
 ===========================================  ===========  ===========  ===========  =======
-target                                       limit        r18          r19          state
+target                                       limit        r18          r20          state
                                                           (1.0)        (1.1)
 ===========================================  ===========  ===========  ===========  =======
 idle standard-cell power                     15%          12.4%        11.8%        met
@@ -85,8 +86,8 @@ included and the figures near the SRAMs are estimates.
 
 =====  ==================================================  ============  ============  ============  =========
 rail   supply pads                                         full load     full load     1.25 times    limit at
-                                                           (r18, 1.0)    (r19, 1.1)    full load     1.25 times
-                                                                                       (r19)
+                                                           (r18, 1.0)    (r20, 1.1)    full load     1.25 times
+                                                                                       (r20)
 =====  ==================================================  ============  ============  ============  =========
 VDD    south_vdd0, south_vdd1, north_vdd0, north_vdd1,     0.28%         0.28%         0.35%         2%
        east_vdd                                            (3.35 mV)     (3.33 mV)     (4.2 mV)
@@ -95,5 +96,5 @@ VSS    south_vss0, south_vss1, north_vss0, north_vss1,     0.40%         0.40%  
 =====  ==================================================  ============  ============  ============  =========
 
 The solver was given the standard cells and SRAMs of the full-load run of the sign-off command itself
-on each chip, 21.7 mW in run r18 and about 21.4 mW in run r19 (r12: 0.37% and 0.33% at 19.2 mW).
+on each chip, 21.7 mW in run r18 and about 21.4 mW in run r20 (r12: 0.37% and 0.33% at 19.2 mW).
 The I/O supply pads (IOVDD, IOVSS) feed the pad ring only and are not part of this analysis.

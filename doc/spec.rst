@@ -1089,7 +1089,7 @@ total                          2.79 mW
 =============================  ===========  ==============================================
 
 That is 13.5% of full load, with a margin of 0.32 mW, or 10% of the limit.
-Run r19 measured 2.504 mW (12.2% of its full load of 20.453 mW) on the
+The closing run r20 measured 2.504 mW (12.2% of its full load of 20.453 mW) on the
 changed chip, below the budget, because the merger now also sleeps through
 the short wait of the idle workload.
 None of the parts grows past half a line, because the count never runs longer

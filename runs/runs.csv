@@ -56,3 +56,8 @@ r19,change judge after round 1,all,all,0.194,0.000,0.050,,,,,0 misses: slack 63 
 r19,sign-off of the changed chip,all,all,0.194,0.000,0.050,0,0,1081970,,SIGNOFF FAIL: 28 pass; frozen placement lists 4 moved cells (passes 6 of 6 with the list of 631b885); routing tool row
 r19,own checks on the changed chip,func,typ_1p20V_25C,,,,,,,,idle 11.8% and one link 38.3% of 20.453 mW; idle at 360 link cycles of skew 12.2%; gating 91.7%; 8 of 8 chains; BIST 9 of 9
 r19,sign-off of release 1.0 with the split configuration,all,all,0.002,0.000,0.047,0,0,,,SIGNOFF OPEN: 29 pass; record 18 of 18 against r18; open only the routing tool row
+r20,release 1.0 rebuild from an empty build folder,all,all,0.002,0.000,0.047,,,,,final.odb SHA-256 5b8788d5 as r18; ECO judges 1380 then 6 then 0 misses; 1 h 32 min
+r20,change judge before its round,func,slow_1p08V_125C,-0.213,,-0.381,,,,,25 misses as r19
+r20,change judge after round 1,all,all,0.194,0.000,0.050,,,,,0 misses; final.odb SHA-256 274550c3 as r19; change 37 min
+r20,closing sign-off of release 1.1,all,all,0.194,0.000,0.050,0,0,1081970,,SIGNOFF OPEN: 29 pass; frozen 6 of 6; open only the routing tool row; 46 min
+r20,own checks on release 1.1,func,typ_1p20V_25C,,,,,,,,10 of 10: idle 11.8%; one link 38.3%; idle at 360 link cycles of skew 12.2% of 20.453 mW; gating 91.7%; signal layers 0 of 57288

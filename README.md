@@ -9,7 +9,8 @@ and the links at 50 MHz on DDR pins. The chip is one flat level, `urtite_anc`: a
 
 ![routed chip](runs/final.png)
 
-The picture is the routed chip of release 1.1 from run r19, without fill, drawn by
+The picture is the routed chip of release 1.1 from run r19, whose final database the closing run
+r20 rebuilt bit for bit, without fill, drawn by
 `flow/unit_image.py`: deskew SRAMs (grey) on the west and transmit SRAMs on the east, each facing its
 channel. Cells are coloured by unit: receive ports dark blue, deskew queues cyan, line timer purple,
 merger red, distributor and rule table orange, register file and SPI pink, wake channels and the
@@ -19,25 +20,29 @@ take the unit of the nearest named cell that they drive, since flat synthesis na
 
 ## Status
 
-Neither release is **signed off**. Release 1.0 is the design of commit fa94c14, released at commit
-14cb020. Release 1.1 adds to it one change, made on release 1.0's routed chip: the merger sleeps
-while it waits for the latest link, so idle holds its budget at any skew between the links.
+Neither release is **signed off**, because the sign-off command ends SIGNOFF OPEN on both. The one
+open item on each is the command's own count of bond-pad pins (a `tool:` row). Release 1.0 is the
+design of commit fa94c14, released at commit 14cb020. Release 1.1 adds to it one change, made on
+release 1.0's routed chip: the merger sleeps while it waits for the latest link, so idle holds its
+budget at any skew between the links.
 
-Release 1.1 has been built and judged in development run r19, not yet in one `make signoff` from an
-empty build folder. In r19 release 1.0's database was rebuilt from an empty build folder with its
-frozen scripts and came out bit-identical to that of r18. The change's stages then ran on it with the
-scripts of commit 66d3ba1, and the whole sign-off command on the changed chip passed 28 checks and
-ended SIGNOFF FAIL on two items: the frozen placement check found four cells of release 1.0 that the
-ECO round had resized and moved by a site or a row, which the configuration did not list yet, and the
-routing check's count of bond-pad pins (a `tool:` row). Commit 631b885 lists those four cells, and
-the frozen check on the same database then passed 6 of 6. Every own check passes, idle at 360 link
-cycles of skew at 12.2% of full load against 15%. The one `make signoff` from an empty build folder
-on a single commit, which closes release 1.1, is open.
+Release 1.1 was closed by run r20, one `make signoff SIGNOFF_FLAGS=--record` from an empty build
+folder on commit 00017a1, at 8 threads, in 2 h 54 min (`runs/r20_closing.rst`). It rebuilt release
+1.0's database with its frozen scripts in 1 h 32 min, bit for bit that of r18, made the change on it in
+37 minutes, bit for bit the database of development run r19, and ran the whole sign-off command on the
+changed chip in 46 minutes with the own checks beside it. The sign-off command passed 29 checks, the
+frozen ports, pins, pin order, outline and placement among them, and left open only the routing
+`tool:` row. All 10 own checks passed, idle at 360 link cycles of skew at 12.2% of full load against
+15%, and the own signal-layer check found no routed signal wire above Metal5.
+
+Commit 556139b, after r20, adds unit checks for the mutants that the top-level testbench leaves. It
+changes only unit benches, in the checkout and in the patch, which neither the flow nor the sign-off
+command reads. Later commits change documents and run records.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
 66d3ba1 in 17 minutes 44 s, beside a sign-off run, and on commit 809d3ab in 9 minutes 20 s.
 
-Closed for release 1.1 (run r19, commit 631b885 for the change, fa94c14 for the base):
+Closed for release 1.1 (run r20 on commit 00017a1):
 - The specification of the change, a review of it given only the requirements and the changed
   specification (rows V1 to V7 of the design review), and the RTL change with its unit bench as
   `eco/release_1_1.patch`. The unit bench runs release 1.0's merger beside the new one with the
@@ -51,33 +56,32 @@ Closed for release 1.1 (run r19, commit 631b885 for the change, fa94c14 for the 
   over all logic against a bar of 85%, 17 of 20 in control logic), gate-level simulation,
   equivalence against the resynthesised patched RTL (9,380 of 9,380 registers), the RTL comparison,
   crossings, timing in every mode and corner (63 of 63), clocks (27 of 27), electrical (28 of 28),
-  constraints and exceptions, placement, antenna, power grid, IR drop, power, and DRC (863 rules)
-  and LVS (23 of 23) of the GDS with seal ring and fill. Frozen ports, pins, pin order and outline
-  passed in that run, and placement passed with the configuration of commit 631b885.
-- `make handoff` on the changed chip: all 13 views with their manifest, and the pinout check.
+  constraints and exceptions, placement, frozen ports, pins, pin order, outline and placement (6 of
+  6), antenna, power grid, IR drop, power, and DRC (863 rules) and LVS (23 of 23) of the GDS with
+  seal ring and fill.
 - Own checks on the changed chip's netlist: idle 11.8%, one link 38.3% and idle at 360 link cycles
   of skew 12.2% of 20.453 mW, no SRAM selected in idle, 91.7% of flops behind a clock gate, every
   scan chain shifts and captures, memory BIST passes and names a planted fault, no control output
   unknown after reset.
+- `make handoff` on the changed chip: all 13 views with their manifest, and the pinout check.
 
 Open:
-- The closing run of release 1.1, one `make signoff` from an empty build folder on a single commit.
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
-  pins (a `tool:` row in `signoff/pending`). The project's own check of routed signal wires stands
-  in and passes.
+  pins (a `tool:` row in `signoff/pending`, tried again in r20 with the same 54 pins). The project's
+  own check of routed signal wires stands in and passes.
 - Release 1.0 keeps its miss of idle at 360 link cycles of skew (19.8%, run r18).
-- One mutant survives on release 1.1 beyond release 1.0's set (the merger's `record_far` without its
-  reset), and BIST draws more standard-cell power on release 1.1, because the merger stays clocked
-  while BIST holds it in reset. Both are in the known limitations.
+- One mutant survives the top-level testbench on release 1.1 beyond release 1.0's set (the merger's
+  `record_far` without its reset, caught only by the merger's unit bench), and BIST draws more
+  standard-cell power on release 1.1, because the merger stays clocked while BIST holds it in reset.
+  Both are in the known limitations.
 
 ## Targets
 
-Release 1.1 figures come from run r19 (the change stages of commit 66d3ba1, which 631b885 keeps, on
-release 1.0's rebuilt database), from the sign-off command on the changed chip and the own checks
-that ran beside it.
+Release 1.1 figures come from the closing run r20 on commit 00017a1, from the sign-off command on
+the changed chip and the own checks that ran beside it.
 Release 1.0 figures come from the closing run r18 on commit fa94c14.
 
-| target | limit | release 1.1 (r19) | release 1.0 (r18) | state (1.1) |
+| target | limit | release 1.1 (r20) | release 1.0 (r18) | state (1.1) |
 |---|---|---|---|---|
 | setup, every mode and corner | 0 ns (50 ps asked of the ECO) | +0.194 ns (func and bist, slow); scan +3.69 ns; recovery +0.354 ns (scan) | +0.002 ns (func and bist, slow) | met |
 | hold, every mode and corner | 0 ns | +0.050 ns (fast, every mode); removal +0.193 ns | +0.047 ns (scan, fast) | met |
@@ -137,7 +141,7 @@ the chains out while the next pattern shifts in. Every value that shifts out, an
 the capture, must match an evaluation of the netlist's cells from their Liberty functions, which uses
 no scan connection. Values that depend on SRAM read data are not predicted and are counted. Each
 check fails when given a planted fault in the run that must pass (`--stuck-in-clean SRAM`,
-`--break-chain CHAIN`). On the changed chip of run r19 the memory BIST check passed all 9 runs and the
+`--break-chain CHAIN`). On the changed chip of run r20 the memory BIST check passed all 9 runs and the
 scan capture check found 0 of 74,048 predicted values wrong over 8 patterns, with 1,120 values
 unpredicted.
 
@@ -157,19 +161,18 @@ releases have the same pins, outline and constraints.
 
 ## Release 1.1
 
-Release 1.1 is **not signed off**: its closing run from an empty build folder is open. It is release
-1.0 with the merger's sleep during the skew wait, made as an engineering change on release 1.0's
-routed chip. Release 1.0's RTL, constraints and flow scripts are unchanged, so the build makes its
-database first. The RTL change and its unit bench are `eco/release_1_1.patch`, which the build applies
-to a copy of the sources, and the change has its own sign-off configuration,
-`signoff/urtite_anc_eco1.toml`, with the same locked limits and a `[frozen]` table whose start is
-release 1.0's final database.
+Release 1.1 is **not signed off**: the sign-off command ends SIGNOFF OPEN on it, with its one open
+item a fault of the command. It is release 1.0 with the merger's sleep during the skew wait, made as
+an engineering change on release 1.0's routed chip. Release 1.0's RTL, constraints and flow scripts
+are unchanged, so the build makes its database first. The RTL change and its unit bench are
+`eco/release_1_1.patch`, which the build applies to a copy of the sources, and the change has its own
+sign-off configuration, `signoff/urtite_anc_eco1.toml`, with the same locked limits and a `[frozen]`
+table whose start is release 1.0's final database.
 
-The design and scripts of release 1.1 are those of commit 631b885. Its change stages, the same as
-those of commit 66d3ba1, ran in development run r19 (`runs/r19_release11_change.rst`) on release
-1.0's database rebuilt from an empty build folder, and 631b885 adds the moved cells to the sign-off
-configuration's `[frozen]` list. The figures above come from that run. Later commits change
-documents, run records and `runs/signoff.csv`.
+Release 1.1 is commit 00017a1, on which `make signoff` ran from an empty build folder as the closing
+run r20, followed by `make handoff` on the same final database. Its final database has the SHA-256
+274550c3..., the same as that of development run r19 (`runs/r19_release11_change.rst`), which worked
+the change out on one build folder. The figures above come from r20.
 
 ## Release 1.0
 
@@ -180,7 +183,8 @@ load at 360 link cycles of skew, run r18), which release 1.1 fixes.
 Release 1.0 is commit 14cb020, whose design, flow, constraints and sign-off settings are those of
 commit fa94c14, on which `make signoff` ran from an empty build folder as run r18, followed by
 `make handoff` on the same final database. Its database still builds unchanged from the checkout: run
-r19 rebuilt it from an empty build folder and its `final.odb` has the SHA-256 of r18 (5b8788d5...).
+r19 and the closing run r20 of release 1.1 rebuilt it from an empty build folder, and its `final.odb`
+has the SHA-256 of r18 (5b8788d5...) both times.
 Its sign-off settings now sit in `signoff/urtite_anc_common.toml`, which its configuration and
 release 1.1's include, and `make signoff-1.0` and `make handoff-1.0` build and check it on its own.
 The sign-off command with the split configuration on the rebuilt database of r19 ended SIGNOFF OPEN
