@@ -40,7 +40,9 @@ changes only unit benches, in the checkout and in the patch, which neither the f
 command reads. Later commits change documents and run records.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
-66d3ba1 in 17 minutes 44 s, beside a sign-off run, and on commit 809d3ab in 9 minutes 20 s.
+66d3ba1 in 17 minutes 44 s, beside a sign-off run, on commit 809d3ab in 9 minutes 20 s, and on
+commit 556139b in 8 minutes 47 s, beside the hand-off of r20, with 19 unit runs of release 1.0 and
+21 of release 1.1 as expected.
 
 Closed for release 1.1 (run r20 on commit 00017a1):
 - The specification of the change, a review of it given only the requirements and the changed
