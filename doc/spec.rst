@@ -1556,6 +1556,145 @@ the slow corner in every mode. The sign-off limits stay at zero slack, so a
 shortfall of margin is reported with its cause, and only a negative slack is
 a miss.
 
+Release 2.0 layout
+==================
+
+Release 2.0 is release 1.1's logic laid out anew. The build synthesises the
+patched copy of the RTL that release 1.1 builds and takes it through the whole
+flow with release 1.1's floorplan, pad ring, SRAM places, power grid and
+pinout, so the chip is pin-compatible with releases 1.0 and 1.1. The flow
+differs after the clock trees are built, where release 2.0 decides where hold
+is met instead of leaving it to timing repair.
+
+Hold census
+-----------
+
+Release 1.0's final netlist holds 3,844 delay cells, and timing repair after
+the tree inserts about 3,400 of them. ``flow/hold_census.py`` counts the delay
+and hold cells of a database by the stage that inserted them, and traces the
+hold path through each cell at the fast corner in the mode of its stage, so
+that each cell is charged to a pair of clock branches. The branches are:
+
+======================  =======================================================
+branch                  registers
+======================  =======================================================
+``core_always_on``      ``core_clk`` registers that the root gate does not cover
+``core_free``           below the root gate, behind no unit gate
+``core_gated``          below the root gate and at least one unit gate
+``link_port``           receive capture and transmit launch registers
+``link_free``           other ``link_clk`` registers behind no gate
+``link_gated``          ``link_clk`` registers behind a gate
+``spi``                 ``spi_sclk`` registers
+======================  =======================================================
+
+A path that ends on a scan input (``SCD``) is a shift path, and any other
+path into a register is a capture path. The census of release 1.1's final
+chip is in ``runs/r21_hold_census.txt``. Its placement-stage counts (run
+r21, the clock tree and repair stages of release 1.0's flow) were:
+
+==========================================  ======  =====================
+class                                        cells   capture later than
+                                                     launch, fast corner
+==========================================  ======  =====================
+scan capture, ``link_gated`` to core         1,541   0.51 to 1.03 ns
+scan capture, ``spi`` to core                  262   about 1.55 ns
+func shift paths, all branches                 621   up to 0.79 ns
+func SRAM inputs                               425   (SRAM hold 0.34 ns)
+func capture inside a domain                   322   up to 0.63 ns
+func receive pads to capture registers         109   whole link tree
+early leaf nets of the core tree               179   (tree cells)
+other                                          109
+==========================================  ======  =====================
+
+Three causes stand out. In scan mode the tester clocks all three domains from
+one timing set, so every crossing is timed for hold, and the core tree, which
+passes the root gate and two levels of unit gates, arrives 0.5 to 1.0 ns after
+the link tree and 1.5 ns after the SPI tree at the fast corner. The chains were
+ordered by distance before the tree existed, so neighbours in a chain sat on
+branches up to 0.8 ns apart. And every hold repair asked for 80 ps beyond the
+constraints' 50 ps uncertainty (50 ps after global routing and in the ECO
+rounds), which turned every path with less than that into a delay cell.
+
+Hold plan
+---------
+
+Release 2.0 meets hold where each class arises:
+
+==============================  ==============================================  ============================
+class                           where its hold is met                           cost
+==============================  ==============================================  ============================
+scan crossings from SPI          tree skew: seven delay cells at the root of     seven delay cells on the
+                                the ``spi_sclk`` tree bring it up to the core   SPI tree, and more hold
+                                tree at the fast corner                         delay on the SPI inputs
+                                (``flow/balance_domains.tcl``)
+scan crossings from the link    delay cells, as before (see below)              as counted
+tree
+shift paths                     scan order: the chains are stitched again       more shift wire
+                                after the tree by leaf net and arrival
+                                (``flow/order_chains.tcl``)
+early leaf nets of the core     tree: one delay cell on the highest net whose   none
+tree                            registers are all early, in place of one on
+                                each leaf net
+always-on gates                 tree: delay cells ahead of the clock pin of     delay cells on the
+                                an always-on gate whose enable comes from       always-on tree
+                                below the root gate, up to 1 ns before those
+                                registers (the skew timer's gate)
+margin                          no margin beyond the 50 ps uncertainty in       sign-off extraction
+                                placement, global-route and ECO repair          decides the last cells
+SRAM inputs, receive pads,      delay cells, as before                          as counted
+capture inside a domain
+==============================  ==============================================  ============================
+
+The tree delays are judged at the fast corner, where hold binds, and a delay
+cell scales with the corner as the tree does. A delay of a whole tree moves
+its port registers with their mean, so the port windows of the sign-off
+command are unchanged, but an input pad's hold is timed from the pad's clock
+edge and must cover the tree's whole insertion delay.
+
+The link tree would need the same treatment, and four delay cells at its root
+(1.16 ns at the fast corner) cut the scan crossings from 1,896 hold cells to
+715 on placement parasitics (development run r22). Its root also feeds the
+transmit branch, whose launch registers use the falling edge and whose
+``tx_clk`` select uses the rising one, and the four cells (3.1 ns at the slow
+corner) took the worst transmit pin from +0.22 ns to -0.54 ns of setup. The
+link tree therefore stays undelayed until the transmit branch is taken off
+ahead of such a delay and the receive capture registers' window is planned
+with it, and its crossings keep their hold cells.
+
+Chain order
+~~~~~~~~~~~
+
+Each chain keeps its registers, its head and its tail, which were chosen
+after placement for the port windows. Its middle is ordered again once the
+tree exists: the registers of one leaf net follow each other, and the next
+leaf net is the nearest one whose registers arrive no later than the last
+register by more than 50 ps. A later leaf net is taken only when it is nearer
+by more than 150 um, the wire that one hold cell is worth. The shift path of
+each register is then taken from the Q net of the register before it, and
+buffers that served only the old shift paths are removed.
+
+A lockup latch is the usual remedy where a chain crosses from an early branch
+to a late one, because the latch passes the launch register's state only on
+the following clock phase and so gives the shift path half a period of hold.
+After the new order, 83 of about 9,400 shift hops rise by more than 50 ps at
+the fast corner, 0.7 ns at most (development run r22), and each of them costs
+one or two delay cells, so a latch would save little and add a sequential
+cell and a clock pin to each hop. Release 2.0 therefore has no lockup latch,
+and the few rising hops are left to hold repair.
+
+Always-on gates
+~~~~~~~~~~~~~~~
+
+The skew timer's gate sits beside the root gate on the always-on branch, and
+its enable comes from the merger's control registers three gate levels below,
+about 4.5 ns later at the slow corner. Laid out anew, that enable missed setup
+by 0.86 ns behind a chain of 20 repair buffers. Release 1.1's change moved
+the gate to a net 3.7 ns from the pad. Release 2.0 puts delay cells ahead of
+the gate's clock pin until it arrives within 1 ns of the mean of the
+registers that launch its enable, and its registers follow. The timer's
+compare into the root gate's enable then starts later but keeps most of the
+period.
+
 Lockstep model
 ==============
 

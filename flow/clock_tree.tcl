@@ -443,6 +443,83 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# always-on gates behind a delay
+# With AO_GATE_DELAY set (release 2.0), each clock gate on the always-on part of the core_clk tree
+# whose enable is launched from registers below the root gate gets delay cells ahead of its clock
+# pin until it arrives no more than 1 ns before the mean of those launch registers. The skew timer's
+# gate otherwise sits beside the root gate about 4.5 ns before the merger's control registers that
+# drive its enable at the slow corner, and its setup missed by 0.86 ns behind 20 repair buffers.
+proc always_on {pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match *u_core_root_gate* [$inst getName]]} {
+      return 0
+    }
+    if {[[$inst getMaster] isPad]} {
+      return [string match *u_pad_core_clk [$inst getName]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+if {[info exists ::env(AO_GATE_DELAY)] && $::env(AO_GATE_DELAY)} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match *u_core_root_gate* [$inst getName]]} {
+      continue
+    }
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    if {![always_on $clock_pin]} {
+      continue
+    }
+    for {set step 0} {$step < 8} {incr step} {
+      # the start points are read before any arrival, which would free the paths
+      set registers {}
+      foreach path [find_timing_paths -to [sta::find_pin "[$inst getName]/GATE"] -path_delay max \
+          -group_path_count 50 -endpoint_path_count 50] {
+        lappend registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+      }
+      set launches {}
+      foreach register $registers {
+        if {[$register findITerm CLK] eq "NULL"} {
+          continue
+        }
+        set register_clock [sta::find_pin "[$register getName]/CLK"]
+        if {![always_on $register_clock]} {
+          lappend launches [get_property $register_clock arrival_max_rise]
+        }
+      }
+      if {![llength $launches]} {
+        break
+      }
+      set target [expr {[tcl::mathop::+ {*}$launches] / [llength $launches] - 1.0}]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      puts [format "always-on gate %s: clock %.3f ns, enable launched at %.3f ns on average" \
+        [$inst getName] $arrival [expr {$target + 1.0}]]
+      if {$arrival >= $target} {
+        break
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name always_on_delay -net_name always_on_delay_net
+      estimate_parasitics -placement
+    }
+  }
+}
+
 # early core_clk groups
 # Behind the root gate, the registers that no unit gate covers and the always-on group beside the
 # gate (the wake levels and their hold counters) arrive up to 2.6 ns before the gated bulk. In scan
@@ -466,11 +543,70 @@ proc early_groups {clock limit} {
   return $result
 }
 
+# With EARLY_HOIST set (release 2.0), each delay cell goes on the highest net of its branch below
+# which every register is early, so that one cell serves all leaf nets of a gated subtree. Release
+# 1.0 puts one on each leaf net, 179 in run r18, and a merger slot gate then had eight.
+set hoist [expr {[info exists ::env(EARLY_HOIST)] && $::env(EARLY_HOIST)}]
+
+# register clock pins below a net through buffers and delay cells, and whether nothing else is below
+proc subtree_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lassign [subtree_pins [[$inst findITerm X] getNet]] whole below
+      if {!$whole} {
+        return [list 0 {}]
+      }
+      lappend pins {*}$below
+    } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+    } else {
+      return [list 0 {}]
+    }
+  }
+  list 1 $pins
+}
+
+proc hoisted {net bound period} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [subtree_pins $parent] whole pins
+    if {!$whole || ![llength $pins] || [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin $period}]] >= $bound} {
+      break
+    }
+    set net $parent
+  }
+  return $net
+}
+
 for {set round 0} {$round < 8} {incr round} {
   set groups [early_groups core_clk 0.9]
   puts "early core_clk groups round $round: [expr {[llength $groups] / 2}] groups"
   if {![llength $groups]} {
     break
+  }
+  if {$hoist} {
+    set period [get_property [get_clocks core_clk] period]
+    set bound [expr {[mean_latency [all_registers -clock core_clk -clock_pins] $period] - 0.9}]
+    set tops [dict create]
+    foreach {net pins} $groups {
+      set top [hoisted [sta::sta_to_db_net $net] $bound $period]
+      dict set tops [$top getName] $top
+    }
+    set groups {}
+    dict for {name top} $tops {
+      set loads [lmap iterm [$top getITerms] {expr {[$iterm isInputSignal] ? [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}}]
+      lappend groups [get_nets -of_objects [lindex $loads 0]] $loads
+    }
+    puts "early core_clk groups round $round: [dict size $tops] branch nets"
   }
   foreach {net pins} $groups {
     set x 0.0

@@ -13,6 +13,9 @@ set corners [dict create \
   fast {fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 set transmit_ports {tx0_data[*] tx1_data[*] tx2_data[*] tx3_data[*]}
 
+# hold repaired to 50 ps beyond the uncertainty, or to the uncertainty alone in release 2.0
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+
 # Cell places and net connections before the edits, to find what the edits touched.
 proc record_design {} {
   set cells [dict create]
@@ -567,10 +570,10 @@ switch $step {
     set critical $build/setup_critical_nets.txt
     if {$step eq "scan"} {
       with_nets_kept $critical {
-        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+        repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2
       }
     } else {
-      repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+      repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2
     }
 
     # the buffers of both repairs, with their wires estimated, and hold again after their slews
@@ -578,10 +581,10 @@ switch $step {
     fix_slew
     if {$step eq "scan"} {
       with_nets_kept $critical {
-        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+        repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2
       }
     } else {
-      repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+      repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 2
     }
     estimate_wires
     if {$step eq "func"} {

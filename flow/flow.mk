@@ -17,7 +17,16 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN=$(FLOW_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) \
   SRAM_DIR=$(SRAM_DIR) RTL_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   ABC_PERIOD_PS=$(ABC_PERIOD_PS) ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_PF=$(ABC_LOAD_PF)
-FLOW_ENV = $(STAGE_ENV) FLOW_THREADS=$(FLOW_THREADS)
+# Options of release 2.0's layout, which release 1.0's stages never see. They enter the stamps of
+# the clock tree stage and every stage after it.
+FLOW_OPTIONS ?=
+FLOW_ENV = $(STAGE_ENV) $(FLOW_OPTIONS) FLOW_THREADS=$(FLOW_THREADS)
+
+# With HOLD_PLAN set, the link and SPI trees are delayed to the core tree's arrival and the chains
+# are stitched again once the trees exist, and timing repair starts from that database.
+HOLD_PLAN ?=
+REPAIR_INPUT := $(if $(HOLD_PLAN),4_1_chains.odb,4_1_tx.odb)
+ECO_CONFIG ?= signoff/urtite_anc.toml
 
 # run one tool with its log, and show the tail of the log when it fails; an ECO round passes its own folder
 define flow_run
@@ -39,7 +48,7 @@ define flow_stamp
 $(FLOW_BUILD)/stamps/$(1).sha: flow-force | $(3)
 	@mkdir -p $$(@D)
 	@sha256sum $(2) $(3) > $$@.new
-	@echo "$(STAGE_ENV)" | sha256sum >> $$@.new
+	@echo "$(STAGE_ENV)$(if $(4), $(4))" | sha256sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -56,17 +65,19 @@ $(eval $(call flow_stamp,scan,flow/stitch_scan.py flow/common.tcl,$(FLOW_BUILD)/
 $(eval $(call flow_stamp,repair,flow/repair.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_2_scan.odb))
 $(eval $(call flow_stamp,units,flow/report_units.py,$(FLOW_BUILD)/3_3_repair.odb))
 $(foreach mode,$(FLOW_MODES),$(eval $(call flow_stamp,timing_$(mode),flow/report_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb)))
-$(eval $(call flow_stamp,cts,flow/clock_tree.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb))
-$(eval $(call flow_stamp,tx,flow/transmit_branch.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_cts.odb))
-$(eval $(call flow_stamp,repair_func,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_tx.odb))
-$(eval $(call flow_stamp,repair_scan,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_2_func.odb))
-$(eval $(call flow_stamp,repair_bist,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_3_scan.odb))
-$(foreach mode,$(FLOW_MODES),$(foreach corner,slow typ fast,$(eval $(call flow_stamp,clocks_$(mode)_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_4_bist.odb))))
-$(foreach mode,$(FLOW_MODES),$(foreach corner,slow typ fast,$(eval $(call flow_stamp,clocks_final_$(mode)_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/final.odb))))
-$(eval $(call flow_stamp,grt,flow/global_route.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_4_bist.odb))
-$(eval $(call flow_stamp,route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/5_1_grt.odb))
-$(eval $(call flow_stamp,fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/5_2_route.odb))
-$(eval $(call flow_stamp,gds,flow/gds.py,$(FLOW_BUILD)/final.odb))
+$(eval $(call flow_stamp,cts,flow/clock_tree.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,tx,flow/transmit_branch.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_cts.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,balance,flow/balance_domains.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_tx.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,chains,flow/order_chains.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_1_balance.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,repair_func,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/$(REPAIR_INPUT),$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,repair_scan,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_2_func.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,repair_bist,flow/repair_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_3_scan.odb,$(FLOW_OPTIONS)))
+$(foreach mode,$(FLOW_MODES),$(foreach corner,slow typ fast,$(eval $(call flow_stamp,clocks_$(mode)_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_4_bist.odb,$(FLOW_OPTIONS)))))
+$(foreach mode,$(FLOW_MODES),$(foreach corner,slow typ fast,$(eval $(call flow_stamp,clocks_final_$(mode)_$(corner),flow/report_clocks.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/final.odb,$(FLOW_OPTIONS)))))
+$(eval $(call flow_stamp,grt,flow/global_route.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/4_4_bist.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,route,flow/detail_route.tcl flow/common.tcl,$(FLOW_BUILD)/5_1_grt.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,fill,flow/fill.tcl flow/common.tcl,$(FLOW_BUILD)/5_2_route.odb,$(FLOW_OPTIONS)))
+$(eval $(call flow_stamp,gds,flow/gds.py,$(FLOW_BUILD)/final.odb,$(FLOW_OPTIONS)))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha
 	$(call flow_run,1_synth,yosys -c flow/synth.tcl)
@@ -108,8 +119,14 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/stamps/cts.sha
 $(FLOW_BUILD)/4_1_tx.odb: $(FLOW_BUILD)/stamps/tx.sha
 	$(call flow_run,4_1_tx,$(OPENROAD) flow/transmit_branch.tcl)
 
+$(FLOW_BUILD)/4_1_balance.odb: $(FLOW_BUILD)/stamps/balance.sha
+	$(call flow_run,4_1_balance,$(OPENROAD) flow/balance_domains.tcl)
+
+$(FLOW_BUILD)/4_1_chains.odb: $(FLOW_BUILD)/stamps/chains.sha
+	$(call flow_run,4_1_chains,$(OPENROAD) flow/order_chains.tcl)
+
 $(FLOW_BUILD)/4_2_func.odb: $(FLOW_BUILD)/stamps/repair_func.sha
-	$(call flow_run,4_2_func,env MODE=func STAGE_IN=4_1_tx.odb STAGE_OUT=4_2_func.odb $(OPENROAD) flow/repair_timing.tcl)
+	$(call flow_run,4_2_func,env MODE=func STAGE_IN=$(REPAIR_INPUT) STAGE_OUT=4_2_func.odb $(OPENROAD) flow/repair_timing.tcl)
 
 $(FLOW_BUILD)/4_3_scan.odb: $(FLOW_BUILD)/stamps/repair_scan.sha
 	$(call flow_run,4_3_scan,env MODE=scan STAGE_IN=4_2_func.odb STAGE_OUT=4_3_scan.odb $(OPENROAD) flow/repair_timing.tcl)
@@ -148,19 +165,19 @@ eco_dir = $(FLOW_BUILD)/eco_$(1)
 eco_input = $(if $(filter 1,$(1)),5_3_fill.odb,eco_$(word $(1),0 1 2 3)/6_8_eco_fill.odb)
 
 define eco_stamps
-$(call flow_stamp,eco_$(1)/judge,signoff/urtite_anc.toml flow/eco_misses.py,$(FLOW_BUILD)/$(call eco_input,$(1)))
+$(call flow_stamp,eco_$(1)/judge,$(ECO_CONFIG) flow/eco_misses.py,$(FLOW_BUILD)/$(call eco_input,$(1)),$(FLOW_OPTIONS))
 endef
 
 eco_spefs = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(call eco_dir,$(1))/extract/parasitics/$(corner).spef)
 
 define eco_round_stamps
-$(call flow_stamp,eco_$(1)/clock,flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_BUILD)/$(call eco_input,$(1)) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/misses.txt)
-$(call flow_stamp,eco_$(1)/func,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_1_eco_clock.odb)
-$(call flow_stamp,eco_$(1)/scan,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_2_eco_func.odb)
-$(call flow_stamp,eco_$(1)/bist,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_3_eco_scan.odb)
-$(call flow_stamp,eco_$(1)/grt,flow/eco.tcl flow/common.tcl,$(call eco_dir,$(1))/6_4_eco_bist.odb)
-$(call flow_stamp,eco_$(1)/route,flow/detail_route.tcl flow/common.tcl,$(call eco_dir,$(1))/6_6_eco_grt.odb)
-$(call flow_stamp,eco_$(1)/fill,flow/fill.tcl flow/common.tcl,$(call eco_dir,$(1))/6_7_eco_route.odb)
+$(call flow_stamp,eco_$(1)/clock,flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_BUILD)/$(call eco_input,$(1)) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/misses.txt,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/func,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_1_eco_clock.odb,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/scan,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_2_eco_func.odb,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/bist,flow/eco.tcl flow/common.tcl $(FLOW_SDC) $(call eco_spefs,$(1)),$(call eco_dir,$(1))/6_3_eco_scan.odb,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/grt,flow/eco.tcl flow/common.tcl,$(call eco_dir,$(1))/6_4_eco_bist.odb,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/route,flow/detail_route.tcl flow/common.tcl,$(call eco_dir,$(1))/6_6_eco_grt.odb,$(FLOW_OPTIONS))
+$(call flow_stamp,eco_$(1)/fill,flow/fill.tcl flow/common.tcl,$(call eco_dir,$(1))/6_7_eco_route.odb,$(FLOW_OPTIONS))
 endef
 
 $(foreach round,$(ECO_JUDGED),$(eval $(call eco_stamps,$(round))))
@@ -172,7 +189,7 @@ define eco_judge
 $(call eco_dir,$(1))/misses.txt: $(FLOW_BUILD)/stamps/eco_$(1)/judge.sha
 	@mkdir -p $$(@D)/logs
 	sed -e 's|^synth = .*|synth = "$(FLOW_BUILD)/synth.v"|' -e 's|^odb = .*|odb = "$(FLOW_BUILD)/$(call eco_input,$(1))"|' \
-	  -e 's|^gds = .*|gds = "$(FLOW_BUILD)/final.gds"|' signoff/urtite_anc.toml > $$(@D)/extract.toml
+	  -e 's|^gds = .*|gds = "$(FLOW_BUILD)/final.gds"|' $(ECO_CONFIG) > $$(@D)/extract.toml
 	@echo "flow: 6_0_judge of $(call eco_input,$(1)) in $$(@D)"
 	@start=$$$$(date +%s); \
 	signoff run $$(@D)/extract.toml --only parasitics,slack,electrical,clocks --out $$(@D)/extract > $$(@D)/logs/6_0_judge.log 2>&1; \
@@ -180,6 +197,7 @@ $(call eco_dir,$(1))/misses.txt: $(FLOW_BUILD)/stamps/eco_$(1)/judge.sha
 	echo "flow: 6_0_judge took $$$$(( $$$$(date +%s) - start )) s, sign-off exit $$$$status"; \
 	if [ $$$$status -gt 1 ]; then tail -n 40 $$(@D)/logs/6_0_judge.log; exit 1; fi
 	python3 -B flow/eco_misses.py $$(@D)/extract/report.json > $$@.new
+	$(if $(ECO_SETUP_MARGIN),python3 -B flow/eco_margin.py $$(@D)/extract/report.json $(ECO_SETUP_MARGIN) > $$(@D)/margin.txt)
 	@mv $$@.new $$@
 endef
 
@@ -217,6 +235,10 @@ $(foreach round,$(ECO_REPAIRED),$(eval $(call eco_round,$(round))))
 # The filled database is made first, so that a parallel make never builds it twice. The first
 # database without misses becomes final.odb. The stage fails after ECO_ROUNDS rounds, or as soon as
 # a round leaves as many misses as it found.
+# With ECO_SETUP_MARGIN set (release 2.0), one more round is spent on a setup margin under it once
+# the misses are gone, and the filled database without misses that has the largest worst setup
+# slack becomes final.odb, as for release 1.1's change. final.extract then names the judge's folder.
+ifeq ($(ECO_SETUP_MARGIN),)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	@case "$(ECO_ROUNDS)" in 0|1|2|3) ;; *) echo "eco: ECO_ROUNDS is $(ECO_ROUNDS), rules exist for 0 to 3"; exit 1;; esac
 	@found=""; \
@@ -245,6 +267,50 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	  found=$$misses; \
 	  $(MAKE) --no-print-directory $(FLOW_BUILD)/eco_$$round/6_8_eco_fill.odb || exit 1; \
 	done
+
+else
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
+	@case "$(ECO_ROUNDS)" in 0|1|2|3) ;; *) echo "eco: ECO_ROUNDS is $(ECO_ROUNDS), rules exist for 0 to 3"; exit 1;; esac
+	@found=""; margin_round=0; best=""; best_slack=""; best_round=""; \
+	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
+	  $(MAKE) --no-print-directory $(FLOW_BUILD)/eco_$$round/misses.txt || exit 1; \
+	  misses=$$(awk '$$1 == "misses" { print $$2 }' $(FLOW_BUILD)/eco_$$round/misses.txt); \
+	  short=$$(awk '$$1 == "short" && NF == 2 { print $$2 }' $(FLOW_BUILD)/eco_$$round/margin.txt); \
+	  slack=$$(awk '$$1 == "setup_slack_ns" { print $$2 }' $(FLOW_BUILD)/eco_$$round/margin.txt); \
+	  case "$$misses$$short" in ''|*[!0-9]*) echo "eco: no count of misses or margin in $(FLOW_BUILD)/eco_$$round"; exit 1;; esac; \
+	  python3 -c "float('$$slack')" || { echo "eco: no setup slack in $(FLOW_BUILD)/eco_$$round/margin.txt"; exit 1; }; \
+	  input=$$([ $$round = 1 ] && echo 5_3_fill || echo eco_$$(( round - 1 ))/6_8_eco_fill); \
+	  echo "eco: $$input has $$misses misses, $$short setup items under $(ECO_SETUP_MARGIN) ns, worst setup slack $$slack ns"; \
+	  if [ $$misses = 0 ] && { [ -z "$$best" ] || python3 -c "import sys; sys.exit(not $$slack > $$best_slack)"; }; then \
+	    best=$$input; best_slack=$$slack; best_round=$$round; \
+	  fi; \
+	  if [ $$misses = 0 ] && { [ $$short = 0 ] || [ $$margin_round = 1 ] || [ $$round -gt $(ECO_ROUNDS) ]; }; then \
+	    for kind in odb def v; do \
+	      cmp -s $(FLOW_BUILD)/$$best.$$kind $(FLOW_BUILD)/final.$$kind || cp $(FLOW_BUILD)/$$best.$$kind $(FLOW_BUILD)/final.$$kind || exit 1; \
+	    done; \
+	    echo "$(FLOW_BUILD)/eco_$$best_round/extract" > $(FLOW_BUILD)/final.extract; \
+	    echo "eco: final.odb is $$best, worst setup slack $$best_slack ns"; \
+	    exit 0; \
+	  fi; \
+	  if [ $$misses = 0 ]; then \
+	    margin_round=1; \
+	    echo "eco: a round for the setup margin"; \
+	  else \
+	    grep "^fail" $(FLOW_BUILD)/eco_$$round/misses.txt; \
+	    if [ -n "$$found" ] && [ $$misses -ge $$found ]; then \
+	      echo "eco: round $$(( round - 1 )) left $$misses misses of $$found, so another round will not converge"; \
+	      rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v; exit 1; \
+	    fi; \
+	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	      echo "eco: $$misses misses left after $(ECO_ROUNDS) rounds"; \
+	      rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v; exit 1; \
+	    fi; \
+	    found=$$misses; \
+	  fi; \
+	  $(MAKE) --no-print-directory $(FLOW_BUILD)/eco_$$round/6_8_eco_fill.odb || exit 1; \
+	done
+
+endif
 
 # layout with cells, SRAMs, pads, seal ring and fill
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha

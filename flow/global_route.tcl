@@ -68,7 +68,8 @@ set_false_path -to [get_ports {tx*_data* tx_clk}]
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

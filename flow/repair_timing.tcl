@@ -32,7 +32,16 @@ if {$mode eq "func"} {
 } else {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 10 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
+# Release 1.0 repairs hold to 80 ps beyond the constraints' 50 ps uncertainty, and release 2.0 to
+# the uncertainty alone.
+# A pass can stop short (RSZ-0066) on a chain input whose pad path must cover the whole link tree
+# at the slow corner, so release 2.0 repeats the pass while it still finds misses, up to HOLD_PASSES.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.08}]
+set hold_passes [expr {[info exists ::env(HOLD_PASSES)] ? $::env(HOLD_PASSES) : 1}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+for {set pass 1} {$pass < $hold_passes && [sta::worst_slack_cmd min] < 0.0} {incr pass} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
 
 # Slew, capacitance and fanout after the tree and the hold buffers, which drove long SRAM input
 # nets with slews of 2 ns at the slow corner against the SRAM's 0.6 ns limit.

@@ -193,3 +193,15 @@ $(R11)/final.png: $(R11)/final.odb flow/unit_boxes.py flow/unit_image.py
 
 .PHONY: release11-image
 release11-image: $(R11)/final.png
+
+# delay and hold cells of release 1.1's final chip by stage, mode and clock branches, at the fast
+# corner of the sign-off extraction that passed it (runs/r21_hold_census.txt)
+R11_CENSUS_STAGES = 3_3_repair 4_1_cts 4_1_tx 4_2_func 4_3_scan 4_4_bist 5_1_grt \
+  $(foreach round,1 2 3,$(foreach stage,6_1_eco_clock 6_2_eco_func 6_3_eco_scan 6_4_eco_bist 6_8_eco_fill,eco_$(round)/$(stage))) \
+  release11/7_1_change $(foreach round,1 2 3,$(foreach stage,6_1_eco_clock 6_2_eco_func 6_3_eco_scan 6_4_eco_bist 6_8_eco_fill,release11/eco_$(round)/$(stage)))
+
+.PHONY: hold-census-1.1
+hold-census-1.1: $(R11)/final.odb
+	$(call flow_run,8_hold_census,openroad -python -exit flow/hold_census.py $(R11)/reports/hold_census.txt $(R11)/final.odb \
+	  $$(for stage in $(R11_CENSUS_STAGES); do [ -f $(FLOW_BUILD)/$$stage.odb ] && echo $$stage=$(FLOW_BUILD)/$$stage.odb; done) \
+	  --spef-dir $$(cat $(R11)/final.extract)/parasitics,$(R11))
