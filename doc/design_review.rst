@@ -13,7 +13,9 @@ T2 come from a review of the transmit pin timing after run r12, and rows P1
 to P6 from a review of the idle-power change (core root gate, wake channels
 and gated synchronizers) before its RTL was written. Rows V1 to V7 come from
 a review of the release 1.1 change (the merger's sleep during the skew wait),
-given only the requirements and the changed specification. Runs named
+given only the requirements and the changed specification. Rows H1 to H9 come
+from a review of the hold plan of release 2.0, given only the requirements and
+the changed specification, before the plan's flow was run in full. Runs named
 ``test=`` are runs of the top-level testbench, and ``merger_sleep_tb`` is the
 unit bench of release 1.1 that runs the merger of release 1.0 beside the new
 one, feeds both the same inputs, models the root gate for the new one and
@@ -428,6 +430,91 @@ compares every output in every cycle.
      - The settle count is defined, scan entry resets nothing, and the tie is
        tested where the head record can be driven.
      - ``merger_sleep_tb``, latest line end in the cycle of the timeout
+
+   * - H1
+     - A delay at the root of the link tree lies on the path that the transmit
+       launch registers (falling edge) share with the ``tx_clk`` select (rising
+       edge), where the common path earns no pessimism credit because the clock
+       is the data, so 5% on each side and the cells' rise and fall difference
+       come out of the transmit pins' setup.
+     - high
+     - The link tree is left undelayed, and its scan crossings keep their hold
+       cells. A transmit pin at -0.54 ns in development run r22 was first put
+       down to the delay, but run r23 showed the same miss without it, caused
+       by the new chain order (row H7), so the delay's own cost was not
+       measured.
+     - transmit pins of the closing run r24
+   * - H2
+     - Crossings between clocks from different pads get no pessimism removal,
+       and a tree delay moves the paths out of the core the other way, so the
+       cost of the reverse direction belongs in the plan.
+     - medium
+     - The census counts both directions of every crossing: with the SPI tree
+       delayed, 62 cells went to paths from the core into the SPI registers
+       against 262 removed the other way.
+     - hold census of development run r22 and of run r24
+   * - H3
+     - Delaying the skew timer's gate to within 1 ns of the control registers
+       takes about 1 ns from the timer's paths into the merger's unit and
+       control gates, which release 1.1 budgeted on an early launch.
+     - medium
+     - The paths are timed in every repair and judged by sign-off at slow.
+       On placement parasitics the worst func setup after repair is +0.08 ns.
+     - sign-off setup of run r24
+   * - H4
+     - The rule for always-on gates must leave the root gate out, whose
+       enable comes from registers behind it, and it would also delay the
+       four ``core_wake`` gates, whose delay cells run in idle.
+     - medium
+     - The root gate is left out by name. The ``core_wake`` gates do miss setup
+       without a delay (0.3 to 0.9 ns on placement estimates), but the rule put
+       16 to 19 cells on them in runs r22 and r23, so it now stops at 0.3 ns of
+       setup slack, which leaves two or three cells on each.
+     - clock tree log and idle power of the closing run r24
+   * - H5
+     - Without a lockup latch a shift hop whose capture is later than its
+       launch by more than the clock-to-output time, with the derates on about
+       1 ns of unshared clock each side, loses a bit unless hold repair mends
+       it, and a 0.7 ns rise needs three or four delay cells.
+     - medium
+     - The order leaves 83 to 91 rising hops, and hold repair mends them with
+       82 delay cells on placement parasitics. A latch on hops above 0.3 ns is
+       left for a later release and listed as a limitation.
+     - hold census and scan shift simulation of the final netlist of run r24
+   * - H6
+     - With no margin beyond the 50 ps uncertainty, paths that placement
+       estimates leave a few ps above zero can fail once routed and extracted.
+     - medium
+     - The ECO rounds judge every round with the sign-off command's own
+       extraction and repair what it shows, so the final chip is held to that
+       extraction, not to the estimate.
+     - ECO judges of run r24
+   * - H7
+     - Taking a register's new shift path from its Q net loads a transmit
+       launch register, whose shift load sat behind a buffer and whose pin
+       path is outside timing repair.
+     - medium
+     - Confirmed by run r23: the new order joined a shift input to
+       ``launch_low[0]``'s Q net (0.16 pF) and left tx0_data[0] 0.52 ns short of
+       setup at placement. Each register now keeps the net that fed its old
+       successor as its scan output, and r23 was stopped and run again as r24.
+     - transmit pins of the closing run r24
+   * - H8
+     - A walk that only takes leaf nets no later than the last cannot reach
+       later ones, and the rule did not say what happens when none is left.
+     - low
+     - The rule takes the nearest later leaf net when no earlier one is left,
+       and the specification now says so.
+     - chain order report of run r24
+   * - H9
+     - In test mode every reset comes from ``rst_n`` under an 8 ns bound with no
+       recovery check, so a first shift edge soon after the release can find
+       a register still in reset.
+     - low
+     - The tester holds ``rst_n`` high for one scan period before ``scan_en``
+       rises. The scan shift simulation starts out of reset and does not
+       exercise the release.
+     - none yet (open)
 
 One proposal was not taken. Reading the queues earliest link first would
 raise the deskew headroom, but it would make the output packet order depend

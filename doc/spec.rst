@@ -1655,10 +1655,12 @@ The link tree would need the same treatment, and four delay cells at its root
 (1.16 ns at the fast corner) cut the scan crossings from 1,896 hold cells to
 715 on placement parasitics (development run r22). Its root also feeds the
 transmit branch, whose launch registers use the falling edge and whose
-``tx_clk`` select uses the rising one, and the four cells (3.1 ns at the slow
-corner) took the worst transmit pin from +0.22 ns to -0.54 ns of setup. The
-link tree therefore stays undelayed until the transmit branch is taken off
-ahead of such a delay and the receive capture registers' window is planned
+``tx_clk`` select uses the rising one. Where the clock is the data at the
+``tx_clk`` mux the sign-off command gives shared buffers no pessimism credit,
+so the four cells (3.1 ns at the slow corner) would cost the transmit pins
+about 0.3 ns of setup, which is their whole margin in run r20. The link tree
+therefore stays undelayed until the transmit branch is taken off ahead of
+such a delay and its launch paths and the receive capture window are planned
 with it, and its crossings keep their hold cells.
 
 Chain order
@@ -1666,21 +1668,39 @@ Chain order
 
 Each chain keeps its registers, its head and its tail, which were chosen
 after placement for the port windows. Its middle is ordered again once the
-tree exists: the registers of one leaf net follow each other, and the next
-leaf net is the nearest one whose registers arrive no later than the last
-register by more than 50 ps. A later leaf net is taken only when it is nearer
-by more than 150 um, the wire that one hold cell is worth. The shift path of
-each register is then taken from the Q net of the register before it, and
-buffers that served only the old shift paths are removed.
+tree exists, on arrivals at the fast corner: the registers of one leaf net
+follow each other, and the next leaf net is the nearest one whose registers
+arrive no later than the last register by more than 50 ps. A later leaf net
+is taken only when it is nearer by more than 150 um, the wire that one hold
+cell is worth, or when no earlier one is left. The walk therefore runs
+downhill in arrival through each region and climbs only where it must. Each
+register keeps the net that fed its old successor's shift input as its scan
+output, and its new successor's shift input joins that net. A register whose
+shift load sat behind a buffer, such as a transmit launch register on its
+pin's mux, so gets no new load on its own output net. Taking the Q net
+instead loaded ``launch_low[0]`` of transmit port 0 with 0.16 pF and left its
+pin 0.52 ns short of setup at slow on placement parasitics (run r23). The
+ordering uses nominal arrivals, and hold repair, which times with the
+derates, mends the hops that still rise.
+
+In test mode every reset comes from ``rst_n``, whose path is bounded at 8 ns
+without a recovery or removal check, so the tester holds ``rst_n`` high for
+at least one scan period (40 ns) before ``scan_en`` rises and the first shift
+edge arrives.
 
 A lockup latch is the usual remedy where a chain crosses from an early branch
-to a late one, because the latch passes the launch register's state only on
-the following clock phase and so gives the shift path half a period of hold.
-After the new order, 83 of about 9,400 shift hops rise by more than 50 ps at
-the fast corner, 0.7 ns at most (development run r22), and each of them costs
-one or two delay cells, so a latch would save little and add a sequential
-cell and a clock pin to each hop. Release 2.0 therefore has no lockup latch,
-and the few rising hops are left to hold repair.
+to a late one. A latch that is transparent while its clock is low, clocked
+from the launch register's leaf, passes the launch register's new state only
+after the falling edge, so the shift path gets half a scan period (20 ns) of
+hold less the rise. The falling-edge chain needs a latch that is transparent
+while its clock is high. After the new order, 83 to 91 of the 9,371 shift
+hops rise by more than 50 ps at the fast corner, 0.74 ns at most
+(development run r22), and with the hops that rise by less but still need
+repair under the derates they took 82 delay cells on placement parasitics.
+The chain inputs from the receive pads took another 48. Release 2.0 therefore has no lockup
+latch and leaves these hops to hold repair. A latch on each hop that rises by
+more than 0.3 ns would save most of those cells, at one latch and one clock
+pin each.
 
 Always-on gates
 ~~~~~~~~~~~~~~~
@@ -1693,7 +1713,13 @@ the gate to a net 3.7 ns from the pad. Release 2.0 puts delay cells ahead of
 the gate's clock pin until it arrives within 1 ns of the mean of the
 registers that launch its enable, and its registers follow. The timer's
 compare into the root gate's enable then starts later but keeps most of the
-period.
+period. The rule looks at every gate on the always-on part of ``core_clk``
+but the root gate, and stops adding cells to a gate once its enable has
+0.3 ns of setup slack, because the cells run on the always-on clock in idle.
+The four ``core_wake`` gates, whose enables come from the queues' FIFO events,
+miss setup by 0.3 to 0.9 ns without a delay and take two or three cells each,
+against four or five when the rule went to within 1 ns of the launch mean
+(development runs r22 and r23). The timer's gate takes six.
 
 Lockstep model
 ==============

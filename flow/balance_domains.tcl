@@ -41,9 +41,9 @@ proc mean_arrival {clock} {
 #   link_clk 4 cells (1.16 ns at fast): 715 in scan, mostly out of the core, and 212 on the pads
 #   link_clk 7 cells (1.86 ns at fast): 916 in scan, and chain inputs that a pass could not mend
 #   spi_sclk 7 cells (1.65 ns at fast): 62 left on the paths out of the core
-# The link tree stays undelayed. Its root also feeds the transmit branch, whose launch registers
-# use the falling edge and whose tx_clk select uses the rising one, and four delay cells there
-# (3.1 ns at slow) took the worst transmit pin from +0.22 to -0.54 ns of setup at placement.
+# The link tree stays undelayed. Its root also feeds the transmit branch, and where the clock is
+# the data at the tx_clk mux the sign-off command gives shared buffers no pessimism credit, so 3.1 ns
+# of shared delay at slow would cost the transmit pins about 0.3 ns of their 0.30 ns setup margin.
 set root_cells [dict create link_clk 0 spi_sclk 7]
 foreach {clock pad} {link_clk link_clk spi_sclk spi_sclk} {
   set into [hold_slacks [get_clocks $clock] [get_clocks core_clk]]

@@ -445,9 +445,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # always-on gates behind a delay
 # With AO_GATE_DELAY set (release 2.0), each clock gate on the always-on part of the core_clk tree
-# whose enable is launched from registers below the root gate gets delay cells ahead of its clock
-# pin until it arrives no more than 1 ns before the mean of those launch registers. The skew timer's
-# gate otherwise sits beside the root gate about 4.5 ns before the merger's control registers that
+# whose enable is launched from registers below the root gate and has under 0.3 ns of setup slack
+# gets delay cells ahead of its clock pin, one at a time, until it has 0.3 ns or arrives no more
+# than 1 ns before the mean of those launch registers. The cells run in idle, so a gate that meets
+# setup gets none. The skew timer's gate otherwise sits beside the root gate about 4.5 ns before the merger's control registers that
 # drive its enable at the slow corner, and its setup missed by 0.86 ns behind 20 repair buffers.
 proc always_on {pin} {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -507,9 +508,10 @@ if {[info exists ::env(AO_GATE_DELAY)] && $::env(AO_GATE_DELAY)} {
       }
       set target [expr {[tcl::mathop::+ {*}$launches] / [llength $launches] - 1.0}]
       set arrival [get_property $clock_pin arrival_max_rise]
-      puts [format "always-on gate %s: clock %.3f ns, enable launched at %.3f ns on average" \
-        [$inst getName] $arrival [expr {$target + 1.0}]]
-      if {$arrival >= $target} {
+      set slack [get_property [lindex [find_timing_paths -to [sta::find_pin "[$inst getName]/GATE"] -path_delay max] 0] slack]
+      puts [format "always-on gate %s: clock %.3f ns, enable launched at %.3f ns on average, setup slack %.3f ns" \
+        [$inst getName] $arrival [expr {$target + 1.0}] $slack]
+      if {$arrival >= $target || $slack >= 0.3} {
         break
       }
       lassign [$inst getLocation] x y

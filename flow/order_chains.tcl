@@ -40,7 +40,7 @@ proc arrival {inst} {
   return $rise
 }
 
-# the scan register whose SCD the net reaches, through buffers
+# the scan register whose SCD the net reaches through buffers, and the net that reaches it
 proc next_register {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -50,14 +50,14 @@ proc next_register {net} {
       }
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        return $inst
+        return [list $inst [lindex $nets $index]]
       }
       if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
   }
-  return NULL
+  return [list NULL NULL]
 }
 
 # shift hops whose capture arrives later than the launch by more than the allowance, the latest
@@ -87,14 +87,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # the chain as stitched
+  # Each register keeps the net that fed its successor's shift input as its scan output, so that a
+  # register whose shift load sat behind a buffer, such as a transmit launch register on its
+  # pin's mux, gets no new load on its own output net.
   set members {}
-  set inst [next_register [[$gate findITerm X] getNet]]
+  set scan_output [dict create]
+  lassign [next_register [[$gate findITerm X] getNet]] inst net
   while {$inst ne "NULL"} {
     lappend members $inst
     if {[llength $members] > 20000} {
       error "chain $chain does not end"
     }
-    set inst [next_register [[$inst findITerm Q] getNet]]
+    lassign [next_register [[$inst findITerm Q] getNet]] next net
+    if {$next ne "NULL"} {
+      dict set scan_output $inst $net
+    }
+    set inst $next
   }
   if {[llength $members] < 3} {
     error "chain $chain has [llength $members] registers"
@@ -155,13 +163,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lassign [hop_stats $order $when $allowance] late_after length_after worst_after
 
-  # shift path, stitched again from each register's own Q net
+  # shift path, stitched again from each register's scan output, or its Q net for the tail
   foreach inst [lrange $order 1 end] {
     [$inst findITerm SCD] disconnect
   }
   for {set index 1} {$index < [llength $order]} {incr index} {
     set from [lindex $order [expr {$index - 1}]]
-    [[lindex $order $index] findITerm SCD] connect [[$from findITerm Q] getNet]
+    set net [expr {[dict exists $scan_output $from] ? [dict get $scan_output $from] : [[$from findITerm Q] getNet]}]
+    [[lindex $order $index] findITerm SCD] connect $net
   }
 
   set line [format "chain %d: %d registers, shift hops later than %.2f ns %d before and %d after, latest %.3f and %.3f ns, wire %.0f and %.0f um" \

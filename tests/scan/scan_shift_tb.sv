@@ -129,8 +129,13 @@ module scan_shift_tb;
       end
     end
 
-    failed = 0;
+    // reset in test mode, released one scan period before the first shift edge
+    rst_n = 1'b0;
     #(4 * HALF_NS);
+    rst_n = 1'b1;
+    #(2 * HALF_NS);
+
+    failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       shift_chain(chain, passed);
       if (!passed)
