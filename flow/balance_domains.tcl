@@ -43,8 +43,10 @@ proc mean_arrival {clock} {
 #   spi_sclk 7 cells (1.65 ns at fast): 62 left on the paths out of the core
 # The link tree stays undelayed. Its root also feeds the transmit branch, and where the clock is
 # the data at the tx_clk mux the sign-off command gives shared buffers no pessimism credit, so 3.1 ns
-# of shared delay at slow would cost the transmit pins about 0.3 ns of their 0.30 ns setup margin.
-set root_cells [dict create link_clk 0 spi_sclk 7]
+# of shared delay at slow could cost the transmit pins about 0.3 ns of their 0.30 ns setup margin.
+# LINK_ROOT_CELLS gives the link tree a delay for trials on the routed chip.
+set link_cells [expr {[info exists ::env(LINK_ROOT_CELLS)] ? $::env(LINK_ROOT_CELLS) : 0}]
+set root_cells [dict create link_clk $link_cells spi_sclk 7]
 foreach {clock pad} {link_clk link_clk spi_sclk spi_sclk} {
   set into [hold_slacks [get_clocks $clock] [get_clocks core_clk]]
   set out_of [hold_slacks [get_clocks core_clk] [get_clocks $clock]]

@@ -2,9 +2,11 @@ r22: release 2.0's hold plan judged at the clock tree and hold repair
 =====================================================================
 
 Release 1.1's patched RTL went through the flow of release 2.0 to the end of timing repair after
-the clock trees (``make release2-cts``, 4 threads), five times, each time with one more part of the
-hold plan. Each database was counted by ``flow/hold_census.py`` on placement parasitics at the fast
-corner, beside run r21's count of release 1.0's flow at the same stage. No attempt was routed.
+the clock trees (``make release2-cts``, 4 threads), five times (a0 to a4), each time with one more
+part of the hold plan. A sixth attempt (a5) ran the balance, chain and repair stages by hand at 2
+threads on the database of run r24 after its transmit branch. Each database was counted by
+``flow/hold_census.py`` on placement parasitics at the fast corner, or from the repair logs for a5,
+beside run r21's count of release 1.0's flow at the same stage. No attempt was routed.
 
 Attempts
 --------
@@ -18,6 +20,8 @@ a1: SPI tree 7 cells, link tree 4, chains ordered     218    520    711   1,452 
 a2: early leaf delays on the highest all-early net     95    573    713   1,387   scan hold -2.96 ns
 a3: skew timer's gate delayed                          96    575    715   1,392   transmit pin -0.54 ns
 a4: link tree 7 cells                                 100    532    916   1,634   hold -7.92 ns left
+r24: link tree undelayed, scan outputs kept            91    465  1,705   2,262   bist setup -0.07 ns
+a5: r24 with the link tree's 4 cells                   95    574    748   1,422   transmit pin +0.19 ns
 ==================================================  =====  =====  =====  ======  =====================
 
 The tree column counts the delay cells of the clock tree stage, the transmit branch and the root
@@ -62,6 +66,14 @@ transmit pins was not measured here.
 
 a4. Counting short endpoints instead chose 1.95 ns for the link tree (7 cells). Scan rose to 916
 cells, and repair left -7.92 ns in func and -6.93 ns in scan on the receive pads and chain inputs.
+
+a5. After r23, the link tree's four cells were tried again on r24's database after the transmit
+branch, with each register keeping its scan output net and with up to three hold passes. Func took
+574 cells, scan 748 (715 in the first pass, which stopped with RSZ-0066, and 33 in the second, which
+mended the chain inputs), bist 5. The transmit pins came to +0.192 ns of setup at slow, against
++0.207 ns in r24 without the delay. OpenSTA credits the shared part of the clock paths here, and
+the sign-off command does not where the clock is the data, so this figure does not settle the
+delay's cost at sign-off.
 
 Outcome
 -------
