@@ -1589,27 +1589,34 @@ branch                  registers
 
 A path that ends on a scan input (``SCD``) is a shift path, and any other
 path into a register is a capture path. The census of release 1.1's final
-chip is in ``runs/r21_hold_census.txt``. Its placement-stage counts (run
-r21, the clock tree and repair stages of release 1.0's flow) were:
+chip, as run r21 rebuilt it bit for bit from the closing run r20, is in
+``runs/r21_hold_census.txt``, with the paths timed at the fast corner on the
+sign-off extraction of that database:
 
-==========================================  ======  =====================
-class                                        cells   capture later than
-                                                     launch, fast corner
-==========================================  ======  =====================
-scan capture, ``link_gated`` to core         1,541   0.51 to 1.03 ns
-scan capture, ``spi`` to core                  262   about 1.55 ns
-func shift paths, all branches                 621   up to 0.79 ns
-func SRAM inputs                               425   (SRAM hold 0.34 ns)
-func capture inside a domain                   322   up to 0.63 ns
-func receive pads to capture registers         109   whole link tree
-early leaf nets of the core tree               179   (tree cells)
-other                                          109
-==========================================  ======  =====================
+==========================================  ======  ============================
+class                                        cells   capture later than launch,
+                                                     fast corner
+==========================================  ======  ============================
+scan capture, ``link_gated`` into the core   1,517   0.28 to 1.04 ns
+scan capture, ``spi`` into the core            262   about 1.2 ns
+shift paths, all branches, mostly func         705   up to 0.75 ns
+SRAM inputs, func                              567   within 0.35 ns (SRAM hold
+                                                     0.34 ns and more)
+capture inside a domain                        440   up to 0.52 ns
+receive pads, capture and chain inputs         184   the whole link tree
+delay cells of the clock tree stages           189   (tree cells)
+bist                                             2
+total                                        3,866
+==========================================  ======  ============================
+
+By stage, placement repair after the tree inserted 1,482 cells in func,
+1,895 in scan and 2 in bist, global routing 180 and the ECO rounds of both
+releases 118.
 
 Three causes stand out. In scan mode the tester clocks all three domains from
 one timing set, so every crossing is timed for hold, and the core tree, which
-passes the root gate and two levels of unit gates, arrives 0.5 to 1.0 ns after
-the link tree and 1.5 ns after the SPI tree at the fast corner. The chains were
+passes the root gate and two levels of unit gates, arrives 0.3 to 1.0 ns after
+the link tree and 1.2 to 1.5 ns after the SPI tree at the fast corner. The chains were
 ordered by distance before the tree existed, so neighbours in a chain sat on
 branches up to 0.8 ns apart. And every hold repair asked for 80 ps beyond the
 constraints' 50 ps uncertainty (50 ps after global routing and in the ECO

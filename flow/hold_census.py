@@ -119,7 +119,14 @@ def pair_of(name):
     if fields is None:
         return None
     _, _, _, _, end_pin, launch, capture, launch_arrival, capture_arrival, slack = fields
-    kind = "shift" if end_pin == "SCD" else ("capture" if end_pin in ("D", "SCE") else end_pin)
+    if capture == "sram":
+        kind = "sram input"
+    elif end_pin == "SCD":
+        kind = "shift"
+    elif end_pin in ("D", "SCE"):
+        kind = "capture"
+    else:
+        kind = end_pin
     skew = None
     if launch_arrival and capture_arrival:
         skew = float(capture_arrival) - float(launch_arrival)
@@ -127,6 +134,7 @@ def pair_of(name):
 
 
 out = open(out_path, "w")
+out.write("written by flow/hold_census.py\n")
 out.write(f"delay and hold cells of {final_path}: {len(cells)}\n")
 masters = Counter(cells.values())
 out.write("masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())) + "\n\n")
