@@ -424,3 +424,31 @@ Release 1.1 change
   after a phase whose outputs differ the next phase can report a leftover
   difference. Only the first difference of a failing run points at the
   fault.
+
+Release 2.0 layout
+==================
+
+* The scan crossings from the link tree into the core keep their hold cells,
+  about 1,500 on placement parasitics, because the link tree is not delayed.
+  Its root also feeds the transmit branch, where the sign-off command gives
+  shared buffers no pessimism credit, and a routed trial of four delay cells
+  there has not yet been judged by the sign-off command.
+* The chains have no lockup latch. The new order leaves 83 to 91 shift hops
+  whose capture arrives more than 50 ps after the launch at the fast corner,
+  up to 0.74 ns, and hold repair mends them and the smaller rises that the
+  derates expose with delay cells (82 on placement parasitics).
+* The new order makes the shift wire about 1.7 times as long (from about
+  200 mm to 320 mm over 9,371 hops), which adds about 3% to the global route's
+  wire length.
+* The always-on gates' delay cells run on the always-on clock in idle: six
+  ahead of the skew timer's gate and two or three ahead of each
+  ``core_wake`` gate.
+* The hold census charges each cell to the branch pair of the worst hold path
+  through it at the fast corner. A cell that serves paths between several
+  pairs counts for one pair only.
+* The chain order uses nominal arrivals at the fast corner from placement
+  parasitics, so a hop that the order takes as level can rise once routed and
+  derated, and hold repair or the ECO rounds then mend it.
+* The ECO rounds' relief of hold delay cells also takes the tree's
+  ``core_clk_early`` cells for hold cells (one was made faster in run r24),
+  as it took a balance cell in release 1.1.

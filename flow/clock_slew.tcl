@@ -71,6 +71,17 @@ proc repair_clock_slew {limit} {
           lappend far $pin
         }
       }
+      # With ECO_FAR_EACH set (release 2.0), each far pin gets a repeater of its own, also behind
+      # an ECO repeater. One repeater for all far pins of a net went to their centre, and where they
+      # lay on opposite sides it stood about 400 um from each and left 253 ps at one clock pin
+      # that no later round could mend (run r24).
+      if {[info exists ::env(ECO_FAR_EACH)] && $::env(ECO_FAR_EACH) && [llength $far]} {
+        foreach pin $far {
+          place_repeater $net $driver [list $pin] 0.8
+          incr far_buffered
+        }
+        continue
+      }
       if {[llength $far] && ![string match eco_clock_repeater_* [get_full_name $driver]]} {
         place_repeater $net $driver $far 0.8
         incr far_buffered

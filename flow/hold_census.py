@@ -31,7 +31,7 @@ os.makedirs(work, exist_ok=True)
 
 # the mode whose repair runs in a stage, by the end of the stage's name
 STAGE_MODES = [
-    (r"4_1_cts$", "tree"), (r"4_1_tx$", "tree"), (r"4_1_chains$", "chains"),
+    (r"4_1_cts$|4_1_tx$|4_1_balance$", "tree"), (r"4_1_chains$", "chains"),
     (r"4_2_func$|5_1_grt$|6_2_eco_func$", "func"), (r"4_3_scan$|6_3_eco_scan$", "scan"),
     (r"4_4_bist$|6_4_eco_bist$", "bist"), (r"6_1_eco_clock$", "clock"), (r"7_1_change$", "change"),
 ]

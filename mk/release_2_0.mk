@@ -3,7 +3,7 @@
 # the scan order and timing repair. Its stages run in a make of their own on its build folder.
 R2 := $(BUILD)/release2
 R2_CONFIG := signoff/urtite_anc_2_0.toml
-R2_OPTIONS := HOLD_MARGIN=0.0 HOLD_PASSES=3 EARLY_HOIST=1 AO_GATE_DELAY=1
+R2_OPTIONS := HOLD_MARGIN=0.0 HOLD_PASSES=3 EARLY_HOIST=1 AO_GATE_DELAY=1 ECO_FAR_EACH=1
 R2_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(R11)/design.json'))['files']))")
 R2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2) FLOW_RTL="$(R2_RTL)" FLOW_OPTIONS="$(R2_OPTIONS)" \
   HOLD_PLAN=1 ECO_CONFIG=$(R2_CONFIG) ECO_SETUP_MARGIN=0.05

@@ -19,11 +19,11 @@ misses, and the change's judges 25 and 0, as in r20::
 Census
 ------
 
-``flow/hold_census.py``, run with the stages and extraction that ``make hold-census-1.1`` gives it, then
-counted the cells on release 1.1's final
-database, by the first stage database that holds each one, and traced the hold path through each at
-the fast corner on the sign-off extraction that passed that database (``eco_2/extract`` of the
-change), in a session of its own for each mode. The table is ``runs/r21_hold_census.txt``:
+``flow/hold_census.py``, run with the stages and extraction that ``make hold-census-1.1`` gives
+it, then counted the cells on release 1.1's final database, by the first stage database that holds
+each one, and traced the hold path through each at the fast corner on the sign-off extraction that
+passed that database (``eco_2/extract`` of the change), in a session of its own for each mode.
+The table is ``runs/r21_hold_census.txt``:
 
    delay and hold cells of build/flow/release11/final.odb: 3866
    4_2_func     func  1482        4_3_scan     scan  1895        5_1_grt      func   180
