@@ -438,12 +438,11 @@ compares every output in every cycle.
        is the data, so 5% on each side and the cells' rise and fall difference
        come out of the transmit pins' setup.
      - high
-     - The link tree is left undelayed, and its scan crossings keep their hold
-       cells. A transmit pin at -0.54 ns in development run r22 was first put
-       down to the delay, but run r23 showed the same miss without it, caused
-       by the new chain order (row H7), so the delay's own cost was not
-       measured.
-     - transmit pins of the closing run r24
+     - Confirmed on the routed chip: four cells at the link root left the
+       transmit pins +0.008 ns of setup at slow (run r25) against +0.347 ns
+       without them (run r24). The link tree is left undelayed, and its scan
+       crossings keep their hold cells.
+     - first ECO judges of runs r24 and r25
    * - H2
      - Crossings between clocks from different pads get no pessimism removal,
        and a tree delay moves the paths out of the core the other way, so the
@@ -470,7 +469,8 @@ compares every output in every cycle.
        without a delay (0.3 to 0.9 ns on placement estimates), but the rule put
        16 to 19 cells on them in runs r22 and r23, so it now stops at 0.3 ns of
        setup slack, which leaves two or three cells on each.
-     - clock tree log and idle power of the closing run r24
+     - clock tree log of run r24 (two or three cells on each ``core_wake``
+       gate, six on the timer's) and its idle power, 12.1% of full load
    * - H5
      - Without a lockup latch a shift hop whose capture is later than its
        launch by more than the clock-to-output time, with the derates on about
@@ -498,7 +498,7 @@ compares every output in every cycle.
        ``launch_low[0]``'s Q net (0.16 pF) and left tx0_data[0] 0.52 ns short of
        setup at placement. Each register now keeps the net that fed its old
        successor as its scan output, and r23 was stopped and run again as r24.
-     - transmit pins of the closing run r24
+     - transmit pins of run r24 at placement (+0.207 ns) and at its ECO judges
    * - H8
      - A walk that only takes leaf nets no later than the last cannot reach
        later ones, and the rule did not say what happens when none is left.

@@ -75,6 +75,30 @@ limitations; the cause is read from the RTL).
 The sign-off command's own power check on the changed chip and the full-load run gives 88.11 mW in
 all, of which 66.70 mW in the pads and 1.26 mW in the SRAMs (release 1.0 in run r18: 88.36 mW).
 
+Release 2.0
+-----------
+
+Release 2.0 has no closing run yet. Run r24 stopped in its ECO on one clock pin, and its best
+database was given the own checks by hand with the extraction of its last judge. Its power, in mW,
+beside release 1.1's:
+
+==========  ==============  =============  =========  =====  ==============  =================
+workload    standard cells  clock network  registers  logic  cells of full    release 1.1
+            (r24)           (r24)          (r24)      (r24)  load (r24)       (r20)
+==========  ==============  =============  =========  =====  ==============  =================
+full load   20.000          6.574          8.164      5.262  100.0%          20.453
+idle        2.420           1.563          0.684      0.172  12.1%           2.411 (11.8%)
+one link    7.626           3.443          2.747      1.435  38.1%           7.829 (38.3%)
+BIST        10.176          6.185          3.277      0.714  50.9%           10.550 (51.6%)
+idle skew   2.509           1.587          0.746      0.175  12.5%           2.504 (12.2%)
+==========  ==============  =============  =========  =====  ==============  =================
+
+Full load fell by 0.453 mW, 0.411 mW of it in the clock network, where the tree stage now puts 91
+delay cells against 189 and the early leaf delays sit one to a subtree. One link fell by 0.203
+mW, so its share fell from 38.3% to 38.1%. Idle rose by 0.009 mW, the delay cells that now sit
+ahead of the four ``core_wake`` gates and the skew timer's gate on the always-on clock, and its
+share rose from 11.8% to 12.1% because full load fell. SRAM and pad power are unchanged.
+
 Static IR drop
 --------------
 

@@ -1664,13 +1664,13 @@ The link tree would need the same treatment, and four delay cells at its root
 transmit branch, whose launch registers use the falling edge and whose
 ``tx_clk`` select uses the rising one. Where the clock is the data at the
 ``tx_clk`` mux the sign-off command gives shared buffers no pessimism credit,
-so the four cells (3.1 ns at the slow corner) could cost the transmit pins
-about 0.3 ns of setup, which is their whole margin in run r20. On placement
-parasitics, where OpenSTA credits the shared part, the worst pin went from
-+0.207 to +0.192 ns and the scan crossings took 748 cells in place of 1,705
-(run r22, attempt a5). The link tree stays undelayed in release 2.0 until a
-routed trial has been judged by the sign-off command (``LINK_ROOT_CELLS``),
-and its crossings keep their hold cells.
+so the four cells (3.1 ns at the slow corner) cost the transmit pins 0.34 ns
+of setup at slow on the routed chip (run r25), leaving +0.008 ns where run r24
+has +0.347 ns, below the 50 ps setup margin, although OpenSTA, which credits
+the shared part, showed almost no loss on placement parasitics (run r22,
+attempt a5). The link tree therefore stays undelayed in release 2.0 until the
+transmit branch is taken off ahead of such a delay with its launch paths
+replanned, and its crossings keep their hold cells.
 
 Chain order
 ~~~~~~~~~~~

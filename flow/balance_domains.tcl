@@ -42,8 +42,8 @@ proc mean_arrival {clock} {
 #   link_clk 7 cells (1.86 ns at fast): 916 in scan, and chain inputs that a pass could not mend
 #   spi_sclk 7 cells (1.65 ns at fast): 62 left on the paths out of the core
 # The link tree stays undelayed. Its root also feeds the transmit branch, and where the clock is
-# the data at the tx_clk mux the sign-off command gives shared buffers no pessimism credit, so 3.1 ns
-# of shared delay at slow could cost the transmit pins about 0.3 ns of their 0.30 ns setup margin.
+# the data at the tx_clk mux the sign-off command gives shared buffers no pessimism credit: four
+# cells (3.1 ns at slow) left the transmit pins +0.008 ns of setup on the routed chip (run r25).
 # LINK_ROOT_CELLS gives the link tree a delay for trials on the routed chip.
 set link_cells [expr {[info exists ::env(LINK_ROOT_CELLS)] ? $::env(LINK_ROOT_CELLS) : 0}]
 set root_cells [dict create link_clk $link_cells spi_sclk 7]

@@ -20,11 +20,19 @@ take the unit of the nearest named cell that they drive, since flat synthesis na
 
 ## Status
 
-Neither release is **signed off**, because the sign-off command ends SIGNOFF OPEN on both. The one
-open item on each is the command's own count of bond-pad pins (a `tool:` row). Release 1.0 is the
-design of commit fa94c14, released at commit 14cb020. Release 1.1 adds to it one change, made on
-release 1.0's routed chip: the merger sleeps while it waits for the latest link, so idle holds its
-budget at any skew between the links.
+No release is **signed off**, because the sign-off command ends SIGNOFF OPEN on each. The one open
+item of releases 1.0 and 1.1 is the command's own count of bond-pad pins (a `tool:` row). Release
+1.0 is the design of commit fa94c14, released at commit 14cb020. Release 1.1 adds to it one change,
+made on release 1.0's routed chip: the merger sleeps while it waits for the latest link, so idle
+holds its budget at any skew between the links. Release 1.1, closed by run r20, is the released
+design.
+
+Release 2.0, release 1.1's logic laid out anew with hold met by the clock trees and the scan order
+instead of delay cells, is not closed. `make signoff` now builds it. Its first run from an empty
+build folder (run r24, commit 911887f) stopped in the ECO with one clock pin at 253 ps against the
+150 ps bar. The flow's fix for that pin is in the checkout but has not been run, and the release's
+closing run is open. The figures of release 2.0 below come from r24's best database, given the
+whole sign-off command and the own checks by hand (see Release 2.0).
 
 Release 1.1 was closed by run r20, one `make signoff SIGNOFF_FLAGS=--record` from an empty build
 folder on commit 00017a1, at 8 threads, in 2 h 54 min (`runs/r20_closing.rst`). It rebuilt release
@@ -40,9 +48,10 @@ changes only unit benches, in the checkout and in the patch, which neither the f
 command reads. Later commits change documents and run records.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
-66d3ba1 in 17 minutes 44 s, beside a sign-off run, on commit 809d3ab in 9 minutes 20 s, and on
-commit 556139b in 8 minutes 47 s, beside the hand-off of r20, with 19 unit runs of release 1.0 and
-21 of release 1.1 as expected.
+556139b in 8 minutes 47 s, with 19 unit runs of release 1.0 and 21 of release 1.1 as expected, and
+on commit 443735f in 11 minutes 2 s, where it first runs release 2.0's flow through global
+placement, `signoff run --early` on that database and the floorplan check (57 of 57).
+CI_FINAL_PLACEHOLDER
 
 Closed for release 1.1 (run r20 on commit 00017a1):
 - The specification of the change, a review of it given only the requirements and the changed
@@ -68,6 +77,9 @@ Closed for release 1.1 (run r20 on commit 00017a1):
 - `make handoff` on the changed chip: all 13 views with their manifest, and the pinout check.
 
 Open:
+- Release 2.0's closing run. Run r24 stopped in the ECO on one clock pin (253 ps against 150 ps), and
+  release 2.0 has 2,463 delay and hold cells against the aim of 1,200, most of them (1,522) on the
+  scan crossings from the link tree, which stays undelayed for now (`signoff/pending`).
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row in `signoff/pending`, tried again in r20 with the same 54 pins). The project's
   own check of routed signal wires stands in and passes.
@@ -117,18 +129,22 @@ flow scripts' platform files from `$FLOW_HOME`; nothing of either is copied into
 
 | command | what it does |
 |---|---|
-| `make -j3 test` | the landing checks: generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage` on both releases, the unit benches of both releases, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make -j3 test` | the landing checks: generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage` on releases 1.0 and 1.1, the unit benches of both, release 2.0's flow through global placement, `signoff run --early` on its placed database, and the floorplan check |
 | `make units` | the unit benches of release 1.0 |
 | `make release11-units` | the unit benches of release 1.1 on its patched copy, the comparison with release 1.0's merger among them |
 | `make model` | the Murphi model of the line lockstep (outside CI) |
-| `make place` | synthesis, floorplan, pads, SRAMs, power grid, global placement, scan, repair |
+| `make place` | release 1.0: synthesis, floorplan, pads, SRAMs, power grid, global placement, scan, repair |
 | `make final` | release 1.0: clock trees, routing, fill, the ECO rounds and the GDS with seal ring |
 | `make release11` | release 1.1: the patched copy, its synthesis, the changed cones on release 1.0's final database, routing, fill, the ECO rounds and the GDS |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's database, the change, the whole sign-off on the changed chip and the own checks beside it |
+| `make release2` | release 2.0: the patched copy through the whole flow, with the hold plan after the clock trees |
+| `make release2-cts` | release 2.0 to the end of timing repair after the trees, where hold plans are judged |
+| `make signoff` | release 2.0 from a clean checkout, its whole sign-off and the own checks beside it |
+| `make signoff-1.1` | release 1.1 as run r20 signed it: release 1.0's database, the change, its sign-off and the own checks |
 | `make signoff-1.0` | release 1.0 alone, as run r18 signed it |
 | `make frozen-except` | the removed and moved cells of the change, written into the sign-off configuration's `[frozen]` table |
 | `make own-checks` | scan shift, scan capture, memory BIST, four-state reset, power ratios, BIST SRAM power, gating share |
-| `make handoff` / `make handoff-1.0` | the hand-off views of release 1.1 or of release 1.0, with their manifest |
+| `make handoff` / `make handoff-1.1` / `make handoff-1.0` | the hand-off views of release 2.0, 1.1 or 1.0, with their manifest |
+| `make hold-census` / `make hold-census-1.1` | delay and hold cells of release 2.0's or 1.1's final chip by stage, mode and clock branches |
 | `make pinout` | the pinout table of the integration notes against the final database |
 
 The test command is `make -j3 test`; `.ci/run` installs what it needs and calls it.
@@ -149,17 +165,37 @@ unpredicted.
 
 ## Hand-off
 
-`make handoff` writes the views of release 1.1 for chip integration and the board team into
-`build/handoff`, from the changed chip's final database and GDS, and `make handoff-1.0` those of
-release 1.0 into `build/handoff-1.0`. They are the GDS with seal ring and fill, a LEF abstract with
-the pins on the bond pads, the netlist with and without supply pins, a Liberty timing model and the
-SPEF at the slow, typical and fast corners, and the SDC of each mode. The SPEF is the sign-off
-command's own extraction of the final database, and each Liberty model is written in an OpenROAD
-session of its own. The manifest lists every view with its size and SHA-256, together with the
-commit and the database, and the target fails when a view is missing or empty. The pinout,
-supplies, clocks, reset and programming sequences and the board timing are in
-`doc/integration.rst`, whose pinout table `make pinout` checks against the final database. Both
-releases have the same pins, outline and constraints.
+`make handoff` writes the views of release 2.0 for chip integration and the board team into
+`build/handoff`, from its final database and GDS, and `make handoff-1.1` and `make handoff-1.0`
+those of the older releases into folders of their own. Release 2.0 has no final database yet, so
+the views handed off so far are those of release 1.1, written from the closing run r20. They are
+the GDS with seal ring and fill, a LEF abstract with the pins on the bond pads, the netlist with
+and without supply pins, a Liberty timing model and the SPEF at the slow, typical and fast corners,
+and the SDC of each mode. The SPEF is the sign-off command's own extraction of the final database,
+and each Liberty model is written in an OpenROAD session of its own. The manifest lists every view
+with its size and SHA-256, together with the commit and the database, and the target fails when a
+view is missing or empty. The pinout, supplies, clocks, reset and programming sequences and the
+board timing are in `doc/integration.rst`, whose pinout table `make pinout` checks against the
+final database. All three releases have the same pins, outline and constraints.
+
+## Release 2.0
+
+Release 2.0 is release 1.1's logic (the patched copy that `make release11-src` writes) laid out
+anew through the whole flow, with release 1.1's floorplan, pad ring, SRAM places, power grid and
+pinout, so it is pin-compatible with releases 1.1 and 1.0. Its sign-off configuration is
+`signoff/urtite_anc_2_0.toml`, with the same locked limits and shared settings, and equivalence
+against the synthesis of the patched RTL. Its flow differs after the clock trees: the SPI tree is
+delayed to the core tree at the fast corner, the scan chains are stitched again by leaf net and
+arrival, the early core leaf nets are delayed on their highest all-early net, the always-on gates
+that miss setup are delayed toward the registers that drive their enables, and hold is repaired to
+the 50 ps uncertainty alone. The hold plan, its review (rows H1 to H9 of the design review) and the
+census that it follows from are in the specification (Release 2.0 layout). Releases 1.0 and 1.1
+use none of these stages and options.
+
+Run r24 (`runs/r24_release2.rst`) built it from an empty build folder on commit 911887f and stopped
+in the ECO on one clock pin. On its best ECO database, taken by hand:
+
+R2_TABLE_PLACEHOLDER
 
 ## Release 1.1
 
