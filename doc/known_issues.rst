@@ -239,7 +239,9 @@ Layout and timing
   of run r18 holds 3,844 delay cells. The specification's budget
   counts hold buffers on always-on paths as the port-register paths only,
   and the flow does not yet place the always-on group so that its hold is
-  met by placement and skew.
+  met by placement and skew. This holds for releases 1.0 and 1.1. Release
+  2.0's flow meets much of that hold by the trees and the scan order (see
+  Release 2.0 layout below).
 * Within one ECO round, new nets are judged by a wire load of 0.4 fF/um over
   their pins' box, a figure taken from one extraction of this chip, and a net
   routed again keeps part of its old parasitics until the next round
@@ -428,6 +430,14 @@ Release 1.1 change
 Release 2.0 layout
 ==================
 
+* Release 2.0 has no final database. Its first build (run r24) stopped in
+  the ECO with one clock pin at 253 ps against 150 ps: one repeater served
+  two far pins on opposite sides of its driver, and the clock step neither
+  repeats behind its own repeaters nor can grow the largest buffer. The fix,
+  a repeater for each far pin, is in the flow but has not been run.
+* On r24's best ECO database the sign-off command's DRC finds four windows of
+  800 um near the core's centre with under 25% of Metal5 and its fill
+  (M5Fil.h), a rule that release 1.1 passed. The cause was not found.
 * The scan crossings from the link tree into the core keep their hold cells,
   about 1,500 on placement parasitics, because the link tree is not delayed.
   Its root also feeds the transmit branch, where the sign-off command gives

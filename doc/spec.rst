@@ -1730,6 +1730,21 @@ miss setup by 0.3 to 0.9 ns without a delay and take two or three cells each,
 against four or five when the rule went to within 1 ns of the launch mean
 (development runs r22 and r23). The timer's gate takes six.
 
+Release 2.0 figures
+-------------------
+
+The first build of release 2.0 from an empty build folder (run r24) met the
+plan's figures on its best ECO database but stopped in the ECO on one clock
+pin (see Urtite-ANC known limitations). On that database, at the fast corner
+of its last judge's extraction, it has 2,463 delay and hold cells against
+3,866 on release 1.1: 1,522 on the scan crossings from the link tree, 96 on
+the scan crossings from the core into the SPI registers, 119 on shift paths,
+156 on SRAM inputs, 276 on capture paths inside a domain, 203 on the receive
+pads and chain inputs, and 91 in the clock tree stages. The judges gave
++0.147 ns of setup at slow and +0.0003 ns of hold, and the own checks passed
+with idle at 12.1%, one link at 38.1% and idle at skew at 12.5% of a full
+load of 20.000 mW.
+
 Lockstep model
 ==============
 

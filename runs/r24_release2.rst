@@ -42,7 +42,46 @@ taken as ``final.odb`` by hand, streamed to GDS with ``flow/gds.py``, and given 
 command and the own checks, as ``make signoff`` would have done. This is a development result of a
 database that the flow rejects, not a closing run.
 
-SIGNOFF_RESULT_PLACEHOLDER
+The sign-off command (``signoff run signoff/urtite_anc_2_0.toml``, 19:36 to 20:23, DRC 45 minutes)
+ended SIGNOFF FAIL with 25 checks passed::
+
+   FAIL  clocks       24 of 27 items passed, 186 s
+           fail slew/func/typ_1p20V_25C: 253.16 ps (at most 150), u_core.unit_busy[12]$_DFF_PN1_/CLK; 1 of 9371 pins over
+   FAIL  drc          3 of 4 items passed, 2719 s
+           fail rule/M5Fil.h: 4 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 1200.00) in urtite_anc, (800.00, 1600.00) in urtite_anc, (1200.00, 1200.00) in urtite_anc and 1
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for urtite_anc_2_0: run once with --record, and commit it
+   OPEN  routing      5 of 6 items passed, 436 s
+   SIGNOFF FAIL urtite_anc_2_0 (not signed off): 25 passed; failed: drc, clocks, record; open: routing
+
+Slack passed 63 of 63 items (setup +0.147 ns at slow in scan, +0.158 ns in func and bist; hold
++0.0003 ns at fast), electrical 28 of 28, equivalence against the synthesis of the patched RTL
+9,380 of 9,380 registers, LVS 23 of 23, IR drop 0.33% (VDD) and 0.31% (VSS), and the port checks of
+the clocks. The clock pin is the ECO's miss above. Four windows of 800 um near the core's centre
+have under 25% of Metal5 and its fill, a rule that release 1.1 passed, and its cause was not found
+in this session. The record check wants a first ``--record`` run, which belongs to the closing run.
+``flow/pinout.py`` found the pinout table of the integration notes equal to this database (80
+pads), and the own signal-layer check found no signal wire above Metal5 (0 of 55,508 nets).
+
+=================================  =================  ======================
+figure                             release 1.1 (r20)  release 2.0 (r24)
+=================================  =================  ======================
+delay and hold cells               3,866              2,463
+lockup latches                     0                  0
+standard-cell area, um2            1,081,970          1,056,217
+full-load standard-cell power, mW  20.453             20.000
+idle, share of full load           11.8%              12.1%
+one link, share of full load       38.3%              38.1%
+idle at skew, share of full load   12.2%              12.5%
+total power at full load, mW       88.11              87.65
+setup at slow, ns                  +0.194             +0.147
+hold at fast, ns                   +0.050             +0.0003
+clock-pin slew, ps                 129                253
+port skew in scan, core, ns        0.844              1.136
+port skew in scan, link, ns        0.952              1.139
+IR drop, VDD and VSS               0.28%, 0.40%       0.33%, 0.31%
+run time to the final database     2 h 9 min          1 h 46 min to the stop
+=================================  =================  ======================
 
 The own checks passed 10 of 10 on that database, with the scan shift simulation now starting from a
 reset in test mode::
@@ -65,21 +104,20 @@ Delay and hold cells
 counted 2,463 delay and hold cells against 3,866 on release 1.1's final chip (run r21). The table is
 ``runs/r24_hold_census.txt``.
 
-==========================================  ============  ============
-class                                        release 1.1   release 2.0
-                                             (r21 = r20)   (r24)
-==========================================  ============  ============
-scan capture, link tree into the core        1,517         1,522
-scan capture, SPI and core                   262 (SPI in)  96 (core out)
-shift paths                                  705           119
-SRAM inputs                                  567           156
-capture inside a domain                      440           276
-receive pads and chain inputs                184           203
-delay cells of the clock tree stages         189           91
-bist                                         2             (in pads)
-total                                        3,866         2,463
-lockup latches                               0             0
-==========================================  ============  ============
+=====================================  =======================  ==================
+class                                  release 1.1 (r21 = r20)  release 2.0 (r24)
+=====================================  =======================  ==================
+scan capture, link tree into the core  1,517                    1,522
+scan capture between SPI and core      262 (SPI into core)      96 (core into SPI)
+shift paths                            705                      119
+SRAM inputs                            567                      156
+capture inside a domain                440                      276
+receive pads and chain inputs          184                      203
+delay cells of the clock tree stages   189                      91
+bist                                   2                        (in pads)
+total                                  3,866                    2,463
+lockup latches                         0                        0
+=====================================  =======================  ==================
 
 The margin, the chain order and the hoisted tree delays took out what the plan expected of them.
 The link tree's crossings are the one class left as it was, and they alone exceed the aim of 1,200
@@ -103,3 +141,6 @@ GDS (by hand)                               4 minutes
 
 Global route ended with no overflow and 5.06 m of wire, against 4.90 m for release 1.0 (run r21),
 mostly the longer shift wiring.
+
+``runs/r24_release2.png`` is that database drawn by ``flow/unit_image.py`` as for release 1.1: the
+same SRAM places and unit regions, with no yellow change cells, since release 2.0 has no change.

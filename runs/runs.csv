@@ -61,3 +61,11 @@ r20,change judge before its round,func,slow_1p08V_125C,-0.213,,-0.381,,,,,25 mis
 r20,change judge after round 1,all,all,0.194,0.000,0.050,,,,,0 misses; final.odb SHA-256 274550c3 as r19; change 37 min
 r20,closing sign-off of release 1.1,all,all,0.194,0.000,0.050,0,0,1081970,,SIGNOFF OPEN: 29 pass; frozen 6 of 6; open only the routing tool row; 46 min
 r20,own checks on release 1.1,func,typ_1p20V_25C,,,,,,,,10 of 10: idle 11.8%; one link 38.3%; idle at 360 link cycles of skew 12.2% of 20.453 mW; gating 91.7%; signal layers 0 of 57288
+r21,release 1.0 and 1.1 rebuilt on commit cbed733,all,all,0.194,0.000,0.050,,,,,final.odb SHA-256 5b8788d5 and 274550c3 as r18 to r20; 3866 delay and hold cells by flow/hold_census.py
+r22,release 2.0 attempts a0 to a5 to the end of repair after the tree,all,fast_1p32V_m40C,,,,,,,,delay and hold cells on placement parasitics 2783 / 1452 / 1387 / 1392 / 1634 / 1422 against 3568 for release 1.0's flow
+r23,release 2.0 from an empty build folder on commit 23249e8,func,slow_1p08V_125C,,,,,,,,stopped at global route: tx0_data[0] -0.52 ns setup at placement from a shift input on a launch register's Q net
+r24,release 2.0 placement and repair after the tree,all,all,0.16,,-0.03,,,,,2262 delay and hold cells; transmit pins +0.207 ns setup at slow
+r24,release 2.0 global route,func,slow_1p08V_125C,-0.19,-0.19,-0.06,0,,,,no overflow; 5.06 m of wire against 4.90 m for release 1.0
+r24,release 2.0 ECO judges,all,all,0.147,0.000,0.0003,,,,,964 then 50 then 3 then 3 misses; stopped on u_core.unit_busy[12]/CLK slew 253 ps against 150
+r24,own checks on the best ECO database,func,typ_1p20V_25C,,,,,,,,10 of 10: idle 12.1%; one link 38.1%; idle at skew 12.5% of 20.000 mW; gating 91.4%; 2463 delay and hold cells; signal layers 0 of 55508
+r25,release 2.0 with four link root delay cells,func,slow_1p08V_125C,-0.392,,,,,,,first judge 1180 misses; transmit output setup +0.008 ns; ECO func session stopped with an OpenSTA assertion

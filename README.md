@@ -20,8 +20,8 @@ take the unit of the nearest named cell that they drive, since flat synthesis na
 
 ## Status
 
-No release is **signed off**, because the sign-off command ends SIGNOFF OPEN on each. The one open
-item of releases 1.0 and 1.1 is the command's own count of bond-pad pins (a `tool:` row). Release
+No release is **signed off**. The sign-off command ends SIGNOFF OPEN on releases 1.0 and 1.1, and
+release 2.0 has no final database yet. The one open item of releases 1.0 and 1.1 is the command's own count of bond-pad pins (a `tool:` row). Release
 1.0 is the design of commit fa94c14, released at commit 14cb020. Release 1.1 adds to it one change,
 made on release 1.0's routed chip: the merger sleeps while it waits for the latest link, so idle
 holds its budget at any skew between the links. Release 1.1, closed by run r20, is the released
@@ -45,13 +45,15 @@ frozen ports, pins, pin order, outline and placement among them, and left open o
 
 Commit 556139b, after r20, adds unit checks for the mutants that the top-level testbench leaves. It
 changes only unit benches, in the checkout and in the patch, which neither the flow nor the sign-off
-command reads. Later commits change documents and run records.
+command reads. Later commits add release 2.0's flow, whose stages and options releases 1.0 and 1.1
+do not use, and documents and run records.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
 556139b in 8 minutes 47 s, with 19 unit runs of release 1.0 and 21 of release 1.1 as expected, and
 on commit 443735f in 11 minutes 2 s, where it first runs release 2.0's flow through global
-placement, `signoff run --early` on that database and the floorplan check (57 of 57).
-CI_FINAL_PLACEHOLDER
+placement, `signoff run --early` on that database and the floorplan check (57 of 57),
+and on commit edb5b59 in 10 minutes 46 s (19 unit runs of release 1.0, 21 of release 1.1, floorplan
+57 of 57). Later commits change documents, run records and the pending list.
 
 Closed for release 1.1 (run r20 on commit 00017a1):
 - The specification of the change, a review of it given only the requirements and the changed
@@ -93,7 +95,8 @@ Open:
 
 Release 1.1 figures come from the closing run r20 on commit 00017a1, from the sign-off command on
 the changed chip and the own checks that ran beside it.
-Release 1.0 figures come from the closing run r18 on commit fa94c14.
+Release 1.0 figures come from the closing run r18 on commit fa94c14. Release 2.0 has no closing
+run, and the figures of its development run r24 stand in the Release 2.0 section below.
 
 | target | limit | release 1.1 (r20) | release 1.0 (r18) | state (1.1) |
 |---|---|---|---|---|
@@ -195,7 +198,27 @@ use none of these stages and options.
 Run r24 (`runs/r24_release2.rst`) built it from an empty build folder on commit 911887f and stopped
 in the ECO on one clock pin. On its best ECO database, taken by hand:
 
-R2_TABLE_PLACEHOLDER
+| figure | release 1.1 (r20) | release 2.0 (r24, best ECO database) |
+|---|---|---|
+| delay and hold cells (aim 1,200) | 3,866 | 2,463 (1,522 on the scan crossings from the link tree) |
+| lockup latches | 0 | 0 |
+| standard-cell area | 1,081,970 um2 | 1,056,217 um2 |
+| full-load standard-cell power | 20.453 mW | 20.000 mW |
+| idle, one link, idle at skew (of full load) | 11.8%, 38.3%, 12.2% | 12.1%, 38.1%, 12.5% |
+| setup at slow, hold at fast | +0.194 ns, +0.050 ns | +0.147 ns, +0.0003 ns |
+| clock-pin slew (150 ps) | 129 ps | 253 ps at one pin (the ECO's miss) |
+| port skew in scan, core and link (1.2 ns) | 0.844, 0.952 ns | 1.136, 1.139 ns |
+| sign-off command | SIGNOFF OPEN, 29 passed | SIGNOFF FAIL, 25 passed: clocks (the pin), DRC (Metal5 fill coverage M5Fil.h in 4 windows), record (no row yet); routing open (`tool:` row) |
+| own checks | 10 of 10 | 10 of 10, every chain shifting after a reset |
+| pinout against `doc/integration.rst` | pass | pass (80 pads) |
+
+Open for release 2.0: the ECO's clock pin, whose fix (`ECO_FAR_EACH`, each far clock pin gets its
+own repeater) is in the checkout but not run; the Metal5 fill coverage near the core's centre,
+whose cause is not yet found; the delay and hold cells above the aim, because the link tree stays
+undelayed (run r25 found that four delay cells at its root leave the transmit pins +0.008 ns of
+setup); and its closing run. Release 1.0's database has been rebuilt bit for bit in run r21 on the
+scripts of commit cbed733; a rebuild on the scripts of this checkout, which add only release 2.0's
+stages and options, has not been run.
 
 ## Release 1.1
 
@@ -222,7 +245,9 @@ Release 1.0 is commit 14cb020, whose design, flow, constraints and sign-off sett
 commit fa94c14, on which `make signoff` ran from an empty build folder as run r18, followed by
 `make handoff` on the same final database. Its database still builds unchanged from the checkout: run
 r19 and the closing run r20 of release 1.1 rebuilt it from an empty build folder, and its `final.odb`
-has the SHA-256 of r18 (5b8788d5...) both times.
+has the SHA-256 of r18 (5b8788d5...) both times, and so did run r21 on commit cbed733. The
+release 2.0 flow that came after adds stages and options that release 1.0 does not use, and a
+rebuild of release 1.0 on those scripts has not been run.
 Its sign-off settings now sit in `signoff/urtite_anc_common.toml`, which its configuration and
 release 1.1's include, and `make signoff-1.0` and `make handoff-1.0` build and check it on its own.
 The sign-off command with the split configuration on the rebuilt database of r19 ended SIGNOFF OPEN
@@ -240,7 +265,7 @@ only the routing `tool:` row open.
 | `constraints/` | SDC by mode (`func`, `scan`, `bist`) |
 | `flow/` | the Yosys and OpenROAD stages and the OpenDB scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
-| `eco/` | the RTL and unit-bench change of release 1.1, as a patch on a copy of the sources |
+| `signoff/` | the sign-off configurations of the three releases, their shared settings, the locked limits and the pending list |
+| `eco/` | the RTL and unit-bench change of release 1.1, as a patch on a copy of the sources, which release 2.0 also builds from |
 | `doc/` | specification, interface, integration notes, design review, known limitations |
 | `runs/` | the runs table, run records, layout pictures, and `signoff.csv`, which `signoff run --record` writes |
