@@ -437,7 +437,13 @@ Release 2.0 layout
   a repeater for each far pin, is in the flow but has not been run.
 * On r24's best ECO database the sign-off command's DRC finds four windows of
   800 um near the core's centre with under 25% of Metal5 and its fill
-  (M5Fil.h), a rule that release 1.1 passed. The cause was not found.
+  (M5Fil.h), a rule that release 1.1 passed. A count of Metal5 and its fill
+  in twelve 800 um windows of the west and middle of the core gave 23.3% to
+  27.2% on release 2.0 against 26.1% to 29.4% on release 1.1, so release 1.1
+  passed these windows by a narrow margin and release 2.0's routing, which
+  leaves the fill less room there, took them under 25%. The fill's clearance
+  to the routes, chosen for about 30% in the emptiest window, is the setting
+  to revisit.
 * The scan crossings from the link tree into the core keep their hold cells,
   about 1,500 on placement parasitics, because the link tree is not delayed.
   Its root also feeds the transmit branch, where the sign-off command gives

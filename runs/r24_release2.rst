@@ -58,8 +58,10 @@ Slack passed 63 of 63 items (setup +0.147 ns at slow in scan, +0.158 ns in func 
 +0.0003 ns at fast), electrical 28 of 28, equivalence against the synthesis of the patched RTL
 9,380 of 9,380 registers, LVS 23 of 23, IR drop 0.33% (VDD) and 0.31% (VSS), and the port checks of
 the clocks. The clock pin is the ECO's miss above. Four windows of 800 um near the core's centre
-have under 25% of Metal5 and its fill, a rule that release 1.1 passed, and its cause was not found
-in this session. The record check wants a first ``--record`` run, which belongs to the closing run.
+have under 25% of Metal5 and its fill, a rule that release 1.1 passed. A count afterwards of Metal5
+and its fill in twelve 800 um windows of the west and middle of the core (windows of its own, not
+the deck's) gave 23.3% to 27.2% here against 26.1% to 29.4% on release 1.1, so release 1.1 passed by
+a narrow margin and release 2.0's routing leaves the fill less room there. The record check wants a first ``--record`` run, which belongs to the closing run.
 ``flow/pinout.py`` found the pinout table of the integration notes equal to this database (80
 pads), and the own signal-layer check found no signal wire above Metal5 (0 of 55,508 nets).
 

@@ -214,7 +214,7 @@ in the ECO on one clock pin. On its best ECO database, taken by hand:
 
 Open for release 2.0: the ECO's clock pin, whose fix (`ECO_FAR_EACH`, each far clock pin gets its
 own repeater) is in the checkout but not run; the Metal5 fill coverage near the core's centre,
-whose cause is not yet found; the delay and hold cells above the aim, because the link tree stays
+which release 1.1 passed by about 1 to 2 points and release 2.0's routing took under 25%; the delay and hold cells above the aim, because the link tree stays
 undelayed (run r25 found that four delay cells at its root leave the transmit pins +0.008 ns of
 setup); and its closing run. Release 1.0's database has been rebuilt bit for bit in run r21 on the
 scripts of commit cbed733; a rebuild on the scripts of this checkout, which add only release 2.0's
