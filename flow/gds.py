@@ -156,12 +156,13 @@ tile_fill("poly_fill_small", poly_area, [(5, box(0.4, 0.4, 1.4, 1.4))], box(0, 0
 metal1_area = inside - sized(1, cells) - sized(0.42, region(8, 0))
 tile_fill("metal1_fill", metal1_area, [(8, box(0, 0, 4.0, 4.0))], box(0, 0, 5.0, 5.0))
 
-# Metal2 to Metal4 fill between the routes inside the pad ring
+# Metal2 to Metal5 fill between the routes inside the pad ring
 # The kit's squares on a 2.5 to 3 um grid find little room between routes, which left these layers
 # near 15% over the logic and under the 25% of MFil.h. The free space is cut on a 5 um grid into
 # pieces of at most 4.5 um (MFil.a2), and whatever is narrower than 1 um is dropped (MFil.a1). The
 # clearance to the routes is above the 0.42 um of MFil.c to limit coupling, and was chosen to give
-# each layer about 30% in its emptiest window.
+# each layer about 30% in its emptiest window. Metal5 with the kit's fill alone came to 23 to 27% in
+# the windows over the middle of the core, so it takes the same fill as Metal4.
 blocks = pya.Region()
 pads = pya.Region()
 for instance in top.each_inst():
@@ -186,7 +187,7 @@ cuts.merge()
 # Tiles of 100 um start on the cut grid, so every tile edge runs along the middle of a cut.
 tile = 100
 origin = [frame.left // (tile * micron) * tile, frame.bottom // (tile * micron) * tile]
-for number, clearance in [(10, 0.6), (30, 0.8), (50, 1.8)]:
+for number, clearance in [(10, 0.6), (30, 0.8), (50, 1.8), (67, 1.8)]:
     fill = pya.Region()
     tiles = pya.TilingProcessor()
     tiles.dbu = chip.dbu
