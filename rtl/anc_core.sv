@@ -263,12 +263,14 @@ module anc_core #(
   logic [3:0]       dist_write_ready;
   logic             ev_rule_drop;
   logic             merger_active;
+  logic             merger_timeout_wake;
   logic             distributor_active;
 
   merger #(
     .SIG_DEPTH (SIG_DEPTH)
   ) u_merger (
     .core_clk           (core_run_clk),
+    .free_clk           (core_clk),
     .core_rst_n         (core_dp_rst_n),
     .scan_en            (scan_en),
     .link_active        (link_enable),
@@ -303,6 +305,7 @@ module anc_core #(
     .ev_empty_line      (ev_empty_line),
     .ev_duplicate       (ev_duplicate),
     .ev_table_full      (ev_table_full),
+    .timeout_wake       (merger_timeout_wake),
     .unit_active        (merger_active)
   );
 
@@ -784,7 +787,8 @@ module anc_core #(
   logic [UNITS-1:0] unit_activity;
   logic [UNITS-1:0] unit_busy;
 
-  assign core_wake_cause = |wake_at_core | spi_request | line_length_load | (bist_en_synced ^ bist_en_seen);
+  assign core_wake_cause = |wake_at_core | spi_request | line_length_load | (bist_en_synced ^ bist_en_seen)
+                         | merger_timeout_wake;
 
   assign unit_activity = {deskew_active, rx_fifo_active, merger_active, distributor_active, txq_active,
                           tx_fifo_active, mbist_active, sram_active, reg_file_active, channel_active,

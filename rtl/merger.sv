@@ -4,6 +4,7 @@ module merger
   parameter int SIG_DEPTH = 32
 ) (
   input  logic             core_clk,
+  input  logic             free_clk,
   input  logic             core_rst_n,
   input  logic             scan_en,
   input  logic [3:0]       link_active,
@@ -44,6 +45,7 @@ module merger
   output logic [3:0]       ev_empty_line,
   output logic             ev_duplicate,
   output logic             ev_table_full,
+  output logic             timeout_wake,
   output logic             unit_active
 );
 
@@ -90,12 +92,37 @@ module merger
   logic [3:0] record_idle;
 
   logic [3:0][7:0] distance;
+  logic [3:0] class_active;
+  logic [3:0] class_match;
+  logic [3:0] class_later;
+  logic [3:0] class_stale;
+  logic [3:0] class_far;
+  logic [3:0] class_idle;
+  logic       record_change;
+  logic       valid_change;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       distance[link] = line_number[link] - expected;
+      class_active[link] = line_valid[link] & link_active[link];
+      class_match[link] = class_active[link] & (distance[link] == 8'd0);
+      class_later[link] = class_active[link] & (distance[link] != 8'd0) & ~distance[link][7];
+      class_stale[link] = class_active[link] & distance[link][7];
+      class_far[link] = class_active[link] & distance[link][7] & (distance[link] < 8'hFD);
+      class_idle[link] = line_valid[link] & ~link_active[link];
     end
   end
+
+  // A record arrives or leaves only with a change of line_valid, a release (state or settle) or a
+  // new expected line (settle), so the valid bits stand for the whole classification in the enable.
+  assign valid_change = |(line_valid ^ (record_active | record_idle));
+  assign record_change = (class_active != record_active)
+                       | (class_match != record_match)
+                       | (class_later != record_later)
+                       | (class_stale != record_stale)
+                       | (class_far != record_far)
+                       | (class_idle != record_idle)
+                       | (link_active != active);
 
   always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -108,14 +135,12 @@ module merger
       record_idle <= '0;
     end else begin
       active <= link_active;
-      for (int link = 0; link < 4; link++) begin
-        record_active[link] <= line_valid[link] & link_active[link];
-        record_match[link] <= line_valid[link] & link_active[link] & (distance[link] == 8'd0);
-        record_later[link] <= line_valid[link] & link_active[link] & (distance[link] != 8'd0) & ~distance[link][7];
-        record_stale[link] <= line_valid[link] & link_active[link] & distance[link][7];
-        record_far[link] <= line_valid[link] & link_active[link] & distance[link][7] & (distance[link] < 8'hFD);
-        record_idle[link] <= line_valid[link] & ~link_active[link];
-      end
+      record_active <= class_active;
+      record_match <= class_match;
+      record_later <= class_later;
+      record_stale <= class_stale;
+      record_far <= class_far;
+      record_idle <= class_idle;
     end
   end
 
@@ -215,15 +240,21 @@ module merger
     return links & (~links + 4'd1);
   endfunction
 
-  // control, clocked while a line is open or a record waits
+  // control, clocked only while one of its registers would change
+  // While the merger waits for the latest link nothing here changes, so the gate closes and the root
+  // gate can close with it. The skew timer counts on the free clock and wakes the core at the timeout.
+  logic decision;
+
+  assign decision = evaluate & (|release_waiting | take_first | start_merge | skip_line);
   assign control_enable = (state != WAIT)
-                        | |line_valid
-                        | |record_active
-                        | |record_idle
-                        | |closed
                         | (settle != 2'd0)
-                        | started
-                        | next_started;
+                        | |closed
+                        | valid_change
+                        | (link_active != active)
+                        | decision
+                        | stage_valid
+                        | (count != 3'd0)
+                        | (used != 3'd0);
 
   clock_gate u_control_gate (
     .clk     (unit_clk),
@@ -237,10 +268,6 @@ module merger
       state <= WAIT;
       expected <= '0;
       expected_valid <= 1'b0;
-      started <= 1'b0;
-      timer <= '0;
-      next_started <= 1'b0;
-      next_timer <= '0;
       settle <= '0;
       pending <= '0;
       read_select <= '0;
@@ -248,47 +275,24 @@ module merger
       if (settle != 2'd0)
         settle <= settle - 2'd1;
 
-      // the time-out counts from the first close of a line, which can come while the line before it
-      // is still being merged, so the next line has a counter of its own
-      if (start_timer) begin
-        started <= 1'b1;
-        timer <= 12'd1;
-      end else if (started && timer != 12'hFFF) begin
-        timer <= timer + 12'd1;
-      end
-      if (!next_started && close_next && expected_valid) begin
-        next_started <= 1'b1;
-        next_timer <= 12'd1;
-      end else if (next_started && next_timer != 12'hFFF) begin
-        next_timer <= next_timer + 12'd1;
-      end
-
       case (state)
         WAIT: begin
           if (evaluate) begin
             if (|release_waiting) begin
               settle <= 2'd3;
               // a record four or more lines old means the numbering moved, so take the line from the next record
-              if (expected_valid && |record_far) begin
+              if (expected_valid && |record_far)
                 expected_valid <= 1'b0;
-                started <= 1'b0;
-                next_started <= 1'b0;
-              end
             end else if (take_first) begin
               expected <= first_number;
               expected_valid <= 1'b1;
               settle <= 2'd1;
             end else if (start_merge) begin
-              started <= 1'b0;
               pending <= merge_pending;
               read_select <= lowest(merge_pending);
               state <= (merge_pending == 4'd0) ? TOKEN : MERGE;
             end else if (skip_line) begin
               expected <= expected + 8'd1;
-              started <= next_started | close_next;
-              timer <= next_started ? next_timer + 12'd1 : 12'd1;
-              next_started <= close_after_next;
-              next_timer <= 12'd1;
               settle <= 2'd1;
             end
           end
@@ -308,10 +312,6 @@ module merger
         DRAIN: begin
           if (line_done) begin
             expected <= expected + 8'd1;
-            started <= next_started | close_next;
-            timer <= next_started ? next_timer + 12'd1 : 12'd1;
-            next_started <= close_after_next;
-            next_timer <= 12'd1;
             settle <= 2'd1;
             state <= WAIT;
           end
@@ -320,6 +320,65 @@ module merger
       endcase
     end
   end
+
+  // skew timer on the free clock
+  // The time-out counts from the first close of a line, which can come while the line before it is
+  // still being merged, so the next line has a counter of its own. A clear only matters while a
+  // count runs, so the gate needs the starts and the line advance besides the counting.
+  logic timer_clk;
+  logic timer_enable;
+  logic line_advance;
+  logic timer_clear;
+
+  assign line_advance = (evaluate & ~|release_waiting & ~take_first & ~start_merge & skip_line)
+                      | ((state == DRAIN) & line_done);
+  assign timer_clear = evaluate & |release_waiting & expected_valid & |record_far;
+  assign timer_enable = started | next_started | start_timer | (close_next & expected_valid) | line_advance;
+
+  clock_gate u_timer_gate (
+    .clk     (free_clk),
+    .enable  (timer_enable),
+    .test_en (scan_en),
+    .gclk    (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      started <= 1'b0;
+      timer <= '0;
+      next_started <= 1'b0;
+      next_timer <= '0;
+    end else begin
+      if (start_timer) begin
+        started <= 1'b1;
+        timer <= 12'd1;
+      end else if (started && timer != 12'hFFF) begin
+        timer <= timer + 12'd1;
+      end
+      if (!next_started && close_next && expected_valid) begin
+        next_started <= 1'b1;
+        next_timer <= 12'd1;
+      end else if (next_started && next_timer != 12'hFFF) begin
+        next_timer <= next_timer + 12'd1;
+      end
+
+      if (timer_clear) begin
+        started <= 1'b0;
+        next_started <= 1'b0;
+      end else if (evaluate && start_merge) begin
+        started <= 1'b0;
+      end else if (line_advance) begin
+        started <= next_started | close_next;
+        timer <= next_started ? next_timer + 12'd1 : 12'd1;
+        next_started <= close_after_next;
+        next_timer <= 12'd1;
+      end
+    end
+  end
+
+  // The first cycle of the time-out is a wake cause of the root gate. A count starts at 1, so with
+  // SKEW_TIMEOUT at 0 it never equals it, and a running count is then a wake cause throughout.
+  assign timeout_wake = started & ((timer == skew_timeout) | (skew_timeout == 12'd0));
 
   // input buffer credits, counting entries held and reads still in flight
   logic [2:0] used_next;
@@ -625,6 +684,11 @@ module merger
   always @(posedge core_clk) begin
     unit_gate_covers: assert (!(push || pop || lookup || line_done) || unit_enable)
       else $error("merger: register update outside the unit clock");
+    timer_gate_covers: assert (!(start_timer || line_advance || (timer_clear && (started || next_started)))
+                               || timer_enable)
+      else $error("merger: skew timer load outside its clock");
+    classification_current: assert (!core_rst_n || control_enable || !record_change)
+      else $error("merger: record classification changed with the control clock stopped");
   end
 
 endmodule

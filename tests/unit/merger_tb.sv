@@ -70,6 +70,8 @@ module merger_tb;
     .SIG_DEPTH (SIG_DEPTH)
   ) u_merger (
     .core_clk           (core_clk),
+    .free_clk           (core_clk),
+    .timeout_wake       (),
     .core_rst_n         (core_rst_n),
     .scan_en            (1'b0),
     .link_active        (link_active),
@@ -1033,6 +1035,33 @@ module merger_tb;
     tick();
     if (line_clear_worst != 16'd0)
       fail("line_clear_worst not cleared");
+
+    // the record classification must clear as soon as the core reset is asserted, here with far records
+    for (int link = 0; link < 4; link++) contents[link] = mixed_line(link, 191, 20);
+    offsets = '{0, 0, 0, 0};
+    post_line(191, 4'hF, offsets, contents);
+    for (int wait_cycles = 0; wait_cycles < 20 && u_merger.record_far == 4'd0; wait_cycles++) tick();
+    if (u_merger.record_far == 4'd0)
+      fail("records 10 lines old not classified as far");
+    core_rst_n = 1'b0;
+    #1;
+    if ({u_merger.record_active, u_merger.record_match, u_merger.record_later, u_merger.record_stale,
+         u_merger.record_far, u_merger.record_idle} != 24'd0)
+      fail("record classification not cleared when the core reset is asserted");
+    reset_models();
+    tick(2);
+    if ({u_merger.record_active, u_merger.record_match, u_merger.record_later, u_merger.record_stale,
+         u_merger.record_far, u_merger.record_idle} != 24'd0)
+      fail("record classification set while the core reset is asserted");
+    core_rst_n = 1'b1;
+    for (int link = 0; link < 4; link++) contents[link] = mixed_line(link, 90, 30);
+    offsets = '{0, 10, 20, 30};
+    expect_line(90, 4'hF, contents);
+    post_line(90, 4'hF, offsets, contents);
+    wait_lines(1);
+    if (expected_line != 8'd91)
+      fail($sformatf("expected line %0d after line 90", expected_line));
+    check_counts("core reset with far records");
 
     tick(20);
     $display("lines checked on queue 0: %0d, entries read: %0d", lines_checked, reads_total);
