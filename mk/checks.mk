@@ -1,6 +1,6 @@
 # the project's own checks on the final netlist, beside the sign-off command
-CHECKS_ODB ?= $(BUILD)/flow/final.odb
-CHECKS_NETLIST ?= $(BUILD)/flow/final.v
+CHECKS_ODB ?= $(BUILD)/release2/final.odb
+CHECKS_NETLIST ?= $(BUILD)/release2/final.v
 CHECKS_POWER ?=
 CHECKS_ROOT ?= .
 

@@ -1,6 +1,4 @@
-# Hand-off views, written from the final database into the build folder. make handoff writes those
-# of release 2.0, and make handoff-1.0 and make handoff-1.1 those of the older releases into folders
-# of their own.
+# Hand-off views, written from the final database into the build folder
 HANDOFF_DESIGN := urtite_anc
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS ?= $(BUILD)/handoff-logs
@@ -31,21 +29,11 @@ define handoff_run
 	fi
 endef
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-manifest handoff-force pinout pinout-table
+.PHONY: handoff handoff-manifest handoff-force pinout pinout-table
 handoff-force:
 
 handoff: $(HANDOFF_FILES) pinout
 	$(MAKE) --no-print-directory handoff-manifest
-
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(FLOW_BUILD)/final.odb HANDOFF_GDS=$(FLOW_BUILD)/final.gds \
-	  HANDOFF_SYNTH=$(FLOW_BUILD)/synth.v HANDOFF_CONFIG=$(CONFIG) HANDOFF_DIR=$(BUILD)/handoff-1.0 \
-	  HANDOFF_LOGS=$(BUILD)/handoff-1.0-logs HANDOFF_EXTRACT=$(BUILD)/handoff-1.0-extract
-
-handoff-1.1:
-	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(R11)/final.odb HANDOFF_GDS=$(R11)/final.gds \
-	  HANDOFF_SYNTH=$(R11)/synth.v HANDOFF_CONFIG=$(R11_CONFIG) HANDOFF_DIR=$(BUILD)/handoff-1.1 \
-	  HANDOFF_LOGS=$(BUILD)/handoff-1.1-logs HANDOFF_EXTRACT=$(BUILD)/handoff-1.1-extract
 
 # every view present and not empty, with its size and digest
 handoff-manifest:

@@ -1,28 +1,27 @@
-# Release 2.0: release 1.1's logic (the patched copy) laid out anew through the whole flow, with
-# the same floorplan, pads, SRAM places and grid, and its own hold plan in the clock tree stage,
-# the scan order and timing repair. Its stages run in a make of their own on its build folder.
+# Release 2.0 through the whole flow, with the floorplan, pads, SRAM places and grid of release
+# 1.1, and its own hold plan in the clock tree stage, the scan order and timing repair. Its stages
+# run in a make of their own on its build folder.
 R2 := $(BUILD)/release2
 R2_CONFIG := signoff/urtite_anc_2_0.toml
 R2_OPTIONS := HOLD_MARGIN=0.0 HOLD_PASSES=3 EARLY_HOIST=1 AO_GATE_DELAY=1 ECO_FAR_EACH=1
-R2_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(R11)/design.json'))['files']))")
-R2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2) FLOW_RTL="$(R2_RTL)" FLOW_OPTIONS="$(R2_OPTIONS)" \
+R2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2) FLOW_OPTIONS="$(R2_OPTIONS)" \
   HOLD_PLAN=1 ECO_CONFIG=$(R2_CONFIG) ECO_SETUP_MARGIN=0.05
 
 .PHONY: release2-place release2-cts release2-grt release2 release2-early release2-floorcheck release2-image
 
-release2-place: $(R11)/design.json
+release2-place:
 	$(R2_MAKE) place
 
-release2-cts: $(R11)/design.json
+release2-cts:
 	$(R2_MAKE) cts clocks
 
-release2-grt: $(R11)/design.json
+release2-grt:
 	$(R2_MAKE) grt
 
-release2: $(R11)/design.json
+release2:
 	$(R2_MAKE) final
 
-release2-image: $(R11)/design.json
+release2-image:
 	$(R2_MAKE) final-image
 
 release2-early: release2-place

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-odb=${1:-build/flow/final.odb}
+odb=${1:-build/release2/final.odb}
 root=${CHECKS_ROOT:-.}
 netlist=${odb%.odb}.v
 shift $(( $# > 0 ? 1 : 0 ))

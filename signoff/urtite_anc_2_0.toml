@@ -1,5 +1,5 @@
 include = ["signoff/urtite_anc.limits.toml", "signoff/urtite_anc_common.toml"]
-design = "build/flow/release11/design.json"
+design = "design.json"
 
 [files]
 synth = "build/release2/synth.v"
