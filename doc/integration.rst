@@ -135,11 +135,11 @@ IOVSS      0 V      1      1      3      3      8
 
 The power grid is sized for about 33 mA on each core rail at full load, an
 estimate of the specification made before any activity was simulated. On the
-routed chip of run r12 the sign-off power check gave 85.9 mW at full load
-from the testbench's activity at the typical corner. Of that, 19.2 mW is in
-the core (1.25 mW in the SRAMs), which is about 16 mA from VDD, and 66.7 mW is
-in the pads, most of it from IOVDD to charge the 10 pF board loads of the
-transmit pins.
+routed chip of release 1.1 in run r20 the sign-off power check gave 88.1 mW at
+full load from the testbench's activity at the typical corner. Of that,
+21.4 mW is in the core (1.26 mW in the SRAMs), which is about 18 mA from VDD,
+and 66.7 mW is in the pads, most of it from IOVDD to charge the 10 pF board
+loads of the transmit pins.
 
 Clocks
 ======
@@ -160,9 +160,11 @@ clock         pad          frequency     source and use
                            most          shift register alone.
 ============  ===========  ============  ========================================================
 
-``core_clk`` must run whenever registers are accessed, because every SPI
-request is completed in the core domain. ``link_clk`` must run whenever the
-links carry data and while a link datapath reset is released.
+``core_clk`` must run whenever registers are accessed or the receive links
+carry packets, because every SPI request is completed in the core domain and
+packets that arrive while it is stopped can leave a line late. ``link_clk``
+must run whenever the links carry data and while a link datapath reset is
+released.
 
 Reset
 =====
@@ -364,10 +366,9 @@ kept in the known limitations.
   to one line.
 * User data words are not parity-checked, and the checksum covers bits 8:0
   only, so an error in bit 9 of a user word reaches the outputs.
-* In idle the chip draws 12.4% of its full-load standard-cell power and
-  39.6% with one link loaded, against 15% and 40% (run r18). With the
-  links 360 link cycles apart, idle rises to 19.8%, because the core
-  stays awake while it waits for the latest link.
+* In idle the chip draws 11.8% of its full-load standard-cell power, 12.2%
+  with the links 360 link cycles apart, and 38.3% with one link loaded,
+  against 15%, 15% and 40% (release 1.1, run r20).
 * BIST reports one fail bit per SRAM and no fail address.
 
 Hand-off views

@@ -112,15 +112,17 @@ or after the link is enabled
 parity error in DID, SDID or DC                  packet dropped, ``RX_PARITY_ERRORS``
 000h or 3FFh in any word from DID to checksum    packet dropped, ``RX_FORMAT_ERRORS``,
 (an ADF, a TRS or a missing DC word)             and a TRS still starts the next line
-checksum mismatch                                packet dropped, ``RX_CHECKSUM_ERRORS``
+checksum mismatch in bits 8:0, or bit 9 not      packet dropped, ``RX_CHECKSUM_ERRORS``
+the inverse of bit 8
 receive FIFO not ready (full or flushing) in     packet dropped, ``RX_DROPPED``
 any cycle from the DC word to the checksum
 otherwise                                        packet passed on, ``RX_PACKETS``
 ===============================================  ======================================
 
-In the checksum word a format error is taken first, then a checksum mismatch,
-then a FIFO that is not ready. User data words are not parity-checked, so an
-error in bit 9 of a user word, which the checksum does not cover, passes.
+In the checksum word a format error is taken first, then a checksum error of
+either kind, then a FIFO that is not ready. User data words are not
+parity-checked, so an error in bit 9 of a user word, which the checksum does
+not cover, passes.
 Words outside packets other than TRS and ADF are ignored. A link disabled in
 the course of a line still receives and counts the rest of that line, and the
 merger then drops it. A packet that the receive port passes on can still find
@@ -135,9 +137,10 @@ latest active link's TRS of line m. It then sends the packets of input line
 m-2 that its rules select, from word 4 and back to back, in link order, each
 with its ADF and a regenerated checksum, then blanking to the end of the line.
 The payload identifier (DID 41h, SDID 01h) leaves each link with that link's
-number (0 to 3) in bits 7:6 of user word 3, bit 8 as the even parity of bits
-7:0 and bit 9 as its inverse. Output timing and the packet window are given
-in the specification.
+number (0 to 3) in bits 7:6 of user word 3 (user words count from 0, so this
+is byte 4 of SMPTE ST 352), bit 8 as the even parity of bits 7:0 and bit 9 as
+its inverse. Output timing and the packet window are given in the
+specification.
 
 A packet that loses its data in mid-transfer, when the core datapath is
 reset or the transmit FIFO runs dry, is completed to its DC with 200h words
@@ -184,9 +187,9 @@ Registers are 32 bits wide at 8-bit word addresses. Unmapped addresses read
 0, and writes to them and to read-only registers are ignored. Bits not listed
 read 0.
 
-===========  ====================  ========  ==============================================
+===========  ====================  ========  =======================================================
 address      name                  access    content
-===========  ====================  ========  ==============================================
+===========  ====================  ========  =======================================================
 00h          ``ID``                RO        chip identifier
 01h          ``CONTROL``           RW        link enables
 02h          ``SOFT_RESET``        RW        datapath soft resets
@@ -199,11 +202,11 @@ address      name                  access    content
 09h          ``IRQ_ENABLE``        RW        interrupt enables
 0Ah          ``STATUS``            RO        datapath reset state, expected line
 10h          ``DUPLICATES``        counter   packets removed as duplicates
-11h          ``TABLE_FULL``        counter   packets passed undeduplicated, table full
+11h          ``TABLE_FULL``        counter   packets with a new signature that found the table full
 12h          ``RULE_DROPS``        counter   packets dropped by a zero mask
 20h + 16k    link k counters       counter   per link, k = 0 to 3
 80h + i      ``RULE`` i            RW        rule i, i = 0 to 63
-===========  ====================  ========  ==============================================
+===========  ====================  ========  =======================================================
 
 Counters
 --------
@@ -219,7 +222,7 @@ offset  name                      counts, for link k
 ======  ========================  ==============================================================
 +0      ``RX_PACKETS``            packets passed on by the receive port
 +1      ``RX_PARITY_ERRORS``      packets with a parity error in DID, SDID or DC
-+2      ``RX_CHECKSUM_ERRORS``    packets with a checksum mismatch
++2      ``RX_CHECKSUM_ERRORS``    packets with a checksum error
 +3      ``RX_FORMAT_ERRORS``      packets with 000h or 3FFh in a word from DID to checksum
 +4      ``RX_DROPPED``            packets dropped because the receive FIFO was not ready
 +5      ``DESKEW_NO_ROOM``        packets dropped for lack of room in the deskew queue
@@ -283,7 +286,11 @@ SKEW_TIMEOUT (04h)
 bits     field         reset  access  meaning
 =======  ============  =====  ======  =================================================
 11:0     cycles        39Fh   RW      core cycles after the first close of a line
-                                      before a link without it is taken as empty
+                                      before a link without it is taken as empty,
+                                      meant for values up to 927 (the reset value).
+                                      A larger value can make a line that waits out
+                                      the timeout late for its output line, so a
+                                      full line loses its last packets.
 =======  ============  =====  ======  =================================================
 
 BIST (05h)

@@ -431,7 +431,9 @@ the merger for good, because no first close would ever start the timeout.
 and 16 words (38 cycles). A link that misses the timeout rejoins at its next
 record. A spurious TRS costs at most one line of that link's packets. A lost
 TRS normally costs two, the lines before and after it, because both travel in
-one record that closes a line late and is released unread.
+one record that closes a line late and is released unread. On the only
+active link no timeout runs, so when the TRS of line n+1 is lost that record
+is merged late into output line n+2, and output line n+3 carries no packets.
 
 The merger reads the records of line n from queue 0, then 1, 2 and 3, one
 entry per core cycle, so the order of packets within an output line follows
@@ -510,11 +512,13 @@ during the wait is active at once, so when it holds no record of the line it
 is empty at the timeout and counts one in ``EMPTY_LINES``, as in release
 1.0. A link that sends no line end costs one wake per line, at the timeout.
 
-``SKEW_TIMEOUT`` is meant for values up to one line (1,778 cycles). With the
-largest value (4,095) the count stops at the bound and the wake cause stays
-asserted for the rest of such a wait, so the root gate stays open as in
-release 1.0. Above one line a silent link lets a third line close while both
-counts run, and the merger then behaves exactly as release 1.0 did.
+``SKEW_TIMEOUT`` is meant for values up to its reset value, because a line
+that waits out a longer timeout can be late for output line n+2, and a full
+line then has its last packets held back. Above one line (1,778 cycles) a
+silent link lets a third line close while both counts run, and the merger
+then behaves exactly as release 1.0 did. With the largest value (4,095) the
+count stops at the bound and the wake cause stays asserted for the rest of
+such a wait, so the root gate stays open as in release 1.0.
 
 Duplicate removal
 =================
@@ -522,9 +526,10 @@ Duplicate removal
 For every packet the merger computes CRC-16-CCITT (polynomial x^16 + x^12 +
 x^5 + 1, initial value FFFFh, no final inversion) over DC and the user data
 words, ten bits each, bit 9 first. For the payload identifier (DID 41h, SDID
-01h) bits 9:6 of user word 3 are taken as 0. Bits 7:6 carry the channel
-assignment field of SMPTE ST 352, and bits 9:8 are its parity, so the four
-link copies otherwise differ.
+01h) bits 9:6 of user word 3 (see Transmit links in the interface
+specification) are taken as 0. Bits 7:6 carry the channel assignment field
+of SMPTE ST 352, and bits 9:8 are its parity, so the four link copies
+otherwise differ.
 
 The signature is {DID[7:0], SDID[7:0], CRC[15:0]}. Only packets whose action
 has its dedup bit set are looked up. At such a packet's last entry the
@@ -554,9 +559,10 @@ between the groups follows in stage 4, so a packet keeps the action of the
 rules and default at its compare even when a register write follows. A mask of zero drops
 the packet. A dropped packet whose action has the dedup bit is still looked
 up, and inserted when new, so it counts in ``DUPLICATES`` when its signature
-is already in the table and in ``RULE_DROPS`` otherwise. The drop is counted
-at the packet's last entry. The rules are reset by ``rst_n`` only and keep
-their values through soft resets and BIST.
+is already in the table and in ``RULE_DROPS`` otherwise, and also in
+``TABLE_FULL`` when its signature is new and the table is full. The drop is
+counted at the packet's last entry. The rules are reset by ``rst_n`` only and
+keep their values through soft resets and BIST.
 
 Pipeline and throughput
 =======================
