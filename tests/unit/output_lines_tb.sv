@@ -1,0 +1,632 @@
+`timescale 1ns/1ps
+
+module output_lines_tb;
+
+  localparam int MAX_CYCLES  = 49152;
+  localparam int MAX_LINES   = 64;
+  localparam int MAX_PACKETS = 1024;
+  localparam int ORIGIN      = 60;
+  localparam realtime SPI_HALF_NS = 25.0;
+
+  localparam logic [9:0] ONES  = 10'h3FF;
+  localparam logic [9:0] ZERO  = 10'h000;
+  localparam logic [9:0] BLANK = 10'h200;
+
+  // link counter offsets
+  localparam int RX_PACKETS     = 0;
+  localparam int DESKEW_NO_ROOM = 5;
+  localparam int TX_NO_ROOM     = 7;
+  localparam int TX_HELD_BACK   = 8;
+  localparam int TX_COMPLETED   = 9;
+  localparam int TX_STALE_LINES = 10;
+
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic launch_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+
+  wire            spi_miso;
+  wire            irq_n;
+  wire            bist_done;
+  wire            bist_fail;
+  wire [3:0][4:0] tx_data;
+  logic [3:0][4:0] rx_data = '0;
+
+  anc_core dut (
+    .core_clk  (core_clk),
+    .link_clk  (link_clk),
+    .spi_sclk  (spi_sclk),
+    .rst_n     (rst_n),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .irq_n     (irq_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .bist_en   (1'b0),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail),
+    .rx_data   (rx_data),
+    .tx_data   (tx_data)
+  );
+
+  always #4.1665 core_clk = ~core_clk;
+
+  always #10 link_clk = ~link_clk;
+
+  // inputs launched 1 ns and outputs sampled 5 ns after each link clock edge
+  initial begin
+    #11 launch_clk = 1'b1;
+    forever #10 launch_clk = ~launch_clk;
+  end
+
+  initial begin
+    #15 sample_clk = 1'b1;
+    forever #10 sample_clk = ~sample_clk;
+  end
+
+  int cycle = -1;
+
+  always @(posedge link_clk) cycle <= cycle + 1;
+
+  string test_case = "held_back";
+  int    fails = 0;
+
+  task automatic fail(input string message);
+    fails++;
+    $display("FAIL %s", message);
+  endtask
+
+  function automatic string word_list(input int places [$]);
+    string text;
+
+    text = "";
+    foreach (places[index])
+      text = {text, $sformatf(" %0d", places[index])};
+    return places.size() == 0 ? " none" : text;
+  endfunction
+
+  // input lines
+  int line_first [MAX_LINES + 16];
+  int skew [4] = '{default: 0};
+
+  function automatic int line_start(input int link, input int line);
+    return line_first[line] + skew[link];
+  endfunction
+
+  // the line number modulo 8 in F, V and H with valid protection bits, so output lines can be told apart
+  function automatic logic [9:0] xyz_code(input int line);
+    logic f;
+    logic v;
+    logic h;
+
+    f = line[2];
+    v = line[1];
+    h = line[0];
+    return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
+  endfunction
+
+  function automatic logic [9:0] with_parity(input logic [7:0] value);
+    return {~(^value), ^value, value};
+  endfunction
+
+  // packets sent
+  int packet_count = 0;
+  int packet_link [MAX_PACKETS];
+  int packet_line [MAX_PACKETS];
+  int packet_did [MAX_PACKETS];
+  int packet_dc [MAX_PACKETS];
+  int sent [4] = '{default: 0};
+
+  // word i of packet p from DID on, without the ADF
+  function automatic logic [9:0] packet_word(input int p, input int i);
+    logic [8:0] sum;
+
+    if (i == 0)
+      return with_parity(8'(packet_did[p]));
+    if (i == 1)
+      return with_parity(8'(packet_line[p]));
+    if (i == 2)
+      return with_parity(8'(packet_dc[p]));
+    if (i < packet_dc[p] + 3)
+      return with_parity(8'(p * 73 + i * 29 + (i >> 3)));
+    sum = 9'h0;
+    for (int j = 0; j < packet_dc[p] + 3; j++)
+      sum = sum + packet_word(p, j)[8:0];
+    return {~sum[8], sum};
+  endfunction
+
+  logic [9:0] stream [4][MAX_CYCLES];
+
+  // packets of one link and line back to back from word 4, sizes in link words from ADF to checksum
+  task automatic send_line(input int link, input int line, input int sizes [$], input int did);
+    int place;
+
+    place = 4;
+    foreach (sizes[index]) begin
+      int p;
+      int at;
+
+      p = packet_count;
+      packet_count++;
+      packet_link[p] = link;
+      packet_line[p] = line;
+      packet_did[p] = did;
+      packet_dc[p] = sizes[index] - 7;
+      at = line_start(link, line) + place;
+      stream[link][at] = ZERO;
+      stream[link][at + 1] = ONES;
+      stream[link][at + 2] = ONES;
+      for (int i = 0; i < packet_dc[p] + 4; i++)
+        stream[link][at + 3 + i] = packet_word(p, i);
+      place = place + sizes[index];
+      sent[link]++;
+    end
+    if (place > 724)
+      $fatal(1, "link %0d line %0d carries %0d ANC words", link, line, place - 4);
+  endtask
+
+  // expected output packets, by transmit link and output line
+  int  expect_packet [4][MAX_LINES][$];
+  int  expect_place [4][MAX_LINES][$];
+  bit  checked [4][MAX_LINES];
+  int  planned [4][MAX_LINES][$];
+  bit  seen [4][MAX_LINES];
+  int  out_start [4][MAX_LINES];
+
+  // the packets of output line m, back to back from word 4 in link order
+  task automatic expect_line(input int link, input int line, input int packets [$]);
+    int place;
+
+    place = 4;
+    checked[link][line] = 1;
+    foreach (packets[index]) begin
+      expect_packet[link][line].push_back(packets[index]);
+      expect_place[link][line].push_back(place);
+      planned[link][line].push_back(place);
+      place = place + packet_dc[packets[index]] + 7;
+    end
+  endtask
+
+  function automatic string packet_name(input int p);
+    return $sformatf("packet of link %0d input line %0d (DID %h, DC %0d)", packet_link[p], packet_line[p],
+                     8'(packet_did[p]), packet_dc[p]);
+  endfunction
+
+  // input drivers
+  for (genvar k = 0; k < 4; k++) begin : g_drive
+    logic [9:0] word = BLANK;
+
+    always @(posedge launch_clk) begin
+      word = cycle >= 0 && cycle < MAX_CYCLES ? stream[k][cycle] : BLANK;
+      rx_data[k] = word[4:0];
+    end
+
+    always @(negedge launch_clk)
+      rx_data[k] = word[9:5];
+  end
+
+  // output parsers
+  typedef enum {OUTSIDE, TRS_1, TRS_2, TRS_3, ADF_1, ADF_2, BODY} parse_t;
+
+  for (genvar k = 0; k < 4; k++) begin : g_watch
+    logic [4:0]  low_bits;
+    parse_t      state = OUTSIDE;
+    int          line = -1;
+    int          line_cycle = 0;
+    int          packet_start = 0;
+    int          line_errors = 0;
+    logic [9:0]  body [$];
+    int          shown [MAX_LINES][$];
+
+    // every missing packet is shown, other differences up to three a line, then the line's summary
+    task automatic line_fail(input string message, input bit missing = 0);
+      fails++;
+      line_errors++;
+      if (missing || line_errors <= 3)
+        $display("FAIL %s", message);
+    endtask
+
+    always @(posedge sample_clk)
+      low_bits = tx_data[k];
+
+    always @(negedge sample_clk)
+      if (cycle >= 0)
+        take({tx_data[k], low_bits}, cycle);
+
+    task automatic close_line();
+      if (line < 0 || line >= MAX_LINES)
+        return;
+      seen[k][line] = 1;
+      if (!checked[k][line])
+        return;
+      foreach (expect_packet[k][line][index])
+        line_fail($sformatf("tx%0d output line %0d: %s missing, expected at word %0d", k, line,
+                       packet_name(expect_packet[k][line][index]), expect_place[k][line][index]), 1);
+      if (line_errors > 0)
+        $display("tx%0d output line %0d: %0d differences, packets at words%s, expected at%s", k, line, line_errors,
+                 word_list(shown[line]), word_list(planned[k][line]));
+      expect_packet[k][line].delete();
+    endtask
+
+    task automatic open_line(input logic [9:0] xyz, input int at);
+      int number;
+      int next;
+
+      number = {xyz[8], xyz[7], xyz[6]};
+      if (line < 0) begin
+        next = number;
+      end else begin
+        next = line + 1;
+        if (next % 8 != number)
+          fail($sformatf("tx%0d: output line after line %0d carries XYZ %h", k, line, xyz));
+      end
+      close_line();
+      line = next;
+      line_cycle = at;
+      line_errors = 0;
+      if (line < MAX_LINES)
+        out_start[k][line] = at;
+    endtask
+
+    task automatic end_packet();
+      int dc;
+      int found;
+
+      if (line >= MAX_LINES)
+        return;
+      shown[line].push_back(packet_start);
+      if (!checked[k][line])
+        return;
+      dc = int'(body[2][7:0]);
+      found = -1;
+      foreach (expect_packet[k][line][index]) begin
+        int p;
+        bit same;
+
+        p = expect_packet[k][line][index];
+        same = packet_dc[p] == dc;
+        for (int i = 0; same && i < dc + 4; i++)
+          same = body[i] == packet_word(p, i);
+        if (same) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        line_fail($sformatf("tx%0d output line %0d: unexpected packet at word %0d, DID %h SDID %h DC %0d", k, line,
+                       packet_start, body[0], body[1], dc));
+        return;
+      end
+      for (int index = 0; index < found; index++)
+        line_fail($sformatf("tx%0d output line %0d: %s missing, expected at word %0d", k, line,
+                       packet_name(expect_packet[k][line][index]), expect_place[k][line][index]), 1);
+      if (packet_start != expect_place[k][line][found])
+        line_fail($sformatf("tx%0d output line %0d: %s at word %0d, expected at word %0d", k, line,
+                       packet_name(expect_packet[k][line][found]), packet_start, expect_place[k][line][found]));
+      for (int index = 0; index <= found; index++) begin
+        void'(expect_packet[k][line].pop_front());
+        void'(expect_place[k][line].pop_front());
+      end
+    endtask
+
+    task automatic take(input logic [9:0] word, input int at);
+      unique case (state)
+        OUTSIDE: begin
+          if (word == ONES) begin
+            state = TRS_1;
+          end else if (word == ZERO && line >= 0) begin
+            packet_start = at - line_cycle;
+            state = ADF_1;
+          end else if (word != BLANK && line >= 0) begin
+            line_fail($sformatf("tx%0d output line %0d: word %h outside a packet at word %0d", k, line, word, at - line_cycle));
+          end
+        end
+        TRS_1: state = word == ZERO ? TRS_2 : OUTSIDE;
+        TRS_2: state = word == ZERO ? TRS_3 : OUTSIDE;
+        TRS_3: begin
+          open_line(word, at - 3);
+          state = OUTSIDE;
+        end
+        ADF_1: begin
+          state = word == ONES ? ADF_2 : OUTSIDE;
+          if (word != ONES)
+            line_fail($sformatf("tx%0d output line %0d: broken ADF at word %0d", k, line, packet_start));
+        end
+        ADF_2: begin
+          body.delete();
+          state = word == ONES ? BODY : OUTSIDE;
+          if (word != ONES)
+            line_fail($sformatf("tx%0d output line %0d: broken ADF at word %0d", k, line, packet_start));
+        end
+        BODY: begin
+          if (word == ZERO || word == ONES) begin
+            line_fail($sformatf("tx%0d output line %0d: packet at word %0d cut by %h at word %0d", k, line, packet_start,
+                           word, at - line_cycle));
+            state = word == ONES ? TRS_1 : OUTSIDE;
+          end else begin
+            body.push_back(word);
+            if (body.size() >= 3 && body.size() == int'(body[2][7:0]) + 4) begin
+              end_packet();
+              state = OUTSIDE;
+            end
+          end
+        end
+      endcase
+    endtask
+  end
+
+  // SPI frames in mode 0, miso sampled just before the rising edge that follows its change
+  task automatic spi_frame(input bit read, input logic [7:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data);
+    logic [55:0] bits;
+    int          total;
+
+    total = read ? 56 : 48;
+    bits = read ? {read, 7'b0, address, 40'b0} : {read, 7'b0, address, data, 8'b0};
+    read_data = 32'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    #(SPI_HALF_NS);
+    for (int index = 0; index < total; index++) begin
+      if (read && index >= 24)
+        read_data[31 - (index - 24)] = spi_miso;
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      if (index + 1 < total)
+        spi_mosi = bits[54 - index];
+      #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100;
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+
+    spi_frame(1'b0, address, data, unused);
+  endtask
+
+  function automatic logic [7:0] counter_address(input int link, input int offset);
+    return 8'(32 + 16 * link + offset);
+  endfunction
+
+  task automatic counter_read(input int link, input int offset, output int value);
+    logic [31:0] data;
+
+    spi_frame(1'b1, counter_address(link, offset), 32'b0, data);
+    if ($isunknown(data))
+      fail($sformatf("counter %h reads %h", counter_address(link, offset), data));
+    value = int'(data[15:0]);
+  endtask
+
+  task automatic expect_counter(input int link, input int offset, input string name, input int low, input int high);
+    int value;
+
+    counter_read(link, offset, value);
+    $display("%s of link %0d reads %0d", name, link, value);
+    if (value < low || value > high)
+      fail($sformatf("%s of link %0d reads %0d, expected %0d to %0d", name, link, value, low, high));
+  endtask
+
+  function automatic logic [31:0] rule_word(input int did, input int mask);
+    return {9'b0, 1'b1, 8'(did), 8'h00, 1'b0, 4'(mask), 1'b0};
+  endfunction
+
+  task automatic wait_cycle(input int target);
+    while (cycle < target)
+      @(posedge launch_clk);
+  endtask
+
+  // Lines alternate between 740 and 741 link cycles, so the window ends at word 738. Every link sends
+  // its TRS to the end of the stream, so that the output keeps its numbering while the counters are read.
+  task automatic lay_out();
+    line_first[0] = ORIGIN;
+    for (int line = 1; line < $size(line_first); line++)
+      line_first[line] = line_first[line - 1] + (line % 2 == 1 ? 740 : 741);
+    foreach (stream[link, at])
+      stream[link][at] = BLANK;
+    for (int link = 0; link < 4; link++)
+      for (int line = 0; line < $size(line_first) && line_start(link, line) + 4 <= MAX_CYCLES; line++) begin
+        int at;
+
+        at = line_start(link, line);
+        stream[link][at] = ONES;
+        stream[link][at + 1] = ZERO;
+        stream[link][at + 2] = ZERO;
+        stream[link][at + 3] = xyz_code(line);
+      end
+  endtask
+
+  // packets of one input line from the given links, in link order
+  function automatic void packets_of(input int line, input bit [3:0] links, ref int packets [$]);
+    packets.delete();
+    for (int link = 0; link < 4; link++)
+      if (links[link])
+        for (int p = 0; p < packet_count; p++)
+          if (packet_link[p] == link && packet_line[p] == line)
+            packets.push_back(p);
+  endfunction
+
+  // short packets held back at the end of output line 5, then a full output line 6
+  task automatic build_held_back();
+    int packets [$];
+
+    lay_out();
+    send_line(0, 3, '{262, 43, 232}, 'h60);
+    send_line(1, 3, '{197, 7}, 'h61);
+    send_line(2, 3, '{8}, 'h62);
+    send_line(0, 4, '{73, 49, 27, 103, 262, 75}, 'h60);
+    send_line(1, 4, '{145}, 'h61);
+    for (int link = 0; link < 4; link++)
+      for (int line = 0; line < 10; line++) begin
+        packets_of(line - 2, 4'hF, packets);
+
+        // words 4 to 737 hold link 0's three packets and link 1's first, and the last two cannot fit
+        if (line == 5)
+          packets = packets[0:3];
+        expect_line(link, line, packets);
+      end
+  endtask
+
+  // Two full links into transmit link 0, then a light line that must start at word 4. Line 3 takes 472
+  // entries of transmit queue 0, so line 4 is kept to 9 entries to leave it room.
+  task automatic build_overload();
+    int packets [$];
+
+    lay_out();
+    send_line(0, 3, '{262, 262, 196}, 'h20);
+    send_line(1, 3, '{262, 262, 196}, 'h21);
+    send_line(0, 4, '{12, 15}, 'h20);
+    send_line(1, 4, '{10}, 'h21);
+    for (int link = 0; link < 4; link++)
+      for (int line = 0; line < 10; line++) begin
+        packets_of(line - 2, link == 0 ? 4'h3 : 4'h0, packets);
+        if (link == 0 && line == 5)
+          packets = packets[0:2];
+        expect_line(link, line, packets);
+      end
+  endtask
+
+  localparam int MOVE_LINES = 52;
+  localparam int MOVE_WRITE_LINE = 4;
+
+  // rule k sends DID 10h+k to transmit link k, and link 3 is disabled after four lines
+  task automatic build_move();
+    int packets [$];
+
+    skew = '{0, 15, 30, 360};
+    lay_out();
+    for (int line = 0; line < MOVE_LINES; line++)
+      for (int link = 0; link < 4; link++)
+        send_line(link, line, '{212, 254, 254}, 'h10 + link);
+    for (int line = 2; line < MOVE_LINES + 2; line++) begin
+      for (int link = 0; link < 3; link++) begin
+        packets_of(line - 2, 4'(1 << link), packets);
+        expect_line(link, line, packets);
+      end
+
+      // link 3 loses its line that closes after the write and every later one
+      packets_of(line - 2, 4'h8, packets);
+      if (line - 2 >= MOVE_WRITE_LINE - 1)
+        packets.delete();
+      expect_line(3, line, packets);
+    end
+  endtask
+
+  initial begin : run
+    int last_line;
+
+    void'($value$plusargs("case=%s", test_case));
+    if (test_case == "held_back")
+      build_held_back();
+    else if (test_case == "overload")
+      build_overload();
+    else if (test_case == "move")
+      build_move();
+    else
+      $fatal(1, "unknown case %s", test_case);
+
+    // rst_n starts high so that its fall is an edge that the asynchronous resets see
+    #100 rst_n = 1'b0;
+    repeat (10) @(posedge link_clk);
+    #3 rst_n = 1'b1;
+    #200;
+
+    register_write(8'h03, 32'hF);
+    if (test_case == "overload") begin
+      register_write(8'h80, rule_word('h20, 4'h1));
+      register_write(8'h81, rule_word('h21, 4'h1));
+    end
+    if (test_case == "move")
+      for (int link = 0; link < 4; link++)
+        register_write(8'h80 + 8'(link), rule_word('h10 + link, 1 << link));
+
+    if (test_case == "move") begin
+      wait_cycle(line_start(0, MOVE_WRITE_LINE));
+      register_write(8'h01, 32'h7);
+      $display("CONTROL written with 7h at link cycle %0d", cycle);
+      last_line = MOVE_LINES + 1;
+    end else begin
+      last_line = 9;
+    end
+
+    // the last checked output line ends at the next TRS of the latest link
+    wait_cycle(line_start(3, last_line + 1) + 40);
+
+    for (int link = 0; link < 4; link++)
+      for (int line = 0; line <= last_line; line++)
+        if (checked[link][line] && !seen[link][line])
+          fail($sformatf("tx%0d output line %0d never started", link, line));
+    for (int line = 0; line <= last_line; line++)
+      for (int link = 1; link < 4; link++)
+        if (seen[link][line] && seen[0][line] && out_start[link][line] != out_start[0][line])
+          fail($sformatf("tx%0d starts output line %0d at link cycle %0d, tx0 at %0d", link, line, out_start[link][line],
+                         out_start[0][line]));
+
+    // output line m against the TRS of line m on link 3 before the write and on link 2 after the move
+    if (test_case == "move") begin
+      for (int line = 2; line <= last_line; line += 3)
+        $display("output line %0d starts %0d link cycles after the TRS of link 2, %0d after link 3", line,
+                 out_start[0][line] - line_start(2, line), out_start[0][line] - line_start(3, line));
+      if (out_start[0][3] - line_start(3, 3) != out_start[0][last_line] - line_start(2, last_line))
+        fail($sformatf("the output has not moved to link 2 by line %0d", last_line));
+    end
+
+    for (int link = 0; link < 4; link++) begin
+      int received;
+
+      received = sent[link];
+      if (test_case == "move" && link == 3)
+        received = 3 * MOVE_WRITE_LINE;
+      expect_counter(link, RX_PACKETS, "RX_PACKETS", received, received);
+      expect_counter(link, DESKEW_NO_ROOM, "DESKEW_NO_ROOM", 0, 0);
+      expect_counter(link, TX_NO_ROOM, "TX_NO_ROOM", 0, 0);
+      expect_counter(link, TX_COMPLETED, "TX_COMPLETED", 0, 0);
+    end
+
+    // both short packets are held back inside output line 5, so nothing of it is left for output line 6
+    if (test_case == "held_back") begin
+      for (int link = 0; link < 4; link++) begin
+        expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 2, 2);
+        expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, 0);
+      end
+    end
+
+    // Link 1's three packets miss the window of output line 5 on tx0. The first is held back at word 724,
+    // and each one is either held back and counted or lies in a rest of the line that is discarded and
+    // counted once as stale, depending on how far the drain gets before output line 6 starts.
+    if (test_case == "overload") begin
+      int held;
+      int stale;
+
+      counter_read(0, TX_HELD_BACK, held);
+      counter_read(0, TX_STALE_LINES, stale);
+      $display("TX_HELD_BACK of link 0 reads %0d, TX_STALE_LINES %0d", held, stale);
+      if (held < 1 || held > 3 || stale != (held < 3 ? 1 : 0))
+        fail($sformatf("link 0 holds back %0d and discards %0d stale lines for the three packets that miss the window",
+                       held, stale));
+      for (int link = 1; link < 4; link++) begin
+        expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, 0);
+        expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, 0);
+      end
+    end
+
+    if (test_case == "move")
+      for (int link = 0; link < 3; link++)
+        expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, 0);
+
+    if (fails == 0)
+      $display("PASS %s: %0d packets sent, every checked output line as expected", test_case, packet_count);
+    else
+      $display("FAIL %s: %0d checks failed", test_case, fails);
+    $finish;
+  end
+
+endmodule
