@@ -248,7 +248,7 @@ module output_lines_tb;
         line_fail($sformatf("tx%0d output line %0d: %s missing, expected at word %0d", k, line,
                        packet_name(expect_packet[k][line][index]), expect_place[k][line][index]), 1);
       if (line_errors > 0)
-        $display("tx%0d output line %0d: %0d differences, packets at words%s, expected at%s", k, line, line_errors,
+        $display("tx%0d output line %0d fails %0d checks, packets at words%s, expected at%s", k, line, line_errors,
                  word_list(shown[line]), word_list(planned[k][line]));
       expect_packet[k][line].delete();
     endtask
