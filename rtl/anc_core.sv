@@ -362,6 +362,10 @@ module anc_core #(
   logic [3:0]       ev_tx_no_room;
   logic [3:0]       txq_active;
   logic [3:0]       tx_fifo_active;
+  logic [3:0]       tx_skip_toggle;
+  logic [3:0][7:0]  tx_skip_line;
+  logic [3:0][8:0]  txq_skip_data;
+  logic [3:0]       txq_skip_load;
 
   for (genvar link = 0; link < 4; link++) begin : g_txq
     tx_queue #(
@@ -388,6 +392,8 @@ module anc_core #(
       .fifo_data     (txq_push_data[link]),
       .fifo_ready    (txq_push_ready[link]),
       .fifo_flushing (txq_flushing[link]),
+      .skip_load     (txq_skip_load[link]),
+      .skip_line     (txq_skip_data[link][7:0]),
       .ev_no_room    (ev_tx_no_room[link]),
       .unit_active   (txq_active[link])
     );
@@ -415,6 +421,21 @@ module anc_core #(
       .wr_flushing (txq_flushing[link]),
       .rd_flushing (tx_fifo_flushing[link])
     );
+
+    // skip request of the transmit port, its request synchronizer on the free clock
+    bus_sync #(
+      .WIDTH (9)
+    ) u_skip_sync (
+      .scan_en     (scan_en),
+      .src_clk     (link_clk),
+      .src_rst_n   (link_dp_rst_n),
+      .src_data    ({tx_skip_toggle[link], tx_skip_line[link]}),
+      .dst_clk     (core_clk),
+      .dst_run_clk (core_run_clk),
+      .dst_rst_n   (core_dp_rst_n),
+      .dst_data    (txq_skip_data[link]),
+      .dst_load    (txq_skip_load[link])
+    );
   end
 
   // scan chains on the link pads
@@ -440,6 +461,7 @@ module anc_core #(
     ) u_tx_port (
       .link_clk        (link_clk),
       .link_rst_n      (link_dp_rst_n),
+      .event_rst_n     (link_rst_n),
       .scan_en         (scan_en),
       .test_mode       (test_mode),
       .scan_data       (scan_out[2 * link +: 2]),
@@ -453,6 +475,8 @@ module anc_core #(
       .fifo_pop        (tx_fifo_pop[link]),
       .fifo_flushing   (tx_fifo_flushing[link]),
       .pins            (tx_pins[link]),
+      .skip_toggle     (tx_skip_toggle[link]),
+      .skip_line       (tx_skip_line[link]),
       .ev_held_back    (ev_tx_held_back_link[link]),
       .ev_completed    (ev_tx_completed_link[link]),
       .ev_stale        (ev_tx_stale_link[link])
@@ -787,8 +811,8 @@ module anc_core #(
   logic [UNITS-1:0] unit_activity;
   logic [UNITS-1:0] unit_busy;
 
-  assign core_wake_cause = |wake_at_core | spi_request | line_length_load | (bist_en_synced ^ bist_en_seen)
-                         | merger_timeout_wake;
+  assign core_wake_cause = |wake_at_core | spi_request | line_length_load | |txq_skip_load
+                         | (bist_en_synced ^ bist_en_seen) | merger_timeout_wake;
 
   assign unit_activity = {deskew_active, rx_fifo_active, merger_active, distributor_active, txq_active,
                           tx_fifo_active, mbist_active, sram_active, reg_file_active, channel_active,

@@ -5,6 +5,7 @@ module tx_port
 ) (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        event_rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [1:0]  scan_data,
@@ -18,6 +19,8 @@ module tx_port
   output logic        fifo_pop,
   input  logic        fifo_flushing,
   output logic [4:0]  pins,
+  output logic        skip_toggle,
+  output logic [7:0]  skip_line,
   output logic        ev_held_back,
   output logic        ev_completed,
   output logic        ev_stale
@@ -27,6 +30,7 @@ module tx_port
     WAIT_FIRST_LINE,
     IDLE,
     LINE_OPEN,
+    DROP_REST,
     DROP_LINE,
     SEND_ADF1,
     SEND_ADF2,
@@ -40,20 +44,32 @@ module tx_port
 
   localparam logic [1:0] LINK_FIELD = LINK[1:0];
 
-  // held-back packets and stale lines can be dropped on successive cycles, so
-  // their events are spaced to one per 7 cycles for the pulse crossing to the core
+  // held-back packets and stale lines are dropped at the FIFO's pace, so their events wait in
+  // pending counts and leave at one pulse per 7 cycles for the pulse crossing to the core
   localparam logic [2:0] EVENT_SPACING = 3'd6;
 
   state_t      state;
   state_t      state_next;
-  logic        line_old;
-  logic        line_old_next;
   logic        line_lost;
   logic        line_lost_next;
-  logic [2:0]  spacing;
-  logic [2:0]  spacing_next;
+  logic        skip_sent;
+  logic        skip_sent_next;
   logic        control_enable;
   logic        control_clk;
+
+  logic        skip;
+  logic [7:0]  skip_number;
+  logic        skip_clk;
+
+  logic [8:0]  held_pending;
+  logic [8:0]  held_pending_next;
+  logic [2:0]  stale_pending;
+  logic [2:0]  stale_pending_next;
+  logic [2:0]  spacing;
+  logic [2:0]  spacing_next;
+  logic        drain;
+  logic        event_enable;
+  logic        event_clk;
 
   logic [9:0]  did_word;
   logic [9:0]  sdid_word;
@@ -87,10 +103,13 @@ module tx_port
   logic        head_data;
   logic        head_line_start;
   logic        head_line_end;
+  logic        head_skipped;
   logic [7:0]  line_distance;
   logic [7:0]  head_dc;
   logic [11:0] packet_end;
   logic        fits;
+  logic        window_closed;
+  logic        rest_closed;
   logic        packet_space;
 
   assign head_tag        = fifo_data[33:32];
@@ -98,10 +117,13 @@ module tx_port
   assign head_data       = fifo_valid && head_tag == TAG_ENTRY && fifo_data[31];
   assign head_line_start = fifo_valid && head_tag == TAG_LINE_START;
   assign head_line_end   = fifo_valid && head_tag == TAG_LINE;
+  assign head_skipped    = fifo_data[8];
   assign line_distance   = out_line_number - 8'd2 - fifo_data[7:0];
   assign head_dc         = fifo_data[7:0];
   assign packet_end      = {1'b0, position} + {4'b0, head_dc} + 12'd7;
   assign fits            = packet_end <= {1'b0, window_end};
+  assign window_closed   = {1'b0, position} + 12'd7 > {1'b0, window_end};
+  assign rest_closed     = {1'b0, position} + {6'd0, head_dc[7:2]} + 12'd8 > {1'b0, window_end};
   assign packet_space    = position >= 11'(TRS_WORDS);
 
   // user data words
@@ -143,6 +165,7 @@ module tx_port
     start       = 1'b0;
     hold_back   = 1'b0;
     stale       = 1'b0;
+    skip        = 1'b0;
     complete    = 1'b0;
     engine_word = WORD_BLANK;
 
@@ -158,9 +181,10 @@ module tx_port
             if (line_distance == 8'd0) begin
               fifo_pop   = 1'b1;
               state_next = LINE_OPEN;
-            end else if (!line_distance[7] && spacing == 3'd0) begin
+            end else if (!line_distance[7]) begin
               fifo_pop   = 1'b1;
               stale      = 1'b1;
+              skip       = 1'b1;
               state_next = DROP_LINE;
             end
           end else begin
@@ -175,26 +199,49 @@ module tx_port
       LINE_OPEN: begin
         if (head_line_end) begin
           fifo_pop   = 1'b1;
+          stale      = head_skipped;
           state_next = IDLE;
         end else if (head_line_start || line_lost) begin
           state_next = IDLE;
-        end else if (out_line_start || line_old) begin
-          if (!out_line_start && spacing == 3'd0) begin
-            stale      = 1'b1;
-            state_next = DROP_LINE;
+        end else if (out_line_start) begin
+          skip       = !skip_sent;
+          state_next = DROP_REST;
+        end else begin
+          // Once no later packet can start inside the window, the queue skips the rest of the line.
+          // The port pops at most one entry a cycle, so a held-back packet of DC words keeps the
+          // next header at least DC/4 + 1 cycles away.
+          skip = window_closed && !skip_sent;
+          if ((head_header || start_shown) && packet_space) begin
+            if (fits) begin
+              fifo_pop    = 1'b1;
+              start       = 1'b1;
+              engine_word = WORD_ZERO;
+              state_next  = SEND_ADF1;
+            end else begin
+              fifo_pop  = 1'b1;
+              hold_back = 1'b1;
+              skip      = rest_closed && !skip_sent;
+            end
+          end else if (head_data) begin
+            // data of a held-back or completed packet
+            fifo_pop = 1'b1;
           end
-        end else if ((head_header || start_shown) && packet_space) begin
-          if (fits) begin
-            fifo_pop    = 1'b1;
-            start       = 1'b1;
-            engine_word = WORD_ZERO;
-            state_next  = SEND_ADF1;
-          end else if (spacing == 3'd0) begin
-            fifo_pop  = 1'b1;
-            hold_back = 1'b1;
-          end
-        end else if (head_data) begin
-          // data of a held-back or completed packet
+        end
+      end
+
+      // the rest of a line at the next line start is stale only if it still holds a packet
+      DROP_REST: begin
+        if (head_line_end) begin
+          fifo_pop   = 1'b1;
+          stale      = head_skipped;
+          state_next = IDLE;
+        end else if (head_line_start || line_lost) begin
+          state_next = IDLE;
+        end else if (head_header) begin
+          fifo_pop   = 1'b1;
+          stale      = 1'b1;
+          state_next = DROP_LINE;
+        end else if (fifo_valid) begin
           fifo_pop = 1'b1;
         end
       end
@@ -268,29 +315,20 @@ module tx_port
     endcase
 
     // a line start always wins the wire, so a packet still in flight is cut
-    if (out_line_start && state >= SEND_ADF1)
-      state_next = LINE_OPEN;
+    if (out_line_start && state >= SEND_ADF1) begin
+      stale      = 1'b1;
+      skip       = !skip_sent;
+      state_next = DROP_LINE;
+    end
   end
 
-  assign ev_held_back = hold_back;
   assign ev_completed = complete;
-  assign ev_stale     = stale;
 
   // engine control registers
-  assign line_old_next  = state != IDLE && (line_old || out_line_start);
   assign line_lost_next = fifo_flushing || (line_lost && state != IDLE);
+  assign skip_sent_next = state_next != IDLE && (skip_sent || skip);
 
-  always_comb begin
-    if (stale || hold_back)
-      spacing_next = EVENT_SPACING;
-    else if (spacing != 3'd0)
-      spacing_next = spacing - 3'd1;
-    else
-      spacing_next = spacing;
-  end
-
-  assign control_enable = {state_next, line_old_next, line_lost_next, spacing_next}
-                       != {state, line_old, line_lost, spacing};
+  assign control_enable = {state_next, line_lost_next, skip_sent_next} != {state, line_lost, skip_sent};
 
   clock_gate u_control_gate (
     .clk     (link_clk),
@@ -302,14 +340,92 @@ module tx_port
   always_ff @(posedge control_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       state     <= WAIT_FIRST_LINE;
-      line_old  <= 1'b0;
       line_lost <= 1'b0;
-      spacing   <= 3'd0;
+      skip_sent <= 1'b0;
     end else begin
       state     <= state_next;
-      line_old  <= line_old_next;
       line_lost <= line_lost_next;
-      spacing   <= spacing_next;
+      skip_sent <= skip_sent_next;
+    end
+  end
+
+  // skip request to the queue, the line number held with a toggle
+  // an open line is numbered m-2 until output line m+1 starts, and m-3 from then on
+  always_comb begin
+    if (state == IDLE)
+      skip_number = fifo_data[7:0];
+    else if (out_line_start)
+      skip_number = out_line_number - 8'd3;
+    else
+      skip_number = out_line_number - 8'd2;
+  end
+
+  clock_gate u_skip_gate (
+    .clk     (link_clk),
+    .enable  (skip),
+    .test_en (scan_en),
+    .gclk    (skip_clk)
+  );
+
+  always_ff @(posedge skip_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      skip_toggle <= 1'b0;
+      skip_line   <= '0;
+    end else begin
+      skip_toggle <= ~skip_toggle;
+      skip_line   <= skip_number;
+    end
+  end
+
+  // pending event counts
+  // They are reset by rst_n only, so events raised before a link soft reset are still counted.
+  assign drain        = spacing == 3'd0;
+  assign ev_held_back = drain && held_pending != '0;
+  assign ev_stale     = drain && stale_pending != '0;
+
+  always_comb begin
+    held_pending_next = held_pending;
+    if (hold_back && !ev_held_back && held_pending != '1)
+      held_pending_next = held_pending + 9'd1;
+    else if (!hold_back && ev_held_back)
+      held_pending_next = held_pending - 9'd1;
+  end
+
+  always_comb begin
+    stale_pending_next = stale_pending;
+    if (stale && !ev_stale && stale_pending != '1)
+      stale_pending_next = stale_pending + 3'd1;
+    else if (!stale && ev_stale)
+      stale_pending_next = stale_pending - 3'd1;
+  end
+
+  always_comb begin
+    if (ev_held_back || ev_stale)
+      spacing_next = EVENT_SPACING;
+    else if (spacing != 3'd0)
+      spacing_next = spacing - 3'd1;
+    else
+      spacing_next = spacing;
+  end
+
+  assign event_enable = hold_back || stale || held_pending != '0 || stale_pending != '0 || spacing != 3'd0;
+
+  clock_gate u_event_gate (
+    .clk     (link_clk),
+    .enable  (event_enable),
+    .test_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      held_pending  <= '0;
+      stale_pending <= '0;
+      spacing       <= 3'd0;
+    end else begin
+      held_pending  <= held_pending_next;
+      stale_pending <= stale_pending_next;
+      spacing       <= spacing_next;
     end
   end
 
@@ -376,7 +492,9 @@ module tx_port
   // DDR launch, bits 4:0 while link_clk is high and bits 9:5 while it is low
   // both halves are taken at the falling edge, because a flush closes the fifo at any time and
   // halves sampled half a cycle apart could come from two different words
-  always_ff @(negedge link_clk or negedge link_rst_n) begin
+  // The reset is taken at the falling edge only, and launch_high follows launch_high_next without
+  // one, so a reset that asserts between link_clk edges still lets the word on the pins finish.
+  always_ff @(negedge link_clk) begin
     if (!link_rst_n) begin
       launch_low       <= WORD_BLANK[4:0];
       launch_high_next <= WORD_BLANK[9:5];
@@ -388,11 +506,16 @@ module tx_port
     end
   end
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n)
-      launch_high <= WORD_BLANK[9:5];
-    else
-      launch_high <= launch_high_next;
+  always_ff @(posedge link_clk) begin
+    launch_high <= launch_high_next;
+  end
+
+  // pending counts never pass their top
+  always @(posedge link_clk) begin
+    held_count_room: assert (!(event_rst_n && hold_back && !ev_held_back && held_pending == '1))
+      else $error("tx_port %0d: held-back event lost, its pending count is full", LINK);
+    stale_count_room: assert (!(event_rst_n && stale && !ev_stale && stale_pending == '1))
+      else $error("tx_port %0d: stale event lost, its pending count is full", LINK);
   end
 
   // pin stage

@@ -24,6 +24,8 @@ module tx_queue
   output logic [33:0] fifo_data,
   input  logic        fifo_ready,
   input  logic        fifo_flushing,
+  input  logic        skip_load,
+  input  logic [7:0]  skip_line,
   output logic        ev_no_room,
   output logic        unit_active
 );
@@ -93,6 +95,9 @@ module tx_queue
   logic                            deliver;
   logic                            header_read;
   logic                            last_read;
+  logic                            skip_armed;
+  logic                            skip_now;
+  logic                            line_skipped;
 
   // speculative write pointer, a commit of a packet that missed room rewinds it
   assign rewind_now = packet_rewind | (packet_commit & packet_missed);
@@ -106,7 +111,8 @@ module tx_queue
 
   // clock gates
   assign unit_enable = write | packet_commit | packet_rewind | line_end | skid_occupied | ~write_ready
-                     | read_stage1 | read_stage2 | (line_valid & fifo_ready) | (fifo_flushing & start_sent);
+                     | read_stage1 | read_stage2 | (line_valid & fifo_ready) | (fifo_flushing & start_sent)
+                     | skip_load | skip_armed;
   assign unit_active = unit_enable;
 
   clock_gate u_unit_gate (
@@ -127,7 +133,7 @@ module tx_queue
 
   clock_gate u_read_pointer_gate (
     .clk     (unit_clk),
-    .enable  (read_issue),
+    .enable  (read_issue | skip_now),
     .test_en (scan_en),
     .gclk    (read_pointer_clk)
   );
@@ -256,9 +262,14 @@ module tx_queue
   assign write_wanted = write | skid_occupied;
   assign read_issue = want_read & (~write_wanted | (read_wait == READ_WAIT_LIMIT));
 
+  // skip of the line being streamed, its number valid in the cycle after the load
+  assign skip_now = skip_armed & start_sent & line_valid & (head_number == skip_line);
+
   always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       read_pointer <= '0;
+    else if (skip_now)
+      read_pointer <= head_end;
     else
       read_pointer <= read_pointer + 9'd1;
   end
@@ -270,10 +281,13 @@ module tx_queue
     if (!core_rst_n) begin
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      read_wait   <= '0;
-      start_sent  <= 1'b0;
-      packet_open <= 1'b0;
+      read_wait    <= '0;
+      start_sent   <= 1'b0;
+      packet_open  <= 1'b0;
+      skip_armed   <= 1'b0;
+      line_skipped <= 1'b0;
     end else begin
+      skip_armed  <= skip_load;
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1;
 
@@ -295,13 +309,18 @@ module tx_queue
         packet_open <= 1'b0;
       else if (read_stage2)
         packet_open <= deliver & ~last_read;
+
+      if (fifo_flushing || push_end)
+        line_skipped <= 1'b0;
+      else if (skip_now && read_pointer != head_end)
+        line_skipped <= 1'b1;
     end
   end
 
   assign deliver = read_stage2 & fifo_ready & (header_read | packet_open);
   assign fifo_push = deliver | push_start | push_end;
   assign fifo_data[33:32] = {push_end, push_start | push_end};
-  assign fifo_data[31:0] = deliver ? sram_dout : {24'd0, head_number};
+  assign fifo_data[31:0] = deliver ? sram_dout : {23'd0, line_skipped, head_number};
 
   // SRAM port
   assign sram_men = read_issue | skid_drain | bypass;

@@ -9,12 +9,17 @@ module tx_port_tb;
   localparam int MAX_OUT     = 32;
   localparam int MAX_CYCLES  = 32768;
 
+  // the queue model skips a line this many cycles after the request, keeping the FIFO's words
+  localparam int SKIP_DELAY = 2;
+  localparam int FIFO_KEEP  = 8;
+
   localparam int FULL      = 0;
   localparam int COMPLETED = 1;
   localparam int TRUNCATED = 2;
 
   logic        link_clk        = 1'b0;
   logic        link_rst_n      = 1'b1;
+  logic        event_rst_n     = 1'b1;
   logic        out_line_start  = 1'b0;
   logic [7:0]  out_line_number = 8'd0;
   logic [9:0]  out_xyz         = 10'd0;
@@ -27,6 +32,8 @@ module tx_port_tb;
   logic        ev_held_back;
   logic        ev_completed;
   logic        ev_stale;
+  logic        skip_toggle;
+  logic [7:0]  skip_line;
 
   always #10 link_clk = ~link_clk;
 
@@ -47,6 +54,7 @@ module tx_port_tb;
   ) dut (
     .link_clk        (link_clk),
     .link_rst_n      (link_rst_n),
+    .event_rst_n     (event_rst_n),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_data       (2'b00),
@@ -60,9 +68,182 @@ module tx_port_tb;
     .fifo_pop        (fifo_pop),
     .fifo_flushing   (fifo_flushing),
     .pins            (pins),
+    .skip_toggle     (skip_toggle),
+    .skip_line       (skip_line),
     .ev_held_back    (ev_held_back),
     .ev_completed    (ev_completed),
     .ev_stale        (ev_stale)
+  );
+
+  // transmit chain as in the core: queue, SRAM, crossing FIFO, skip handshake and wake channel
+  logic        core_clk   = 1'b0;
+  logic        core_rst_n = 1'b0;
+
+  always #4.1665 core_clk = ~core_clk;
+
+  logic        chain_write     = 1'b0;
+  logic [31:0] chain_entry     = '0;
+  logic        chain_start     = 1'b0;
+  logic        chain_commit    = 1'b0;
+  logic        chain_line_end  = 1'b0;
+  logic [7:0]  chain_number    = '0;
+  logic        chain_write_ready;
+  logic        chain_sram_men;
+  logic        chain_sram_wen;
+  logic        chain_sram_ren;
+  logic [8:0]  chain_sram_addr;
+  logic [31:0] chain_sram_din;
+  logic [31:0] chain_sram_dout;
+  logic        chain_push;
+  logic [33:0] chain_push_data;
+  logic        chain_push_ready;
+  logic        chain_wr_flushing;
+  logic        chain_valid;
+  logic [33:0] chain_data;
+  logic        chain_pop;
+  logic        chain_rd_flushing;
+  logic        chain_skip_toggle;
+  logic [7:0]  chain_skip_line;
+  logic [8:0]  chain_skip_data;
+  logic        chain_skip_load;
+  logic        chain_no_room;
+  logic        chain_wake_link;
+  logic        chain_wake_core;
+  logic [4:0]  chain_pins;
+  logic        chain_held_back;
+  logic        chain_completed;
+  logic        chain_stale;
+
+  tx_queue #(
+    .LINK (LINK)
+  ) u_chain_queue (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
+    .write         (chain_write),
+    .write_entry   (chain_entry),
+    .packet_start  (chain_start),
+    .packet_commit (chain_commit),
+    .packet_rewind (1'b0),
+    .line_end      (chain_line_end),
+    .line_number   (chain_number),
+    .write_ready   (chain_write_ready),
+    .sram_men      (chain_sram_men),
+    .sram_wen      (chain_sram_wen),
+    .sram_ren      (chain_sram_ren),
+    .sram_addr     (chain_sram_addr),
+    .sram_din      (chain_sram_din),
+    .sram_dout     (chain_sram_dout),
+    .fifo_push     (chain_push),
+    .fifo_data     (chain_push_data),
+    .fifo_ready    (chain_push_ready),
+    .fifo_flushing (chain_wr_flushing),
+    .skip_load     (chain_skip_load),
+    .skip_line     (chain_skip_data[7:0]),
+    .ev_no_room    (chain_no_room),
+    .unit_active   ()
+  );
+
+  sram_512x32 u_chain_sram (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (1'b0),
+    .men         (chain_sram_men),
+    .wen         (chain_sram_wen),
+    .ren         (chain_sram_ren),
+    .addr        (chain_sram_addr),
+    .din         (chain_sram_din),
+    .dout        (chain_sram_dout),
+    .bist_sel    (1'b0),
+    .bist_men    (1'b0),
+    .bist_wen    (1'b0),
+    .bist_ren    (1'b0),
+    .bist_addr   (9'd0),
+    .bist_din    (32'd0),
+    .unit_active ()
+  );
+
+  cdc_fifo #(
+    .WIDTH (FIFO_WIDTH),
+    .DEPTH (8)
+  ) u_chain_fifo (
+    .wr_clk      (core_clk),
+    .wr_rst_n    (core_rst_n),
+    .wr_scan_en  (1'b0),
+    .wr_push     (chain_push),
+    .wr_data     (chain_push_data),
+    .wr_ready    (chain_push_ready),
+    .wr_wake     (chain_wake_core),
+    .wr_active   (),
+    .rd_clk      (link_clk),
+    .rd_rst_n    (link_rst_n),
+    .rd_scan_en  (1'b0),
+    .rd_pop      (chain_pop),
+    .rd_data     (chain_data),
+    .rd_valid    (chain_valid),
+    .rd_wake     (chain_wake_link),
+    .rd_active   (),
+    .wr_flushing (chain_wr_flushing),
+    .rd_flushing (chain_rd_flushing)
+  );
+
+  bus_sync #(
+    .WIDTH (9)
+  ) u_chain_skip (
+    .scan_en     (1'b0),
+    .src_clk     (link_clk),
+    .src_rst_n   (link_rst_n),
+    .src_data    ({chain_skip_toggle, chain_skip_line}),
+    .dst_clk     (core_clk),
+    .dst_run_clk (core_clk),
+    .dst_rst_n   (core_rst_n),
+    .dst_data    (chain_skip_data),
+    .dst_load    (chain_skip_load)
+  );
+
+  wake_channel u_chain_wake (
+    .scan_en          (1'b0),
+    .link_clk         (link_clk),
+    .link_rst_n       (event_rst_n),
+    .rx_entry_written (1'b0),
+    .rx_token_written (1'b0),
+    .tx_word_read     (chain_pop & chain_valid),
+    .link_events      (9'd0),
+    .wake_at_link     (chain_wake_link),
+    .core_clk         (core_clk),
+    .core_run_clk     (core_clk),
+    .core_rst_n       (core_rst_n),
+    .tx_word_written  (chain_push & chain_push_ready),
+    .rx_word_read     (1'b0),
+    .wake_at_core     (chain_wake_core),
+    .core_events      (),
+    .core_active      ()
+  );
+
+  tx_port #(
+    .LINK (LINK)
+  ) chain_port (
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .event_rst_n     (event_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_data       (2'b00),
+    .out_line_start  (out_line_start),
+    .out_line_number (out_line_number),
+    .out_xyz         (out_xyz),
+    .window_end      (window_end),
+    .position        (position),
+    .fifo_valid      (chain_valid),
+    .fifo_data       (chain_data),
+    .fifo_pop        (chain_pop),
+    .fifo_flushing   (chain_rd_flushing),
+    .pins            (chain_pins),
+    .skip_toggle     (chain_skip_toggle),
+    .skip_line       (chain_skip_line),
+    .ev_held_back    (chain_held_back),
+    .ev_completed    (chain_completed),
+    .ev_stale        (chain_stale)
   );
 
   int errors = 0;
@@ -176,21 +357,77 @@ module tx_port_tb;
     refresh();
   endtask
 
+  // skip: entries of the line beyond the FIFO's words are dropped and its end is flagged
+  int   skips       = 0;
+  logic skip_seen   = 1'b0;
+  int   skip_wait   = 0;
+  int   skip_target = 0;
+
+  task automatic apply_skip(input int number);
+    int found;
+    found = -1;
+    for (int i = 0; i < queue.size(); i++) begin
+      if (queue[i][33:32] == TAG_LINE_START && queue[i][7:0] == 8'(number))
+        return;
+      if (queue[i][33:32] == TAG_LINE && queue[i][7:0] == 8'(number)) begin
+        found = i;
+        break;
+      end
+    end
+    if (found > FIFO_KEEP) begin
+      for (int i = FIFO_KEEP; i < found; i++)
+        queue.delete(FIFO_KEEP);
+      queue[FIFO_KEEP][8] = 1'b1;
+      refresh();
+    end
+  endtask
+
+  always @(posedge link_clk) begin
+    #2;
+    if (skip_wait > 0) begin
+      skip_wait--;
+      if (skip_wait == 0)
+        apply_skip(skip_target);
+    end
+    if (skip_toggle !== skip_seen) begin
+      skip_seen   = skip_toggle;
+      skip_target = skip_line;
+      skip_wait   = SKIP_DELAY;
+      skips++;
+    end
+  end
+
+  // pins change only at link_clk edges
+  always @(pins) begin
+    if (longint'($realtime * 1000.0) % 10000 != 0)
+      fail($sformatf("pins changed at %0.3f ns, between link_clk edges", $realtime));
+  end
+
   // wire capture: bits 4:0 in the high phase, bits 9:5 in the low phase
   logic [9:0] wire_word [MAX_CYCLES];
+  logic [9:0] chain_word [MAX_CYCLES];
   logic [4:0] low_half;
+  logic [4:0] chain_low_half;
+  bit         checking_chain = 1'b0;
 
   always @(posedge link_clk) begin
     cycle <= cycle + 1;
     #5;
-    low_half = pins;
+    low_half       = pins;
+    chain_low_half = chain_pins;
   end
 
   always @(negedge link_clk) begin
     #5;
-    if (cycle < MAX_CYCLES)
-      wire_word[cycle] = {pins, low_half};
+    if (cycle < MAX_CYCLES) begin
+      wire_word[cycle]  = {pins, low_half};
+      chain_word[cycle] = {chain_pins, chain_low_half};
+    end
   end
+
+  function automatic logic [9:0] seen(input int index);
+    return checking_chain ? chain_word[index] : wire_word[index];
+  endfunction
 
   // events and their spacing
   int held_count      = 0;
@@ -221,6 +458,30 @@ module tx_port_tb;
     end
   end
 
+  int chain_held_count  = 0;
+  int chain_stale_count = 0;
+  int chain_last_held   = -100;
+  int chain_last_stale  = -100;
+
+  always @(posedge link_clk) begin
+    if (chain_held_back) begin
+      if (cycle - chain_last_held < 7)
+        fail("chain held-back events closer than 7 cycles");
+      chain_last_held = cycle;
+      chain_held_count++;
+    end
+    if (chain_stale) begin
+      if (cycle - chain_last_stale < 7)
+        fail("chain stale events closer than 7 cycles");
+      chain_last_stale = cycle;
+      chain_stale_count++;
+    end
+    if (chain_completed)
+      fail("chain packet completed with blanking");
+    if (chain_no_room)
+      fail("chain queue without room");
+  end
+
   // reference: output lines and the packets expected in them
   int o_start  [MAX_OUT];
   int o_xyz    [MAX_OUT];
@@ -230,6 +491,7 @@ module tx_port_tb;
   int o_packet [MAX_OUT][64];
   int o_pos    [MAX_OUT][64];
   int o_kind   [MAX_OUT][64];
+  bit o_chain  [MAX_OUT];
   int outs = 0;
 
   int model_head     = 0;
@@ -237,39 +499,56 @@ module tx_port_tb;
   int held_expected  = 0;
   int stale_expected = 0;
 
-  // stale lines are dropped, the target line is sent in order, a line held
-  // back waits for the spacing of its event, later lines wait
-  task automatic plan(input int out, input int m, input int window, input bit loose);
+  // stale lines are dropped and the target line is sent in order. Held-back packets are popped
+  // at once. From the first cycle with the window closed the queue keeps only what reaches the
+  // port within SKIP_DELAY + FIFO_KEEP more pops, and a line with entries left is stale.
+  task automatic plan(input int out, input int m, input int window, input bit loose, input int length = 100000);
     int target;
     int distance;
     int pos;
-    int last_event;
+    int limit;
     int id;
     int dc;
-    target     = (m - 2) & 255;
-    pos        = 4;
-    last_event = -100;
+    bit dropped;
+    target  = (m - 2) & 255;
+    pos     = 4;
+    limit   = -1;
+    dropped = 1'b0;
     o_count[out] = 0;
     while (model_head < model_pushed) begin
       distance = (target - l_number[model_head]) & 255;
       if (distance == 0) begin
-        for (int k = 0; k < l_count[model_head]; k++) begin
+        for (int k = 0; k < l_count[model_head] && !dropped; k++) begin
           id = l_first[model_head] + k;
           dc = p_dc[id] & 8'hFF;
-          if (pos + dc + 7 <= window) begin
+          if (pos < length && pos + dc + 7 <= window) begin
             o_packet[out][o_count[out]] = id;
             o_pos[out][o_count[out]]    = loose ? -1 : pos;
             o_kind[out][o_count[out]]   = FULL;
             o_count[out]++;
             pos += dc + 7;
           end else begin
-            held_expected++;
-            if (pos < last_event + 7)
-              pos = last_event + 7;
-            last_event = pos;
-            pos += 1 + (dc + 2) / 3;
+            for (int entry = 0; entry <= (dc + 2) / 3; entry++) begin
+              // the line start cycle pops nothing and asks for the skip
+              if (pos == length) begin
+                pos++;
+                if (limit < 0)
+                  limit = length + SKIP_DELAY + FIFO_KEEP;
+              end
+              if (limit < 0 && (pos + 7 > window || (entry == 0 && pos + 8 + dc / 4 > window)))
+                limit = pos + SKIP_DELAY + FIFO_KEEP;
+              if ((limit >= 0 && pos > limit) || (entry == 0 && pos > length)) begin
+                dropped = 1'b1;
+                break;
+              end
+              if (entry == 0)
+                held_expected++;
+              pos++;
+            end
           end
         end
+        if (dropped)
+          stale_expected++;
         model_head++;
         break;
       end else if (distance < 128) begin
@@ -317,21 +596,22 @@ module tx_port_tb;
     int cs;
     int kind;
     int filling;
+    checking_chain = o_chain[out];
     first  = o_start[out] + 1;
     length = o_start[out + 1] - o_start[out];
-    if (wire_word[first] !== 10'h3FF || wire_word[first + 1] !== 10'h000 ||
-        wire_word[first + 2] !== 10'h000 || wire_word[first + 3] !== 10'(o_xyz[out]))
+    if (seen(first) !== 10'h3FF || seen(first + 1) !== 10'h000 ||
+        seen(first + 2) !== 10'h000 || seen(first + 3) !== 10'(o_xyz[out]))
       fail($sformatf("line %0d: TRS wrong", out));
     index = 4;
     found = 0;
     while (index < length) begin
-      if (wire_word[first + index] == 10'h200) begin
+      if (seen(first + index) == 10'h200) begin
         index++;
         continue;
       end
-      if (index + 2 >= length || wire_word[first + index] !== 10'h000 ||
-          wire_word[first + index + 1] !== 10'h3FF || wire_word[first + index + 2] !== 10'h3FF) begin
-        fail($sformatf("line %0d: word %0d is %h outside a packet", out, index, wire_word[first + index]));
+      if (index + 2 >= length || seen(first + index) !== 10'h000 ||
+          seen(first + index + 1) !== 10'h3FF || seen(first + index + 2) !== 10'h3FF) begin
+        fail($sformatf("line %0d: word %0d is %h outside a packet", out, index, seen(first + index)));
         return;
       end
       if (found >= o_count[out]) begin
@@ -343,8 +623,8 @@ module tx_port_tb;
       dc   = p_dc[id] & 8'hFF;
       if (o_pos[out][found] >= 0 && o_pos[out][found] != index)
         fail($sformatf("line %0d: packet %0d at word %0d, expected %0d", out, found, index, o_pos[out][found]));
-      if (wire_word[first + index + 3] !== 10'(p_did[id]) || wire_word[first + index + 4] !== 10'(p_sdid[id]) ||
-          wire_word[first + index + 5] !== 10'(p_dc[id]))
+      if (seen(first + index + 3) !== 10'(p_did[id]) || seen(first + index + 4) !== 10'(p_sdid[id]) ||
+          seen(first + index + 5) !== 10'(p_dc[id]))
         fail($sformatf("line %0d: packet %0d header wrong", out, found));
       sum     = p_did[id] + p_sdid[id] + p_dc[id];
       filling = 0;
@@ -354,17 +634,17 @@ module tx_port_tb;
             fail($sformatf("line %0d: packet %0d cut by the line end", out, found));
           return;
         end
-        if (kind == COMPLETED && wire_word[first + index + 6 + i] == 10'h200 &&
+        if (kind == COMPLETED && seen(first + index + 6 + i) == 10'h200 &&
             (filling != 0 || sent_udw(id, i) != 10'h200))
           filling = 1;
         if (filling != 0) begin
-          if (wire_word[first + index + 6 + i] !== 10'h200)
+          if (seen(first + index + 6 + i) !== 10'h200)
             fail($sformatf("line %0d: packet %0d fill word %0d not blanking", out, found, i));
-        end else if (wire_word[first + index + 6 + i] !== 10'(sent_udw(id, i))) begin
+        end else if (seen(first + index + 6 + i) !== 10'(sent_udw(id, i))) begin
           fail($sformatf("line %0d: packet %0d UDW %0d is %h, expected %h", out, found, i,
-                         wire_word[first + index + 6 + i], sent_udw(id, i)));
+                         seen(first + index + 6 + i), sent_udw(id, i)));
         end
-        sum += wire_word[first + index + 6 + i];
+        sum += seen(first + index + 6 + i);
       end
       if (kind == TRUNCATED)
         fail($sformatf("line %0d: packet %0d was expected to be cut", out, found));
@@ -375,9 +655,9 @@ module tx_port_tb;
         sum = ~sum & 9'h1FF;
       end
       cs = {~sum[8], sum[8:0]};
-      if (wire_word[first + index + 6 + dc] !== 10'(cs))
+      if (seen(first + index + 6 + dc) !== 10'(cs))
         fail($sformatf("line %0d: packet %0d checksum %h, expected %h", out, found,
-                       wire_word[first + index + 6 + dc], cs));
+                       seen(first + index + 6 + dc), cs));
       if (index + 6 + dc > o_window[out] - 1)
         fail($sformatf("line %0d: packet %0d ends after the window", out, found));
       index += dc + 7;
@@ -387,9 +667,126 @@ module tx_port_tb;
       fail($sformatf("line %0d: %0d packets, expected %0d", out, found, o_count[out]));
   endtask
 
+  // the word of a packet at a given index from its ADF
+  function automatic int packet_word(input int id, input int index);
+    if (index == 0)
+      return 10'h000;
+    if (index <= 2)
+      return 10'h3FF;
+    if (index == 3)
+      return p_did[id];
+    if (index == 4)
+      return p_sdid[id];
+    if (index == 5)
+      return p_dc[id];
+    return sent_udw(id, index - 6);
+  endfunction
+
+  // a reset cuts the line's first packet after a whole word, then the pins hold blanking
+  task automatic check_cut(input int out, input int reset_cycle);
+    int first;
+    int id;
+    int cut;
+    first = o_start[out] + 1;
+    id    = o_packet[out][0];
+    cut   = -1;
+    for (int index = 4; first + index < o_start[out + 1]; index++) begin
+      if (cut < 0 && wire_word[first + index] !== 10'(packet_word(id, index - 4)))
+        cut = index;
+      if (cut >= 0 && wire_word[first + index] !== 10'h200) begin
+        fail($sformatf("line %0d: word %0d is %h after the cut at word %0d", out, index,
+                       wire_word[first + index], cut));
+        return;
+      end
+    end
+    if (cut < 0)
+      fail($sformatf("line %0d: the reset did not cut the packet", out));
+    else if (first + cut < reset_cycle + 1 || first + cut > reset_cycle + 2)
+      fail($sformatf("line %0d: cut at word %0d, %0d cycles after the reset", out, cut, first + cut - reset_cycle));
+  endtask
+
+  // first word of the first packet of an output line
+  function automatic int first_packet(input int out);
+    checking_chain = o_chain[out];
+    for (int index = 4; index < o_start[out + 1] - o_start[out]; index++)
+      if (seen(o_start[out] + 1 + index) !== 10'h200)
+        return index;
+    return -1;
+  endfunction
+
+  // the distributor's writes of one line into the chain's queue, one entry per core cycle
+  task automatic chain_write_line(input int line);
+    int id;
+    int dc;
+    logic [31:0] entry;
+    for (int k = 0; k < l_count[line]; k++) begin
+      id = l_first[line] + k;
+      dc = p_dc[id] & 8'hFF;
+      for (int i = -3; i < dc; i += 3) begin
+        if (i < 0) begin
+          entry = {dc == 0 ? ENTRY_HEAD_LAST : ENTRY_HEAD, 10'(p_did[id]), 10'(p_sdid[id]), 10'(p_dc[id])};
+        end else begin
+          entry[31:30] = i + 3 >= dc ? ENTRY_DATA_LAST : ENTRY_DATA;
+          entry[29:20] = 10'(p_udw[id][i]);
+          entry[19:10] = i + 1 < dc ? 10'(p_udw[id][i + 1]) : 10'd0;
+          entry[9:0]   = i + 2 < dc ? 10'(p_udw[id][i + 2]) : 10'd0;
+        end
+        @(negedge core_clk);
+        while (!chain_write_ready) begin
+          chain_write  = 1'b0;
+          chain_commit = 1'b0;
+          @(negedge core_clk);
+        end
+        chain_write  = 1'b1;
+        chain_entry  = entry;
+        chain_start  = i < 0;
+        chain_commit = 1'b0;
+      end
+      @(negedge core_clk);
+      chain_write  = 1'b0;
+      chain_start  = 1'b0;
+      chain_commit = 1'b1;
+    end
+    @(negedge core_clk);
+    chain_write    = 1'b0;
+    chain_start    = 1'b0;
+    chain_commit   = 1'b0;
+    chain_line_end = 1'b1;
+    chain_number   = 8'(l_number[line]);
+    @(negedge core_clk);
+    chain_line_end = 1'b0;
+  endtask
+
   int line;
   int flush_cycle;
   int reset_cycle;
+  int cut_high;
+  int cut_low;
+  int chain_first;
+  int first_overloaded;
+  int first_chain_overloaded;
+  int first_chain_held;
+
+  // the packets of a chain line that fit its window back to back from word 4
+  task automatic expect_chain(input int out, input int line, input int window, input bit loose);
+    int pos;
+    int id;
+    int dc;
+    pos = 4;
+    o_chain[out] = 1'b1;
+    o_count[out] = 0;
+    for (int k = 0; k < l_count[line]; k++) begin
+      id = l_first[line] + k;
+      dc = p_dc[id] & 8'hFF;
+      if (pos + dc + 7 <= window) begin
+        o_packet[out][o_count[out]] = id;
+        o_pos[out][o_count[out]]    = loose ? -1 : pos;
+        o_kind[out][o_count[out]]   = FULL;
+        o_count[out]++;
+        pos += dc + 7;
+      end
+    end
+  endtask
 
   initial begin
     // lines 0 to 12 of the input side
@@ -458,10 +855,81 @@ module tx_port_tb;
     add_packet(line, 8'h5C, 8'h01, 1);
     add_packet(line, 8'h41, 8'h01, 8);
 
+    // the window filled to word 737 with two short packets left, then 734 words
+    line = new_line(13);
+    add_packet(line, 8'h63, 8'h01, 255);
+    add_packet(line, 8'h63, 8'h02, 36);
+    add_packet(line, 8'h63, 8'h03, 225);
+    add_packet(line, 8'h63, 8'h04, 190);
+    add_packet(line, 8'h63, 8'h05, 0);
+    add_packet(line, 8'h63, 8'h06, 1);
+    line = new_line(14);
+    add_packet(line, 8'h64, 8'h01, 66);
+    add_packet(line, 8'h64, 8'h02, 42);
+    add_packet(line, 8'h64, 8'h03, 20);
+    add_packet(line, 8'h64, 8'h04, 96);
+    add_packet(line, 8'h64, 8'h05, 255);
+    add_packet(line, 8'h64, 8'h06, 68);
+    add_packet(line, 8'h64, 8'h07, 138);
+
+    // two full links into one: 236 entries left when the window closes
+    line = new_line(15);
+    for (int k = 0; k < 2; k++) begin
+      add_packet(line, 8'h65, 8'(3 * k), 255);
+      add_packet(line, 8'h65, 8'(3 * k + 1), 255);
+      add_packet(line, 8'h65, 8'(3 * k + 2), 189);
+    end
+    line = new_line(16);
+    add_packet(line, 8'h66, 8'h01, 100);
+    add_packet(line, 8'h66, 8'h02, 60);
+    add_packet(line, 8'h66, 8'h03, 30);
+    add_packet(line, 8'h66, 8'h04, 150);
+
+    // resets in a packet and with events pending
+    line = new_line(17);
+    add_packet(line, 8'h67, 8'h01, 200);
+    line = new_line(18);
+    for (int k = 0; k < 30; k++)
+      add_packet(line, 8'h68, 8'(k), 0);
+    line = new_line(19);
+    add_packet(line, 8'h69, 8'h01, 200);
+
+    // lines of the transmit chain
+    chain_first = lines;
+    line = new_line(22);
+    for (int k = 0; k < 2; k++) begin
+      add_packet(line, 8'h6A, 8'(3 * k), 255);
+      add_packet(line, 8'h6A, 8'(3 * k + 1), 255);
+      add_packet(line, 8'h6A, 8'(3 * k + 2), 189);
+    end
+    line = new_line(23);
+    add_packet(line, 8'h6B, 8'h01, 100);
+    add_packet(line, 8'h6B, 8'h02, 60);
+    add_packet(line, 8'h6B, 8'h03, 30);
+    add_packet(line, 8'h6B, 8'h04, 150);
+    line = new_line(24);
+    add_packet(line, 8'h6C, 8'h01, 255);
+    add_packet(line, 8'h6C, 8'h02, 36);
+    add_packet(line, 8'h6C, 8'h03, 225);
+    add_packet(line, 8'h6C, 8'h04, 190);
+    add_packet(line, 8'h6C, 8'h05, 0);
+    add_packet(line, 8'h6C, 8'h06, 1);
+    line = new_line(25);
+    add_packet(line, 8'h6D, 8'h01, 66);
+    add_packet(line, 8'h6D, 8'h02, 42);
+    add_packet(line, 8'h6D, 8'h03, 20);
+    add_packet(line, 8'h6D, 8'h04, 96);
+    add_packet(line, 8'h6D, 8'h05, 255);
+    add_packet(line, 8'h6D, 8'h06, 68);
+    add_packet(line, 8'h6D, 8'h07, 138);
+
     // reset, then blanking until the first line start
     #1 link_rst_n = 1'b0;
+    event_rst_n = 1'b0;
     tick(5);
-    link_rst_n = 1'b1;
+    link_rst_n  = 1'b1;
+    event_rst_n = 1'b1;
+    core_rst_n  = 1'b1;
     tick(30);
     for (int c = 2; c < cycle - 1; c++)
       if (wire_word[c] !== 10'h200)
@@ -560,11 +1028,117 @@ module tx_port_tb;
     plan(12, 14, 738, 0);
     tick(740);
 
-    start_line(15, 738, 1, 0);
-    o_count[13] = 0;
+    // short packets held back at the end of a full window, the next line from word 4
+    start_line(15, 738, 14, 15);
+    plan(13, 15, 738, 0, 740);
+    tick(739);
+
+    start_line(16, 738, 1, 0);
+    plan(14, 16, 738, 0, 741);
+    tick(740);
+
+    // an overloaded line, its rest skipped from the queue
+    start_line(17, 738, 16, 17);
+    plan(15, 17, 738, 0, 740);
+    tick(739);
+
+    start_line(18, 738, 1, 0);
+    plan(16, 18, 738, 0, 741);
+    tick(740);
+
+    // link datapath reset in the high phase of a packet word
+    start_line(19, 738, 18, 18);
+    plan(17, 19, 738, 0);
+    o_skip[17] = 1;
+    tick(60);
+    @(posedge link_clk);
+    #6;
+    cut_high      = cycle;
+    link_rst_n    = 1'b0;
+    fifo_flushing = 1'b1;
+    queue.delete();
+    refresh();
+    tick(10);
+    link_rst_n    = 1'b1;
+    fifo_flushing = 1'b0;
+    tick(668);
+
+    // link datapath reset with held-back events still pending
+    start_line(20, 100, 19, 19);
+    plan(18, 20, 100, 0);
+    tick(119);
+    @(negedge link_clk);
+    #3;
+    link_rst_n    = 1'b0;
+    fifo_flushing = 1'b1;
+    queue.delete();
+    refresh();
+    tick(10);
+    link_rst_n    = 1'b1;
+    fifo_flushing = 1'b0;
+    tick(609);
+
+    // link datapath reset in the low phase of a packet word
+    start_line(21, 738, 20, 20);
+    plan(19, 21, 738, 0);
+    o_skip[19] = 1;
+    tick(60);
+    @(negedge link_clk);
+    #3;
+    cut_low       = cycle;
+    link_rst_n    = 1'b0;
+    fifo_flushing = 1'b1;
+    queue.delete();
+    refresh();
+    tick(10);
+    link_rst_n    = 1'b1;
+    fifo_flushing = 1'b0;
+    tick(668);
+
+    // transmit chain, each line written during the output line before its own
+    start_line(22, 738, 1, 0);
+    fork
+      chain_write_line(chain_first);
+    join_none
+    tick(739);
+
+    start_line(23, 738, 1, 0);
+    tick(740);
+
+    start_line(24, 738, 1, 0);
+    expect_chain(22, chain_first, 738, 0);
+    tick(400);
+    fork
+      chain_write_line(chain_first + 1);
+    join_none
+    tick(339);
+
+    start_line(25, 738, 1, 0);
+    expect_chain(23, chain_first + 1, 738, 0);
+    tick(300);
+    fork
+      chain_write_line(chain_first + 2);
+    join_none
+    tick(440);
+
+    start_line(26, 738, 1, 0);
+    expect_chain(24, chain_first + 2, 738, 0);
+    fork
+      chain_write_line(chain_first + 3);
+    join_none
+    tick(739);
+
+    start_line(27, 738, 1, 0);
+    expect_chain(25, chain_first + 3, 738, 0);
+    tick(740);
+
+    start_line(28, 738, 1, 0);
     tick(20);
     o_start[outs] = cycle;
     tick(2);
+
+    check_cut(17, cut_high);
+    check_cut(19, cut_low);
 
     for (int out = 0; out < outs; out++)
       if (o_skip[out] == 0)
@@ -576,6 +1150,19 @@ module tx_port_tb;
       fail($sformatf("%0d completed events, expected 2", completed_count));
     if (stale_count != stale_expected)
       fail($sformatf("%0d stale events, expected %0d", stale_count, stale_expected));
+
+    first_overloaded       = first_packet(16);
+    first_chain_overloaded = first_packet(23);
+    first_chain_held       = first_packet(25);
+    $display("first packet after the short packets held back: word %0d (model), word %0d (chain)",
+             first_packet(14), first_chain_held);
+    $display("first packet after the overloaded line: word %0d (model), word %0d (chain)",
+             first_overloaded, first_chain_overloaded);
+    $display("chain: held back %0d, stale %0d", chain_held_count, chain_stale_count);
+    if (chain_stale_count != 1)
+      fail($sformatf("chain: %0d stale events, expected 1", chain_stale_count));
+    if (chain_held_count < 3)
+      fail($sformatf("chain: %0d held-back events, expected at least 3", chain_held_count));
 
     $display("held back %0d, completed %0d, stale %0d, lines checked %0d",
              held_count, completed_count, stale_count, outs);

@@ -25,6 +25,8 @@ module tx_queue_tb;
   logic [33:0] fifo_data;
   logic        fifo_ready = 1'b0;
   logic        fifo_flushing = 1'b0;
+  logic        skip_load = 1'b0;
+  logic [7:0]  skip_line = '0;
   logic        ev_no_room;
 
   tx_queue #(.LINK(2)) dut (
@@ -49,6 +51,8 @@ module tx_queue_tb;
     .fifo_data     (fifo_data),
     .fifo_ready    (fifo_ready),
     .fifo_flushing (fifo_flushing),
+    .skip_load     (skip_load),
+    .skip_line     (skip_line),
     .ev_no_room    (ev_no_room)
   );
 
@@ -111,6 +115,8 @@ module tx_queue_tb;
   int          line_first [$];
   int          line_size [$];
   int          line_number_of [$];
+  int          line_end_address [$];
+  bit          line_skipped [$];
   int          lines_pushed = 0;
   int          head_reads = 0;
   int          expect_address [$];
@@ -121,6 +127,14 @@ module tx_queue_tb;
   int          check_line = 0;
   int          check_entry = 0;
   int          check_state = 0;
+
+  // skip requests of the transmit port
+  bit          skipping = 1'b0;
+  bit          skip_due = 1'b0;
+  bit          start_pushed = 1'b0;
+  int          skips_taken = 0;
+  int          skips_ignored = 0;
+  int          entries_skipped = 0;
 
   // statistics
   int          lines_recorded = 0;
@@ -229,6 +243,8 @@ module tx_queue_tb;
     check_entry = 0;
     head_reads = 0;
     last_read = -100;
+    skip_due = 1'b0;
+    start_pushed = 1'b0;
   endtask
 
   function automatic int next_boundary(input int line, input int position);
@@ -275,6 +291,13 @@ module tx_queue_tb;
     else
       op = '0;
     {write, write_entry, packet_start, packet_commit, packet_rewind, line_end, line_number} <= op;
+
+    // now and then a skip of the line at the port, or of the line before it
+    skip_load <= 1'b0;
+    if (rst_n && skipping && check_line < lines_recorded && $urandom_range(199, 0) == 0) begin
+      skip_load <= 1'b1;
+      skip_line <= 8'(line_number_of[check_line] - ($urandom_range(3, 0) == 0 ? 1 : 0));
+    end
 
     flushing_now = flush_cycles > 0;
     if (flushing_now)
@@ -342,6 +365,8 @@ module tx_queue_tb;
           line_first.push_back(line_entries.size());
           line_size.push_back(open_line_entries.size());
           line_number_of.push_back(int'(line_number));
+          line_end_address.push_back(model_commit);
+          line_skipped.push_back(1'b0);
           foreach (open_line_entries[index])
             line_entries.push_back(open_line_entries[index]);
           model_line_start = model_commit;
@@ -379,8 +404,24 @@ module tx_queue_tb;
         head_reads++;
       end
 
+      // a skip acts one cycle after its load, on the line being streamed
+      if (skip_due) begin
+        if (lines_pushed < lines_recorded && start_pushed && 8'(line_number_of[lines_pushed]) == skip_line) begin
+          if (model_read != line_end_address[lines_pushed]) begin
+            line_skipped[lines_pushed] = 1'b1;
+            entries_skipped += (line_end_address[lines_pushed] - model_read + 512) % 512;
+          end
+          model_read = line_end_address[lines_pushed];
+          skips_taken++;
+        end else begin
+          skips_ignored++;
+        end
+      end
+      skip_due = skip_load;
+
       // transmit FIFO
       if (fifo_flushing && !flush_seen) begin
+        start_pushed = 1'b0;
         fifo_words.delete();
         check_state = 0;
         check_line = lines_pushed;
@@ -392,9 +433,12 @@ module tx_queue_tb;
           fail("push while the FIFO is not ready");
         else
           fifo_words.push_back(fifo_data);
+        if (fifo_data[33:32] == TAG_LINE_START)
+          start_pushed = 1'b1;
         if (fifo_data[33:32] == TAG_LINE) begin
           lines_pushed++;
           head_reads = 0;
+          start_pushed = 1'b0;
         end
       end
 
@@ -419,12 +463,20 @@ module tx_queue_tb;
               check_state = (check_entry == line_size[check_line]) ? 2 : 1;
             end
             1: begin
-              if (word != {TAG_ENTRY, line_entries[line_first[check_line] + check_entry]})
-                fail($sformatf("got %h, expected entry %h", word, line_entries[line_first[check_line] + check_entry]));
-              entries_delivered++;
-              check_entry++;
-              if (check_entry == line_size[check_line])
-                check_state = 2;
+              if (word[33:32] == TAG_LINE && line_skipped[check_line]) begin
+                if (word != {TAG_LINE, 23'd0, 1'b1, 8'(line_number_of[check_line])})
+                  fail($sformatf("got %h, expected the skipped end of line %0d", word, line_number_of[check_line]));
+                check_state = 0;
+                check_entry = 0;
+                check_line++;
+              end else begin
+                if (word != {TAG_ENTRY, line_entries[line_first[check_line] + check_entry]})
+                  fail($sformatf("got %h, expected entry %h", word, line_entries[line_first[check_line] + check_entry]));
+                entries_delivered++;
+                check_entry++;
+                if (check_entry == line_size[check_line])
+                  check_state = 2;
+              end
             end
             default: begin
               if (word != {TAG_LINE, 24'd0, 8'(line_number_of[check_line])})
@@ -523,6 +575,22 @@ module tx_queue_tb;
       flush_cycles = $urandom_range(8, 4);
     end
     wait_consumed();
+
+    // skips of the line at the port, some of them for a line already sent
+    phase = "skip";
+    skipping = 1'b1;
+    for (int line = 0; line < 24; line++) begin
+      int steps_before;
+      steps_before = step_write.size();
+      add_line(number, $urandom_range(8, 2), 255, 0, 20);
+      pad_line(steps_before, 1778);
+      number++;
+    end
+    wait_consumed();
+    skipping = 1'b0;
+    $display("skips taken %0d, ignored %0d, entries skipped %0d", skips_taken, skips_ignored, entries_skipped);
+    if (skips_taken == 0 || skips_ignored == 0 || entries_skipped == 0)
+      fail("the skip phase took or ignored no skip");
 
     // idle: empty lines never select the SRAM
     phase = "idle";
