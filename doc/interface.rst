@@ -229,7 +229,7 @@ offset  name                      counts, for link k
 +8      ``TX_HELD_BACK``          packets discarded because they did not fit the window
 +9      ``TX_COMPLETED``          packets completed with blanking after a flush or a dry FIFO
 +10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, and
-                                  lines cut off by the start of the next output line
+                                  lines whose packets left after the window were discarded
 +11     ``TRS_LOST``              lost TRS on the latest link, counted in the link 0 slot (2Bh)
 ======  ========================  ==============================================================
 

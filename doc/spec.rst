@@ -87,6 +87,8 @@ register file            link domain           soft reset through ``reset_sync``
                                                through ``sync_2ff``
 line timer               register file         line length and window end through ``bus_sync``,
                                                sampled when they change
+transmit port k          transmit queue k      skip request through ``bus_sync``, line number and
+                                               a toggle, sampled when they change
 ``rst_n``, ``bist_en``   each domain           ``reset_sync`` and ``sync_2ff``
 =======================  ====================  ======================================================
 
@@ -120,7 +122,7 @@ Wake channels
 
 Only the wake synchronizers of the four ``wake_channel`` instances and the
 synchronizers of the resets, the static controls (link enables, ``bist_en``,
-link-reset status), the SPI request and the ``bus_sync`` request are clocked
+link-reset status), the SPI request and the ``bus_sync`` requests are clocked
 in every cycle. Every other synchronizer sits behind a clock gate. A stale
 synchronized pointer is always safe, because it shows the reader fewer words
 and the writer less room than there are, so a gate may close at any time and
@@ -282,7 +284,8 @@ tag    transmit direction        payload
 =====  ========================  ================================================
 00     ``TAG_ENTRY``             committed queue entry
 01     ``TAG_LINE_START``        [7:0] input line number whose packets follow
-11     ``TAG_LINE``              [7:0] the same number, end of its packets
+11     ``TAG_LINE``              [7:0] the same number, end of its packets, [8]
+                                 set if the queue skipped entries of that line
 =====  ========================  ================================================
 
 Deskew queue
@@ -339,6 +342,17 @@ after one falls.
 After a flush of its FIFO a transmit queue sends the line start again and
 reads the rest of a packet that the flush cut, dropping it up to the next
 header. In the chip every such flush comes with a reset of the queue itself.
+
+A transmit port can ask its queue to skip the rest of a line. The request is
+the line number with a toggle, held in the port and carried by a ``bus_sync``
+whose request synchronizer runs on the free core clock. Its load is a wake
+cause of the root gate, so a request is seen while the core clock is stopped.
+In the cycle after the load the queue compares the number with its head
+record. If it has sent that line's start, it moves its read pointer to the
+record's end pointer, and the line's ``TAG_LINE`` follows a read already in
+flight, with bit 8 set when entries were left unread. A request for any
+other line is ignored, so a request that a core datapath reset repeats does
+nothing. The request reaches the queue 2 to 3 link cycles after it is made.
 
 Line numbering
 ==============
@@ -656,15 +670,58 @@ before it regenerates the checksum.
 
 Both halves of an output word are sampled at the falling edge before the cycle
 that shows them, and the regenerated checksum sums the words as launched, so a
-flush that closes the transmit FIFO at any moment never mixes two words.
+flush that closes the transmit FIFO at any moment never mixes two words. The
+launch registers take the link datapath reset at the falling edge, and the
+register of the half shown while ``link_clk`` is low follows its falling-edge
+register at the rising edge without a reset of its own. A reset that asserts
+between edges therefore changes no pin, and the word on the pins is finished
+before blanking starts.
 
 The port compares the number of the line start at the head of its FIFO with
 m-2. A line up to 127 numbers before m-2 is discarded whole and counted once
-in ``TX_STALE_LINES``, and a line up to 128 numbers after it waits. The rest
-of a line still open when output line m+1 starts is discarded and counted
-once in the same counter. Entries at the head of the FIFO outside an open
-line, such as the rest of a packet after a flush, are dropped without a
-count.
+in ``TX_STALE_LINES``, and a line up to 128 numbers after it waits. Entries at
+the head of the FIFO outside an open line, such as the rest of a packet after
+a flush, are dropped without a count.
+
+When output line m+1 starts while line m-2 is still open, the rest of that
+line is discarded at once. It is counted once in ``TX_STALE_LINES`` if it still
+holds a packet, that is, if a header reaches the port after the line start or
+the queue skipped entries of the line. The data entries of packets already
+held back do not make a line stale. A packet still on the pins at the line
+start is cut, and its line is counted as stale at once.
+
+The port never discards the rest of a line at the FIFO's pace alone. It asks
+its queue to skip the rest of a line (see Transmit queue) when it discards a
+stale line, at the next line start, and as soon as no later packet of the
+open line can start inside the window. That is the case from word
+``window_end``-6, and at a held-back packet of DC user words whose header is
+at word w with w + floor(DC/4) + 8 > ``window_end``, because the port pops at
+most one entry per cycle. Meanwhile it pops what its FIFO already holds, one
+word per cycle. A line whose rest the queue skipped is counted once in
+``TX_STALE_LINES`` when its end reaches the port. Which of the packets after
+the request still reach the port, and are counted in ``TX_HELD_BACK``, depends
+on the pace of the FIFO.
+
+==========================================  ======================  =========================
+case (window end 738, transmit chain of     rest at the request     first packet of the
+the unit testbench)                                                 next line
+==========================================  ======================  =========================
+window filled to word 737, a 7-word and an  3 entries, all in the   word 4
+8-word packet left                          FIFO
+two full links routed to one transmit       236 entries, request    word 4, the line end at
+link, 720 words sent                        at word 724             the port at word 734
+==========================================  ======================  =========================
+
+Held-back and stale events can come in successive cycles. The port counts them
+in pending counts and sends one pulse of each toward its wake channel at most
+once in seven link cycles, so a line of 740 cycles carries at least 105 of
+each. The stale count (3 bits) gets at most five events a line, four line
+records and the open line. The held-back count (9 bits) passes 105 only when
+more than 105 packets of one line are held back, which takes the short
+packets of several links routed to one transmit link, and it saturates at
+511 only when such lines follow each other. An assertion reports an event lost
+at either top. Both counts are reset by ``rst_n`` only, so a link soft reset
+loses none.
 
 A packet whose next data entry is not at the head of the FIFO when it is due,
 because the FIFO was flushed or ran dry, is completed to its DC with 200h
@@ -682,9 +739,8 @@ would not end before ``window_end`` is discarded whole and counted in
 ``TX_HELD_BACK``, and the next packet of that line is checked the same way.
 A packet is never cut. With lines of 740 cycles the window ends at word 738,
 and a full line of 720 ANC words ends at word 724, so full load leaves 14
-words spare. Held-back and stale events are spaced at least seven link cycles
-apart for their crossing into the core domain, so a run of held-back packets
-drains at one header in seven cycles.
+words spare. A held-back packet is popped at once, its header in one cycle and
+each data entry in one more.
 
 Moving to another link
 ----------------------
@@ -735,8 +791,8 @@ traffic in flight          outcome
 =========================  ==================================================================
 receive words              ignored until the reset ends, then until each link's first TRS
 packets in the queues      dropped, with every line held in the core
-output links               ``tx_clk`` runs on, the data pins hold blanking (200h), and a
-                           packet in progress on the pins is cut
+output links               ``tx_clk`` runs on, a packet in progress on the pins is cut after
+                           the word on the pins, and the data pins then hold blanking (200h)
 after the reset            the line timer locks again, and the first output line with packets
                            carries the first input line that opened after the reset
 =========================  ==================================================================
@@ -893,8 +949,8 @@ unit                coarse gate open while
 ``distributor``     a header is looked up or an entry, commit or line end is
                     in the output stages
 ``rule_table``      a rule register is written
-``tx_queue``        a write, commit, rewind, line end, skid entry or
-                    transmit read is pending
+``tx_queue``        a write, commit, rewind, line end, skid entry,
+                    transmit read or skip is pending
 ``reg_file``        a register request is in flight or an event arrives
 ``mbist``           a run is in progress
 ``rx_port``         the parser is inside a packet or sees a 000h word
@@ -925,7 +981,8 @@ datapath is in reset, or while a wake cause is present:
 
 * the ``link_wake`` of any link, as seen in the core domain,
 * an SPI request that the register file has not taken,
-* a ``bus_sync`` request that has not been loaded,
+* a ``bus_sync`` request (line length or a transmit port's skip) that has not
+  been loaded,
 * a change of the synchronized ``bist_en``,
 * the merger's skew timer reaching ``SKEW_TIMEOUT`` (release 1.1).
 
@@ -967,9 +1024,10 @@ three bits, and their upper bits are clocked on a carry.
 Always-on branches
 ------------------
 
-The always-on registers of the core domain (21 flops: the four wake
-synchronizers, the reset, ``bist_en``, SPI request, ``bus_sync`` request and
-link-reset status synchronizers, and the ``bist_en`` edge detector), with the
+The always-on registers of the core domain (29 flops: the four wake
+synchronizers, the reset, ``bist_en``, SPI request, line-length request, four
+skip request and link-reset status synchronizers, and the ``bist_en`` edge
+detector), with the
 four ``core_wake`` levels behind their own gates, and from release 1.1 the
 merger's skew timer (26 flops behind ``u_timer_gate``), hang from the free part
 of the ``core_clk`` tree next to the root gate, which sits at the root of the
