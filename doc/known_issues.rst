@@ -112,20 +112,24 @@ Transmit ports
 ==============
 
 * A packet still on the pins when the next output line starts is cut, and
-  the rest of its line is counted once as stale while the cut packet itself
-  is not counted. This cannot happen while the line timer keeps every line at
-  least ``window_end`` + 2 words long and holds its outputs for the line.
+  its line is counted once as stale. This cannot happen while the line timer
+  keeps every line at least ``window_end`` + 2 words long and holds its
+  outputs for the line.
 * Entries left at the FIFO head after a flush or a dry FIFO are dropped
   without a count.
 * A FIFO that runs dry without a flush is treated as a flush, so the packet is
   completed with blanking and counted in ``TX_COMPLETED``.
-* Held-back and stale events are spaced seven link cycles apart for their
-  crossing. Under overload a run of held-back packets drains slowly, and the
-  rest of the line can then be counted as stale.
+* Under overload, how many packets after the skip request of a line still
+  reach the port and count in ``TX_HELD_BACK``, rather than going with the
+  skipped rest into ``TX_STALE_LINES``, depends on the pace of the transmit
+  FIFO.
+* The held-back pending count saturates at 511 and loses events beyond it.
+  That takes more than 105 held-back packets a line for several lines in a
+  row.
 * A line exactly 128 numbers after m-2 waits, while the merger takes a record
   128 numbers away as earlier. The two rules never meet in normal traffic.
-* A link datapath reset cuts a packet in progress on the pins, because the
-  transmit port is itself in reset.
+* A link datapath reset cuts a packet in progress on the pins after a whole
+  word, because the transmit port is itself in reset.
 * 73.8% of the transmit port's flops sit behind a clock gate, below the 85%
   that the chip needs.
 * The port's state machine returns to idle from an illegal state code. That
