@@ -25,7 +25,6 @@ module cdc_fifo #(
   localparam int ADDR_WIDTH = $clog2(DEPTH);
   localparam int PTR_WIDTH  = ADDR_WIDTH + 1;
 
-  logic                 either_rst_n;
   logic                 wr_up;
   logic                 rd_up;
   logic                 wr_up_at_rd;
@@ -53,12 +52,11 @@ module cdc_fifo #(
 
   logic [WIDTH-1:0]     storage [DEPTH];
 
-  // flush on either reset
-  // The other side's reset only reaches these two-flop chains. Each side clears its pointers
-  // while its chain is low, and the chain stays low for at least one edge after a short pulse.
-  // Both chains of a side are clocked only while that side is flushing.
-  assign either_rst_n = wr_rst_n & rd_rst_n;
-
+  // flush handshake
+  // Each up chain is cleared only by its own reset and samples the far reset as data on the free
+  // side clock, because a far reset can come while the flush gate is closed. A reset of one side
+  // alone must last three far clock periods and 16 ns, so that the side's view of the far chain is
+  // already low when it leaves reset.
   clock_gate u_wr_flush_gate (
     .clk     (wr_clk),
     .enable  (wr_flushing),
@@ -74,16 +72,16 @@ module cdc_fifo #(
   );
 
   sync_2ff u_wr_up (
-    .clk   (wr_flush_clk),
-    .rst_n (either_rst_n),
-    .d     (1'b1),
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_rst_n),
     .q     (wr_up)
   );
 
   sync_2ff u_rd_up (
-    .clk   (rd_flush_clk),
-    .rst_n (either_rst_n),
-    .d     (1'b1),
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_rst_n),
     .q     (rd_up)
   );
 

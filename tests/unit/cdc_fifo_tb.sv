@@ -5,6 +5,9 @@ module cdc_fifo_tb;
   localparam int WIDTH = 34;
   localparam int DEPTH = 8;
 
+  // a side must show a far reset as a flush within this many of its own edges
+  localparam int FAR_EDGES = 3;
+
   logic             wr_clk = 1'b0;
   logic             rd_clk = 1'b0;
   logic             wr_rst_n = 1'b1;
@@ -18,16 +21,25 @@ module cdc_fifo_tb;
   logic             wr_flushing;
   logic             rd_flushing;
 
+  typedef struct {
+    logic [WIDTH-1:0] data;
+    bit               at_risk;
+  } entry_t;
+
   realtime          wr_half = 4.1665;
   realtime          rd_half = 10.0;
   int               push_percent = 70;
   int               pop_percent = 70;
-  logic [WIDTH-1:0] expected [$];
+  entry_t           expected [$];
   logic [WIDTH-1:0] next_value = '0;
   int               errors = 0;
   int               pushed = 0;
   int               popped = 0;
-  int               closed_edges = 0;
+  int               lost = 0;
+  int               resets = 0;
+  int               write_closed_edges = 0;
+  int               read_closed_edges = 0;
+  bit               watching = 1'b0;
 
   cdc_fifo #(
     .WIDTH (WIDTH),
@@ -53,8 +65,24 @@ module cdc_fifo_tb;
     .rd_flushing (rd_flushing)
   );
 
-  always #(wr_half) wr_clk = ~wr_clk;
-  always #(rd_half) rd_clk = ~rd_clk;
+  // each side's outputs change only at its own clock edges or with its own reset, so the times
+  // of both are taken before the change is made
+  realtime write_edge = -1.0;
+  realtime read_edge = -1.0;
+  realtime write_reset_change = -1.0;
+  realtime read_reset_change = -1.0;
+
+  always #(wr_half) begin
+    if (!wr_clk)
+      write_edge = $realtime;
+    wr_clk = ~wr_clk;
+  end
+
+  always #(rd_half) begin
+    if (!rd_clk)
+      read_edge = $realtime;
+    rd_clk = ~rd_clk;
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -71,69 +99,138 @@ module cdc_fifo_tb;
     wr_push <= push;
     wr_data <= data;
     if (push && wr_ready) begin
-      expected.push_back(data);
+      expected.push_back('{data: data, at_risk: 1'b0});
       pushed++;
       next_value = next_value + 1'b1;
     end
   end
 
-  // read side: compare the shown word, then decide the pop for the next rising edge
+  // read side: the shown word must be the oldest one left, skipping only words that a flush may
+  // have taken, then decide the pop for the next rising edge
   always @(negedge rd_clk) begin
     logic pop;
-    if (rd_valid) begin
-      if (expected.size() == 0)
-        fail("word shown that was never pushed");
-      else if (rd_data !== expected[0])
-        fail($sformatf("read %h, expected %h", rd_data, expected[0]));
-    end
     pop = ($urandom_range(99) < pop_percent);
-    rd_pop <= pop;
-    if (pop && rd_valid && expected.size() != 0) begin
-      void'(expected.pop_front());
-      popped++;
+    if (rd_valid) begin
+      while (expected.size() != 0 && expected[0].data !== rd_data && expected[0].at_risk) begin
+        void'(expected.pop_front());
+        lost++;
+      end
+      if (expected.size() == 0)
+        fail($sformatf("word %h shown that was never pushed or was already read", rd_data));
+      else if (expected[0].data !== rd_data)
+        fail($sformatf("read %h, expected %h, which no flush could take", rd_data, expected[0].data));
+      else if (pop) begin
+        void'(expected.pop_front());
+        popped++;
+      end
     end
+    rd_pop <= pop;
   end
 
-  // no transfer while either side is in reset or flushing
+  // a word in the fifo when either side resets or starts a flush may be lost, and no other
+  always @(negedge wr_rst_n or negedge rd_rst_n or posedge wr_flushing or posedge rd_flushing) begin
+    foreach (expected[index])
+      expected[index].at_risk = 1'b1;
+  end
+
+  always @(wr_ready or wr_flushing) begin
+    if (watching && $realtime != write_edge && $realtime != write_reset_change)
+      fail($sformatf("write side changed between write edges (ready %b, flushing %b)", wr_ready,
+                     wr_flushing));
+  end
+
+  always @(rd_valid or rd_flushing) begin
+    if (watching && $realtime != read_edge && $realtime != read_reset_change)
+      fail($sformatf("read side changed between read edges (valid %b, flushing %b)", rd_valid,
+                     rd_flushing));
+  end
+
+  // a side in reset is closed at once, and the far side closes within FAR_EDGES of its own edges
+  int write_edges_in_read_reset = 0;
+  int read_edges_in_write_reset = 0;
+
+  always @(posedge wr_clk) begin
+    if (!wr_ready)
+      write_closed_edges++;
+    if (!rd_rst_n)
+      write_edges_in_read_reset++;
+    else
+      write_edges_in_read_reset = 0;
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_flushing)
+      read_closed_edges++;
+    if (!wr_rst_n)
+      read_edges_in_write_reset++;
+    else
+      read_edges_in_write_reset = 0;
+  end
+
   always @(negedge wr_clk or negedge rd_clk) begin
-    if ((!wr_rst_n || !rd_rst_n) && (wr_ready || rd_valid || !wr_flushing || !rd_flushing))
-      fail("fifo open while a side is in reset");
+    if (!wr_rst_n && (wr_ready || !wr_flushing))
+      fail("write side open while in reset");
+    if (!rd_rst_n && (rd_valid || !rd_flushing))
+      fail("read side open while in reset");
+    if (write_edges_in_read_reset > FAR_EDGES && (wr_ready || !wr_flushing))
+      fail("write side open while the read side is in reset");
+    if (read_edges_in_write_reset > FAR_EDGES && (rd_valid || !rd_flushing))
+      fail("read side open while the write side is in reset");
     if (wr_ready && wr_flushing)
       fail("wr_ready while flushing");
     if (rd_valid && rd_flushing)
       fail("rd_valid while flushing");
   end
 
-  // a flush must close the write side for at least one write edge, even after a short pulse
-  always @(posedge wr_clk) begin
-    if (!wr_ready)
-      closed_edges++;
-  end
+  // a reset of any width must reach the far side
+  task automatic far_side_closes(input bit write_side);
+    int edges;
+    edges = 0;
+    if (write_side) begin
+      while (!rd_flushing && edges <= FAR_EDGES) begin
+        @(posedge rd_clk);
+        #(0.001);
+        edges++;
+      end
+      if (!rd_flushing)
+        fail($sformatf("read side not flushing %0d read edges after a write reset", edges));
+    end else begin
+      while (!wr_flushing && edges <= FAR_EDGES) begin
+        @(posedge wr_clk);
+        #(0.001);
+        edges++;
+      end
+      if (!wr_flushing)
+        fail($sformatf("write side not flushing %0d write edges after a read reset", edges));
+    end
+  endtask
 
-  // every synchronizer stage must read 0 as soon as its reset is asserted
-  logic [13:0] stages_set [2] = '{'0, '0};
+  // every synchronizer stage of a side reads 0 as soon as that side's reset is asserted
+  logic [11:0] stages_set [2] = '{'0, '0};
 
-  function automatic logic [13:0] sync_stages(input bit write_side);
+  function automatic logic [11:0] sync_stages(input bit write_side);
     if (write_side)
-      return {dut.u_wr_up.stage1, dut.u_wr_up.stage2, dut.u_rd_up.stage1, dut.u_rd_up.stage2,
-              dut.u_rd_up_at_wr.stage1, dut.u_rd_up_at_wr.stage2,
+      return {dut.u_wr_up.stage1, dut.u_wr_up.stage2, dut.u_rd_up_at_wr.stage1, dut.u_rd_up_at_wr.stage2,
               dut.u_rd_gray_at_wr.stage1, dut.u_rd_gray_at_wr.stage2};
-    return {dut.u_wr_up.stage1, dut.u_wr_up.stage2, dut.u_rd_up.stage1, dut.u_rd_up.stage2,
-            dut.u_wr_up_at_rd.stage1, dut.u_wr_up_at_rd.stage2,
+    return {dut.u_rd_up.stage1, dut.u_rd_up.stage2, dut.u_wr_up_at_rd.stage1, dut.u_wr_up_at_rd.stage2,
             dut.u_wr_gray_at_rd.stage1, dut.u_wr_gray_at_rd.stage2};
   endfunction
 
   task automatic reset_side(input bit write_side, input realtime width);
-    logic [13:0] stages_before;
-    logic [13:0] stages_after;
-    #(0.37);
-    closed_edges = 0;
+    logic [11:0] stages_before;
+    logic [11:0] stages_after;
+    resets++;
     stages_before = sync_stages(write_side);
-    if (write_side)
+    if (write_side) begin
+      write_reset_change = $realtime;
       wr_rst_n = 1'b0;
-    else
+    end else begin
+      read_reset_change = $realtime;
       rd_rst_n = 1'b0;
-    expected.delete();
+    end
+    fork
+      far_side_closes(write_side);
+    join_none
     #(0.001);
     stages_after = sync_stages(write_side);
     stages_set[write_side] |= stages_before;
@@ -141,24 +238,29 @@ module cdc_fifo_tb;
       fail($sformatf("%0s reset leaves synchronizer stages %b set", write_side ? "write" : "read",
                      stages_after));
     #(width - 0.001);
-    if (write_side)
+    if (write_side) begin
+      write_reset_change = $realtime;
       wr_rst_n = 1'b1;
-    else
+    end else begin
+      read_reset_change = $realtime;
       rd_rst_n = 1'b1;
+    end
   endtask
 
   task automatic wait_open(input string label);
     realtime start;
     start = $realtime;
-    while (!(wr_ready && !rd_flushing)) begin
+    while (!(wr_ready && !wr_flushing && !rd_flushing)) begin
       #1;
-      if ($realtime - start > 2000.0) begin
+      if ($realtime - start > 3000.0) begin
         fail({label, ": fifo did not reopen"});
         break;
       end
     end
-    if (closed_edges == 0)
+    if (write_closed_edges == 0)
       fail({label, ": write side never closed"});
+    if (read_closed_edges == 0)
+      fail({label, ": read side never closed"});
   endtask
 
   task automatic run_traffic(input int cycles);
@@ -169,6 +271,10 @@ module cdc_fifo_tb;
     push_percent = 0;
     pop_percent = 100;
     repeat (40) @(posedge rd_clk);
+    while (expected.size() != 0 && expected[0].at_risk) begin
+      void'(expected.pop_front());
+      lost++;
+    end
     if (expected.size() != 0)
       fail($sformatf("%0d words left after drain", expected.size()));
     push_percent = 70;
@@ -198,35 +304,79 @@ module cdc_fifo_tb;
     pop_percent = 70;
   endtask
 
-  task automatic reset_cases(input string label);
-    reset_side(1'b1, 0.5);
-    wait_open({label, " short write reset"});
-    run_traffic(200);
-    reset_side(1'b0, 0.5);
-    wait_open({label, " short read reset"});
-    run_traffic(200);
-    reset_side(1'b1, 300.0);
-    wait_open({label, " long write reset"});
-    run_traffic(200);
-    reset_side(1'b0, 300.0);
-    wait_open({label, " long read reset"});
-    run_traffic(200);
-    fork
-      reset_side(1'b1, 40.0);
-      begin
-        #(13.0);
-        reset_side(1'b0, 90.0);
+  // A reset of one side alone must last three periods of the far clock, so that its own view of
+  // the far up chain is fresh when it leaves reset. Overlapping resets may have any width.
+  function automatic realtime lone_width(input bit write_side);
+    realtime least;
+    least = 6.0 * (write_side ? rd_half : wr_half) + 0.5;
+    case ($urandom_range(2))
+      0:       return least + $urandom_range(0, 5000) * 0.001;
+      1:       return least + $urandom_range(5000, 60000) * 0.001;
+      default: return least + $urandom_range(60000, 400000) * 0.001;
+    endcase
+  endfunction
+
+  function automatic realtime any_width();
+    case ($urandom_range(2))
+      0:       return $urandom_range(50, 2000) * 0.001;
+      1:       return $urandom_range(2000, 45000) * 0.001;
+      default: return $urandom_range(45000, 400000) * 0.001;
+    endcase
+  endfunction
+
+  // resets of one side, the other or both, at random phases, some of them before the last flush
+  // has ended
+  task automatic random_resets(input string label, input int count);
+    repeat (count) begin
+      int      side;
+      bit      write_first;
+      realtime first_width;
+      realtime second_width;
+      realtime second_delay;
+      write_closed_edges = 0;
+      read_closed_edges = 0;
+      side = $urandom_range(2);
+      #($urandom_range(0, 40000) * 0.001);
+      if (side == 2) begin
+        write_first = $urandom_range(1);
+        first_width = any_width();
+        second_width = any_width();
+        second_delay = $urandom_range(0, int'(first_width * 1000.0) - 1) * 0.001;
+        fork
+          reset_side(write_first, first_width);
+          begin
+            #(second_delay);
+            reset_side(!write_first, second_width);
+          end
+        join
+      end else begin
+        reset_side(side == 1, lone_width(side == 1));
       end
-    join
-    wait_open({label, " overlapping resets"});
+      if ($urandom_range(99) < 30) begin
+        #($urandom_range(0, 80000) * 0.001);
+      end else begin
+        wait_open(label);
+        run_traffic($urandom_range(4, 120));
+      end
+    end
+    wait_open({label, " after the last reset"});
     run_traffic(200);
   endtask
 
   initial begin
-    #10ms;
+    #50ms;
     $display("FAIL (watchdog)");
     $finish;
   end
+
+  task automatic clock_case(input string label, input realtime write_half, input realtime read_half);
+    wr_half = write_half;
+    rd_half = read_half;
+    run_traffic(2000);
+    check_full();
+    random_resets(label, 400);
+    drain();
+  endtask
 
   initial begin
     #(1.0);
@@ -237,27 +387,19 @@ module cdc_fifo_tb;
     #(7.0);
     rd_rst_n = 1'b1;
     wait_open("power-up");
+    watching = 1'b1;
 
-    // fast write, slow read
-    run_traffic(2000);
-    check_full();
-    reset_cases("fast write");
-    drain();
-
-    // slow write, fast read
-    wr_half = 10.0;
-    rd_half = 4.1665;
-    run_traffic(2000);
-    check_full();
-    reset_cases("slow write");
-    drain();
+    clock_case("fast write", 4.1665, 10.0);
+    clock_case("slow write", 10.0, 4.1665);
+    clock_case("near clocks", 4.6, 4.1665);
 
     if (stages_set[1] != '1 || stages_set[0] != '1)
       fail($sformatf("synchronizer stages never set at a reset: write %b, read %b", ~stages_set[1],
                      ~stages_set[0]));
-    if (popped < 1000)
+    if (popped < 5000)
       fail($sformatf("only %0d words moved", popped));
-    $display("cdc_fifo_tb: %0d pushed, %0d popped", pushed, popped);
+    $display("cdc_fifo_tb: %0d pushed, %0d popped, %0d lost at %0d resets", pushed, popped, lost,
+             resets);
     if (errors == 0)
       $display("PASS");
     else
