@@ -83,8 +83,11 @@ core                     link k                ``wake_channel`` k: wake level th
 SPI holding registers    register file         request toggle through ``sync_2ff``, address and data
                                                held until acknowledged
 register file            SPI shift register    read data held, acknowledge toggle through ``sync_2ff``
-register file            link domain           soft reset through ``reset_sync``, static controls
-                                               through ``sync_2ff``
+register file            link domain           link soft reset through ``sync_2ff`` ahead of
+                                               ``reset_sync``, static controls through
+                                               ``sync_2ff``
+crossing FIFO side       the other side        datapath reset as the data of the ``up`` chain,
+                                               ``up`` chain through ``sync_2ff``
 line timer               register file         line length and window end through ``bus_sync``,
                                                sampled when they change
 ``rst_n``, ``bist_en``   each domain           ``reset_sync`` and ``sync_2ff``
@@ -105,24 +108,38 @@ the whole reset tree. ``irq_n``, ``bist_done`` and ``bist_fail`` are levels
 that the host samples on its own clock, so only their delay from the register
 to the pad is bounded, also at 8 ns with no hold check.
 
-A crossing FIFO is flushed when either of its sides is reset. The two resets
-are combined and clear a two-flop chain in each clock domain, so a reset pulse
-of any width reaches both sides. Each side clears its pointers while its own
-chain is low and opens again only when it sees the other side's chain high.
-Until then the write side is not ready, the read side shows no word, and both
-report that they are flushing. The words held at the flush are lost. The
-storage has no reset, and the read word comes from a mux over it without a
-register, so it is defined only while the read side shows a word. In test mode
-both resets come from ``rst_n``.
+A crossing FIFO is flushed when either of its sides is reset. Each side has an
+``up`` chain of two flops that only its own reset clears and that samples the
+far side's reset as data on the side's free clock. A far reset therefore
+reaches a side only at that side's own edges, two or three of them after it is
+asserted. Each side clears its pointers while its own chain is low and opens
+again only when it also sees the far side's chain high. Until then the write
+side is not ready, the read side shows no word, and both report that they are
+flushing. The words held at the flush are lost, and so is a word that the far
+side accepts in the edges before the reset reaches it. The storage has no
+reset, and the read word comes from a mux over it without a register, so it is
+defined only while the read side shows a word. In test mode both resets come
+from ``rst_n``.
+
+A side must not leave its own reset with a view of the far chain from before
+that reset. The far chain falls at most three far clock periods and two
+crossing bounds (16 ns) after the reset is asserted, so a reset of one side
+alone must last at least that long, 76 ns for a core side and 41 ns for a
+link side. Resets of both sides that overlap may have any width, because each
+side's own reset clears its own chain. Every reset in the chip meets this. A
+soft reset bit is held from one register write to the next, at least one SPI
+frame (over 1 us), a BIST run holds the core datapath in reset for 341 us, and
+``rst_n`` and test mode reset both sides at once.
 
 Wake channels
 -------------
 
 Only the wake synchronizers of the four ``wake_channel`` instances and the
-synchronizers of the resets, the static controls (link enables, ``bist_en``,
-link-reset status), the SPI request and the ``bus_sync`` request are clocked
-in every cycle. Every other synchronizer sits behind a clock gate. A stale
-synchronized pointer is always safe, because it shows the reader fewer words
+synchronizers of the resets, the ``up`` chains of the crossing FIFOs, the
+static controls (link enables, ``bist_en``, link-reset status), the SPI
+request and the ``bus_sync`` request are clocked in every cycle. Every other
+synchronizer sits behind a clock gate. A stale synchronized pointer is always
+safe, because it shows the reader fewer words
 and the writer less room than there are, so a gate may close at any time and
 only has to be open long enough for the last change to come through.
 
@@ -149,15 +166,14 @@ behind a gate of their own, open while a cause is present or the level is
 high, so the core root gate can close while they count.
 
 A pointer synchronizer is clocked while the far side's wake is seen, or while
-its own side is flushing. Both two-flop chains of a side, its own ``up``
-chain and its view of the other side's, are clocked while that side is
-flushing. Each hold time comes from the worst case of a single cause. A wake
-that leaves its register at t0 is seen two destination edges after t0 + 8 ns
-at the latest, opens the gate one edge later, and closes it one edge after
-its fall is seen at the earliest, so the gate passes two edges after the last
-pointer change only when the hold time is at least 8 ns + 3 destination
-periods. That is 33 ns into the core domain and 68 ns into the link domain,
-against the 60 ns and 83 ns above.
+its own side is flushing. A side's view of the far ``up`` chain is clocked
+while that side is flushing. Each hold time comes from the worst case of a
+single cause. A wake that leaves its register at t0 is seen two destination
+edges after t0 + 8 ns at the latest, opens the gate one edge later, and closes
+it one edge after its fall is seen at the earliest, so the gate passes two
+edges after the last pointer change only when the hold time is at least 8 ns +
+3 destination periods. That is 33 ns into the core domain and 68 ns into the
+link domain, against the 60 ns and 83 ns above.
 
 Up to two entries of a receive FIFO can wait without a wake, because every
 packet ends in a token. At the highest entry rate (one entry in three link
@@ -715,20 +731,28 @@ its own ``reset_sync``, which ``STATUS`` shows, and its crossing FIFOs then end
 their flush.
 
 A crossing FIFO is flushed from both sides when either side is in reset, as
-given under Crossings. Neither side accepts or delivers a word until both
-sides report that the flush has ended, so no port accepts a transfer while
-the logic behind it is in reset. The line-clear figures and the expected line
-are cleared by every reset of the core datapath.
+given under Crossings. A side accepts or delivers no word from its own reset,
+or from the second or third of its edges after a far reset, until it has seen
+both ``up`` chains high, which happens only after both resets have ended. The
+line-clear figures and the expected line are cleared by every reset of the
+core datapath.
 
 Link datapath reset
 -------------------
 
 ``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
-ports, and ``anc_core`` holds the core datapath in reset with them. The core
-datapath is included because the line timer restarts its numbering, so every
-line held in the deskew and transmit queues would carry a number that no
-longer matches the output lines. ``STATUS`` then shows both datapaths in
-reset, and the merger sees the link reset only through its own.
+ports, and ``anc_core`` holds the core datapath in reset with them. The bit
+reaches the link domain through a ``sync_2ff`` on ``link_clk`` ahead of the
+link datapath's ``reset_sync``, so the link datapath enters reset at a
+``link_clk`` edge, two or three link cycles after the write, and every link
+register that samples it sees the change as from any register launched at that
+edge. The core datapath enters reset at once. After a write of 0 the core
+datapath leaves reset two core cycles later and the link datapath four or five
+link cycles later. The core datapath is included because the line timer
+restarts its numbering, so every line held in the deskew and transmit queues
+would carry a number that no longer matches the output lines. ``STATUS`` then
+shows both datapaths in reset, and the merger sees the link reset only through
+its own.
 
 =========================  ==================================================================
 traffic in flight          outcome
@@ -778,13 +802,14 @@ ended. The wake channels and the ``unit_busy`` registers are reset by
 reset alone                effect on the gating
 =========================  ==================================================================
 core datapath              The root gate opens and the core sides of all eight FIFOs flush.
-(``SOFT_RESET[1]``)        Their link sides flush with their own gates, which open on their
-                           own flush. A wake or an event handshake in flight goes on, and its
-                           events are counted.
-link datapath              The link sides flush, the core datapath is held in reset with
-(``SOFT_RESET[0]``)        them, and the root gate opens as for a core datapath reset. Events
-                           raised before the reset are still counted, and a wake whose cause
-                           is gone ends after its hold time.
+(``SOFT_RESET[1]``)        Their link sides see the reset through their ``up`` chains two or
+                           three link cycles later and flush with their own gates. A wake or
+                           an event handshake in flight goes on, and its events are counted.
+link datapath              The core datapath enters reset at once, so the root gate opens as
+(``SOFT_RESET[0]``)        for a core datapath reset, and the link datapath two or three link
+                           cycles later, and both sides of every FIFO flush. Events raised
+                           before the reset are still counted, and a wake whose cause is
+                           gone ends after its hold time.
 SPI (``spi_cs_n`` high)    No effect. The request synchronizer runs in every cycle, so a
                            request made before the frame was cut still wakes the core.
 ``rst_n``                  Every register is reset, the ``unit_busy`` registers are set, and the
@@ -793,13 +818,19 @@ SPI (``spi_cs_n`` high)    No effect. The request synchronizer runs in every cyc
 
 A wake that races a reset cannot leave a gate closed that the reset needs.
 A reset that falls in the same cycle as a rising wake opens the gate by
-itself, and so does the wake. A pointer synchronizer whose own side is reset is cleared with it,
-and one whose far side is reset is clocked by its own flush until the flush
-ends, which takes at least two edges after the far pointer was cleared, so
+itself, and so does the wake. A pointer synchronizer whose own side is reset
+is cleared with it. One whose far side is reset is clocked by its own flush,
+which starts when the side's ``up`` chain falls and lasts until it sees the far
+chain high again, at least two edges after the far pointer was cleared, so
 neither side can read a pointer from before the reset. A wake level that
 stays high after its cause was reset keeps the far side's synchronizers
 clocked for at most 11 core cycles after ``link_wake`` and 8 link cycles
 after ``core_wake``, counted from the cause.
+
+The ``up`` chains of the FIFOs' core sides sit on ``core_run_clk`` without a
+gate and report no activity of their own. Their data is a link datapath reset,
+which always comes with a core datapath reset that holds the root gate open,
+and the flush that follows keeps the gate open until the chains are high.
 
 SPI reset
 ---------
