@@ -30,7 +30,6 @@ module anc_core #(
   logic link_dp_rst_n;
   logic soft_reset_core;
   logic soft_reset_link;
-  logic soft_reset_link_synced;
   logic bist_running;
   logic core_dp_rst_in_n;
   logic link_dp_rst_in_n;
@@ -49,18 +48,10 @@ module anc_core #(
     .rst_out_n (link_rst_n)
   );
 
-  // the link soft reset crosses as data, so the link datapath enters reset at a link_clk edge
-  sync_2ff u_soft_reset_link_sync (
-    .clk   (link_clk),
-    .rst_n (link_rst_n),
-    .d     (soft_reset_link),
-    .q     (soft_reset_link_synced)
-  );
-
   // soft resets and BIST take no part in test mode
   // a link reset restarts line numbering, so it flushes the core datapath too to avoid stale line tags
   assign core_dp_rst_in_n = rst_n & (test_mode | ~(soft_reset_core | soft_reset_link | bist_running));
-  assign link_dp_rst_in_n = rst_n & (test_mode | ~soft_reset_link_synced);
+  assign link_dp_rst_in_n = rst_n & (test_mode | ~soft_reset_link);
 
   reset_sync u_core_datapath_reset (
     .clk       (core_clk),
