@@ -83,9 +83,8 @@ core                     link k                ``wake_channel`` k: wake level th
 SPI holding registers    register file         request toggle through ``sync_2ff``, address and data
                                                held until acknowledged
 register file            SPI shift register    read data held, acknowledge toggle through ``sync_2ff``
-register file            link domain           link soft reset through ``sync_2ff`` ahead of
-                                               ``reset_sync``, static controls through
-                                               ``sync_2ff``
+register file            link domain           link soft reset released through ``reset_sync``,
+                                               static controls through ``sync_2ff``
 crossing FIFO side       the other side        datapath reset as the data of the ``up`` chain,
                                                ``up`` chain through ``sync_2ff``
 line timer               register file         line length and window end through ``bus_sync``,
@@ -803,14 +802,13 @@ Link datapath reset
 -------------------
 
 ``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
-ports, and ``anc_core`` holds the core datapath in reset with them. The bit
-reaches the link domain through a ``sync_2ff`` on ``link_clk`` ahead of the
-link datapath's ``reset_sync``, so the link datapath enters reset at a
-``link_clk`` edge, two or three link cycles after the write, and every link
-register that samples it sees the change as from any register launched at that
-edge. The core datapath enters reset at once. After a write of 0 the core
-datapath leaves reset two core cycles later and the link datapath four or five
-link cycles later. The core datapath is included because the line timer
+ports, and ``anc_core`` holds the core datapath in reset with them. Both
+datapaths enter reset at once, and the link datapath's ``reset_sync`` clears
+its registers between ``link_clk`` edges. The transmit launch registers take
+the reset only at a falling edge of ``link_clk``, so every data pin still
+changes just after an edge of ``tx_clk`` and the word on the pins is finished.
+After a write of 0 the core datapath leaves reset two core cycles later and the
+link datapath two link cycles later. The core datapath is included because the line timer
 restarts its numbering, so every line held in the deskew and transmit queues
 would carry a number that no longer matches the output lines. ``STATUS`` then
 shows both datapaths in reset, and the merger sees the link reset only through
@@ -867,9 +865,8 @@ core datapath              The root gate opens and the core sides of all eight F
 (``SOFT_RESET[1]``)        Their link sides see the reset through their ``up`` chains two or
                            three link cycles later and flush with their own gates. A wake or
                            an event handshake in flight goes on, and its events are counted.
-link datapath              The core datapath enters reset at once, so the root gate opens as
-(``SOFT_RESET[0]``)        for a core datapath reset, and the link datapath two or three link
-                           cycles later, and both sides of every FIFO flush. Events raised
+link datapath              Both datapaths enter reset at once, so the root gate opens as for
+(``SOFT_RESET[0]``)        a core datapath reset, and both sides of every FIFO flush. Events raised
                            before the reset are still counted, and a wake whose cause is
                            gone ends after its hold time.
 SPI (``spi_cs_n`` high)    No effect. The request synchronizer runs in every cycle, so a
