@@ -71,6 +71,8 @@ run anc_core_tb FAIL +merge_bound=5
 run wake_channel_tb PASS
 run wake_channel_tb FAIL +event_spacing=1
 run wake_channel_tb FAIL +link_clocked_limit=5
+run spurious_trs_tb PASS +skew=near
+run spurious_trs_tb PASS +skew=far
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
