@@ -1,0 +1,969 @@
+`timescale 1ns/1ps
+
+module link_reset_tb;
+  import anc_pkg::*;
+
+  localparam int LINES    = 128;
+  localparam int PACKETS  = 16;
+  localparam int MESSAGES = 60;
+
+  localparam longint LINK_HALF_PS   = 10000;
+  localparam longint LINK_PERIOD_PS = 20000;
+  localparam longint CORE_HALF_PS   = 4167;
+  localparam longint CORE_PERIOD_PS = 2 * CORE_HALF_PS;
+
+  // the 48th rising spi_sclk edge of a write frame, counted from the fall of spi_cs_n
+  localparam longint REQUEST_EDGE_PS = 2375000;
+  localparam realtime SPI_HALF_NS    = 25.0;
+
+  localparam logic [9:0] XYZ_BASE  = 10'h280;
+  localparam logic [7:0] DID_BASE  = 8'h60;
+  localparam logic [7:0] SDID_BASE = 8'h10;
+
+  localparam int FIRST_PACKET_WORD = 8;
+  localparam int PACKET_GAP        = 3;
+  localparam int LINE_LOAD         = 640;
+
+  localparam logic [7:0] ADDR_SOFT_RESET = 8'h02;
+  localparam logic [7:0] ADDR_BIST       = 8'h05;
+  localparam logic [7:0] ADDR_RULE       = 8'h80;
+
+  // reset targets within an output packet
+  localparam int AT_ADF      = 0;
+  localparam int AT_DC       = 1;
+  localparam int AT_MIDDLE   = 2;
+  localparam int AT_BEFORE   = 3;
+  localparam int AT_LAST_UDW = 4;
+  localparam int AT_CHECKSUM = 5;
+  localparam int AT_BLANKING = 6;
+
+  typedef enum int {
+    OUTSIDE,
+    TRS_ONES,
+    TRS_ZERO,
+    TRS_ZERO_AGAIN,
+    ADF_ZERO,
+    ADF_ONES,
+    HEAD_DID,
+    HEAD_SDID,
+    HEAD_DC,
+    USER,
+    CHECKSUM,
+    CUT,
+    LOST
+  } monitor_state_t;
+
+  typedef struct packed {
+    logic [1:0] mark;
+    logic [7:0] line;
+    logic [9:0] word;
+  } stream_word_t;
+
+  localparam logic [1:0] MARK_NONE     = 2'd0;
+  localparam logic [1:0] MARK_XYZ      = 2'd1;
+  localparam logic [1:0] MARK_DC       = 2'd2;
+  localparam logic [1:0] MARK_CHECKSUM = 2'd3;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic tx_clk;
+  longint core_stretch_ps = 0;
+
+  always #10 link_clk = ~link_clk;
+
+  // one low phase of core_clk can be stretched to set its phase against link_clk
+  initial begin
+    forever begin
+      #(CORE_HALF_PS / 1000.0) core_clk = 1'b1;
+      #(CORE_HALF_PS / 1000.0) core_clk = 1'b0;
+      if (core_stretch_ps > 0) begin
+        #(core_stretch_ps / 1000.0);
+        core_stretch_ps = 0;
+      end
+    end
+  end
+
+  ddr_output u_tx_clk (
+    .clk       (link_clk),
+    .rise_data (1'b1),
+    .fall_data (1'b0),
+    .pin       (tx_clk)
+  );
+
+  logic rst_n = 1'b1;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic [3:0][4:0] rx_data = '0;
+
+  wire            spi_miso;
+  wire            irq_n;
+  wire            bist_done;
+  wire            bist_fail;
+  wire [3:0][4:0] tx_data;
+
+  anc_core dut (
+    .core_clk  (core_clk),
+    .link_clk  (link_clk),
+    .spi_sclk  (spi_sclk),
+    .rst_n     (rst_n),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .irq_n     (irq_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .bist_en   (1'b0),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail),
+    .rx_data   (rx_data),
+    .tx_data   (tx_data)
+  );
+
+  string reset_kind = "core";
+  int    failures = 0;
+  bit    verbose = 0;
+
+  // $realtime goes through a real first, because inside a longer expression this simulator gives whole ns
+  function automatic longint now_ps();
+    realtime now_ns;
+
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= MESSAGES)
+      $display("FAIL %0d ns: %s", now_ps() / 1000, message);
+  endtask
+
+  function automatic logic [9:0] with_parity(input logic [7:0] value);
+    return {~(^value), ^value, value};
+  endfunction
+
+  function automatic logic [9:0] user_word(input logic [7:0] did, input logic [7:0] sdid, input logic [7:0] dc,
+                                           input int index);
+    int value;
+
+    value = (int'(did) * 5 + int'(sdid) * 11 + int'(dc) * 3 + index * 7) % 255 + 1;
+    return with_parity(8'(value));
+  endfunction
+
+  function automatic logic [9:0] checksum_word(input logic [8:0] sum);
+    return {~sum[8], sum};
+  endfunction
+
+  // receive streams
+  stream_word_t stream [4][$];
+  logic [9:0]   launched [4];
+  bit           streams_on = 0;
+  bit           packets_on = 1;
+  int           next_line [4];
+  int           current_line [4];
+  int           link_offset [4] = '{0, 7, 15, 11};
+  longint       trs_ps [4][LINES];
+  int           plan_count [4][LINES];
+  int           plan_dc [4][LINES][PACKETS];
+  int           sent [4];
+  bit           rx_in_packet [4];
+
+  function automatic void push_word(input int link, input logic [9:0] word, input logic [1:0] mark,
+                                    input int line);
+    stream_word_t entry;
+
+    entry.mark = mark;
+    entry.line = 8'(line);
+    entry.word = word;
+    stream[link].push_back(entry);
+  endfunction
+
+  function automatic void append_line(input int link);
+    int         line;
+    int         length;
+    int         cursor;
+    int         total;
+    logic [7:0] did;
+    logic [7:0] sdid;
+    logic [7:0] dc;
+    logic [8:0] sum;
+
+    line = next_line[link];
+    next_line[link]++;
+    length = line % 2 == 0 ? 740 : 741;
+
+    plan_count[link][line] = 0;
+    total = 0;
+    while (packets_on && plan_count[link][line] < PACKETS) begin
+      int candidate;
+
+      candidate = 60 + (line * 7 + link * 13 + plan_count[link][line] * 29) % 50;
+      if (total + candidate + 7 > LINE_LOAD)
+        break;
+      plan_dc[link][line][plan_count[link][line]] = candidate;
+      plan_count[link][line]++;
+      total += candidate + 7;
+    end
+
+    push_word(link, WORD_ONES, MARK_NONE, line);
+    push_word(link, WORD_ZERO, MARK_NONE, line);
+    push_word(link, WORD_ZERO, MARK_NONE, line);
+    push_word(link, XYZ_BASE + 10'(line), MARK_XYZ, line);
+    cursor = 4;
+    for (; cursor < FIRST_PACKET_WORD; cursor++)
+      push_word(link, WORD_BLANK, MARK_NONE, line);
+
+    did = DID_BASE + 8'(link);
+    sdid = SDID_BASE + 8'(line);
+    for (int index = 0; index < plan_count[link][line]; index++) begin
+      dc = 8'(plan_dc[link][line][index]);
+      push_word(link, WORD_ZERO, MARK_NONE, line);
+      push_word(link, WORD_ONES, MARK_NONE, line);
+      push_word(link, WORD_ONES, MARK_NONE, line);
+      push_word(link, with_parity(did), MARK_NONE, line);
+      push_word(link, with_parity(sdid), MARK_NONE, line);
+      push_word(link, with_parity(dc), MARK_DC, line);
+      sum = with_parity(did) + with_parity(sdid) + with_parity(dc);
+      for (int word = 0; word < int'(dc); word++) begin
+        push_word(link, user_word(did, sdid, dc, word), MARK_NONE, line);
+        sum += user_word(did, sdid, dc, word);
+      end
+      push_word(link, checksum_word(sum), MARK_CHECKSUM, line);
+      cursor += int'(dc) + 7;
+      for (int gap = 0; gap < PACKET_GAP; gap++)
+        push_word(link, WORD_BLANK, MARK_NONE, line);
+      cursor += PACKET_GAP;
+    end
+
+    for (; cursor < length; cursor++)
+      push_word(link, WORD_BLANK, MARK_NONE, line);
+  endfunction
+
+  // words launched 1 ns after each link_clk edge, bits 4:0 in the high half
+  always @(posedge link_clk) begin
+    stream_word_t entry;
+
+    #1;
+    for (int link = 0; link < 4; link++) begin
+      entry = '{mark: MARK_NONE, line: 8'd0, word: WORD_BLANK};
+      if (streams_on) begin
+        if (stream[link].size() < 800) begin
+          if (next_line[link] >= LINES)
+            fail("the run is longer than the bench's line store");
+          else
+            append_line(link);
+        end
+        if (stream[link].size() > 0)
+          entry = stream[link].pop_front();
+      end
+      launched[link] = entry.word;
+      rx_data[link] = entry.word[4:0];
+      case (entry.mark)
+        MARK_XYZ: begin
+          trs_ps[link][entry.line] = now_ps();
+          current_line[link] = int'(entry.line);
+        end
+        MARK_DC: begin
+          rx_in_packet[link] = 1'b1;
+        end
+        MARK_CHECKSUM: begin
+          rx_in_packet[link] = 1'b0;
+          sent[link]++;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always @(negedge link_clk) begin
+    #1;
+    for (int link = 0; link < 4; link++)
+      rx_data[link] = launched[link][9:5];
+  end
+
+  // reset windows for the monitor, in ps at the link_clk edge that starts a word
+  longint cut_from_ps   = -1;
+  longint blank_from_ps = -1;
+  longint blank_to_ps   = -1;
+  longint fill_from_ps  = -1;
+  longint fill_to_ps    = -1;
+
+  // transmit monitor
+  monitor_state_t monitor_state [4];
+  int             line_now [4];
+  int             line_cycle [4];
+  logic [7:0]     packet_did [4];
+  logic [7:0]     packet_sdid [4];
+  logic [7:0]     packet_dc [4];
+  int             packet_start [4];
+  int             packet_word [4];
+  bit             packet_filled [4];
+  logic [8:0]     packet_sum [4];
+  int             completed_seen [4];
+  int             cuts_seen [4];
+  int             packets_seen [4];
+
+  bit             record_seen [4][LINES];
+  longint         record_start_ps [4][LINES];
+  longint         record_end_ps [4][LINES];
+  int             record_count [4][LINES];
+  int             record_did [4][LINES][PACKETS];
+  int             record_dc [4][LINES][PACKETS];
+  int             record_start [4][LINES][PACKETS];
+  bit             record_completed [4][LINES][PACKETS];
+  bit             record_cut [4][LINES][PACKETS];
+  bit             delivered [longint];
+
+  function automatic string halves(input logic [9:0] word, input logic [9:0] expected);
+    if (word[4:0] == expected[4:0] && word[9:5] == WORD_BLANK[9:5])
+      return ", low half from the packet and high half from blanking";
+    if (word[9:5] == expected[9:5] && word[4:0] == WORD_BLANK[4:0])
+      return ", high half from the packet and low half from blanking";
+    return "";
+  endfunction
+
+  task automatic store_packet(input int link, input bit completed, input bit cut);
+    int  line;
+    int  index;
+    longint key;
+
+    line = line_now[link];
+    if (line < 0) begin
+      fail($sformatf("tx%0d sends a packet before its first TRS", link));
+      return;
+    end
+    index = record_count[link][line];
+    if (index >= PACKETS) begin
+      fail($sformatf("tx%0d sends more than %0d packets in line %0d", link, PACKETS, line));
+      return;
+    end
+    record_did[link][line][index] = int'(packet_did[link]);
+    record_dc[link][line][index] = int'(packet_dc[link]);
+    record_start[link][line][index] = packet_start[link];
+    record_completed[link][line][index] = completed;
+    record_cut[link][line][index] = cut;
+    record_count[link][line]++;
+    packets_seen[link]++;
+    if (completed)
+      completed_seen[link]++;
+    if (cut)
+      cuts_seen[link]++;
+    key = (longint'(link) << 32) | (longint'(packet_did[link]) << 24) | (longint'(packet_sdid[link]) << 16)
+        | longint'(packet_dc[link]);
+    if (delivered.exists(key))
+      fail($sformatf("tx%0d sends packet DID %h SDID %h DC %0d twice", link, packet_did[link], packet_sdid[link],
+                     packet_dc[link]));
+    delivered[key] = 1'b1;
+  endtask
+
+  task automatic start_line(input int link, input int line, input int cycle, input longint start_ps);
+    if (verbose)
+      $display("tx%0d line %0d starts at %0d ns, %0d packets in the line before", link, line, start_ps / 1000,
+               line_now[link] >= 0 ? record_count[link][line_now[link]] : 0);
+    if (line_now[link] >= 0)
+      record_end_ps[link][line_now[link]] = start_ps;
+    line_now[link] = line;
+    line_cycle[link] = cycle;
+    if (!record_seen[link][line]) begin
+      record_seen[link][line] = 1'b1;
+      record_start_ps[link][line] = start_ps;
+    end
+  endtask
+
+  // tx k carries rx k's packets alone
+  function automatic bit was_sent(input int link, input logic [7:0] did, input logic [7:0] sdid,
+                                  input logic [7:0] dc);
+    int line;
+
+    line = int'(sdid) - int'(SDID_BASE);
+    if (int'(did) - int'(DID_BASE) != link || line < 0 || line >= LINES || dc == 8'd0)
+      return 1'b0;
+    for (int index = 0; index < plan_count[link][line]; index++)
+      if (plan_dc[link][line][index] == int'(dc))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic word_fail(input int link, input int position, input string message);
+    fail($sformatf("tx%0d word %0d of line %0d %s", link, position, line_now[link], message));
+  endtask
+
+  task automatic take_word(input int link, input logic [9:0] word, input int cycle, input longint word_ps);
+    bit         blank_due;
+    bit         cut_ok;
+    bit         fill_ok;
+    int         position;
+    logic [9:0] expected;
+    logic [9:0] good;
+    logic [9:0] inverted;
+
+    blank_due = blank_from_ps >= 0 && word_ps >= blank_from_ps && word_ps < blank_to_ps;
+    cut_ok    = cut_from_ps >= 0 && word_ps >= cut_from_ps && word_ps < blank_to_ps;
+    fill_ok   = fill_from_ps >= 0 && word_ps >= fill_from_ps && word_ps < fill_to_ps;
+    position  = cycle - line_cycle[link];
+
+    if (blank_due && word != WORD_BLANK)
+      word_fail(link, position, $sformatf("is %h while the link datapath is in reset", word));
+
+    // a word that matches nothing ends the packet, and the monitor waits for the next TRS
+    case (monitor_state[link])
+      OUTSIDE, CUT: begin
+        if (word == WORD_ONES) begin
+          monitor_state[link] = TRS_ONES;
+        end else if (word == WORD_ZERO && monitor_state[link] == OUTSIDE) begin
+          monitor_state[link] = ADF_ZERO;
+        end else if (word != WORD_BLANK) begin
+          word_fail(link, position, $sformatf("is %h outside a packet", word));
+          monitor_state[link] = LOST;
+        end
+      end
+
+      TRS_ONES, TRS_ZERO: begin
+        if (word == WORD_ZERO) begin
+          monitor_state[link] = monitor_state[link] == TRS_ONES ? TRS_ZERO : TRS_ZERO_AGAIN;
+        end else if (word == WORD_BLANK && cut_ok) begin
+          monitor_state[link] = CUT;
+        end else begin
+          word_fail(link, position, $sformatf("is %h inside a TRS", word));
+          monitor_state[link] = LOST;
+        end
+      end
+
+      TRS_ZERO_AGAIN: begin
+        if (word[9:7] == XYZ_BASE[9:7]) begin
+          start_line(link, int'(word - XYZ_BASE), cycle - 3, word_ps - 3 * LINK_PERIOD_PS);
+          monitor_state[link] = OUTSIDE;
+        end else if (word == WORD_BLANK && cut_ok) begin
+          monitor_state[link] = CUT;
+        end else begin
+          word_fail(link, position, $sformatf("is %h where the XYZ of a TRS belongs", word));
+          monitor_state[link] = LOST;
+        end
+      end
+
+      ADF_ZERO, ADF_ONES: begin
+        if (word == WORD_ONES) begin
+          packet_start[link] = position - (monitor_state[link] == ADF_ZERO ? 1 : 2);
+          monitor_state[link] = monitor_state[link] == ADF_ZERO ? ADF_ONES : HEAD_DID;
+        end else if (word == WORD_BLANK && cut_ok) begin
+          monitor_state[link] = CUT;
+        end else begin
+          word_fail(link, position, $sformatf("is %h inside an ADF", word));
+          monitor_state[link] = LOST;
+        end
+      end
+
+      HEAD_DID, HEAD_SDID, HEAD_DC: begin
+        if (word == WORD_BLANK && cut_ok) begin
+          store_packet(link, 1'b0, 1'b1);
+          monitor_state[link] = CUT;
+        end else if (word != with_parity(word[7:0])) begin
+          word_fail(link, position, $sformatf("is %h, a header word with a parity error%s", word,
+                                              halves(word, with_parity(word[7:0]))));
+          monitor_state[link] = LOST;
+        end else if (monitor_state[link] == HEAD_DID) begin
+          packet_did[link] = word[7:0];
+          packet_sum[link] = word[8:0];
+          monitor_state[link] = HEAD_SDID;
+        end else if (monitor_state[link] == HEAD_SDID) begin
+          packet_sdid[link] = word[7:0];
+          packet_sum[link] += word[8:0];
+          monitor_state[link] = HEAD_DC;
+        end else begin
+          packet_dc[link] = word[7:0];
+          packet_sum[link] += word[8:0];
+          packet_word[link] = 0;
+          packet_filled[link] = 1'b0;
+          monitor_state[link] = USER;
+          if (!was_sent(link, packet_did[link], packet_sdid[link], packet_dc[link])) begin
+            word_fail(link, position, $sformatf("starts packet DID %h SDID %h DC %0d, which rx%0d never sent",
+                                                packet_did[link], packet_sdid[link], packet_dc[link], link));
+            monitor_state[link] = LOST;
+          end
+        end
+      end
+
+      USER: begin
+        expected = user_word(packet_did[link], packet_sdid[link], packet_dc[link], packet_word[link]);
+        if (packet_filled[link] && word != WORD_BLANK) begin
+          word_fail(link, position, $sformatf("is %h after blanking in a completed packet", word));
+          monitor_state[link] = LOST;
+        end else if (!packet_filled[link] && word != expected && word != WORD_BLANK) begin
+          word_fail(link, position, $sformatf("is %h, user word %0d of packet DID %h SDID %h is %h%s", word,
+                                              packet_word[link], packet_did[link], packet_sdid[link], expected,
+                                              halves(word, expected)));
+          monitor_state[link] = LOST;
+          if (cut_ok && halves(word, expected) != "") begin
+            store_packet(link, 1'b0, 1'b1);
+            monitor_state[link] = CUT;
+          end
+        end else if (!packet_filled[link] && word == WORD_BLANK && cut_ok) begin
+          store_packet(link, 1'b0, 1'b1);
+          monitor_state[link] = CUT;
+        end else begin
+          if (!packet_filled[link] && word == WORD_BLANK) begin
+            packet_filled[link] = 1'b1;
+            if (!fill_ok)
+              word_fail(link, position, $sformatf("starts blanking in packet DID %h SDID %h with no reset near",
+                                                  packet_did[link], packet_sdid[link]));
+          end
+          packet_sum[link] += word[8:0];
+          packet_word[link]++;
+          if (packet_word[link] == int'(packet_dc[link]))
+            monitor_state[link] = CHECKSUM;
+        end
+      end
+
+      CHECKSUM: begin
+        good = checksum_word(packet_sum[link]);
+        inverted = checksum_word(~packet_sum[link]);
+        monitor_state[link] = OUTSIDE;
+        if (word == good && !packet_filled[link]) begin
+          store_packet(link, 1'b0, 1'b0);
+        end else if (word == inverted) begin
+          if (!packet_filled[link])
+            word_fail(link, position, $sformatf("is %h, an inverted checksum on packet DID %h SDID %h %s %h", word,
+                                                packet_did[link], packet_sdid[link],
+                                                "whose user words were all launched, expected", good));
+          store_packet(link, 1'b1, 1'b0);
+        end else if (word == WORD_BLANK && cut_ok) begin
+          store_packet(link, 1'b0, 1'b1);
+          monitor_state[link] = CUT;
+        end else begin
+          word_fail(link, position, $sformatf("is %h, the checksum of packet DID %h SDID %h is %h%s", word,
+                                              packet_did[link], packet_sdid[link],
+                                              packet_filled[link] ? inverted : good,
+                                              halves(word, packet_filled[link] ? inverted : good)));
+          monitor_state[link] = LOST;
+        end
+      end
+
+      LOST: begin
+        if (word == WORD_ONES)
+          monitor_state[link] = TRS_ONES;
+      end
+
+      default: begin
+      end
+    endcase
+  endtask
+
+  // each half is sampled 1 ns before the next tx_clk edge
+  logic [4:0] low_half [4];
+  int         out_cycle = 0;
+  int         low_cycle;
+  longint     low_ps;
+
+  always @(posedge tx_clk) begin
+    longint edge_ps;
+    int     cycle;
+
+    edge_ps = now_ps();
+    cycle = out_cycle;
+    out_cycle++;
+    #9;
+    for (int link = 0; link < 4; link++)
+      low_half[link] = tx_data[link];
+    low_cycle = cycle;
+    low_ps = edge_ps;
+  end
+
+  bit monitor_on = 0;
+
+  always @(negedge tx_clk) begin
+    #9;
+    if (monitor_on)
+      for (int link = 0; link < 4; link++)
+        take_word(link, {tx_data[link], low_half[link]}, low_cycle, low_ps);
+  end
+
+  // pins change only at tx_clk edges, whose clock-to-output time is zero in RTL
+  logic [3:0][4:0] pins_before = '0;
+
+  always @(tx_data) begin
+    longint offset;
+
+    offset = now_ps() % LINK_HALF_PS;
+    if (offset != 0)
+      for (int link = 0; link < 4; link++)
+        if (tx_data[link] !== pins_before[link])
+          fail($sformatf("tx%0d pins change from %h to %h %0d ps after a tx_clk edge", link, pins_before[link],
+                         tx_data[link], offset));
+    pins_before = tx_data;
+  end
+
+  // link sides of the crossing FIFOs move only at link_clk edges
+  // only link 0 reports each change, and the count over all links is reported at the end
+  bit watch_fifos = 0;
+  int fifo_changes = 0;
+  int fifo_late = 0;
+
+  task automatic fifo_change(input string name, input int link, input logic value);
+    longint offset;
+
+    if (!watch_fifos)
+      return;
+    fifo_changes++;
+    offset = now_ps() % LINK_HALF_PS;
+    if (offset != 0) begin
+      fifo_late++;
+      if (link == 0)
+        fail($sformatf("%s of link 0 goes to %b %0d ps after a link_clk edge", name, value, offset));
+    end
+  endtask
+
+  for (genvar link = 0; link < 4; link++) begin : g_watch
+    always @(dut.g_txq[link].u_tx_fifo.rd_valid)
+      fifo_change("transmit FIFO rd_valid", link, dut.g_txq[link].u_tx_fifo.rd_valid);
+
+    always @(dut.g_txq[link].u_tx_fifo.rd_flushing)
+      fifo_change("transmit FIFO rd_flushing", link, dut.g_txq[link].u_tx_fifo.rd_flushing);
+
+    always @(dut.g_deskew[link].u_rx_fifo.wr_ready)
+      fifo_change("receive FIFO wr_ready", link, dut.g_deskew[link].u_rx_fifo.wr_ready);
+  end
+
+  // spi frames
+  task automatic spi_frame(input bit read, input logic [7:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data);
+    logic [55:0] bits;
+    int          edges;
+
+    edges = read ? 56 : 48;
+    bits = read ? {1'b1, 7'b0, address, 40'b0} : {1'b0, 7'b0, address, data, 8'b0};
+    read_data = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[55];
+    #(SPI_HALF_NS);
+    for (int index = 0; index < edges; index++) begin
+      if (read && index >= 24)
+        read_data[55 - index] = spi_miso;
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      if (index + 1 < edges)
+        spi_mosi = bits[54 - index];
+      #(SPI_HALF_NS);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100;
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+
+    spi_frame(1'b0, address, data, unused);
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    spi_frame(1'b1, address, 32'b0, data);
+    if ($isunknown(data))
+      fail($sformatf("register %h reads %h", address, data));
+  endtask
+
+  // Shift the core_clk grid so that a rising edge falls at target_ps, and return the frame start whose
+  // request edge comes 4.5 core periods earlier, which makes the target the fifth edge after the request.
+  task automatic aim(input longint target_ps, output longint frame_ps);
+    longint rise_ps;
+    longint stretch_ps;
+
+    @(posedge core_clk);
+    rise_ps = now_ps();
+    stretch_ps = (target_ps - rise_ps - CORE_PERIOD_PS) % CORE_PERIOD_PS;
+    if (stretch_ps < 0)
+      stretch_ps += CORE_PERIOD_PS;
+    core_stretch_ps = stretch_ps;
+    frame_ps = target_ps - 4 * CORE_PERIOD_PS - CORE_PERIOD_PS / 2 - REQUEST_EDGE_PS;
+    if (frame_ps < rise_ps + 4 * CORE_PERIOD_PS)
+      fail($sformatf("reset target at %0d ps is too close to aim at", target_ps));
+  endtask
+
+  task automatic wait_until(input longint time_ps);
+    if (time_ps > now_ps())
+      #((time_ps - now_ps()) / 1000.0);
+  endtask
+
+  // episodes: where in a packet of tx0 the reset lands, and at which phase after the link_clk fall
+  int     episode_target [$];
+  longint episode_phase_ps [$];
+  longint disturbed_from_ps [$];
+  longint disturbed_to_ps [$];
+
+  function automatic int target_word(input int line, input int target, input int episode);
+    int source;
+    int start;
+    int choice;
+    int length;
+
+    source = line - 2;
+    start = 4;
+    choice = 2 + episode % (plan_count[0][source] - 2);
+    for (int index = 0; index < choice; index++)
+      start += plan_dc[0][source][index] + 7;
+    length = plan_dc[0][source][choice] + 7;
+    case (target)
+      AT_ADF:      return start + 1;
+      AT_DC:       return start + 5;
+      AT_MIDDLE:   return start + 6 + plan_dc[0][source][choice] / 2;
+      AT_BEFORE:   return start + length - 3;
+      AT_LAST_UDW: return start + length - 2;
+      AT_CHECKSUM: return start + length - 1;
+      default: begin
+        for (int index = choice; index < plan_count[0][source]; index++)
+          start += plan_dc[0][source][index] + 7;
+        return start + 3;
+      end
+    endcase
+  endfunction
+
+  task automatic run_episode(input int episode);
+    int          first_line;
+    int          line;
+    int          word;
+    longint      target_ps;
+    longint      frame_ps;
+    longint      release_ps;
+    longint      line_ps;
+    int          cuts_before;
+    int          completed_before;
+    logic [31:0] command;
+    logic [7:0]  address;
+    string       receiving;
+
+    // the target line carries input lines that opened after the last disturbance
+    wait_until(disturbed_to_ps[$]);
+    first_line = 0;
+    for (int link = 0; link < 4; link++)
+      if (current_line[link] + 1 > first_line)
+        first_line = current_line[link] + 1;
+    line = first_line + 3;
+    for (int cycles = 0; !record_seen[0][line]; cycles++) begin
+      if (cycles == 4000) begin
+        $display("FAIL tx0 never starts output line %0d", line);
+        $finish;
+      end
+      @(posedge link_clk);
+    end
+    line_ps = record_start_ps[0][line];
+
+    word = target_word(line, episode_target[episode], episode);
+    target_ps = line_ps + LINK_PERIOD_PS * (word - 1) + LINK_HALF_PS + episode_phase_ps[episode];
+    aim(target_ps, frame_ps);
+    disturbed_from_ps.push_back(target_ps - 2 * CORE_PERIOD_PS - LINK_PERIOD_PS);
+    if (reset_kind == "link") begin
+      cut_from_ps = target_ps - LINK_PERIOD_PS;
+      blank_from_ps = target_ps + CORE_PERIOD_PS + 5 * LINK_PERIOD_PS;
+      blank_to_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    end else begin
+      fill_from_ps = target_ps - LINK_PERIOD_PS;
+      fill_to_ps = target_ps + CORE_PERIOD_PS + 10 * LINK_PERIOD_PS;
+    end
+    cuts_before = cuts_seen[0];
+    completed_before = completed_seen[0];
+
+    address = reset_kind == "bist" ? ADDR_BIST : ADDR_SOFT_RESET;
+    command = reset_kind == "link" ? 32'h1 : reset_kind == "core" ? 32'h2 : 32'h1;
+    wait_until(frame_ps);
+    receiving = "";
+    fork
+      register_write(address, command);
+      begin
+        wait_until(target_ps + 1);
+        for (int link = 0; link < 4; link++)
+          if (rx_in_packet[link])
+            receiving = {receiving, $sformatf(" rx%0d", link)};
+      end
+    join
+    $display("reset %0d (%s): write aimed at line %0d word %0d, %0d ps after the link_clk fall, receiving on%s",
+             episode, reset_kind, line, word, episode_phase_ps[episode], receiving == "" ? " none" : receiving);
+
+    // hold the reset, then release it, or wait for the end of the BIST run
+    if (reset_kind == "bist") begin
+      for (int cycles = 0; bist_done && cycles < 200; cycles++)
+        @(posedge link_clk);
+      for (int cycles = 0; !bist_done; cycles++) begin
+        if (cycles == 20000) begin
+          fail("bist_done did not rise within 400 us of the BIST start");
+          break;
+        end
+        @(posedge link_clk);
+      end
+      if (bist_fail)
+        fail("BIST reports a failure");
+      release_ps = now_ps();
+    end else begin
+      repeat (10) @(posedge link_clk);
+      frame_ps = now_ps() + 1000;
+      blank_to_ps = frame_ps + REQUEST_EDGE_PS + 5 * CORE_PERIOD_PS;
+      wait_until(frame_ps);
+      register_write(ADDR_SOFT_RESET, 32'h0);
+      release_ps = frame_ps + REQUEST_EDGE_PS + 7 * CORE_PERIOD_PS;
+    end
+    disturbed_to_ps.push_back(release_ps + 20 * LINK_PERIOD_PS);
+
+    if (reset_kind == "link" && cuts_seen[0] == cuts_before && episode_target[episode] != AT_BLANKING)
+      fail($sformatf("the link reset at word %0d of line %0d cut no packet on tx0", word, line));
+    if (reset_kind != "link" && completed_seen[0] != completed_before)
+      $display("reset %0d: tx0 completed a packet with blanking", episode);
+  endtask
+
+  // lines far from every reset carry exactly their packets, back to back from word 4
+  int clean_lines = 0;
+
+  task automatic check_clean_lines();
+    for (int link = 0; link < 4; link++) begin
+      for (int line = 2; line < LINES; line++) begin
+        int     source;
+        bit     clean;
+        longint open_ps;
+        int     position;
+
+        source = line - 2;
+        if (!record_seen[link][line] || record_end_ps[link][line] == 0 || source >= next_line[3]
+            || source >= next_line[0] || source >= next_line[1] || source >= next_line[2])
+          continue;
+        open_ps = trs_ps[0][source];
+        for (int other = 1; other < 4; other++)
+          if (trs_ps[other][source] < open_ps)
+            open_ps = trs_ps[other][source];
+        clean = 1'b1;
+        for (int episode = 0; episode < disturbed_to_ps.size(); episode++)
+          if (open_ps <= disturbed_to_ps[episode] && record_end_ps[link][line] >= disturbed_from_ps[episode])
+            clean = 1'b0;
+        if (!clean)
+          continue;
+        clean_lines++;
+        if (record_count[link][line] != plan_count[link][source]) begin
+          fail($sformatf("tx%0d line %0d carries %0d packets, input line %0d of rx%0d sent %0d", link, line,
+                         record_count[link][line], source, link, plan_count[link][source]));
+          continue;
+        end
+        position = 4;
+        for (int index = 0; index < record_count[link][line]; index++) begin
+          if (record_dc[link][line][index] != plan_dc[link][source][index] || record_completed[link][line][index]
+              || record_cut[link][line][index] || record_start[link][line][index] != position)
+            fail($sformatf("tx%0d line %0d packet %0d: DC %0d at word %0d%s, expected DC %0d at word %0d", link,
+                           line, index, record_dc[link][line][index], record_start[link][line][index],
+                           record_completed[link][line][index] ? " completed" : "", plan_dc[link][source][index],
+                           position));
+          position += plan_dc[link][source][index] + 7;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int          episodes;
+    int          stop_line;
+
+    void'($value$plusargs("reset=%s", reset_kind));
+    verbose = $test$plusargs("verbose");
+    if (reset_kind != "link" && reset_kind != "core" && reset_kind != "bist") begin
+      $display("FAIL unknown +reset=%s", reset_kind);
+      $finish;
+    end
+
+    if (reset_kind == "link") begin
+      episode_target = '{AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE};
+      episode_phase_ps = '{1000, 3500, 6000, 8500, 11000, 13500, 16000, 18500};
+    end else if (reset_kind == "core") begin
+      episode_target = '{AT_LAST_UDW, AT_LAST_UDW, AT_LAST_UDW, AT_LAST_UDW, AT_BEFORE, AT_CHECKSUM, AT_MIDDLE,
+                         AT_DC, AT_ADF, AT_BLANKING};
+      episode_phase_ps = '{800, 2500, 4500, 6500, 800, 800, 14000, 800, 8000, 5000};
+    end else begin
+      episode_target = '{AT_LAST_UDW, AT_MIDDLE};
+      episode_phase_ps = '{800, 12000};
+    end
+    episodes = episode_target.size();
+
+    for (int link = 0; link < 4; link++) begin
+      monitor_state[link] = OUTSIDE;
+      line_now[link] = -1;
+      current_line[link] = -1;
+      for (int line = 0; line < LINES; line++)
+        record_end_ps[link][line] = 0;
+    end
+
+    // rst_n falls once the synchronizers are high, so that every asynchronous reset sees an edge, and
+    // both of its edges fall on link_clk edges, where the pins may change
+    repeat (5) @(posedge link_clk);
+    rst_n = 1'b0;
+    repeat (10) @(posedge link_clk);
+    rst_n = 1'b1;
+    monitor_on = 1'b1;
+
+    // rule k sends the packets of receive link k to transmit link k
+    for (int link = 0; link < 4; link++)
+      register_write(ADDR_RULE + 8'(link), (32'd1 << 22) | (32'(DID_BASE + 8'(link)) << 14) | (32'd1 << (link + 1)));
+
+    for (int link = 0; link < 4; link++)
+      for (int word = 0; word < link_offset[link]; word++)
+        push_word(link, WORD_BLANK, MARK_NONE, 0);
+    @(posedge link_clk);
+    streams_on = 1'b1;
+    watch_fifos = reset_kind != "link";
+    disturbed_from_ps.push_back(0);
+    disturbed_to_ps.push_back(now_ps() + 20 * LINK_PERIOD_PS);
+
+    for (int episode = 0; episode < episodes; episode++)
+      run_episode(episode);
+
+    // two more clean lines, then no packets, and the counters take the last events
+    wait_until(disturbed_to_ps[$]);
+    repeat (2 * 741) @(posedge link_clk);
+    packets_on = 1'b0;
+    stop_line = 0;
+    for (int link = 0; link < 4; link++)
+      if (next_line[link] > stop_line)
+        stop_line = next_line[link];
+    for (int link = 0; link < 4; link++)
+      while (current_line[link] < stop_line)
+        @(posedge link_clk);
+    repeat (20) @(posedge link_clk);
+
+    for (int link = 0; link < 4; link++) begin
+      logic [31:0] passed;
+      logic [31:0] dropped;
+      logic [7:0]  base;
+
+      base = 8'h20 + 8'(16 * link);
+      register_read(base + 8'd9, value);
+      $display("tx%0d: %0d packets, %0d completed, %0d cut, TX_COMPLETED %0d", link, packets_seen[link],
+               completed_seen[link], cuts_seen[link], value[15:0]);
+      if (int'(value[15:0]) != completed_seen[link])
+        fail($sformatf("TX_COMPLETED of link %0d reads %0d, tx%0d completed %0d packets", link, value[15:0], link,
+                       completed_seen[link]));
+      if (reset_kind == "link")
+        continue;
+
+      // every packet counts once, passed or dropped, so an error count shows as a shortfall
+      register_read(base, passed);
+      register_read(base + 8'd4, dropped);
+      $display("rx%0d: %0d packets sent, RX_PACKETS %0d, RX_DROPPED %0d", link, sent[link], passed[15:0],
+               dropped[15:0]);
+      if (int'(passed[15:0]) + int'(dropped[15:0]) != sent[link])
+        fail($sformatf("rx%0d sent %0d packets, and %0d are counted passed and %0d dropped", link, sent[link],
+                       passed[15:0], dropped[15:0]));
+    end
+
+    check_clean_lines();
+    $display("%0d clean output lines checked, %0d FIFO flag changes watched", clean_lines, fifo_changes);
+    if (fifo_late != 0)
+      fail($sformatf("%0d of the FIFO flag changes on all links fall between link_clk edges", fifo_late));
+    if (clean_lines < 4 * (episodes + 2))
+      fail($sformatf("only %0d output lines are clear of the resets", clean_lines));
+    if (reset_kind != "link" && completed_seen[0] == 0)
+      fail("no reset completed a packet on tx0");
+
+    if (failures == 0)
+      $display("PASS %0d %s resets", episodes, reset_kind);
+    else
+      $display("FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
