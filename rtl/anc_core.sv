@@ -270,6 +270,7 @@ module anc_core #(
   logic [3:0]       dist_line_end;
   logic [7:0]       dist_line_number;
   logic [3:0]       dist_write_ready;
+  logic [3:0]       txq_line_room;
   logic             ev_rule_drop;
   logic             merger_active;
   logic             merger_timeout_wake;
@@ -284,6 +285,7 @@ module anc_core #(
     .scan_en            (scan_en),
     .link_active        (link_enable),
     .skew_timeout       (skew_timeout),
+    .line_room          (txq_line_room),
     .line_valid         (queue_line_valid),
     .line_number        (queue_line_number),
     .line_empty         (queue_line_empty),
@@ -391,6 +393,7 @@ module anc_core #(
       .line_end      (dist_line_end[link]),
       .line_number   (dist_line_number),
       .write_ready   (dist_write_ready[link]),
+      .line_room     (txq_line_room[link]),
       .sram_men      (txq_sram_men[link]),
       .sram_wen      (txq_sram_wen[link]),
       .sram_ren      (txq_sram_ren[link]),

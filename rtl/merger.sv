@@ -9,6 +9,7 @@ module merger
   input  logic             scan_en,
   input  logic [3:0]       link_active,
   input  logic [11:0]      skew_timeout,
+  input  logic [3:0]       line_room,
 
   // deskew queues, indexed by link
   input  logic [3:0]       line_closed,
@@ -90,6 +91,7 @@ module merger
   logic [3:0] record_stale;
   logic [3:0] record_far;
   logic [3:0] record_idle;
+  logic [3:0] room;
 
   logic [3:0][7:0] distance;
   logic [3:0] class_active;
@@ -100,6 +102,7 @@ module merger
   logic [3:0] class_idle;
   logic       record_change;
   logic       valid_change;
+  logic       room_change;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
@@ -116,13 +119,15 @@ module merger
   // A record arrives or leaves only with a change of line_valid, a release (state or settle) or a
   // new expected line (settle), so the valid bits stand for the whole classification in the enable.
   assign valid_change = |(line_valid ^ (record_active | record_idle));
+  assign room_change = |(line_room ^ room);
   assign record_change = (class_active != record_active)
                        | (class_match != record_match)
                        | (class_later != record_later)
                        | (class_stale != record_stale)
                        | (class_far != record_far)
                        | (class_idle != record_idle)
-                       | (link_active != active);
+                       | (link_active != active)
+                       | room_change;
 
   always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -133,6 +138,7 @@ module merger
       record_stale <= '0;
       record_far <= '0;
       record_idle <= '0;
+      room <= 4'hF;
     end else begin
       active <= link_active;
       record_active <= class_active;
@@ -141,6 +147,7 @@ module merger
       record_stale <= class_stale;
       record_far <= class_far;
       record_idle <= class_idle;
+      room <= line_room;
     end
   end
 
@@ -199,8 +206,11 @@ module merger
   assign release_waiting = expected_valid ? (record_stale | record_idle) : record_idle;
   assign take_first = ~expected_valid & ~|record_idle & |record_active;
   assign timed_out = started & (timer >= skew_timeout);
+  // A line starts only while every transmit queue holds at most one line record, so a queue never
+  // holds more than the line on its pins and the line being merged.
   assign start_merge = evaluate
                      & expected_valid
+                     & &room
                      & ~|release_waiting
                      & |record_match
                      & &(record_match | record_later | {4{timed_out}} | ~active);
@@ -250,6 +260,7 @@ module merger
                         | (settle != 2'd0)
                         | |closed
                         | valid_change
+                        | room_change
                         | (link_active != active)
                         | decision
                         | stage_valid

@@ -14,6 +14,7 @@ module tx_queue
   input  logic        line_end,
   input  logic [7:0]  line_number,
   output logic        write_ready,
+  output logic        line_room,
   output logic        sram_men,
   output logic        sram_wen,
   output logic        sram_ren,
@@ -211,6 +212,9 @@ module tx_queue
   assign line_valid = record_count != 3'd0;
   assign head_number = record_number[record_head];
   assign head_end = record_end[record_head];
+
+  // room for the next line while at most one line record is in use
+  assign line_room = ~record_count[2] & ~record_count[1];
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

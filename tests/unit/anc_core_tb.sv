@@ -91,6 +91,48 @@ module anc_core_tb;
     if (link_cycle >= IDLE_FIRST && link_cycle < IDLE_LAST)
       idle_run_edges <= idle_run_edges + 1;
 
+  // cycles in which the merger would start a line but for the transmit queues' line room
+  int room_wait = 0;
+  int room_wait_worst = 0;
+  int room_wait_total = 0;
+  int merges = 0;
+  int room_edge = 0;
+  int room_margin = -1;
+  int room_margin_least = -1;
+  logic merge_ready;
+  logic merge_ready_seen = 1'b0;
+
+  assign merge_ready = dut.u_merger.evaluate
+                     & dut.u_merger.expected_valid
+                     & ~|dut.u_merger.release_waiting
+                     & |dut.u_merger.record_match
+                     & &(dut.u_merger.record_match | dut.u_merger.record_later | {4{dut.u_merger.timed_out}}
+                         | ~dut.u_merger.active);
+
+  // how long before the merger is ready the last transmit queue regains its line room
+  always @(posedge core_clk) begin
+    if (!(&dut.u_merger.room))
+      room_edge <= edge_count + 1;
+    if (merge_ready && !merge_ready_seen && merges >= 2) begin
+      room_margin = (&dut.u_merger.room) ? edge_count - room_edge : 0;
+      if (room_margin_least < 0 || room_margin < room_margin_least)
+        room_margin_least = room_margin;
+    end
+    merge_ready_seen <= merge_ready;
+  end
+
+  always @(posedge core_clk) begin
+    if (merge_ready && !dut.u_merger.start_merge) begin
+      room_wait++;
+    end else if (dut.u_merger.start_merge) begin
+      merges++;
+      room_wait_total += room_wait;
+      if (room_wait > room_wait_worst)
+        room_wait_worst = room_wait;
+      room_wait = 0;
+    end
+  end
+
   task automatic fail(input string message);
     $display("FAIL %s (%0d entries read, %0d written, %0d lines)", message, reads, writes, lines_seen);
     $finish;
@@ -252,6 +294,9 @@ module anc_core_tb;
     if (reads != writes)
       fail($sformatf("%0d entries read, %0d written", reads, writes));
     $display("root gate open for %0d of %0d core edges in idle lines", idle_run_edges, idle_edges);
+    $display("merge starts held for line room: worst %0d cycles, %0d in all over %0d merges", room_wait_worst,
+             room_wait_total, merges);
+    $display("line room returned at least %0d cycles before a merge was ready", room_margin_least);
 
     // The core wakes for the line records, the merger's wait for the latest link (111 link cycles of
     // skew here) and the line tokens, about 330 of 1,778 cycles a line, so a gate open a quarter of the

@@ -19,6 +19,7 @@ module merger_tb;
   // merger and distributor wired as in the core
   logic [3:0]       link_active;
   logic [11:0]      skew_timeout;
+  logic [3:0]       line_room = 4'hF;
   logic [3:0]       line_closed;
   logic [3:0][7:0]  closed_number;
   logic [3:0]       line_valid;
@@ -76,6 +77,7 @@ module merger_tb;
     .scan_en            (1'b0),
     .link_active        (link_active),
     .skew_timeout       (skew_timeout),
+    .line_room          (line_room),
     .line_closed        (line_closed),
     .closed_number      (closed_number),
     .line_valid         (line_valid),
@@ -1005,6 +1007,37 @@ module merger_tb;
     end
     wait_lines(6);
     check_counts("latest link stopped for three lines");
+
+    // a transmit queue with two line records in use holds the merge past the time-out with the control
+    // clock stopped, and the merge starts a few cycles after its room returns
+    for (int held = 0; held < 4; held++) begin
+      int reads_before;
+      int control_cycles;
+      int release_cycle;
+      for (int link = 0; link < 4; link++) contents[link] = mixed_line(link, 64 + held, 40);
+      offsets = '{0, 40, 80, 120};
+      line_room[held] = 1'b0;
+      reads_before = reads_total;
+      expect_line(64 + held, 4'hF, contents);
+      post_line(64 + held, 4'hF, offsets, contents);
+      tick(20);
+      control_cycles = 0;
+      for (int wait_cycles = 0; wait_cycles < SKEW_TIMEOUT + 200; wait_cycles++) begin
+        tick();
+        control_cycles += int'(u_merger.control_enable);
+      end
+      if (reads_total != reads_before || expected_line != 8'(64 + held))
+        fail($sformatf("line %0d merged while queue %0d had no line room", 64 + held, held));
+      if (control_cycles > 4)
+        fail($sformatf("control clock ran %0d cycles while the merge waited for line room", control_cycles));
+      line_room[held] = 1'b1;
+      release_cycle = cycle;
+      while (reads_total == reads_before && cycle - release_cycle < 50) tick();
+      if (cycle - release_cycle > 6)
+        fail($sformatf("first read %0d cycles after the line room returned", cycle - release_cycle));
+      wait_lines(1);
+    end
+    check_counts("line room");
 
     // core reset in mid-line, then the first record after it sets the expected line
     for (int link = 0; link < 4; link++) contents[link] = full_line(link, 70);

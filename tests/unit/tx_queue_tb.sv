@@ -15,6 +15,8 @@ module tx_queue_tb;
   logic        line_end = 1'b0;
   logic [7:0]  line_number = '0;
   logic        write_ready;
+  logic        line_room;
+  int          room_low_cycles = 0;
   logic        sram_men;
   logic        sram_wen;
   logic        sram_ren;
@@ -41,6 +43,7 @@ module tx_queue_tb;
     .line_end      (line_end),
     .line_number   (line_number),
     .write_ready   (write_ready),
+    .line_room     (line_room),
     .sram_men      (sram_men),
     .sram_wen      (sram_wen),
     .sram_ren      (sram_ren),
@@ -328,6 +331,11 @@ module tx_queue_tb;
       if (sram_men)
         sram_selects++;
 
+      if (line_room != (lines_recorded - lines_pushed <= 1))
+        fail($sformatf("line_room %b with %0d line records in use", line_room, lines_recorded - lines_pushed));
+      if (!line_room)
+        room_low_cycles++;
+
       // write side
       rewind_now = packet_rewind || (packet_commit && model_missed);
       address = rewind_now ? model_commit : model_speculative;
@@ -512,7 +520,7 @@ module tx_queue_tb;
     if ($value$plusargs("issue_delay=%d", issue_delay))
       $display("distributor issue delay %0d", issue_delay);
     repeat (4) @(negedge clk);
-    if (^{write_ready, sram_men, sram_wen, sram_ren, sram_addr, fifo_push, fifo_data[33:32], ev_no_room} === 1'bx)
+    if (^{write_ready, line_room, sram_men, sram_wen, sram_ren, sram_addr, fifo_push, fifo_data[33:32], ev_no_room} === 1'bx)
       fail("control output unknown in reset");
     rst_n = 1'b1;
 
@@ -627,6 +635,8 @@ module tx_queue_tb;
 
     $display("lines recorded %0d, dropped %0d, no-room packets %0d, entries delivered %0d, forced reads %0d, worst write latency %0d",
              lines_recorded, lines_dropped, packets_no_room, entries_delivered, forced_reads, worst_write_latency);
+    if (room_low_cycles == 0)
+      fail("line_room never fell");
     if (errors == 0)
       $display("PASS tx_queue_tb");
     else
