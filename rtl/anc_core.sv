@@ -163,6 +163,7 @@ module anc_core #(
   logic [3:0]       queue_line_valid;
   logic [3:0][7:0]  queue_line_number;
   logic [3:0]       queue_line_empty;
+  logic [3:0]       queue_line_repeat;
   logic [3:0]       queue_read;
   logic [3:0]       queue_read_ack;
   logic [3:0]       queue_entry_valid;
@@ -171,6 +172,7 @@ module anc_core #(
   logic [3:0]       queue_line_release;
   logic [3:0]       queue_line_closed;
   logic [3:0][7:0]  queue_closed_number;
+  logic [3:0]       queue_closed_repeat;
   logic [3:0]       ev_deskew_no_room;
   logic [3:0]       ev_deskew_line_overflow;
   logic [3:0]       deskew_active;
@@ -221,6 +223,7 @@ module anc_core #(
       .line_valid         (queue_line_valid[link]),
       .line_number        (queue_line_number[link]),
       .line_empty         (queue_line_empty[link]),
+      .line_repeat        (queue_line_repeat[link]),
       .read               (queue_read[link]),
       .read_ack           (queue_read_ack[link]),
       .entry_valid        (queue_entry_valid[link]),
@@ -229,6 +232,7 @@ module anc_core #(
       .line_release       (queue_line_release[link]),
       .line_closed        (queue_line_closed[link]),
       .closed_number      (queue_closed_number[link]),
+      .closed_repeat      (queue_closed_repeat[link]),
       .ev_no_room         (ev_deskew_no_room[link]),
       .ev_line_overflow   (ev_deskew_line_overflow[link]),
       .unit_active        (deskew_active[link])
@@ -289,6 +293,7 @@ module anc_core #(
     .line_valid         (queue_line_valid),
     .line_number        (queue_line_number),
     .line_empty         (queue_line_empty),
+    .line_repeat        (queue_line_repeat),
     .read               (queue_read),
     .read_ack           (queue_read_ack),
     .entry_valid        (queue_entry_valid),
@@ -297,6 +302,7 @@ module anc_core #(
     .line_release       (queue_line_release),
     .line_closed        (queue_line_closed),
     .closed_number      (queue_closed_number),
+    .closed_repeat      (queue_closed_repeat),
     .advance            (advance),
     .header_pop         (header_pop),
     .header_did         (header_did),

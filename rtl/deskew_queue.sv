@@ -18,6 +18,7 @@ module deskew_queue
   output logic        line_valid,
   output logic [7:0]  line_number,
   output logic        line_empty,
+  output logic        line_repeat,
   input  logic        read,
   output logic        read_ack,
   output logic        entry_valid,
@@ -26,6 +27,7 @@ module deskew_queue
   input  logic        line_release,
   output logic        line_closed,
   output logic [7:0]  closed_number,
+  output logic        closed_repeat,
   output logic        ev_no_room,
   output logic        ev_line_overflow,
   output logic        unit_active
@@ -67,6 +69,8 @@ module deskew_queue
   logic [7:0]                   record_number [RECORDS];
   logic [8:0]                   record_end [RECORDS];
   logic                         record_empty [RECORDS];
+  logic [RECORDS-1:0]           record_repeat;
+  logic [RECORDS-1:0]           record_used;
   logic [8:0]                   head_end;
 
   logic [8:0]                   read_pointer;
@@ -94,6 +98,7 @@ module deskew_queue
   // line close notice for the merger's skew timeout
   assign line_closed   = record_push;
   assign closed_number = fifo_data[7:0];
+  assign closed_repeat = fifo_data[9];
 
   // clock gates
   assign unit_enable = fifo_valid | write_valid | read_ack | line_release | read_in_flight | entry_valid;
@@ -199,6 +204,7 @@ module deskew_queue
     logic [7:0] number_held;
     logic [8:0] end_held;
     logic       empty_held;
+    logic       repeat_held;
 
     assign record_enable[index] = record_push & (tail == index);
 
@@ -214,21 +220,27 @@ module deskew_queue
         number_held <= '0;
         end_held    <= '0;
         empty_held  <= 1'b0;
+        repeat_held <= 1'b0;
       end else begin
         number_held <= fifo_data[7:0];
         end_held    <= commit_pointer;
         empty_held  <= commit_pointer == line_start_pointer;
+        repeat_held <= fifo_data[9];
       end
     end
 
     assign record_number[index] = number_held;
     assign record_end[index] = end_held;
     assign record_empty[index] = empty_held;
+    assign record_repeat[index] = repeat_held;
+    assign record_used[index] = {1'b0, 2'(index) - head} < record_count;
   end
 
   assign line_valid = record_count != 3'd0;
   assign line_number = record_number[head];
   assign line_empty = record_empty[head];
+  // every record held was closed by a spurious TRS, so the link has not really closed the head line yet
+  assign line_repeat = line_valid & &(record_repeat | ~record_used);
   assign head_end = record_end[head];
 
   // merger read port, receive writes go first

@@ -14,9 +14,11 @@ module merger
   // deskew queues, indexed by link
   input  logic [3:0]       line_closed,
   input  logic [3:0][7:0]  closed_number,
+  input  logic [3:0]       closed_repeat,
   input  logic [3:0]       line_valid,
   input  logic [3:0][7:0]  line_number,
   input  logic [3:0]       line_empty,
+  input  logic [3:0]       line_repeat,
   output logic [3:0]       read,
   input  logic [3:0]       read_ack,
   input  logic [3:0]       entry_valid,
@@ -91,6 +93,7 @@ module merger
   logic [3:0] record_stale;
   logic [3:0] record_far;
   logic [3:0] record_idle;
+  logic [3:0] record_repeat;
   logic [3:0] room;
 
   logic [3:0][7:0] distance;
@@ -100,6 +103,7 @@ module merger
   logic [3:0] class_stale;
   logic [3:0] class_far;
   logic [3:0] class_idle;
+  logic [3:0] class_repeat;
   logic       record_change;
   logic       valid_change;
   logic       room_change;
@@ -113,11 +117,13 @@ module merger
       class_stale[link] = class_active[link] & distance[link][7];
       class_far[link] = class_active[link] & distance[link][7] & (distance[link] < 8'hFD);
       class_idle[link] = line_valid[link] & ~link_active[link];
+      class_repeat[link] = class_active[link] & line_repeat[link];
     end
   end
 
   // A record arrives or leaves only with a change of line_valid, a release (state or settle) or a
   // new expected line (settle), so the valid bits stand for the whole classification in the enable.
+  // A record behind spurious closes clears line_repeat, and its own close is registered.
   assign valid_change = |(line_valid ^ (record_active | record_idle));
   assign room_change = |(line_room ^ room);
   assign record_change = (class_active != record_active)
@@ -126,6 +132,7 @@ module merger
                        | (class_stale != record_stale)
                        | (class_far != record_far)
                        | (class_idle != record_idle)
+                       | (class_repeat != record_repeat)
                        | (link_active != active)
                        | room_change;
 
@@ -138,6 +145,7 @@ module merger
       record_stale <= '0;
       record_far <= '0;
       record_idle <= '0;
+      record_repeat <= '0;
       room <= 4'hF;
     end else begin
       active <= link_active;
@@ -147,11 +155,14 @@ module merger
       record_stale <= class_stale;
       record_far <= class_far;
       record_idle <= class_idle;
+      record_repeat <= class_repeat;
       room <= line_room;
     end
   end
 
   // line closes on active links, registered and then compared with the expected line
+  // A close by a spurious TRS that repeated the line's number is left out, because it can come early
+  // enough in the line for a timeout from it to expire before the other links close the line.
   logic [3:0]      closed;
   logic [3:0][7:0] closed_line;
   logic [3:0][7:0] closed_distance;
@@ -172,7 +183,7 @@ module merger
       closed <= '0;
       closed_line <= '0;
     end else begin
-      closed <= line_closed & link_active;
+      closed <= line_closed & ~closed_repeat & link_active;
       for (int link = 0; link < 4; link++) begin
         if (line_closed[link])
           closed_line[link] <= closed_number[link];
@@ -216,7 +227,7 @@ module merger
                      & &(record_match | record_later | {4{timed_out}} | ~active);
   assign skip_line = expected_valid & ~|release_waiting & ~|record_match & |record_later;
   assign start_timer = ~started & expected_valid & (state == WAIT)
-                     & ((evaluate & ~|release_waiting & |record_match) | close_current);
+                     & ((evaluate & ~|release_waiting & |(record_match & ~record_repeat)) | close_current);
 
   always_comb begin
     first_number = line_number[3];

@@ -57,7 +57,8 @@ module rx_port
   logic         line_clk;
   logic         pending_rewind;
   logic         pending_line;
-  logic [8:0]   pending_payload;
+  logic         line_repeat;
+  logic [9:0]   pending_payload;
   logic         pending_clk;
 
   parse_state_t parse_state;
@@ -167,6 +168,10 @@ module rx_port
       line_current <= line_number;
   end
 
+  // A TRS that takes the number of the line it closes is spurious. The flag travels with the line
+  // end, so that the merger never starts its skew timer from such an early close.
+  assign line_repeat = enable & (line_number == line_current);
+
   // tokens waiting for the fifo
   // A line that opens first rewinds whatever packet a reset left open in the queue.
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -196,7 +201,7 @@ module rx_port
     if (!link_rst_n)
       pending_payload <= '0;
     else
-      pending_payload <= {line_error, line_current};
+      pending_payload <= {line_repeat, line_error, line_current};
   end
 
   // packet parser
@@ -368,7 +373,7 @@ module rx_port
     if (pending_rewind)
       fifo_data = {TAG_REWIND, 32'd0};
     else if (pending_line)
-      fifo_data = {TAG_LINE, 23'd0, pending_payload};
+      fifo_data = {TAG_LINE, 22'd0, pending_payload};
     else if (commit_due)
       fifo_data = {TAG_COMMIT, 32'd0};
     else

@@ -19,6 +19,10 @@ module deskew_queue_tb;
   logic        line_valid;
   logic [7:0]  line_number;
   logic        line_empty;
+  logic        line_repeat;
+  logic        line_closed;
+  logic [7:0]  closed_number;
+  logic        closed_repeat;
   logic        read = 1'b0;
   logic        read_ack;
   logic        entry_valid;
@@ -44,12 +48,16 @@ module deskew_queue_tb;
     .line_valid         (line_valid),
     .line_number        (line_number),
     .line_empty         (line_empty),
+    .line_repeat        (line_repeat),
     .read               (read),
     .read_ack           (read_ack),
     .entry_valid        (entry_valid),
     .entry              (entry),
     .entry_last_of_line (entry_last_of_line),
     .line_release       (line_release),
+    .line_closed        (line_closed),
+    .closed_number      (closed_number),
+    .closed_repeat      (closed_repeat),
     .ev_no_room         (ev_no_room),
     .ev_line_overflow   (ev_line_overflow)
   );
@@ -101,6 +109,8 @@ module deskew_queue_tb;
   int          record_first [$];
   int          record_size [$];
   int          record_end [$];
+  bit          record_repeat [$];
+  int          repeats_seen = 0;
   int          read_count = 0;
   int          due_cycle [$];
   logic [31:0] due_entry [$];
@@ -163,7 +173,8 @@ module deskew_queue_tb;
       else
         add_packet(dc, END_COMMIT, 0);
     end
-    words.push_back({TAG_LINE, 23'd0, 1'($urandom_range(1, 0)), 8'(number)});
+    // bit 9 marks a line closed by a TRS that repeated its number, bit 8 a line with a format error
+    words.push_back({TAG_LINE, 22'd0, 1'($urandom_range(3, 0) == 0), 1'($urandom_range(1, 0)), 8'(number)});
   endtask
 
   task automatic wait_drained(input int extra);
@@ -192,6 +203,7 @@ module deskew_queue_tb;
     record_first.delete();
     record_size.delete();
     record_end.delete();
+    record_repeat.delete();
     read_count = 0;
     due_cycle.delete();
     due_entry.delete();
@@ -248,6 +260,11 @@ module deskew_queue_tb;
         if (line_empty != (record_size[0] == 0))
           fail($sformatf("line_empty %0d for a line of %0d entries", line_empty, record_size[0]));
       end
+      if (line_repeat != (record_number.size() != 0 && !(1'b0 inside {record_repeat})))
+        fail($sformatf("line_repeat %0d with %0d records, repeat bits %p", line_repeat, record_number.size(),
+                       record_repeat));
+      if (line_repeat)
+        repeats_seen++;
 
       // read port
       expect_ack = read && record_number.size() != 0 && read_count < record_size[0] && !model_write_valid;
@@ -339,6 +356,11 @@ module deskew_queue_tb;
         fail($sformatf("ev_no_room %0d, expected %0d", ev_no_room, expect_no_room));
       if (ev_line_overflow != expect_overflow)
         fail($sformatf("ev_line_overflow %0d, expected %0d", ev_line_overflow, expect_overflow));
+      if (line_closed != push_record)
+        fail($sformatf("line_closed %0d, expected %0d", line_closed, push_record));
+      else if (line_closed && (closed_number != word[7:0] || closed_repeat != word[9]))
+        fail($sformatf("close of line %0d repeat %0d, expected line %0d repeat %0d", closed_number, closed_repeat,
+                       word[7:0], word[9]));
 
       // read side updates after the receive side has used the old read pointer
       if (read_ack) begin
@@ -360,6 +382,7 @@ module deskew_queue_tb;
           void'(record_first.pop_front());
           void'(record_size.pop_front());
           void'(record_end.pop_front());
+          void'(record_repeat.pop_front());
           read_count = 0;
         end
       end
@@ -370,6 +393,7 @@ module deskew_queue_tb;
         record_first.push_back(open_line_first);
         record_size.push_back(committed.size() - open_line_first);
         record_end.push_back(model_commit);
+        record_repeat.push_back(word[9]);
         open_line_first = committed.size();
         model_line_start = model_commit;
       end
@@ -516,7 +540,7 @@ module deskew_queue_tb;
 
     $display("lines recorded %0d, dropped %0d, released %0d (skipped %0d), no-room packets %0d, entries checked %0d",
              lines_recorded, lines_dropped, lines_released, lines_skipped, packets_no_room, entries_checked);
-    if (lines_dropped == 0 || packets_no_room == 0 || lines_skipped == 0)
+    if (lines_dropped == 0 || packets_no_room == 0 || lines_skipped == 0 || repeats_seen == 0)
       fail("a corner case was not reached");
     if (errors == 0)
       $display("PASS deskew_queue_tb");

@@ -22,9 +22,11 @@ module merger_tb;
   logic [3:0]       line_room = 4'hF;
   logic [3:0]       line_closed;
   logic [3:0][7:0]  closed_number;
+  logic [3:0]       closed_repeat;
   logic [3:0]       line_valid;
   logic [3:0][7:0]  line_number;
   logic [3:0]       line_empty;
+  logic [3:0]       line_repeat;
   logic [3:0]       read;
   logic [3:0]       read_ack;
   logic [3:0]       entry_valid;
@@ -80,9 +82,11 @@ module merger_tb;
     .line_room          (line_room),
     .line_closed        (line_closed),
     .closed_number      (closed_number),
+    .closed_repeat      (closed_repeat),
     .line_valid         (line_valid),
     .line_number        (line_number),
     .line_empty         (line_empty),
+    .line_repeat        (line_repeat),
     .read               (read),
     .read_ack           (read_ack),
     .entry_valid        (entry_valid),
@@ -341,6 +345,7 @@ module merger_tb;
   int          record_number [4][$];
   int          record_start [4][$];
   int          record_count [4][$];
+  bit          record_repeat [4][$];
   logic [31:0] link_memory [4][$];
   int          read_offset [4] = '{0, 0, 0, 0};
   logic [3:0]  unread = '0;
@@ -348,6 +353,7 @@ module merger_tb;
   logic [3:0]  head_valid = '0;
   logic [3:0][7:0] head_number = '0;
   logic [3:0]  head_empty = '0;
+  logic [3:0]  head_repeat = '0;
   logic [3:0]  sram_valid = '0;
   logic [3:0][31:0] sram_data = '0;
   logic [3:0]  sram_last = '0;
@@ -359,10 +365,14 @@ module merger_tb;
 
   logic [3:0]      close_pending = '0;
   logic [3:0][7:0] close_number = '0;
+  logic [3:0]      close_repeat = '0;
 
-  task automatic post_record(input int link, input int number, input entry_queue_t content);
+  // a repeated record is one that a spurious TRS closed with the number of the line it was in
+  task automatic post_record(input int link, input int number, input entry_queue_t content, input bit repeated = 0);
     close_pending[link] = 1'b1;
     close_number[link] = 8'(number);
+    close_repeat[link] = repeated;
+    record_repeat[link].push_back(repeated);
     record_number[link].push_back(number & 255);
     record_start[link].push_back(link_memory[link].size());
     record_count[link].push_back(content.size());
@@ -390,17 +400,20 @@ module merger_tb;
           void'(record_number[link].pop_front());
           void'(record_start[link].pop_front());
           void'(record_count[link].pop_front());
+          void'(record_repeat[link].pop_front());
         end
         read_offset[link] = 0;
       end
       head_valid[link] <= record_number[link].size() != 0;
       head_number[link] <= (record_number[link].size() != 0) ? 8'(record_number[link][0]) : 8'd0;
       head_empty[link] <= (record_number[link].size() != 0) && (record_count[link][0] == 0);
+      head_repeat[link] <= (record_number[link].size() != 0) && !(1'b0 inside {record_repeat[link]});
       unread[link] <= (record_number[link].size() != 0) && (read_offset[link] < record_count[link][0]);
       stall[link] <= (stall_period != 0) && ((cycle + 2 * link) % stall_period == 0);
     end
     line_closed <= close_pending;
     closed_number <= close_number;
+    closed_repeat <= close_repeat;
     close_pending = '0;
     entry_valid <= sram_valid;
     entry <= sram_data;
@@ -408,6 +421,7 @@ module merger_tb;
     line_valid <= head_valid;
     line_number <= head_number;
     line_empty <= head_empty;
+    line_repeat <= head_repeat;
     if (!core_rst_n) begin
       head_valid <= '0;
       line_valid <= '0;
@@ -665,6 +679,7 @@ module merger_tb;
       record_number[link] = {};
       record_start[link] = {};
       record_count[link] = {};
+      record_repeat[link] = {};
       link_memory[link] = {};
       read_offset[link] = 0;
       expected_lines[link] = {};
@@ -1038,6 +1053,22 @@ module merger_tb;
       wait_lines(1);
     end
     check_counts("line room");
+
+    // A record that a spurious TRS closed early starts no time-out, so links that close the line well past
+    // SKEW_TIMEOUT after it are still merged. The rest of the line on link 2 follows as a second record of
+    // the same number and is released unread.
+    for (int link = 0; link < 4; link++) contents[link] = mixed_line(link, 68, 40);
+    contents[2] = {};
+    offsets = '{0, 40, 80, 120};
+    expect_line(68, 4'hF, contents);
+    post_record(2, 68, contents[2], 1'b1);
+    tick(SKEW_TIMEOUT + 300);
+    post_record(2, 68, mixed_line(2, 68, 30));
+    post_line(68, 4'b1011, offsets, contents);
+    wait_lines(1);
+    if (record_number[2].size() != 0)
+      fail("the rest of line 68 on link 2 is still held");
+    check_counts("spurious close");
 
     // core reset in mid-line, then the first record after it sets the expected line
     for (int link = 0; link < 4; link++) contents[link] = full_line(link, 70);

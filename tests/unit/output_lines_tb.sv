@@ -19,6 +19,7 @@ module output_lines_tb;
   localparam int TX_HELD_BACK   = 8;
   localparam int TX_COMPLETED   = 9;
   localparam int TX_STALE_LINES = 10;
+  localparam int EMPTY_LINES    = 6;
 
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
@@ -494,6 +495,43 @@ module output_lines_tb;
       end
   endtask
 
+  // a spurious TRS with the XYZ of the line it falls in, on a word of blanking
+  task automatic spurious_trs(input int link, input int line, input int word);
+    int at;
+
+    at = line_start(link, line) + word;
+    stream[link][at] = ONES;
+    stream[link][at + 1] = ZERO;
+    stream[link][at + 2] = ZERO;
+    stream[link][at + 3] = xyz_code(line);
+  endtask
+
+  localparam int SPURIOUS_LINES = 20;
+
+  // Links within 22 cycles and light lines, so each merge ends long before the next line closes. Links 2
+  // and 3 send a spurious TRS early in a line without packets, and it takes that line's number again.
+  // Link 0 sends one at word 600, which takes the next number, so its real TRS repeats that number
+  // and link 0 loses the packets of the line after.
+  task automatic build_spurious();
+    int packets [$];
+
+    skew = '{0, 8, 15, 22};
+    lay_out();
+    for (int line = 0; line < SPURIOUS_LINES; line++)
+      for (int link = 0; link < 4; link++)
+        if (!(link == 2 && (line == 5 || line == 8)) && !(link == 3 && line == 11))
+          send_line(link, line, '{40, 25}, 'h30 + link);
+    spurious_trs(2, 5, 60);
+    spurious_trs(2, 8, 300);
+    spurious_trs(3, 11, 200);
+    spurious_trs(0, 14, 600);
+    for (int link = 0; link < 4; link++)
+      for (int line = 2; line < SPURIOUS_LINES + 2; line++) begin
+        packets_of(line - 2, line - 2 == 15 ? 4'hE : 4'hF, packets);
+        expect_line(link, line, packets);
+      end
+  endtask
+
   localparam int MOVE_LINES = 52;
   localparam int MOVE_WRITE_LINE = 4;
 
@@ -530,6 +568,8 @@ module output_lines_tb;
       build_overload();
     else if (test_case == "move")
       build_move();
+    else if (test_case == "spurious")
+      build_spurious();
     else
       $fatal(1, "unknown case %s", test_case);
 
@@ -553,6 +593,8 @@ module output_lines_tb;
       register_write(8'h01, 32'h7);
       $display("CONTROL written with 7h at link cycle %0d", cycle);
       last_line = MOVE_LINES + 1;
+    end else if (test_case == "spurious") begin
+      last_line = SPURIOUS_LINES + 1;
     end else begin
       last_line = 9;
     end
@@ -585,6 +627,8 @@ module output_lines_tb;
       received = sent[link];
       if (test_case == "move" && link == 3)
         received = 3 * MOVE_WRITE_LINE;
+      if (test_case == "spurious")
+        expect_counter(link, EMPTY_LINES, "EMPTY_LINES", 0, 0);
       expect_counter(link, RX_PACKETS, "RX_PACKETS", received, received);
       expect_counter(link, DESKEW_NO_ROOM, "DESKEW_NO_ROOM", 0, 0);
       expect_counter(link, TX_NO_ROOM, "TX_NO_ROOM", 0, 0);

@@ -29,7 +29,10 @@ module rx_port_tb;
   logic        link_rst_n = 1'b1;
   logic [4:0]  pins = '0;
   logic        enable = 1'b1;
-  logic [7:0]  line_number = 8'h40;
+  logic [7:0]  line_number;
+  logic [7:0]  next_number = 8'h40;
+  logic        next_repeat = 1'b0;
+  bit          repeat_flags [$];
   logic        trs_seen;
   logic [9:0]  trs_xyz;
   logic        fifo_push;
@@ -113,19 +116,23 @@ module rx_port_tb;
       put(WORD_BLANK);
   endfunction
 
-  function automatic void trs(input logic [9:0] xyz);
+  // a repeated TRS gets the number of the line that it closes, as the line timer numbers a spurious one
+  function automatic void trs(input logic [9:0] xyz, input bit repeated = 1'b0);
     put(WORD_ONES);
     put(WORD_ZERO);
     put(WORD_ZERO);
     put(xyz);
     if (model_open)
-      expected.push_back({TAG_LINE, 23'd0, model_error, model_line});
+      expected.push_back({TAG_LINE, 22'd0, repeated & model_enable, model_error, model_line});
     if (model_enable && !model_open)
       expected.push_back({TAG_REWIND, 32'd0});
     if (model_enable) begin
       expected_xyz.push_back(xyz);
-      model_line = model_next;
-      model_next = model_next + 8'd1;
+      repeat_flags.push_back(repeated);
+      if (!repeated) begin
+        model_line = model_next;
+        model_next = model_next + 8'd1;
+      end
     end
     model_open  = model_enable;
     model_error = 1'b0;
@@ -297,9 +304,20 @@ module rx_port_tb;
     end
   end
 
+  // the line timer's number for the TRS in this cycle
+  assign line_number = next_repeat ? next_number - 8'd1 : next_number;
+
   always @(posedge link_clk) begin
-    if (trs_seen)
-      line_number <= line_number + 8'd1;
+    if (trs_seen) begin
+      if (!next_repeat)
+        next_number <= next_number + 8'd1;
+      if (repeat_flags.size() != 0)
+        void'(repeat_flags.pop_front());
+    end
+  end
+
+  always @(negedge link_clk) begin
+    next_repeat = (repeat_flags.size() != 0) && repeat_flags[0];
   end
 
   task automatic run;
@@ -369,6 +387,17 @@ module rx_port_tb;
     trs(10'h200);
     packet(8'h75, 8'h07, 8'd1);
 
+    // a TRS that repeats the number closes the line with the repeat bit and opens the same number again
+    blank(3);
+    trs(10'h274, 1'b1);
+    packet(8'h7D, 8'h08, 8'd4);
+    packet(8'h7E, 8'h08, 8'd10, TRS_IN_DATA, 5);
+    trs(10'h274, 1'b1);
+    packet(8'h7F, 8'h08, 8'd2);
+    blank(6);
+    trs(10'h2D8);
+    packet(8'h80, 8'h08, 8'd3);
+
     // disable takes effect at the next trs, enable again later
     model_enable = 1'b0;
     blank(3);
@@ -379,7 +408,7 @@ module rx_port_tb;
     trs(10'h2D8);
     model_enable = 1'b1;
     packet(8'h78, 8'h07, 8'd2);
-    trs(10'h31C);
+    trs(10'h31C, 1'b1);
     packet(8'h79, 8'h07, 8'd2);
     blank(8);
     trs(10'h3B0);
