@@ -33,6 +33,7 @@ module tx_queue
 
   localparam int SKID_DEPTH = 4;
   localparam int RECORDS = 4;
+  localparam logic [8:0] LINE_ENTRIES = 9'd240;
 
   // a read waits for a cycle without a write, but no longer than this, because the transmit FIFO
   // level is not visible here. Forced reads then come at least every 6 cycles, faster than the
@@ -99,6 +100,10 @@ module tx_queue
   logic                            skip_armed;
   logic                            skip_now;
   logic                            line_skipped;
+  logic [8:0]                      free_entries;
+  logic                            room_check;
+  logic                            room_clk;
+  logic                            line_fits;
 
   // speculative write pointer, a commit of a packet that missed room rewinds it
   assign rewind_now = packet_rewind | (packet_commit & packet_missed);
@@ -113,7 +118,7 @@ module tx_queue
   // clock gates
   assign unit_enable = write | packet_commit | packet_rewind | line_end | skid_occupied | ~write_ready
                      | read_stage1 | read_stage2 | (line_valid & fifo_ready) | (fifo_flushing & start_sent)
-                     | skip_load | skip_armed;
+                     | skip_load | skip_armed | room_check;
   assign unit_active = unit_enable;
 
   clock_gate u_unit_gate (
@@ -213,8 +218,34 @@ module tx_queue
   assign head_number = record_number[record_head];
   assign head_end = record_end[record_head];
 
-  // room for the next line while at most one line record is in use
-  assign line_room = ~record_count[2] & ~record_count[1];
+  // room for the next line
+  // The free count is registered in the cycle after each pointer move, because its subtract is too
+  // deep for the merger's control gate enable. The last write of a line comes at least two cycles
+  // before its line end, so the registered count is current whenever the merger decides.
+  assign free_entries = read_pointer - speculative_pointer - 9'd1;
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      room_check <= 1'b0;
+    else
+      room_check <= pointer_enable | read_issue | skip_now;
+  end
+
+  clock_gate u_room_gate (
+    .clk     (unit_clk),
+    .enable  (room_check),
+    .test_en (scan_en),
+    .gclk    (room_clk)
+  );
+
+  always_ff @(posedge room_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      line_fits <= 1'b1;
+    else
+      line_fits <= free_entries >= LINE_ENTRIES;
+  end
+
+  assign line_room = line_fits | (record_count <= 3'd1);
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -17,6 +17,8 @@ module tx_queue_tb;
   logic        write_ready;
   logic        line_room;
   int          room_low_cycles = 0;
+  int          room_free_cycles = 0;
+  bit          model_fits = 1'b1;
   logic        sram_men;
   logic        sram_wen;
   logic        sram_ren;
@@ -226,6 +228,7 @@ module tx_queue_tb;
   endtask
 
   task automatic model_reset();
+    model_fits = 1'b1;
     model_speculative = 0;
     model_commit = 0;
     model_line_start = 0;
@@ -331,10 +334,15 @@ module tx_queue_tb;
       if (sram_men)
         sram_selects++;
 
-      if (line_room != (lines_recorded - lines_pushed <= 1))
-        fail($sformatf("line_room %b with %0d line records in use", line_room, lines_recorded - lines_pushed));
+      // room for a full line of 240 entries, as the free count stood in the cycle before, or one record in use
+      if (line_room != (model_fits || lines_recorded - lines_pushed <= 1))
+        fail($sformatf("line_room %b with %0d line records in use and %0s free entries in the cycle before", line_room,
+                       lines_recorded - lines_pushed, model_fits ? "240 or more" : "fewer than 240"));
       if (!line_room)
         room_low_cycles++;
+      if (line_room && lines_recorded - lines_pushed >= 2)
+        room_free_cycles++;
+      model_fits = (model_read - model_speculative - 1 + 1024) % 512 >= 240;
 
       // write side
       rewind_now = packet_rewind || (packet_commit && model_missed);
@@ -637,6 +645,8 @@ module tx_queue_tb;
              lines_recorded, lines_dropped, packets_no_room, entries_delivered, forced_reads, worst_write_latency);
     if (room_low_cycles == 0)
       fail("line_room never fell");
+    if (room_free_cycles == 0)
+      fail("line_room never held on free entries alone");
     if (errors == 0)
       $display("PASS tx_queue_tb");
     else
