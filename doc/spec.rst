@@ -237,6 +237,12 @@ packet gives exactly one event, and the error cases and their counters are
 given in the interface specification. The line error bit of ``TAG_LINE`` is
 set by format errors only, and user data words are not parity-checked.
 
+Every TRS closes the open line and opens a new one. When the line timer gives
+a TRS the number of the line that it closes, the TRS is taken as spurious,
+and the port sets the repeat bit of that ``TAG_LINE``. The merger never starts its
+skew timer from such a close (see Line lockstep). A TRS on a disabled link
+never sets the bit.
+
 ``TAG_REWIND`` and ``TAG_LINE`` wait in one-deep registers and go ahead of
 entries when the FIFO is ready. A packet whose DC word, data words or checksum
 meet a FIFO that is not ready, or a token still waiting, is dropped, even in a
@@ -292,7 +298,8 @@ tag    receive direction         payload
 10     ``TAG_REWIND``            none, the open packet is discarded
 11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
                                  that line saw a format error (not used by the
-                                 deskew queue)
+                                 deskew queue), [9] set if the TRS that ended
+                                 it repeated its number
 =====  ========================  ================================================
 
 =====  ========================  ================================================
@@ -318,8 +325,12 @@ dropped, its later entries are ignored, and it is counted once in
 read waits for a cycle without one.
 
 Line boundaries never enter the SRAM. Each deskew queue keeps up to four line
-records in flops, each with the line number, the end pointer and a flag for a
-line without packets, so such a line selects no SRAM. A ``TAG_LINE`` that
+records in flops, each with the line number, the end pointer, a flag for a
+line without packets, so such a line selects no SRAM, and the repeat bit of
+its ``TAG_LINE``. The queue passes each stored close to the merger with its
+number and repeat bit. It also reports ``line_repeat`` while every record in
+use has the repeat bit, that is, while the link has sent no real line end
+since the spurious TRS that closed the head record. A ``TAG_LINE`` that
 finds all four records in use drops the packets of the line that just ended,
 moving both write pointers back to the end of the newest record. It raises
 the queue overflow interrupt and has no counter. The line's number is lost
@@ -338,6 +349,37 @@ four in use drops the line and counts one in ``TX_NO_ROOM``. Within the half
 line of skew that the links are specified for, at most three records are in
 use. All four fill only when a link keeps its own numbering more than about two
 lines ahead of the output lines.
+
+A queue reports line room (``line_room``) while it has at least 240 free
+entries or at most one line record in use, and the merger starts a line only
+while all four queues report it. The free entries are those from the
+speculative write pointer up to the read pointer, less the one address that
+stays free to tell a full queue from an empty one, so an empty queue has
+511. The figure is that of a full line and nothing more:
+
+* A transmit link that receives at most 720 ANC words of an input line gets
+  at most 240 entries of it (see Queue entry).
+* An entry parked in the skid buffer has taken its address from the
+  speculative pointer when it was accepted, so it is already counted.
+* No packet is open when a line starts, and the speculative entries of a
+  packet that is rewound, such as a duplicate, are given back before the next
+  packet starts. They can find no room only for that packet, which is
+  discarded anyway, and never take room from a packet that is committed.
+
+A line that starts with 240 free entries therefore loses no packet for want
+of room, and at full load no packet does. The second term lets the merger go
+on once the line before has left a queue that an overload has filled, whose
+next line then loses what finds no room, as before. Without it, a transmit
+link that is sent more than a full line would stop the merger, and with it
+every output, until its port had read the excess.
+
+The compare of the free entries is registered in the cycle after each pointer
+move, because its subtract is too deep for the merger's control gate enable.
+The record count is used as it stands. The last write of a line comes at
+least two cycles before its line end and the merger decides at least two
+cycles after it, so every decision sees the queue as it is. Reads and skips
+only add free entries, so a figure one cycle old never shows more room than
+there is.
 
 Each queue sends a line to its FIFO as ``TAG_LINE_START``, the committed
 entries and ``TAG_LINE``. It keeps one FIFO word in flight, so it reads at most
@@ -442,15 +484,22 @@ the record at the head of its deskew queue.
   cycles have passed since the first active link closed line n, and counts
   one in its ``EMPTY_LINES``.
 
-A line counts as closed when a deskew queue stores its record. The close of
-line n+1 can come while line n is still being merged, so it starts a timeout
-counter of its own. Records at the head of a disabled link's queue are
-released unread whatever their number, so a link disabled in the course of a
-line loses that line and every earlier line still in its queue. The expected line number reads in ``STATUS``. It is the
-line that the merger waits for or merges.
+A line counts as closed when a deskew queue stores its record, unless the
+record has the repeat bit. The close of line n+1 can come while line n is
+still being merged, so it starts a timeout counter of its own. When the
+merger evaluates, a ready record also starts the count if its queue's
+``line_repeat`` is low, which covers closes that came before line n was
+expected. A record that a spurious TRS closed early therefore never starts
+the count, and the next close of that line on any link starts it as usual.
 
-The merger starts line n when every active link is ready or empty for it and
-at least one link is ready. When no active link holds line n but one holds a
+Records at the head of a disabled link's queue are released unread whatever
+their number, so a link disabled in the course of a line loses that line and
+every earlier line still in its queue. The expected line number reads in
+``STATUS``. It is the line that the merger waits for or merges.
+
+The merger starts line n when every active link is ready or empty for it, at
+least one link is ready and every transmit queue reports line room (see
+Transmit queue). When no active link holds line n but one holds a
 later line, line n is empty on every link. The merger then skips it, with no
 line record to the transmit queues, and each transmit port sends that output
 line with its TRS and blanking only. Without this rule a line that no active
@@ -459,11 +508,30 @@ the merger for good, because no first close would ever start the timeout.
 
 ``SKEW_TIMEOUT`` resets to 927 core cycles, which is half a line (889 cycles)
 and 16 words (38 cycles). A link that misses the timeout rejoins at its next
-record. A spurious TRS costs at most one line of that link's packets. A lost
+record. A lost
 TRS normally costs two, the lines before and after it, because both travel in
 one record that closes a line late and is released unread. On the only
 active link no timeout runs, so when the TRS of line n+1 is lost that record
 is merged late into output line n+2, and output line n+3 carries no packets.
+
+A spurious TRS costs at most one line of its own link's packets and none of
+another link's. Let link k lead the reference link by s cycles (0 to L/2) and
+send a spurious TRS at word w of its line n. The line timer gives the TRS the
+reference line whose start is nearest, and reference line n starts at word s
+of link k's line.
+
+* For w up to L/2 + s the TRS takes number n again, so its close has the
+  repeat bit and starts no timeout. The merger takes the head record, which
+  holds the line up to word w, and releases the record of the rest unread.
+* For a larger w the TRS takes number n+1 and closes line n at L - w < L/2 - s
+  cycles before link k's own TRS of line n+1. Every other link closes line n
+  at most s cycles after that TRS, so all of them close it less than half a
+  line after the early close, which ``SKEW_TIMEOUT`` covers with the 16 words
+  to spare. Link k's next TRS then takes n+1 again, so the record of the rest
+  of line n is numbered n+1 with the repeat bit. It is merged as line n+1, one
+  line late, and the record of link k's line n+1 is released unread.
+
+At exactly half a line of skew every spurious TRS repeats its number.
 
 The merger reads the records of line n from queue 0, then 1, 2 and 3, one
 entry per core cycle, so the order of packets within an output line follows
@@ -492,8 +560,9 @@ is open only while a control register would change:
 * a line is open (the merger is not waiting), or the settle count runs,
 * a line close is registered,
 * a record arrives at or leaves the head of a queue with no record behind it
-  (``line_valid`` differs from its registered copy), or the set of active
-  links differs from its register,
+  (``line_valid`` differs from its registered copy), the set of active links
+  differs from its register, or the line room of a transmit queue differs
+  from its registered copy,
 * a decision is due on the registered classification (a release, the first
   line after a reset, a merge or a skip),
 * the input buffer, a read in flight or the stage register is not empty.
@@ -502,9 +571,16 @@ The classification itself is not compared, because its compare against the
 expected line is too deep for a clock gate's enable. A head record that
 leaves with another behind it changes only the line number, and that comes
 with a release, which the state or the settle count covers. A new expected
-line comes with the settle count too. An assertion in the merger checks in
-simulation that the registered classification is current in every cycle in
-which the control gate is closed.
+line comes with the settle count too. ``line_repeat`` rises only with the
+first record of an empty queue or with a release, and falls only when a
+record without the repeat bit arrives, whose close is registered. An assertion in the merger
+checks in simulation that the registered classification and line room are
+current in every cycle in which the control gate is closed.
+
+A merge that waits for line room sleeps in the same way. The room changes
+only when a transmit queue takes a line end, reads, skips or registers its
+free count, and that activity keeps the root gate open until the changed
+room has opened the control gate.
 
 While the records of the early links wait at the head of their queues and
 the latest link has closed nothing, none of these holds. With the other units
@@ -521,9 +597,10 @@ registers are clocked. Two events end the wait:
   with the missing link empty. A count starts at 1, so with ``SKEW_TIMEOUT``
   at 0 a running count is a wake cause in every cycle.
 
-Every decision therefore falls in the same cycle as in release 1.0, and in
-the func and bist modes the two releases give the same outputs cycle for
-cycle. Scan capture is not compared, since the gates pass the clock there. When the timeout and the
+Every decision therefore falls in the cycle in which it would fall with the
+control registers clocked throughout, so the sleep changes no output in the
+func and bist modes. Scan capture is left out, since the gates pass the clock
+there. When the timeout and the
 latest link's line end come in the same cycle, the timeout wins, because the
 decision reads the registered classification, which shows a record one cycle
 after it reaches the head of its queue. The link then counts one in
@@ -778,6 +855,16 @@ last four lengths, so against a 741-cycle line it can reach 9. Line numbers
 stay continuous and no line is skipped. A step of 8 words keeps the window at
 730 words, which still holds a full line of 720 ANC words. Moving at once
 would cut up to half a line from one output line.
+
+When the new latest link is earlier, it closes each line before the output
+has sent the line two before it. At full load a transmit queue then holds the
+rest of the line on its pins, about 58 entries, and the next full line, so
+it has about 213 free entries, and the merger waits for line room until the
+port has read 27 more entries or sent that line's end. The merges thus follow
+the output as it moves, at most 8 words a line, and no transmit queue runs
+out of room. The deskew queues hold the difference meanwhile, and since the
+output still lies within half a line of the earliest link, the headroom
+derived above still holds.
 
 Resets
 ======
