@@ -15,6 +15,10 @@ module tx_queue_tb;
   logic        line_end = 1'b0;
   logic [7:0]  line_number = '0;
   logic        write_ready;
+  logic        line_room;
+  int          room_low_cycles = 0;
+  int          room_free_cycles = 0;
+  bit          model_fits = 1'b1;
   logic        sram_men;
   logic        sram_wen;
   logic        sram_ren;
@@ -41,6 +45,7 @@ module tx_queue_tb;
     .line_end      (line_end),
     .line_number   (line_number),
     .write_ready   (write_ready),
+    .line_room     (line_room),
     .sram_men      (sram_men),
     .sram_wen      (sram_wen),
     .sram_ren      (sram_ren),
@@ -223,6 +228,7 @@ module tx_queue_tb;
   endtask
 
   task automatic model_reset();
+    model_fits = 1'b1;
     model_speculative = 0;
     model_commit = 0;
     model_line_start = 0;
@@ -327,6 +333,16 @@ module tx_queue_tb;
 
       if (sram_men)
         sram_selects++;
+
+      // room for a full line of 240 entries, as the free count stood in the cycle before, or one record in use
+      if (line_room != (model_fits || lines_recorded - lines_pushed <= 1))
+        fail($sformatf("line_room %b with %0d line records in use and %0s free entries in the cycle before", line_room,
+                       lines_recorded - lines_pushed, model_fits ? "240 or more" : "fewer than 240"));
+      if (!line_room)
+        room_low_cycles++;
+      if (line_room && lines_recorded - lines_pushed >= 2)
+        room_free_cycles++;
+      model_fits = (model_read - model_speculative - 1 + 1024) % 512 >= 240;
 
       // write side
       rewind_now = packet_rewind || (packet_commit && model_missed);
@@ -512,7 +528,7 @@ module tx_queue_tb;
     if ($value$plusargs("issue_delay=%d", issue_delay))
       $display("distributor issue delay %0d", issue_delay);
     repeat (4) @(negedge clk);
-    if (^{write_ready, sram_men, sram_wen, sram_ren, sram_addr, fifo_push, fifo_data[33:32], ev_no_room} === 1'bx)
+    if (^{write_ready, line_room, sram_men, sram_wen, sram_ren, sram_addr, fifo_push, fifo_data[33:32], ev_no_room} === 1'bx)
       fail("control output unknown in reset");
     rst_n = 1'b1;
 
@@ -627,6 +643,10 @@ module tx_queue_tb;
 
     $display("lines recorded %0d, dropped %0d, no-room packets %0d, entries delivered %0d, forced reads %0d, worst write latency %0d",
              lines_recorded, lines_dropped, packets_no_room, entries_delivered, forced_reads, worst_write_latency);
+    if (room_low_cycles == 0)
+      fail("line_room never fell");
+    if (room_free_cycles == 0)
+      fail("line_room never held on free entries alone");
     if (errors == 0)
       $display("PASS tx_queue_tb");
     else
