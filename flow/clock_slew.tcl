@@ -71,10 +71,11 @@ proc repair_clock_slew {limit} {
           lappend far $pin
         }
       }
-      # With ECO_FAR_EACH set (release 2.0), each far pin gets a repeater of its own, also behind
-      # an ECO repeater. One repeater for all far pins of a net went to their centre, and where they
-      # lay on opposite sides it stood about 400 um from each and left 253 ps at one clock pin
-      # that no later round could mend (run r24).
+      # With ECO_FAR_EACH set, each far pin gets a repeater of its own, also behind an ECO
+      # repeater. One repeater for all far pins of a net went to their centre, and where they lay
+      # on opposite sides it stood about 400 um from each and left 253 ps at one clock pin that no
+      # later round could mend (run r24). The option is off, because in run r26 its 58 repeaters of
+      # the first round left 91 misses and -1.30 ns of setup at a transmit SRAM's clock gate.
       if {[info exists ::env(ECO_FAR_EACH)] && $::env(ECO_FAR_EACH) && [llength $far]} {
         foreach pin $far {
           place_repeater $net $driver [list $pin] 0.8

@@ -238,6 +238,8 @@ $(foreach round,$(ECO_REPAIRED),$(eval $(call eco_round,$(round))))
 # With ECO_SETUP_MARGIN set (release 2.0), one more round is spent on a setup margin under it once
 # the misses are gone, and the filled database without misses that has the largest worst setup
 # slack becomes final.odb, as for release 1.1's change. final.extract then names the judge's folder.
+# When the rounds stop with misses left, the database with the fewest becomes final.odb, so that
+# the sign-off command judges the whole chip and reports them.
 ifeq ($(ECO_SETUP_MARGIN),)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	@case "$(ECO_ROUNDS)" in 0|1|2|3) ;; *) echo "eco: ECO_ROUNDS is $(ECO_ROUNDS), rules exist for 0 to 3"; exit 1;; esac
@@ -271,7 +273,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 else
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	@case "$(ECO_ROUNDS)" in 0|1|2|3) ;; *) echo "eco: ECO_ROUNDS is $(ECO_ROUNDS), rules exist for 0 to 3"; exit 1;; esac
-	@found=""; margin_round=0; best=""; best_slack=""; best_round=""; \
+	@found=""; margin_round=0; best=""; best_slack=""; best_round=""; fewest=""; fewest_input=""; fewest_round=""; \
 	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
 	  $(MAKE) --no-print-directory $(FLOW_BUILD)/eco_$$round/misses.txt || exit 1; \
 	  misses=$$(awk '$$1 == "misses" { print $$2 }' $(FLOW_BUILD)/eco_$$round/misses.txt); \
@@ -281,6 +283,9 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	  python3 -c "float('$$slack')" || { echo "eco: no setup slack in $(FLOW_BUILD)/eco_$$round/margin.txt"; exit 1; }; \
 	  input=$$([ $$round = 1 ] && echo 5_3_fill || echo eco_$$(( round - 1 ))/6_8_eco_fill); \
 	  echo "eco: $$input has $$misses misses, $$short setup items under $(ECO_SETUP_MARGIN) ns, worst setup slack $$slack ns"; \
+	  if [ -z "$$fewest" ] || [ $$misses -lt $$fewest ]; then \
+	    fewest=$$misses; fewest_input=$$input; fewest_round=$$round; \
+	  fi; \
 	  if [ $$misses = 0 ] && { [ -z "$$best" ] || python3 -c "import sys; sys.exit(not $$slack > $$best_slack)"; }; then \
 	    best=$$input; best_slack=$$slack; best_round=$$round; \
 	  fi; \
@@ -299,11 +304,19 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	    grep "^fail" $(FLOW_BUILD)/eco_$$round/misses.txt; \
 	    if [ -n "$$found" ] && [ $$misses -ge $$found ]; then \
 	      echo "eco: round $$(( round - 1 )) left $$misses misses of $$found, so another round will not converge"; \
-	      rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v; exit 1; \
+	      last=1; \
 	    fi; \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
 	      echo "eco: $$misses misses left after $(ECO_ROUNDS) rounds"; \
-	      rm -f $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v; exit 1; \
+	      last=1; \
+	    fi; \
+	    if [ "$${last:-0}" = 1 ]; then \
+	      for kind in odb def v; do \
+	        cp $(FLOW_BUILD)/$$fewest_input.$$kind $(FLOW_BUILD)/final.$$kind || exit 1; \
+	      done; \
+	      echo "$(FLOW_BUILD)/eco_$$fewest_round/extract" > $(FLOW_BUILD)/final.extract; \
+	      echo "eco: final.odb is $$fewest_input with the fewest misses ($$fewest), left for the sign-off command to judge"; \
+	      exit 0; \
 	    fi; \
 	    found=$$misses; \
 	  fi; \
