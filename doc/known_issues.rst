@@ -30,6 +30,19 @@ Receive ports and crossing FIFOs
   the link clock tree must hold within the 600 ps bar, on top of the input
   pad's slower falling edge (0.55 to 0.75 ns later than the rising edge at
   slow), so the clock tree stage taps it from a higher net of the link tree.
+* A crossing FIFO side sees a reset of the far side alone through a
+  synchronizer, so that reset must last at least 76 ns on the core side or
+  41 ns on the link side, and a word that the near side accepts in the two or
+  three of its edges before it sees the reset is lost with the flush. Every
+  reset in the chip is far longer.
+* The link soft reset asserts the link datapath reset at once, between
+  ``link_clk`` edges. Only the transmit launch registers take it at a clock
+  edge. The link-domain registers that ``rst_n`` alone resets, such as the
+  link sides of the wake channels, sample event outputs of the ports that can
+  change at that moment, so an event raised in the cycle of the reset may be
+  counted or lost. A synchronizer ahead of the reset cures this but moves
+  the reset two link cycles later, which cut an output TRS in the resets run
+  of the top-level testbench.
 * The crossing FIFOs keep their words in flops, about 19,100 um2 each and
   153,000 um2 for all eight, which is about a sixth of the standard-cell area.
 
@@ -75,6 +88,11 @@ Merger and distributor
 * A line's merge starts only after the previous line end, which costs about
   six cycles a line. The unit bench clears a full line in 1,134 cycles, 66
   below the limit of 1,200.
+* The merger starts a line only while every transmit queue has room for it
+  (240 free entries, or at most one line record in use). An overloaded
+  transmit link therefore delays the merge of every link until the rest of
+  its previous line has been skipped at the next output line start, and the
+  deskew queues hold their lines that much longer.
 * The distributor holds its whole pipeline while any transmit queue has
   ``write_ready`` low, so forced reads in one transmit queue slow the merge
   for every link.
@@ -298,6 +316,17 @@ Verification
   line records, beyond the half line of skew that the links are specified for.
   Its expected outputs rest on the specification's rules for numbering,
   relocking and taking over the reference at that distance.
+* The cases of the top-level testbench are fixed, and two of them expect the
+  skew timer to start at a close that a spurious TRS made. The idle run
+  expects the other three links timed out after five spurious TRS on one
+  link, and the lost_trs run expects link 2 timed out in line 17 after a
+  spurious TRS on link 3. The design keeps those lines, so both runs fail,
+  and with them the sign-off command's coverage, mutant and gate-level
+  checks, which need every run to pass. The unit benches
+  ``spurious_trs_tb`` and ``output_lines_tb +case=spurious`` check the
+  specified outcome instead. The reference model that wrote the cases and
+  the Murphi model of the line lockstep still start the timer at the first
+  close of a line.
 * The skew timeout register allows up to 4,095 cycles, more than two lines.
   The specification states only that a line reaching its transmit port after
   its output line has started is counted as stale. What is merged when line
@@ -385,51 +414,6 @@ root gate check of ``anc_core_tb``. Two more limits of the checks remain:
   top-level testbench and the core unit bench. The crossing FIFO's unit bench
   ties both wakes high, so it runs the FIFO with its synchronizers clocked in
   every cycle as before.
-
-Release 1.1 change
-==================
-
-* The change stage finds the endpoints whose logic changed by simulating
-  both synthesized netlists on 14,336 random vectors, in batches whose bits
-  are set with a probability of 1/2 down to 1/64 or up to 63/64, and by
-  comparing the registers, ports and macro outputs that each endpoint depends
-  on. That is not a proof. A cone that differs only on vectors that the
-  batches miss would keep its old logic, and only the sign-off command's
-  equivalence check of the final netlist against the resynthesised RTL would
-  find it.
-* Synthesis of the patched RTL maps unchanged logic differently in places,
-  so some endpoints whose function is the same depend on a different set of
-  registers in the two netlists. Their cones are rebuilt too. In runs r19 and r20
-  these were 24 next-state inputs of the wake channels' event counts, of the
-  64 endpoints that the stage rebuilt.
-* A new cone stops at a net of the release that computes the same function
-  from the same registers, so it reuses the release's logic there. Such a
-  net, and every register output that a new cone reads, then drives its new
-  loads through a buffer beside its driver whenever a load lies more than
-  100 um away or the net would pass eight loads.
-* A removed cell whose output carries an antenna diode is kept, with its
-  cone behind it, because ``repair_antennas`` names new diodes by their
-  count and stopped with a crash on the name of a removed one. Those cells
-  drive only their diode.
-* The change stage places its new cells by the middle of their pins, puts a
-  buffer behind a new gate whose output wire passes 150 um, and sizes the new
-  cells on placement wires, with every cell of the release held. It asks the
-  resizer for sizing only, because any other move that touches a held cell
-  stops it with an error. In the ECO rounds the resizer's buffering of a net
-  rebuilt in the same session once stopped with a crash
-  (``GlobalRouter::getPinGridPositions``) and otherwise fails on these nets
-  with a warning (RSZ-0075), so the rounds mend the new paths by sizing, hold
-  buffers and the relief of hold delay cells.
-* The relief of hold delay cells on setup misses treats a clock tree's
-  balance delay cell on the launch path as a hold cell. In a development
-  run it made one ``core_clk_balance`` cell ahead of the always-on registers
-  faster (``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``), which moves
-  the clock of those registers and of the skew timer earlier.
-* The unit bench that compares the two releases compares ``header_did`` in
-  every cycle. It comes from the merger's input buffer, which is not reset, so
-  after a phase whose outputs differ the next phase can report a leftover
-  difference. Only the first difference of a failing run points at the
-  fault.
 
 Release 2.0 layout
 ==================
