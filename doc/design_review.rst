@@ -15,7 +15,11 @@ and gated synchronizers) before its RTL was written. Rows V1 to V7 come from
 a review of the release 1.1 change (the merger's sleep during the skew wait),
 given only the requirements and the changed specification. Rows H1 to H9 come
 from a review of the hold plan of release 2.0, given only the requirements and
-the changed specification, before the plan's flow was run in full. Runs named
+the changed specification, before the plan's flow was run in full. Rows W1 to
+W12 come from a review of the mends of the transmit window, the spurious TRS,
+the transmit room and the resets into the link domain, given only the
+requirements and the changed specification, once the layout run of those mends
+(r27) had started, so the faults that need RTL changes are open. Runs named
 ``test=`` are runs of the top-level testbench, and ``merger_sleep_tb`` is the
 unit bench of release 1.1 that runs the merger of release 1.0 beside the new
 one, feeds both the same inputs, models the root gate for the new one and
@@ -515,6 +519,111 @@ compares every output in every cycle.
        rises. The scan shift simulation starts out of reset and does not
        exercise the release.
      - none yet (open)
+   * - W1
+     - A core soft reset or a BIST start clears the core side's FIFO pointers at
+       once, while the link side sees the reset through its ``up`` chain
+       two or three link edges later. If the cleared write pointer crosses
+       one edge before the ``up`` chain falls (both paths are bounded only
+       at 8 ns), the link side shows up to 11 stale storage words for a
+       link cycle and the port can send them.
+     - high
+     - Open. Each side keeps its pointers after its own reset asserts, with the
+       write side not ready and the read side showing no word, and clears
+       them only once it sees the far ``up`` chain low. Every reset in the
+       chip meets the longer widths (93 ns and 81 ns) that this needs.
+     - none yet (open); a crossing FIFO bench that makes the ``up`` chain's first
+       stage miss an edge
+   * - W2
+     - The launch registers take the link datapath reset at a falling edge, but
+       the port logic that feeds them is cleared between edges when
+       ``SOFT_RESET[0]`` asserts. A reset just before a falling edge can
+       leave them metastable and put a mix of the word and 200h, even 3FFh
+       or 000h, on the pins.
+     - medium
+     - Open. The link datapath reset must also assert at a ``link_clk`` edge (a
+       synchronizer ahead of its ``reset_sync``). That moves the reset two
+       link cycles later and cuts an output TRS in the fixed resets run of
+       the top-level testbench, so the change waits for that run's case.
+     - ``link_reset_tb +reset=link`` checks the cut word in RTL simulation only;
+       no netlist run with delays
+   * - W3
+     - A spurious TRS in the last 32 words of a line takes the next number and
+       starts the skew timer early. With the link 355 to 370 words ahead
+       of the latest link (say 365, spurious TRS at word 708) the latest
+       link closes the line 397 link cycles later, after the timeout, and
+       loses it.
+     - medium
+     - Open. Narrow the early side of the line timer's continuation window from
+       32 words to 2, or raise the reset value of ``SKEW_TIMEOUT`` to
+       1,004 cycles.
+     - none yet (open)
+   * - W4
+     - A spurious TRS on the reference link early in a line is followed by a real
+       TRS that continues the numbering, so a line of about 720 cycles is
+       measured and ``window_end`` drops to 718 for four lines. At full
+       load every output holds back its last packet in those lines.
+     - medium
+     - Open. The W3 change limits the error to 2 words, inside the 14 spare words
+       at full load. A measurement whose next reference TRS relocks could
+       also be dropped.
+     - none yet (open)
+   * - W5
+     - At exactly half a line of skew with 740-cycle lines, the real TRS after a
+       spurious one lies as far from two reference lines, takes the
+       earlier number and repeats it, so the link stays one line behind
+       and the reference moves to it.
+     - medium
+     - Open. A link that already has a number takes the later line of a tie when
+       the earlier one is not after its previous number. Lines alternate
+       740 and 741 cycles, so the exact tie needs an input outside the
+       specified format.
+     - none yet (open)
+   * - W6
+     - Held-back and stale events wait in pending counts, so the second of two
+       events in consecutive cycles is counted 17 link cycles after it,
+       beyond the 11 that the specification stated.
+     - low
+     - The specification gives the bound for a burst.
+     - ``tx_port_tb``
+   * - W7
+     - The interface defined ``TX_STALE_LINES`` differently from the
+       specification's rule for the rest of a line.
+     - low
+     - The interface follows the rule as the port applies it.
+     - ``output_lines_tb +case=held_back``
+   * - W8
+     - The interface said the data pins show 200h for the whole of a link reset.
+       The word on the pins is finished first, and with ``link_clk``
+       stopped during ``rst_n`` the launch registers take no reset.
+     - low
+     - The interface says what the pins show. Pins that stay unknown without
+       ``link_clk`` are a known limitation.
+     - reset check (``link_clk`` runs)
+   * - W9
+     - The specification put the core sides' ``up`` chains both on the free clock
+       and on ``core_run_clk``.
+     - low
+     - The specification names the clock of each side's chains.
+     - none needed
+   * - W10
+     - The clock gate table's ``tx_port`` row left out the pending counts, the
+       held-back pops and the skip request.
+     - low
+     - The table lists every gate of the port.
+     - ``tx_port_tb``
+   * - W11
+     - The entry figures given for a move to an earlier link fit neither the
+       first nor the steady wait.
+     - low
+     - The figures are given as a function of the step.
+     - ``output_lines_tb +case=move``
+   * - W12
+     - The minimum reset widths hold only if each side's view of the far ``up``
+       chain takes that side's own reset, which the specification did not
+       say.
+     - low
+     - The specification states it.
+     - ``cdc_fifo_tb``
 
 One proposal was not taken. Reading the queues earliest link first would
 raise the deskew headroom, but it would make the output packet order depend

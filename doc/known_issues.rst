@@ -40,15 +40,32 @@ Receive ports and crossing FIFOs
   edge. The link-domain registers that ``rst_n`` alone resets, such as the
   link sides of the wake channels, sample event outputs of the ports that can
   change at that moment, so an event raised in the cycle of the reset may be
-  counted or lost. A synchronizer ahead of the reset cures this but moves
-  the reset two link cycles later, which cut an output TRS in the resets run
-  of the top-level testbench.
+  counted or lost, and the transmit launch registers, which take the reset at
+  a falling edge, sample port logic that the reset clears between edges and
+  can go metastable (design review W2). A synchronizer ahead of the reset
+  cures both but moves the reset two link cycles later, which cut an output
+  TRS in the resets run of the top-level testbench.
+* A crossing FIFO side clears its pointers as soon as its own reset asserts.
+  If the far side's pointer synchronizer shows the cleared pointer one edge
+  before its ``up`` chain falls, the far read side can show stale words for a
+  link cycle (design review W1).
+* With ``link_clk`` stopped while ``rst_n`` is low, the transmit launch
+  registers take no reset, so the data pins stay undefined until the clock
+  runs.
 * The crossing FIFOs keep their words in flops, about 19,100 um2 each and
   153,000 um2 for all eight, which is about a sixth of the standard-cell area.
 
 Line timer
 ==========
 
+* A spurious TRS in the last 32 words of a line continues the numbering and
+  closes the line early. With a link 355 to 370 words ahead of the latest one,
+  the timeout then ends before the latest link's close, which loses that line
+  (design review W3). On the reference link a spurious TRS early in a line
+  makes the next real TRS measure a line of about 720 cycles, so the window
+  closes 20 words early for four lines (W4). At exactly half a line of skew
+  with 740-cycle lines, the TRS after a spurious one can take the earlier of
+  two equally near numbers and keep the link one line behind (W5).
 * ``TRS_LOST`` counts only a missing TRS of the reference link. A lost TRS on
   another link shows only as an ``EMPTY_LINES`` count.
 * A single reference TRS up to 32 words early or late is accepted as a
