@@ -9,7 +9,7 @@ and the links at 50 MHz on DDR pins. The chip is one flat level, `urtite_anc`: a
 
 ![routed chip](runs/final.png)
 
-The picture is the routed chip of release 1.1 from run r19, whose final database the closing run
+The picture is the routed chip of release 1.1, the released design, from run r19, whose final database the closing run
 r20 rebuilt bit for bit, without fill, drawn by
 `flow/unit_image.py`: deskew SRAMs (grey) on the west and transmit SRAMs on the east, each facing its
 channel. Cells are coloured by unit: receive ports dark blue, deskew queues cyan, line timer purple,
@@ -20,83 +20,78 @@ take the unit of the nearest named cell that they drive, since flat synthesis na
 
 ## Status
 
-No release is **signed off**. The sign-off command ends SIGNOFF OPEN on releases 1.0 and 1.1, and
-release 2.0 has no final database yet. The one open item of releases 1.0 and 1.1 is the command's own count of bond-pad pins (a `tool:` row). Release
-1.0 is the design of commit fa94c14, released at commit 14cb020. Release 1.1 adds to it one change,
-made on release 1.0's routed chip: the merger sleeps while it waits for the latest link, so idle
-holds its budget at any skew between the links. Release 1.1, closed by run r20, is the released
-design.
+No release is **signed off**. Release 1.1, closed by run r20 on commit 00017a1, is the released
+design: the sign-off command ends SIGNOFF OPEN on it, with only its count of bond-pad pins open (a
+`tool:` row). Releases 1.0 and 1.1 build and check at commit 1a5f95f (`make signoff-1.0`,
+`make signoff-1.1`, `make handoff-1.1`), the last commit whose Makefile has their targets. Their
+RTL change as a patch (`eco/release_1_1.patch`), its stage (`mk/release_1_1.mk`, `flow/eco_cones.py`,
+`flow/eco_apply.tcl`, `flow/frozen_except.py`) and their sign-off configurations
+(`signoff/urtite_anc.toml`, `signoff/urtite_anc_eco1.toml`) stay in the tree, outside the build and
+CI.
 
-Release 2.0, release 1.1's logic laid out anew with hold met by the clock trees and the scan order
-instead of delay cells, is not closed. `make signoff` now builds it. Its first run from an empty
-build folder (run r24, commit 911887f) stopped in the ECO with one clock pin at 253 ps against the
-150 ps bar. The flow's fix for that pin is in the checkout but has not been run, and the release's
-closing run is open. The figures of release 2.0 below come from r24's best database, given the
-whole sign-off command and the own checks by hand (see Release 2.0).
+`rtl/` now holds release 2.0: release 1.1's logic with four mends, laid out anew with the hold
+plan of the specification (Release 2.0 layout). The mends:
 
-Release 1.1 was closed by run r20, one `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder on commit 00017a1, at 8 threads, in 2 h 54 min (`runs/r20_closing.rst`). It rebuilt release
-1.0's database with its frozen scripts in 1 h 32 min, bit for bit that of r18, made the change on it in
-37 minutes, bit for bit the database of development run r19, and ran the whole sign-off command on the
-changed chip in 46 minutes with the own checks beside it. The sign-off command passed 29 checks, the
-frozen ports, pins, pin order, outline and placement among them, and left open only the routing
-`tool:` row. All 10 own checks passed, idle at 360 link cycles of skew at 12.2% of full load against
-15%, and the own signal-layer check found no routed signal wire above Metal5.
+- A held-back packet or the rest of a line no longer takes words of the next output line. The
+  transmit port counts held-back and stale events in pending counts instead of waiting for their
+  spacing, and asks its transmit queue to skip the rest of a line that can no longer be sent.
+- A close made by a spurious TRS that repeats the line number never starts the skew timer, so
+  only that link can lose its line.
+- The merger starts a line only while every transmit queue has room for it (240 free entries or
+  one line record), so disabling the latest link at full load no longer overflows the queues.
+- The transmit launch registers take the reset at a falling edge of `link_clk`, so a link soft
+  reset changes the pins only after a `tx_clk` edge and ends on a whole word, and each side of a
+  crossing FIFO sees the far side's reset through a synchronizer and starts its flush on its own
+  clock.
 
-Commit 556139b, after r20, adds unit checks for the mutants that the top-level testbench leaves. It
-changes only unit benches, in the checkout and in the patch, which neither the flow nor the sign-off
-command reads. Later commits add release 2.0's flow, whose stages and options releases 1.0 and 1.1
-do not use, and documents and run records.
+Release 2.0 is **not closed**. Its run r27 (`make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder on commit 6ff2386, 8 threads) reached the ECO rounds, where the first judge found
+1,870 misses: setup -2.755 ns at slow into the enable of deskew queue 1's clock gate, hold
+-0.413 ns at slow, 51 clock pins of that queue at 481 ps against 150 ps, and 36 pins over their
+slew limit (`runs/r27_release2_mends.rst`). The mends' logic in the clock-gate enables needs to be
+registered or moved before the next layout run. A review of the mends (rows W1 to W12 of the
+design review) found five faults that need RTL changes: a window in which a crossing FIFO side
+can read a cleared far pointer before it sees the far reset (W1), launch registers that sample
+logic cleared between edges at a link soft reset (W2), and three cases of a spurious TRS at the
+end of a line, on the reference link and at exactly half a line of skew (W3 to W5). They are open
+and in the known limitations.
+
+Function checks of release 2.0, from the sources:
+
+- The unit benches pass 28 of 28 runs, with 11 new runs written from the defect reports by
+  another hand than the mends: `output_lines_tb` (held-back drain, overloaded line, moving output,
+  spurious TRS), `spurious_trs_tb` (near and 0.4 line of skew), `link_reset_tb` (link soft reset,
+  core soft reset, BIST start at many phases), each seen to fail on release 1.1's RTL. The unit
+  benches of the transmit port and queue, crossing FIFO, receive port, deskew queue and merger
+  gained cases of their own.
+- The top-level testbench passes 10 of its 12 runs. Its cases are fixed, and two of them (idle,
+  lost_trs) expect the skew timer to start at a close that a spurious TRS made, which the second
+  mend removes. Both stand in `signoff/pending`, with the sign-off command's coverage, mutant and
+  gate-level checks, which need every run to pass, so those three checks have no figure for
+  release 2.0.
+- The crossings check passed 11 of 11 items on a placed database of the same RTL (commit 0194eea).
+- The four-state reset check passed (0 of 25 control outputs unknown).
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
-556139b in 8 minutes 47 s, with 19 unit runs of release 1.0 and 21 of release 1.1 as expected, and
-on commit 443735f in 11 minutes 2 s, where it first runs release 2.0's flow through global
-placement, `signoff run --early` on that database and the floorplan check (57 of 57),
-and on commit edb5b59 in 10 minutes 46 s (19 unit runs of release 1.0, 21 of release 1.1, floorplan
-57 of 57). Later commits change documents, run records and the pending list.
-
-Closed for release 1.1 (run r20 on commit 00017a1):
-- The specification of the change, a review of it given only the requirements and the changed
-  specification (rows V1 to V7 of the design review), and the RTL change with its unit bench as
-  `eco/release_1_1.patch`. The unit bench runs release 1.0's merger beside the new one with the
-  root gate modelled and compares every output in every cycle, in 32 phases (all pass, the modelled
-  root gate closed for 98.9% of the half-line waits); its run without the timeout wake fails.
-- The change as a scripted stage on release 1.0's final database (`mk/release_1_1.mk`): 64 changed
-  endpoints, 269 cells added, 52 removed, 16 resized and 4 moved, 754 nets routed again, and one
-  ECO round from 25 misses to none, with +0.194 ns of setup slack at slow against the 50 ps
-  margin that the specification asks.
-- The sign-off command on the changed chip: the bench (17 runs), coverage, mutants (26 of 30 caught
-  over all logic against a bar of 85%, 17 of 20 in control logic), gate-level simulation,
-  equivalence against the resynthesised patched RTL (9,380 of 9,380 registers), the RTL comparison,
-  crossings, timing in every mode and corner (63 of 63), clocks (27 of 27), electrical (28 of 28),
-  constraints and exceptions, placement, frozen ports, pins, pin order, outline and placement (6 of
-  6), antenna, power grid, IR drop, power, and DRC (863 rules) and LVS (23 of 23) of the GDS with
-  seal ring and fill.
-- Own checks on the changed chip's netlist: idle 11.8%, one link 38.3% and idle at 360 link cycles
-  of skew 12.2% of 20.453 mW, no SRAM selected in idle, 91.7% of flops behind a clock gate, every
-  scan chain shifts and captures, memory BIST passes and names a planted fault, no control output
-  unknown after reset.
-- `make handoff` on the changed chip: all 13 views with their manifest, and the pinout check.
+cfb85ec in 854 s: cases, the function checks with their pending rows (SIGNOFF PARTIAL), the 28
+unit runs, release 2.0's flow through global placement, `signoff run --early` and the floorplan
+check.
 
 Open:
-- Release 2.0's closing run. Run r24 stopped in the ECO on one clock pin (253 ps against 150 ps), and
-  release 2.0 has 2,463 delay and hold cells against the aim of 1,200, most of them (1,522) on the
-  scan crossings from the link tree, which stays undelayed for now (`signoff/pending`).
+- Release 2.0's layout closing (above), and the design review faults W1 to W5.
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
-  pins (a `tool:` row in `signoff/pending`, tried again in r20 with the same 54 pins). The project's
-  own check of routed signal wires stands in and passes.
+  pins (a `tool:` row in `signoff/pending`). The project's own check of routed signal wires stands
+  in and passes on release 1.1.
+- The delay and hold cell aim of release 2.0 (1,200), missed on release 1.1's logic by run r24
+  (2,463, `signoff/pending`).
 - Release 1.0 keeps its miss of idle at 360 link cycles of skew (19.8%, run r18).
-- One mutant survives the top-level testbench on release 1.1 beyond release 1.0's set (the merger's
-  `record_far` without its reset, caught only by the merger's unit bench), and BIST draws more
-  standard-cell power on release 1.1, because the merger stays clocked while BIST holds it in reset.
-  Both are in the known limitations.
 
 ## Targets
 
 Release 1.1 figures come from the closing run r20 on commit 00017a1, from the sign-off command on
 the changed chip and the own checks that ran beside it.
 Release 1.0 figures come from the closing run r18 on commit fa94c14. Release 2.0 has no closing
-run, and the figures of its development run r24 stand in the Release 2.0 section below.
+run (see Status and Release 2.0).
 
 | target | limit | release 1.1 (r20) | release 1.0 (r18) | state (1.1) |
 |---|---|---|---|---|
@@ -132,22 +127,16 @@ flow scripts' platform files from `$FLOW_HOME`; nothing of either is copied into
 
 | command | what it does |
 |---|---|
-| `make -j3 test` | the landing checks: generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage` on releases 1.0 and 1.1, the unit benches of both, release 2.0's flow through global placement, `signoff run --early` on its placed database, and the floorplan check |
-| `make units` | the unit benches of release 1.0 |
-| `make release11-units` | the unit benches of release 1.1 on its patched copy, the comparison with release 1.0's merger among them |
+| `make -j3 test` | the landing checks: generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage`, the unit benches, the flow through global placement, `signoff run --early` on its placed database, and the floorplan check |
+| `make units` | the unit benches |
 | `make model` | the Murphi model of the line lockstep (outside CI) |
-| `make place` | release 1.0: synthesis, floorplan, pads, SRAMs, power grid, global placement, scan, repair |
-| `make final` | release 1.0: clock trees, routing, fill, the ECO rounds and the GDS with seal ring |
-| `make release11` | release 1.1: the patched copy, its synthesis, the changed cones on release 1.0's final database, routing, fill, the ECO rounds and the GDS |
-| `make release2` | release 2.0: the patched copy through the whole flow, with the hold plan after the clock trees |
-| `make release2-cts` | release 2.0 to the end of timing repair after the trees, where hold plans are judged |
+| `make release2-place` | synthesis, floorplan, pads, SRAMs, power grid, global placement, scan, repair |
+| `make release2-cts` | on to the end of timing repair after the trees, where hold plans are judged |
+| `make release2` | the whole flow: trees with the hold plan, routing, fill, the ECO rounds and the GDS with seal ring |
 | `make signoff` | release 2.0 from a clean checkout, its whole sign-off and the own checks beside it |
-| `make signoff-1.1` | release 1.1 as run r20 signed it: release 1.0's database, the change, its sign-off and the own checks |
-| `make signoff-1.0` | release 1.0 alone, as run r18 signed it |
-| `make frozen-except` | the removed and moved cells of the change, written into the sign-off configuration's `[frozen]` table |
 | `make own-checks` | scan shift, scan capture, memory BIST, four-state reset, power ratios, BIST SRAM power, gating share |
-| `make handoff` / `make handoff-1.1` / `make handoff-1.0` | the hand-off views of release 2.0, 1.1 or 1.0, with their manifest |
-| `make hold-census` / `make hold-census-1.1` | delay and hold cells of release 2.0's or 1.1's final chip by stage, mode and clock branches |
+| `make handoff` | the hand-off views of the final database, with their manifest |
+| `make hold-census` | delay and hold cells of the final chip by stage, mode and clock branches |
 | `make pinout` | the pinout table of the integration notes against the final database |
 
 The test command is `make -j3 test`; `.ci/run` installs what it needs and calls it.
@@ -168,10 +157,9 @@ unpredicted.
 
 ## Hand-off
 
-`make handoff` writes the views of release 2.0 for chip integration and the board team into
-`build/handoff`, from its final database and GDS, and `make handoff-1.1` and `make handoff-1.0`
-those of the older releases into folders of their own. Release 2.0 has no final database yet, so
-the views handed off so far are those of release 1.1, written from the closing run r20. They are
+`make handoff` writes the views for chip integration and the board team into `build/handoff`, from
+the final database and GDS. Release 2.0 has no final database yet, so the views handed off so far
+are those of release 1.1, written from the closing run r20 (`make handoff-1.1` at commit 1a5f95f). They are
 the GDS with seal ring and fill, a LEF abstract with the pins on the bond pads, the netlist with
 and without supply pins, a Liberty timing model and the SPEF at the slow, typical and fast corners,
 and the SDC of each mode. The SPEF is the sign-off command's own extraction of the final database,
@@ -183,11 +171,10 @@ final database. All three releases have the same pins, outline and constraints.
 
 ## Release 2.0
 
-Release 2.0 is release 1.1's logic (the patched copy that `make release11-src` writes) laid out
-anew through the whole flow, with release 1.1's floorplan, pad ring, SRAM places, power grid and
+Release 2.0 is release 1.1's logic with the four mends of the Status section, laid out anew through
+the whole flow, with release 1.1's floorplan, pad ring, SRAM places, power grid and
 pinout, so it is pin-compatible with releases 1.1 and 1.0. Its sign-off configuration is
-`signoff/urtite_anc_2_0.toml`, with the same locked limits and shared settings, and equivalence
-against the synthesis of the patched RTL. Its flow differs after the clock trees: the SPI tree is
+`signoff/urtite_anc_2_0.toml`, with the same locked limits and shared settings. Its flow differs after the clock trees: the SPI tree is
 delayed to the core tree at the fast corner, the scan chains are stitched again by leaf net and
 arrival, the early core leaf nets are delayed on their highest all-early net, the always-on gates
 that miss setup are delayed toward the registers that drive their enables, and hold is repaired to
@@ -195,10 +182,11 @@ the 50 ps uncertainty alone. The hold plan, its review (rows H1 to H9 of the des
 census that it follows from are in the specification (Release 2.0 layout). Releases 1.0 and 1.1
 use none of these stages and options.
 
-Run r24 (`runs/r24_release2.rst`) built it from an empty build folder on commit 911887f and stopped
-in the ECO on one clock pin. On its best ECO database, taken by hand:
+Run r24 (`runs/r24_release2.rst`) built release 1.1's logic without the mends in this flow from an
+empty build folder on commit 911887f and stopped in the ECO on one clock pin. On its best ECO
+database, taken by hand:
 
-| figure | release 1.1 (r20) | release 2.0 (r24, best ECO database) |
+| figure | release 1.1 (r20) | release 1.1 logic in the release 2.0 flow (r24, best ECO database) |
 |---|---|---|
 | delay and hold cells (aim 1,200) | 3,866 | 2,463 (1,522 on the scan crossings from the link tree) |
 | lockup latches | 0 | 0 |
@@ -212,20 +200,23 @@ in the ECO on one clock pin. On its best ECO database, taken by hand:
 | own checks | 10 of 10 | 10 of 10, every chain shifting after a reset |
 | pinout against `doc/integration.rst` | pass | pass (80 pads) |
 
-Open for release 2.0: the ECO's clock pin, whose fix (`ECO_FAR_EACH`, each far clock pin gets its
-own repeater) is in the checkout but not run; the Metal5 fill coverage near the core's centre,
-which release 1.1 passed by about 1 to 2 points and release 2.0's routing took under 25%; the delay and hold cells above the aim, because the link tree stays
-undelayed (run r25 found that four delay cells at its root leave the transmit pins +0.008 ns of
-setup); and its closing run. Release 1.0's database has been rebuilt bit for bit in run r21 on the
-scripts of commit cbed733; a rebuild on the scripts of this checkout, which add only release 2.0's
-stages and options, has not been run.
+Run r26 (`runs/r26_far_pin_repeaters.rst`) tried that pin's fix, a repeater for each far clock pin,
+and it left 91 misses and -1.30 ns of setup after the first ECO round against r24's 50, so the
+option is off. The ECO stage now makes the database with the fewest misses final when its rounds
+stop with misses left, so that the sign-off command judges the whole chip. Metal5 now takes the
+same fill between the routes as Metal4, since r24's GDS had 23 to 27% of Metal5 in the windows
+over the middle of the core, but no GDS has been written with it yet. Run r27 of the mended RTL is
+described under Status. The delay and hold cells above the aim come from the link tree, which
+stays undelayed (run r25 found that four delay cells at its root leave the transmit pins +0.008
+ns of setup).
 
 ## Release 1.1
 
 Release 1.1 is **not signed off**: the sign-off command ends SIGNOFF OPEN on it, with its one open
 item a fault of the command. It is release 1.0 with the merger's sleep during the skew wait, made as
-an engineering change on release 1.0's routed chip. Release 1.0's RTL, constraints and flow scripts
-are unchanged, so the build makes its database first. The RTL change and its unit bench are
+an engineering change on release 1.0's routed chip, and its build runs at commit 1a5f95f, where
+release 1.0's RTL, constraints and flow scripts were unchanged, so the build makes its database
+first. The RTL change and its unit bench are
 `eco/release_1_1.patch`, which the build applies to a copy of the sources, and the change has its own
 sign-off configuration, `signoff/urtite_anc_eco1.toml`, with the same locked limits and a `[frozen]`
 table whose start is release 1.0's final database.
@@ -243,13 +234,14 @@ load at 360 link cycles of skew, run r18), which release 1.1 fixes.
 
 Release 1.0 is commit 14cb020, whose design, flow, constraints and sign-off settings are those of
 commit fa94c14, on which `make signoff` ran from an empty build folder as run r18, followed by
-`make handoff` on the same final database. Its database still builds unchanged from the checkout: run
-r19 and the closing run r20 of release 1.1 rebuilt it from an empty build folder, and its `final.odb`
-has the SHA-256 of r18 (5b8788d5...) both times, and so did run r21 on commit cbed733. The
-release 2.0 flow that came after adds stages and options that release 1.0 does not use, and a
-rebuild of release 1.0 on those scripts has not been run.
-Its sign-off settings now sit in `signoff/urtite_anc_common.toml`, which its configuration and
-release 1.1's include, and `make signoff-1.0` and `make handoff-1.0` build and check it on its own.
+`make handoff` on the same final database. Its database built unchanged from the checkout up to
+commit 1a5f95f: run r19 and the closing run r20 of release 1.1 rebuilt it from an empty build folder, and its `final.odb`
+has the SHA-256 of r18 (5b8788d5...) both times, and so did run r21 on commit cbed733. A rebuild on
+the scripts of commit 1a5f95f, which add release 2.0's stages and options, has not been run. From
+commit 982f63c on, the GDS stage adds Metal5 fill and `rtl/` holds release 2.0, so release 1.0 no
+longer builds from later commits. Its sign-off settings sit in `signoff/urtite_anc_common.toml`,
+which its configuration and release 1.1's include, and at commit 1a5f95f `make signoff-1.0` and
+`make handoff-1.0` build and check it on its own.
 The sign-off command with the split configuration on the rebuilt database of r19 ended SIGNOFF OPEN
 again, with 29 checks passed, its figures within 2% of those recorded in r18 (record 18 of 18), and
 only the routing `tool:` row open.
@@ -265,7 +257,7 @@ only the routing `tool:` row open.
 | `constraints/` | SDC by mode (`func`, `scan`, `bist`) |
 | `flow/` | the Yosys and OpenROAD stages and the OpenDB scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of the three releases, their shared settings, the locked limits and the pending list |
-| `eco/` | the RTL and unit-bench change of release 1.1, as a patch on a copy of the sources, which release 2.0 also builds from |
+| `signoff/` | the sign-off configurations of the three releases (those of 1.0 and 1.1 run at commit 1a5f95f), their shared settings, the locked limits and the pending list |
+| `eco/` | the RTL and unit-bench change of release 1.1, as a patch on release 1.0's sources, applied by the build at commit 1a5f95f |
 | `doc/` | specification, interface, integration notes, design review, known limitations |
 | `runs/` | the runs table, run records, layout pictures, and `signoff.csv`, which `signoff run --record` writes |
