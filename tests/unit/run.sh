@@ -25,12 +25,12 @@ run() {
   shift 2
   work=$out/$bench
   mkdir -p $work
-  # a bench is built again whenever the content of any of its sources changes
-  sources=$(cat $models $rtl tb/link_driver.sv tests/unit/$bench.sv | sha256sum | cut -d' ' -f1)
+  # a bench is built again whenever the content of any of its sources or the shared includes changes
+  sources=$(cat $models $rtl tb/link_driver.sv tests/unit/*.svh tests/unit/$bench.sv | sha256sum | cut -d' ' -f1)
   if [ ! -x "$work/obj/V$bench" ] || [ "$(cat $work/sources.sha 2>/dev/null)" != "$sources" ]; then
     rm -rf $work/obj $work/sources.sha
     if ! timeout 900 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        -Wno-UNOPTFLAT -Wno-SPECIFYIGN -DFUNCTIONAL --top-module $bench -Mdir $work/obj \
+        -Wno-UNOPTFLAT -Wno-SPECIFYIGN -DFUNCTIONAL -Itests/unit --top-module $bench -Mdir $work/obj \
         $models $rtl tb/link_driver.sv tests/unit/$bench.sv > $work.build.log 2>&1; then
       echo "unit: $bench does not build, see $work.build.log"
       failed=$((failed + 1))

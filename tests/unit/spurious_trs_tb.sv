@@ -12,14 +12,6 @@ module spurious_trs_tb;
   localparam int CHECKED_LINES = 10;
 
   localparam longint LINK_PERIOD_PS = 20000;
-  localparam realtime SPI_HALF_NS   = 25.0;
-
-  localparam logic [9:0] XYZ_BASE  = 10'h280;
-  localparam logic [7:0] DID_BASE  = 8'h60;
-  localparam logic [7:0] SDID_BASE = 8'h10;
-
-  localparam int FIRST_PACKET_WORD = 8;
-  localparam int PACKET_GAP        = 3;
 
   typedef enum int {
     OUTSIDE,
@@ -36,110 +28,16 @@ module spurious_trs_tb;
     LOST
   } monitor_state_t;
 
-  typedef struct packed {
-    logic       xyz;
-    logic [7:0] line;
-    logic [9:0] word;
-  } stream_word_t;
-
-  logic core_clk = 1'b0;
-  logic link_clk = 1'b0;
-
-  always #4.1665 core_clk = ~core_clk;
-
-  always #10 link_clk = ~link_clk;
-
-  logic rst_n = 1'b1;
-  logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
-  logic spi_mosi = 1'b0;
-  logic [3:0][4:0] rx_data = '0;
-
-  wire            spi_miso;
-  wire            irq_n;
-  wire            bist_done;
-  wire            bist_fail;
-  wire [3:0][4:0] tx_data;
-
-  anc_core dut (
-    .core_clk  (core_clk),
-    .link_clk  (link_clk),
-    .spi_sclk  (spi_sclk),
-    .rst_n     (rst_n),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .irq_n     (irq_n),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .bist_en   (1'b0),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail),
-    .rx_data   (rx_data),
-    .tx_data   (tx_data)
-  );
-
-  int failures = 0;
-
-  // $realtime goes through a real first, because inside a longer expression this simulator gives whole ns
-  function automatic longint now_ps();
-    realtime now_ns;
-
-    now_ns = $realtime;
-    return longint'(now_ns * 1000.0);
-  endfunction
-
-  task automatic fail(input string message);
-    failures++;
-    if (failures <= MESSAGES)
-      $display("FAIL %0d ns: %s", now_ps() / 1000, message);
-  endtask
-
-  function automatic logic [9:0] with_parity(input logic [7:0] value);
-    return {~(^value), ^value, value};
-  endfunction
-
-  function automatic logic [9:0] user_word(input logic [7:0] did, input logic [7:0] sdid, input logic [7:0] dc,
-                                           input int index);
-    int value;
-
-    value = (int'(did) * 5 + int'(sdid) * 11 + int'(dc) * 3 + index * 7) % 255 + 1;
-    return with_parity(8'(value));
-  endfunction
-
-  function automatic logic [9:0] checksum_word(input logic [8:0] sum);
-    return {~sum[8], sum};
-  endfunction
-
   // case settings
   int link_offset [4];
   int spurious_link;
   int spurious_word;
   bit spurious_packets;
 
-  // receive streams
-  stream_word_t stream [4][$];
-  logic [9:0]   launched [4];
-  bit           streams_on = 0;
-  int           next_line [4];
-  int           plan_count [4][LINES];
-  int           plan_dc [4][LINES][PACKETS];
+`include "anc_core_bench.svh"
+`include "link_stream_bench.svh"
 
-  function automatic void push_word(input int link, input logic [9:0] word, input bit xyz, input int line);
-    stream_word_t entry;
-
-    entry.xyz = xyz;
-    entry.line = 8'(line);
-    entry.word = word;
-    stream[link].push_back(entry);
-  endfunction
-
-  function automatic void push_trs(input int link, input int line, input bit counted);
-    push_word(link, WORD_ONES, 1'b0, line);
-    push_word(link, WORD_ZERO, 1'b0, line);
-    push_word(link, WORD_ZERO, 1'b0, line);
-    push_word(link, XYZ_BASE + 10'(line), counted, line);
-  endfunction
+  always #4.1665 core_clk = ~core_clk;
 
   // the extra TRS goes at its word, or just after the packet that covers that word
   function automatic void append_line(input int link);
@@ -147,11 +45,10 @@ module spurious_trs_tb;
     int         length;
     int         cursor;
     bit         spurious_due;
-    logic [7:0] did;
-    logic [7:0] sdid;
     logic [7:0] dc;
-    logic [8:0] sum;
 
+    if (next_line[link] >= LINES)
+      return;
     line = next_line[link];
     next_line[link]++;
     length = line % 2 == 0 ? 740 : 741;
@@ -166,72 +63,33 @@ module spurious_trs_tb;
 
     push_trs(link, line, 1'b1);
     for (cursor = 4; cursor < FIRST_PACKET_WORD; cursor++)
-      push_word(link, WORD_BLANK, 1'b0, line);
+      push_word(link, WORD_BLANK, MARK_NONE, line);
 
-    did = DID_BASE + 8'(link);
-    sdid = SDID_BASE + 8'(line);
     for (int index = 0; index < plan_count[link][line]; index++) begin
       dc = 8'(plan_dc[link][line][index]);
       if (spurious_due && cursor + int'(dc) + 7 + PACKET_GAP > spurious_word) begin
         for (; cursor < spurious_word; cursor++)
-          push_word(link, WORD_BLANK, 1'b0, line);
+          push_word(link, WORD_BLANK, MARK_NONE, line);
         push_trs(link, line, 1'b0);
         for (int gap = 0; gap < PACKET_GAP; gap++)
-          push_word(link, WORD_BLANK, 1'b0, line);
+          push_word(link, WORD_BLANK, MARK_NONE, line);
         cursor += 4 + PACKET_GAP;
         spurious_due = 1'b0;
       end
-      push_word(link, WORD_ZERO, 1'b0, line);
-      push_word(link, WORD_ONES, 1'b0, line);
-      push_word(link, WORD_ONES, 1'b0, line);
-      push_word(link, with_parity(did), 1'b0, line);
-      push_word(link, with_parity(sdid), 1'b0, line);
-      push_word(link, with_parity(dc), 1'b0, line);
-      sum = with_parity(did) + with_parity(sdid) + with_parity(dc);
-      for (int word = 0; word < int'(dc); word++) begin
-        push_word(link, user_word(did, sdid, dc, word), 1'b0, line);
-        sum += user_word(did, sdid, dc, word);
-      end
-      push_word(link, checksum_word(sum), 1'b0, line);
-      for (int gap = 0; gap < PACKET_GAP; gap++)
-        push_word(link, WORD_BLANK, 1'b0, line);
+      push_packet(link, line, dc);
       cursor += int'(dc) + 7 + PACKET_GAP;
     end
 
     if (spurious_due) begin
       for (; cursor < spurious_word; cursor++)
-        push_word(link, WORD_BLANK, 1'b0, line);
+        push_word(link, WORD_BLANK, MARK_NONE, line);
       push_trs(link, line, 1'b0);
       cursor += 4;
     end
 
     for (; cursor < length; cursor++)
-      push_word(link, WORD_BLANK, 1'b0, line);
+      push_word(link, WORD_BLANK, MARK_NONE, line);
   endfunction
-
-  // words launched 1 ns after each link_clk edge, bits 4:0 in the high half
-  always @(posedge link_clk) begin
-    stream_word_t entry;
-
-    #1;
-    for (int link = 0; link < 4; link++) begin
-      entry = '{xyz: 1'b0, line: 8'd0, word: WORD_BLANK};
-      if (streams_on) begin
-        if (stream[link].size() < 800 && next_line[link] < LINES)
-          append_line(link);
-        if (stream[link].size() > 0)
-          entry = stream[link].pop_front();
-      end
-      launched[link] = entry.word;
-      rx_data[link] = entry.word[4:0];
-    end
-  end
-
-  always @(negedge link_clk) begin
-    #1;
-    for (int link = 0; link < 4; link++)
-      rx_data[link] = launched[link][9:5];
-  end
 
   // transmit monitor
   monitor_state_t monitor_state [4];
@@ -421,39 +279,6 @@ module spurious_trs_tb;
         take_word(link, {tx_data[link], low_half[link]}, low_cycle);
   end
 
-  // spi frames
-  task automatic spi_frame(input bit read, input logic [7:0] address, input logic [31:0] data,
-                           output logic [31:0] read_data);
-    logic [55:0] bits;
-    int          edges;
-
-    edges = read ? 56 : 48;
-    bits = read ? {1'b1, 7'b0, address, 40'b0} : {1'b0, 7'b0, address, data, 8'b0};
-    read_data = '0;
-    spi_cs_n = 1'b0;
-    spi_mosi = bits[55];
-    #(SPI_HALF_NS);
-    for (int index = 0; index < edges; index++) begin
-      if (read && index >= 24)
-        read_data[55 - index] = spi_miso;
-      spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
-      if (index + 1 < edges)
-        spi_mosi = bits[54 - index];
-      #(SPI_HALF_NS);
-    end
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #100;
-  endtask
-
-  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
-    spi_frame(1'b1, address, 32'b0, data);
-    if ($isunknown(data))
-      fail($sformatf("register %h reads %h", address, data));
-  endtask
-
   // Every output line m carries the packets of input line m-2 from links 0 to 3 in order, back to back from
   // word 4. Only the link with the extra TRS may lose packets, and those of one input line at most.
   task automatic check_lines(input string name);
@@ -540,16 +365,10 @@ module spurious_trs_tb;
       end
     end
 
-    // rst_n falls once the synchronizers are high, so that every asynchronous reset sees an edge
-    repeat (5) @(posedge link_clk);
-    rst_n = 1'b0;
-    repeat (10) @(posedge link_clk);
-    rst_n = 1'b1;
+    pulse_reset();
     repeat (10) @(posedge link_clk);
 
-    for (int other = 0; other < 4; other++)
-      for (int blank = 0; blank < link_offset[other]; blank++)
-        push_word(other, WORD_BLANK, 1'b0, 0);
+    skew_streams();
     monitor_on = 1'b1;
     streams_on = 1'b1;
 
@@ -565,7 +384,7 @@ module spurious_trs_tb;
     for (int other = 0; other < 4; other++) begin
       if (other == spurious_link)
         continue;
-      register_read(8'h20 + 8'(16 * other) + 8'd6, value);
+      register_read(counter_address(other, EMPTY_LINES), value);
       if (value[15:0] != 16'd0)
         fail($sformatf("%s: EMPTY_LINES of link %0d reads %0d", name, other, value[15:0]));
     end
