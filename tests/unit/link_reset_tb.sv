@@ -14,15 +14,7 @@ module link_reset_tb;
 
   // the 48th rising spi_sclk edge of a write frame, counted from the fall of spi_cs_n
   localparam longint REQUEST_EDGE_PS = 2375000;
-  localparam realtime SPI_HALF_NS    = 25.0;
-
-  localparam logic [9:0] XYZ_BASE  = 10'h280;
-  localparam logic [7:0] DID_BASE  = 8'h60;
-  localparam logic [7:0] SDID_BASE = 8'h10;
-
-  localparam int FIRST_PACKET_WORD = 8;
-  localparam int PACKET_GAP        = 3;
-  localparam int LINE_LOAD         = 640;
+  localparam int LINE_LOAD = 640;
 
   localparam logic [7:0] ADDR_SOFT_RESET = 8'h02;
   localparam logic [7:0] ADDR_BIST       = 8'h05;
@@ -53,24 +45,14 @@ module link_reset_tb;
     LOST
   } monitor_state_t;
 
-  typedef struct packed {
-    logic [1:0] mark;
-    logic [7:0] line;
-    logic [9:0] word;
-  } stream_word_t;
+  int link_offset [4] = '{0, 7, 15, 11};
 
-  localparam logic [1:0] MARK_NONE     = 2'd0;
-  localparam logic [1:0] MARK_XYZ      = 2'd1;
-  localparam logic [1:0] MARK_DC       = 2'd2;
-  localparam logic [1:0] MARK_CHECKSUM = 2'd3;
+`include "anc_core_bench.svh"
+`include "link_stream_bench.svh"
 
   // clocks
-  logic core_clk = 1'b0;
-  logic link_clk = 1'b0;
-  logic tx_clk;
+  logic   tx_clk;
   longint core_stretch_ps = 0;
-
-  always #10 link_clk = ~link_clk;
 
   // one low phase of core_clk can be stretched to set its phase against link_clk
   initial begin
@@ -91,104 +73,22 @@ module link_reset_tb;
     .pin       (tx_clk)
   );
 
-  logic rst_n = 1'b1;
-  logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
-  logic spi_mosi = 1'b0;
-  logic [3:0][4:0] rx_data = '0;
-
-  wire            spi_miso;
-  wire            irq_n;
-  wire            bist_done;
-  wire            bist_fail;
-  wire [3:0][4:0] tx_data;
-
-  anc_core dut (
-    .core_clk  (core_clk),
-    .link_clk  (link_clk),
-    .spi_sclk  (spi_sclk),
-    .rst_n     (rst_n),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .irq_n     (irq_n),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .bist_en   (1'b0),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail),
-    .rx_data   (rx_data),
-    .tx_data   (tx_data)
-  );
-
   string reset_kind = "core";
-  int    failures = 0;
   bit    verbose = 0;
 
-  // $realtime goes through a real first, because inside a longer expression this simulator gives whole ns
-  function automatic longint now_ps();
-    realtime now_ns;
+  // input lines
+  bit packets_on = 1;
 
-    now_ns = $realtime;
-    return longint'(now_ns * 1000.0);
-  endfunction
+  task automatic append_line(input int link);
+    int line;
+    int length;
+    int cursor;
+    int total;
 
-  task automatic fail(input string message);
-    failures++;
-    if (failures <= MESSAGES)
-      $display("FAIL %0d ns: %s", now_ps() / 1000, message);
-  endtask
-
-  function automatic logic [9:0] with_parity(input logic [7:0] value);
-    return {~(^value), ^value, value};
-  endfunction
-
-  function automatic logic [9:0] user_word(input logic [7:0] did, input logic [7:0] sdid, input logic [7:0] dc,
-                                           input int index);
-    int value;
-
-    value = (int'(did) * 5 + int'(sdid) * 11 + int'(dc) * 3 + index * 7) % 255 + 1;
-    return with_parity(8'(value));
-  endfunction
-
-  function automatic logic [9:0] checksum_word(input logic [8:0] sum);
-    return {~sum[8], sum};
-  endfunction
-
-  // receive streams
-  stream_word_t stream [4][$];
-  logic [9:0]   launched [4];
-  bit           streams_on = 0;
-  bit           packets_on = 1;
-  int           next_line [4];
-  int           current_line [4];
-  int           link_offset [4] = '{0, 7, 15, 11};
-  longint       trs_ps [4][LINES];
-  int           plan_count [4][LINES];
-  int           plan_dc [4][LINES][PACKETS];
-  int           sent [4];
-  bit           rx_in_packet [4];
-
-  function automatic void push_word(input int link, input logic [9:0] word, input logic [1:0] mark,
-                                    input int line);
-    stream_word_t entry;
-
-    entry.mark = mark;
-    entry.line = 8'(line);
-    entry.word = word;
-    stream[link].push_back(entry);
-  endfunction
-
-  function automatic void append_line(input int link);
-    int         line;
-    int         length;
-    int         cursor;
-    int         total;
-    logic [7:0] did;
-    logic [7:0] sdid;
-    logic [7:0] dc;
-    logic [8:0] sum;
-
+    if (next_line[link] >= LINES) begin
+      fail("the run is longer than the bench's line store");
+      return;
+    end
     line = next_line[link];
     next_line[link]++;
     length = line % 2 == 0 ? 740 : 741;
@@ -206,82 +106,19 @@ module link_reset_tb;
       total += candidate + 7;
     end
 
-    push_word(link, WORD_ONES, MARK_NONE, line);
-    push_word(link, WORD_ZERO, MARK_NONE, line);
-    push_word(link, WORD_ZERO, MARK_NONE, line);
-    push_word(link, XYZ_BASE + 10'(line), MARK_XYZ, line);
+    push_trs(link, line, 1'b1);
     cursor = 4;
     for (; cursor < FIRST_PACKET_WORD; cursor++)
       push_word(link, WORD_BLANK, MARK_NONE, line);
 
-    did = DID_BASE + 8'(link);
-    sdid = SDID_BASE + 8'(line);
     for (int index = 0; index < plan_count[link][line]; index++) begin
-      dc = 8'(plan_dc[link][line][index]);
-      push_word(link, WORD_ZERO, MARK_NONE, line);
-      push_word(link, WORD_ONES, MARK_NONE, line);
-      push_word(link, WORD_ONES, MARK_NONE, line);
-      push_word(link, with_parity(did), MARK_NONE, line);
-      push_word(link, with_parity(sdid), MARK_NONE, line);
-      push_word(link, with_parity(dc), MARK_DC, line);
-      sum = with_parity(did) + with_parity(sdid) + with_parity(dc);
-      for (int word = 0; word < int'(dc); word++) begin
-        push_word(link, user_word(did, sdid, dc, word), MARK_NONE, line);
-        sum += user_word(did, sdid, dc, word);
-      end
-      push_word(link, checksum_word(sum), MARK_CHECKSUM, line);
-      cursor += int'(dc) + 7;
-      for (int gap = 0; gap < PACKET_GAP; gap++)
-        push_word(link, WORD_BLANK, MARK_NONE, line);
-      cursor += PACKET_GAP;
+      push_packet(link, line, 8'(plan_dc[link][line][index]));
+      cursor += plan_dc[link][line][index] + 7 + PACKET_GAP;
     end
 
     for (; cursor < length; cursor++)
       push_word(link, WORD_BLANK, MARK_NONE, line);
-  endfunction
-
-  // words launched 1 ns after each link_clk edge, bits 4:0 in the high half
-  always @(posedge link_clk) begin
-    stream_word_t entry;
-
-    #1;
-    for (int link = 0; link < 4; link++) begin
-      entry = '{mark: MARK_NONE, line: 8'd0, word: WORD_BLANK};
-      if (streams_on) begin
-        if (stream[link].size() < 800) begin
-          if (next_line[link] >= LINES)
-            fail("the run is longer than the bench's line store");
-          else
-            append_line(link);
-        end
-        if (stream[link].size() > 0)
-          entry = stream[link].pop_front();
-      end
-      launched[link] = entry.word;
-      rx_data[link] = entry.word[4:0];
-      case (entry.mark)
-        MARK_XYZ: begin
-          trs_ps[link][entry.line] = now_ps();
-          current_line[link] = int'(entry.line);
-        end
-        MARK_DC: begin
-          rx_in_packet[link] = 1'b1;
-        end
-        MARK_CHECKSUM: begin
-          rx_in_packet[link] = 1'b0;
-          sent[link]++;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  always @(negedge link_clk) begin
-    #1;
-    for (int link = 0; link < 4; link++)
-      rx_data[link] = launched[link][9:5];
-  end
+  endtask
 
   // reset windows for the monitor, in ps at the link_clk edge that starts a word
   longint cut_from_ps   = -1;
@@ -625,45 +462,6 @@ module link_reset_tb;
       fifo_change("receive FIFO wr_ready", link, dut.g_deskew[link].u_rx_fifo.wr_ready);
   end
 
-  // spi frames
-  task automatic spi_frame(input bit read, input logic [7:0] address, input logic [31:0] data,
-                           output logic [31:0] read_data);
-    logic [55:0] bits;
-    int          edges;
-
-    edges = read ? 56 : 48;
-    bits = read ? {1'b1, 7'b0, address, 40'b0} : {1'b0, 7'b0, address, data, 8'b0};
-    read_data = '0;
-    spi_cs_n = 1'b0;
-    spi_mosi = bits[55];
-    #(SPI_HALF_NS);
-    for (int index = 0; index < edges; index++) begin
-      if (read && index >= 24)
-        read_data[55 - index] = spi_miso;
-      spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
-      if (index + 1 < edges)
-        spi_mosi = bits[54 - index];
-      #(SPI_HALF_NS);
-    end
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #100;
-  endtask
-
-  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-
-    spi_frame(1'b0, address, data, unused);
-  endtask
-
-  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
-    spi_frame(1'b1, address, 32'b0, data);
-    if ($isunknown(data))
-      fail($sformatf("register %h reads %h", address, data));
-  endtask
-
   // Shift the core_clk grid so that a rising edge falls at target_ps, and return the frame start whose
   // request edge comes 4.5 core periods earlier, which makes the target the fifth edge after the request.
   task automatic aim(input longint target_ps, output longint frame_ps);
@@ -888,21 +686,14 @@ module link_reset_tb;
         record_end_ps[link][line] = 0;
     end
 
-    // rst_n falls once the synchronizers are high, so that every asynchronous reset sees an edge, and
-    // both of its edges fall on link_clk edges, where the pins may change
-    repeat (5) @(posedge link_clk);
-    rst_n = 1'b0;
-    repeat (10) @(posedge link_clk);
-    rst_n = 1'b1;
+    pulse_reset();
     monitor_on = 1'b1;
 
     // rule k sends the packets of receive link k to transmit link k
     for (int link = 0; link < 4; link++)
-      register_write(ADDR_RULE + 8'(link), (32'd1 << 22) | (32'(DID_BASE + 8'(link)) << 14) | (32'd1 << (link + 1)));
+      register_write(ADDR_RULE + 8'(link), rule_word(int'(DID_BASE) + link, 1 << link));
 
-    for (int link = 0; link < 4; link++)
-      for (int word = 0; word < link_offset[link]; word++)
-        push_word(link, WORD_BLANK, MARK_NONE, 0);
+    skew_streams();
     @(posedge link_clk);
     streams_on = 1'b1;
     watch_fifos = reset_kind != "link";
@@ -928,10 +719,8 @@ module link_reset_tb;
     for (int link = 0; link < 4; link++) begin
       logic [31:0] passed;
       logic [31:0] dropped;
-      logic [7:0]  base;
 
-      base = 8'h20 + 8'(16 * link);
-      register_read(base + 8'd9, value);
+      register_read(counter_address(link, TX_COMPLETED), value);
       $display("tx%0d: %0d packets, %0d completed, %0d cut, TX_COMPLETED %0d", link, packets_seen[link],
                completed_seen[link], cuts_seen[link], value[15:0]);
       if (int'(value[15:0]) != completed_seen[link])
@@ -941,8 +730,8 @@ module link_reset_tb;
         continue;
 
       // every packet counts once, passed or dropped, so an error count shows as a shortfall
-      register_read(base, passed);
-      register_read(base + 8'd4, dropped);
+      register_read(counter_address(link, RX_PACKETS), passed);
+      register_read(counter_address(link, RX_DROPPED), dropped);
       $display("rx%0d: %0d packets sent, RX_PACKETS %0d, RX_DROPPED %0d", link, sent[link], passed[15:0],
                dropped[15:0]);
       if (int'(passed[15:0]) + int'(dropped[15:0]) != sent[link])
