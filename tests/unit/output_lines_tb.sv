@@ -6,58 +6,17 @@ module output_lines_tb;
   localparam int MAX_LINES   = 64;
   localparam int MAX_PACKETS = 1024;
   localparam int ORIGIN      = 60;
-  localparam realtime SPI_HALF_NS = 25.0;
 
   localparam logic [9:0] ONES  = 10'h3FF;
   localparam logic [9:0] ZERO  = 10'h000;
   localparam logic [9:0] BLANK = 10'h200;
 
-  // link counter offsets
-  localparam int RX_PACKETS     = 0;
-  localparam int DESKEW_NO_ROOM = 5;
-  localparam int TX_NO_ROOM     = 7;
-  localparam int TX_HELD_BACK   = 8;
-  localparam int TX_COMPLETED   = 9;
-  localparam int TX_STALE_LINES = 10;
-  localparam int EMPTY_LINES    = 6;
+`include "anc_core_bench.svh"
 
-  logic core_clk = 1'b0;
-  logic link_clk = 1'b0;
   logic launch_clk = 1'b0;
   logic sample_clk = 1'b0;
-  logic spi_sclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic spi_cs_n = 1'b1;
-  logic spi_mosi = 1'b0;
-
-  wire            spi_miso;
-  wire            irq_n;
-  wire            bist_done;
-  wire            bist_fail;
-  wire [3:0][4:0] tx_data;
-  logic [3:0][4:0] rx_data = '0;
-
-  anc_core dut (
-    .core_clk  (core_clk),
-    .link_clk  (link_clk),
-    .spi_sclk  (spi_sclk),
-    .rst_n     (rst_n),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .irq_n     (irq_n),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
-    .bist_en   (1'b0),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail),
-    .rx_data   (rx_data),
-    .tx_data   (tx_data)
-  );
 
   always #4.1665 core_clk = ~core_clk;
-
-  always #10 link_clk = ~link_clk;
 
   // inputs launched 1 ns and outputs sampled 5 ns after each link clock edge
   initial begin
@@ -109,10 +68,6 @@ module output_lines_tb;
     v = line[1];
     h = line[0];
     return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
-  endfunction
-
-  function automatic logic [9:0] with_parity(input logic [7:0] value);
-    return {~(^value), ^value, value};
   endfunction
 
   // packets sent
@@ -361,43 +316,6 @@ module output_lines_tb;
     endtask
   end
 
-  // SPI frames in mode 0, miso sampled just before the rising edge that follows its change
-  task automatic spi_frame(input bit read, input logic [7:0] address, input logic [31:0] data,
-                           output logic [31:0] read_data);
-    logic [55:0] bits;
-    int          total;
-
-    total = read ? 56 : 48;
-    bits = read ? {read, 7'b0, address, 40'b0} : {read, 7'b0, address, data, 8'b0};
-    read_data = 32'b0;
-    spi_cs_n = 1'b0;
-    spi_mosi = bits[55];
-    #(SPI_HALF_NS);
-    for (int index = 0; index < total; index++) begin
-      if (read && index >= 24)
-        read_data[31 - (index - 24)] = spi_miso;
-      spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
-      if (index + 1 < total)
-        spi_mosi = bits[54 - index];
-      #(SPI_HALF_NS);
-    end
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #100;
-  endtask
-
-  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-
-    spi_frame(1'b0, address, data, unused);
-  endtask
-
-  function automatic logic [7:0] counter_address(input int link, input int offset);
-    return 8'(32 + 16 * link + offset);
-  endfunction
-
   task automatic counter_read(input int link, input int offset, output int value);
     logic [31:0] data;
 
@@ -415,10 +333,6 @@ module output_lines_tb;
     if (value < low || value > high)
       fail($sformatf("%s of link %0d reads %0d, expected %0d to %0d", name, link, value, low, high));
   endtask
-
-  function automatic logic [31:0] rule_word(input int did, input int mask);
-    return {9'b0, 1'b1, 8'(did), 8'h00, 1'b0, 4'(mask), 1'b0};
-  endfunction
 
   task automatic wait_cycle(input int target);
     while (cycle < target)
