@@ -45,6 +45,10 @@ Receive ports and crossing FIFOs
   can go metastable (design review W2). A synchronizer ahead of the reset
   cures both but moves the reset two link cycles later, which cut an output
   TRS in the resets run of the top-level testbench.
+* Synthesis merges the equal ``up`` chains of all eight crossing FIFOs into
+  those of the first receive FIFO, so one flop drives FIFO logic on both sides
+  of the die. In run r27 that net was 0.22 ns short of setup at slow after one
+  ECO round.
 * A crossing FIFO side clears its pointers as soon as its own reset asserts.
   If the far side's pointer synchronizer shows the cleared pointer one edge
   before its ``up`` chain falls, the far read side can show stale words for a

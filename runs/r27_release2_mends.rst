@@ -20,16 +20,22 @@ misses, about twice the 969 of run r26 on release 1.1's logic::
 
 The worst setup path runs from a deskew queue's head pointer through twelve gates of the record
 compare, which now also decides whether every record holds the repeat bit, into the enable of the
-queue's own clock gate. That gate sits near the root of the core tree, so its enable must settle
-early, and the mend added depth there that no ECO round can take out. The same queue's leaf nets
-carry the 51 slow clock pins. The mends' terms in clock-gate enables (the repeat bit, the
-transmit room and the skip request) need a register stage, or must leave the enables, before the
-next layout run.
+queue's own clock gate, which sits near the root of the core tree. The first ECO round's sizing and
+buffering took it out, and the second judge found 58 misses::
 
-The run was stopped in the first ECO round's detailed route, because the session had no time for
-the rounds and the sign-off command after them. No final database, GDS or sign-off verdict of
-release 2.0 exists. A crossings check on the placed database of commit 0194eea, with the same RTL,
-passed 11 of 11 items.
+   eco: eco_1/6_8_eco_fill has 58 misses, 2 setup items under 0.05 ns, worst setup slack -0.2175 ns
+   fail slack setup/func/slow_1p08V_125C 2 -0.2175 ns (at least 0), u_core.g_deskew[0].u_rx_fifo.rd_up$_DFF_PN0_/Q to u_core.g_txq[1].u_tx_fifo.g_word[5].u_word_gate.u_cell/GATE
+   fail slack hold/func/fast_1p32V_m40C 15 -0.056918 ns (at least 0), u_core.g_deskew[2].u_deskew_queue.write_address_held[0]$_DFF_P_/Q to u_core.g_sram[2].u_deskew_sram.u_macro/A_ADDR[0]
+
+The setup miss left is a cost of the crossing FIFO mend. Synthesis merges the equal ``up`` chains of
+all eight FIFOs into those of the first receive FIFO, so one flop of deskew queue 0 on the west
+drives the word gates of the transmit FIFOs on the east. Keeping one chain for each FIFO (a keep
+attribute, or a reset of the chain that differs between FIFOs) would keep those nets local.
+
+The session ended during the second round's detailed route, before the rounds and the sign-off
+command after them could run. No final database, GDS or sign-off verdict of release 2.0 exists. A
+crossings check on the placed database of commit 0194eea, with the same RTL, passed 11 of 11
+items.
 
 =============================  ============================  ======================
 figure                         r26 (release 1.1 logic)       r27 (with the mends)
@@ -37,6 +43,7 @@ figure                         r26 (release 1.1 logic)       r27 (with the mends
 first ECO judge misses         969                           1,870
 worst setup at slow            -0.598 ns                     -2.755 ns
 worst hold at slow             -0.351 ns                     -0.413 ns
+second judge misses            91 (with ECO_FAR_EACH)        58
 global route                   839 s (6 threads, shared)     664 s (8 threads)
 detailed route                 4,245 s (6 threads, shared)   2,946 s (8 threads)
 =============================  ============================  ======================

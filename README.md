@@ -45,11 +45,14 @@ plan of the specification (Release 2.0 layout). The mends:
   clock.
 
 Release 2.0 is **not closed**. Its run r27 (`make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder on commit 6ff2386, 8 threads) reached the ECO rounds, where the first judge found
-1,870 misses: setup -2.755 ns at slow into the enable of deskew queue 1's clock gate, hold
--0.413 ns at slow, 51 clock pins of that queue at 481 ps against 150 ps, and 36 pins over their
-slew limit (`runs/r27_release2_mends.rst`). The mends' logic in the clock-gate enables needs to be
-registered or moved before the next layout run. A review of the mends (rows W1 to W12 of the
+build folder on commit 6ff2386, 8 threads) reached the ECO rounds. The first judge found 1,870
+misses, the worst -2.755 ns of setup at slow into the enable of deskew queue 1's clock gate. The
+first round took that out, and the second judge found 58 misses: -0.218 ns of setup at slow from
+the one `up` chain flop that synthesis made of all eight crossing FIFOs' chains to a transmit FIFO
+word gate on the far side of the die, and hold misses down to -0.057 ns at fast on a deskew SRAM
+address. The session ended in the second round's detailed route, so release 2.0 has no final
+database, GDS or sign-off verdict (`runs/r27_release2_mends.rst`).
+A review of the mends (rows W1 to W12 of the
 design review) found five faults that need RTL changes: a window in which a crossing FIFO side
 can read a cleared far pointer before it sees the far reset (W1), launch registers that sample
 logic cleared between edges at a link soft reset (W2), and three cases of a spurious TRS at the
