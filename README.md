@@ -78,7 +78,8 @@ Function checks of release 2.0, from the sources:
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
 cfb85ec in 854 s: cases, the function checks with their pending rows (SIGNOFF PARTIAL), the 28
 unit runs, release 2.0's flow through global placement, `signoff run --early` and the floorplan
-check.
+check. Later commits move the shared pieces of three unit benches into two include files (their
+nine runs pass as before) and change documents and run records.
 
 Open:
 - Release 2.0's layout closing (above), and the design review faults W1 to W5.
