@@ -145,8 +145,18 @@ specification.
 A packet that loses its data in mid-transfer, when the core datapath is
 reset or the transmit FIFO runs dry, is completed to its DC with 200h words
 and an inverted checksum (bits 8:0 inverted, bit 9 the inverse of the new bit
-8). While the link datapath is in reset every data pin shows the blanking
-word 200h and ``tx_clk`` runs on, and a packet in progress is cut. Stale,
+8). While the link datapath is in reset ``tx_clk`` runs on and a packet in
+progress is cut. The launch registers take the reset at a falling edge of
+``link_clk``, so the rest of the word on the pins and the word launched at the
+last falling edge before the reset are still sent. The data pins show the
+blanking word 200h from the next word on, at most 1.5 link cycles after the
+reset asserts. The launch registers have no asynchronous reset, so while
+``link_clk`` is stopped the data pins keep their state, which is unknown
+after power-up even while ``rst_n`` is low. The pins show 200h from the first
+rising edge of ``link_clk`` that follows a falling edge in reset. The link
+datapath leaves reset only at the second rising edge of ``link_clk`` after
+``rst_n`` rises, so the pins show 200h by then at the latest, also when
+``link_clk`` starts after ``rst_n`` has risen. Stale,
 waiting and held-back lines and packets are given with the output timing in
 the specification.
 
@@ -215,7 +225,12 @@ Every counter is 16 bits in bits 15:0 and saturates at FFFFh. A write of any
 value clears it. An event in the same cycle as the clear is counted, so the
 counter then reads 1. A read returns the value before that cycle's event.
 Events of the link domain reach their counters at most 11 link cycles after
-they happen.
+they happen, except those of ``TX_HELD_BACK`` and ``TX_STALE_LINES``. These
+wait in the transmit port, which passes on at most one of each counter in 7
+link cycles. Numbering the events of one such counter in order, event j is
+counted at most 11 link cycles after the latest of e(i) + 7(j - i + 1) over
+every i up to j, where e(i) is the link cycle of event i. A single event is
+therefore counted within 18 link cycles.
 
 ======  ========================  ==============================================================
 offset  name                      counts, for link k
@@ -231,8 +246,11 @@ offset  name                      counts, for link k
                                   lines dropped because its four line records were in use
 +8      ``TX_HELD_BACK``          packets discarded because they did not fit the window
 +9      ``TX_COMPLETED``          packets completed with blanking after a flush or a dry FIFO
-+10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, and
-                                  lines whose packets left after the window were discarded
++10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, lines
+                                  of which the transmit queue skipped entries, and lines of
+                                  which a packet was on the pins at the next output line start
+                                  or reached the port after it. A line counts at most once
+                                  each time the transmit queue sends it.
 +11     ``TRS_LOST``              lost TRS on the latest link, counted in the link 0 slot (2Bh)
 ======  ========================  ==============================================================
 

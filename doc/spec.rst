@@ -111,38 +111,42 @@ to the pad is bounded, also at 8 ns with no hold check.
 
 A crossing FIFO is flushed when either of its sides is reset. Each side has an
 ``up`` chain of two flops that only its own reset clears and that samples the
-far side's reset as data on the side's free clock. A far reset therefore
-reaches a side only at that side's own edges, two or three of them after it is
-asserted. Each side clears its pointers while its own chain is low and opens
-again only when it also sees the far side's chain high. Until then the write
-side is not ready, the read side shows no word, and both report that they are
-flushing. The words held at the flush are lost, and so is a word that the far
-side accepts in the edges before the reset reaches it. The storage has no
-reset, and the read word comes from a mux over it without a register, so it is
-defined only while the read side shows a word. In test mode both resets come
-from ``rst_n``.
+far side's reset as data. A link side's chain runs on the free ``link_clk``,
+and a core side's chain on ``core_run_clk`` behind no unit gate (see Resets
+and the clock gates). A far reset therefore reaches a side only at that side's
+own edges, two or three of them after it is asserted. Each side also holds a
+view of the far chain, two flops that its own reset clears. Each side clears
+its pointers while its own chain is low and opens again only when it also sees
+the far side's chain high. Until then the write side is not ready, the read
+side shows no word, and both report that they are flushing. The words held at
+the flush are lost, and so is a word that the far side accepts in the edges
+before the reset reaches it. The storage has no reset, and the read word comes
+from a mux over it without a register, so it is defined only while the read
+side shows a word. In test mode both resets come from ``rst_n``.
 
 A side must not leave its own reset with a view of the far chain from before
-that reset. The far chain falls at most three far clock periods and two
-crossing bounds (16 ns) after the reset is asserted, so a reset of one side
-alone must last at least that long, 76 ns for a core side and 41 ns for a
+that reset. Its own reset holds the view low, so the far chain only has to be
+low by the release. The far chain falls at most three far clock periods and
+two crossing bounds (16 ns) after the reset is asserted, so a reset of one
+side alone must last at least that long, 76 ns for a core side and 41 ns for a
 link side. Resets of both sides that overlap may have any width, because each
-side's own reset clears its own chain. Every reset in the chip meets this. A
-soft reset bit is held from one register write to the next, at least one SPI
-frame (over 1 us), a BIST run holds the core datapath in reset for 341 us, and
-``rst_n`` and test mode reset both sides at once.
+side's own reset clears its own chain and view. Every reset in the chip meets
+this. A soft reset bit is held from one register write to the next, at least
+one SPI frame (over 1 us), a BIST run holds the core datapath in reset for
+341 us, and ``rst_n`` and test mode reset both sides at once.
 
 Wake channels
 -------------
 
 Only the wake synchronizers of the four ``wake_channel`` instances and the
-synchronizers of the resets, the ``up`` chains of the crossing FIFOs, the
-static controls (link enables, ``bist_en``, link-reset status), the SPI
-request and the ``bus_sync`` requests are clocked in every cycle. Every other
-synchronizer sits behind a clock gate. A stale synchronized pointer is always
-safe, because it shows the reader fewer words
-and the writer less room than there are, so a gate may close at any time and
-only has to be open long enough for the last change to come through.
+synchronizers of the resets, the link-side ``up`` chains of the crossing
+FIFOs, the static controls (link enables, ``bist_en``, link-reset status), the
+SPI request and the ``bus_sync`` requests are clocked in every cycle. Every
+other synchronizer sits behind a clock gate, and the core-side ``up`` chains
+sit below the root gate on ``core_run_clk``. A stale synchronized pointer is
+always safe, because it shows the reader fewer words and the writer less room
+than there are, so a gate may close at any time and only has to be open long
+enough for the last change to come through.
 
 Each side of a crossing FIFO sends a wake to the other side of the same link
 when its own pointer moves, and the wake opens the far side's synchronizer of
@@ -203,13 +207,20 @@ handshake is in flight.
 
 A handshake takes at most 6 link cycles from the request to the link's next
 load, even when the core clock was stopped, and an event is counted at most
-11 link cycles after it. Events of one signal can come 3 link cycles apart,
-because a header word of 000h is a format error and starts the next ADF, and a
-header parity error lets the next ADF follow after 4. At most three events of
-one signal therefore meet in one count, which saturates at 3, and an assertion
-in ``wake_channel`` reports a count that would pass it. Both sides of a
-channel are reset by ``rst_n`` only, so no soft reset loses or repeats an
-event in flight.
+11 link cycles after it reaches its wake channel. Events of one signal can
+come 3 link cycles apart, because a header word of 000h is a format error and
+starts the next ADF, and a header parity error lets the next ADF follow after
+4 cycles. At most three events of one signal therefore meet in one count,
+which saturates at 3, and an assertion in ``wake_channel`` reports a count
+that would pass it. Both sides of a channel are reset by ``rst_n`` only, so
+no soft reset loses or repeats an event in flight.
+
+Held-back and stale events wait in the transmit port's pending counts before
+they reach the wake channel (see Transmit port). The k-th event of a run of
+one count, which starts with an event that finds the count at zero and lasts
+until the count is zero again, is counted at most 7k + 11 link cycles after
+the first, or 7k + 5 when the port sent no pulse in the six cycles up to the
+first.
 
 The line length and window end (``bus_sync``) are sampled only when one of
 them differs from the held value, so the handshake runs once per measured
@@ -772,14 +783,17 @@ flush that closes the transmit FIFO at any moment never mixes two words. The
 launch registers take the link datapath reset at the falling edge, and the
 register of the half shown while ``link_clk`` is low follows its falling-edge
 register at the rising edge without a reset of its own. A reset that asserts
-between edges therefore changes no pin, and the word on the pins is finished
-before blanking starts.
+between edges therefore changes no pin. The word that the launch registers
+took at the last falling edge before the reset is sent whole, after the rest
+of the word on the pins, and blanking starts with the next word. None of these
+registers has an asynchronous reset, so while ``link_clk`` is stopped the
+pins keep their state.
 
 The port compares the number of the line start at the head of its FIFO with
 m-2. A line up to 127 numbers before m-2 is discarded whole and counted once
-in ``TX_STALE_LINES``, and a line up to 128 numbers after it waits. Entries at
-the head of the FIFO outside an open line, such as the rest of a packet after
-a flush, are dropped without a count.
+in ``TX_STALE_LINES``, also when the queue then skips its rest, and a line up
+to 128 numbers after it waits. Entries at the head of the FIFO outside an open
+line, such as the rest of a packet after a flush, are dropped without a count.
 
 When output line m+1 starts while line m-2 is still open, the rest of that
 line is discarded at once. It is counted once in ``TX_STALE_LINES`` if it still
@@ -798,7 +812,9 @@ most one entry per cycle. Meanwhile it pops what its FIFO already holds, one
 word per cycle. A line whose rest the queue skipped is counted once in
 ``TX_STALE_LINES`` when its end reaches the port. Which of the packets after
 the request still reach the port, and are counted in ``TX_HELD_BACK``, depends
-on the pace of the FIFO.
+on the pace of the FIFO. A line is counted in ``TX_STALE_LINES`` at most once
+each time its line start reaches the port, by whichever of these rules applies
+first.
 
 ==========================================  ======================  =========================
 case (window end 738, transmit chain of     rest at the request     first packet of the
@@ -813,13 +829,15 @@ link, 720 words sent                        at word 724             the port at 
 Held-back and stale events can come in successive cycles. The port counts them
 in pending counts and sends one pulse of each toward its wake channel at most
 once in seven link cycles, so a line of 740 cycles carries at least 105 of
-each. The stale count (3 bits) gets at most five events a line, four line
-records and the open line. The held-back count (9 bits) passes 105 only when
-more than 105 packets of one line are held back, which takes the short
-packets of several links routed to one transmit link, and it saturates at
-511 only when such lines follow each other. An assertion reports an event lost
-at either top. Both counts are reset by ``rst_n`` only, so a link soft reset
-loses none.
+each. Both counts share one spacer, which every pulse of either starts. A
+count that is not zero sends its pulse in the first cycle in which the spacer
+has run out, which is the cycle after its event when the spacer was idle. The
+stale count (3 bits) gets at most five events a line, four line records and
+the open line. The held-back count (9 bits) passes 105 only when more than 105
+packets of one line are held back, which takes the short packets of several
+links routed to one transmit link, and it saturates at 511 only when such
+lines follow each other. An assertion reports an event lost at either top.
+Both counts are reset by ``rst_n`` only, so a link soft reset loses none.
 
 A packet whose next data entry is not at the head of the FIFO when it is due,
 because the FIFO was flushed or ran dry, is completed to its DC with 200h
@@ -855,15 +873,23 @@ stay continuous and no line is skipped. A step of 8 words keeps the window at
 730 words, which still holds a full line of 720 ANC words. Moving at once
 would cut up to half a line from one output line.
 
-When the new latest link is earlier, it closes each line before the output
-has sent the line two before it. At full load a transmit queue then holds the
-rest of the line on its pins, about 58 entries, and the next full line, so
-it has about 213 free entries, and the merger waits for line room until the
-port has read 27 more entries or sent that line's end. The merges thus follow
-the output as it moves, at most 8 words a line, and no transmit queue runs
-out of room. The deskew queues hold the difference meanwhile, and since the
-output still lies within half a line of the earliest link, the headroom
-derived above still holds.
+When the new latest link is earlier by D words, it closes line n while output
+line n is at about word 732 - D, before the port has sent all of line n-2. At
+full load a transmit queue then holds about (D - 8)/3 entries of line n-2
+and the 236 of line n-1. With two line records in use the merger waits for
+line room until at most 35 entries of line n-2 are left (511 - 236 - 240), so
+a step of more than about 113 words makes it wait for about (D - 8)/3 - 35
+entries. The worst case is a step of half a line (D = 370), which leaves
+about 121 entries, 154 free, and a wait of 86 entries (about 260 link
+cycles). The wait ends before output line n does, and the merge of line n
+ends within 1,200 core cycles of it, well before output line n+2 starts.
+Each later line starts up to 8 words closer to the new latest link, so the
+wait shrinks by about 3 entries a line. The merges thus follow the output as
+it moves, and no transmit queue runs out of room. The deskew queues hold the
+difference meanwhile. Because every link lay within half a line of the old
+latest link, the remaining links lie within 370 - D words of each other. That
+skew and the wait together stay under half a line, so the queue read last
+peaks below the 480 entries derived above, at about 443 for D = 370.
 
 Resets
 ======
@@ -893,7 +919,8 @@ ports, and ``anc_core`` holds the core datapath in reset with them. Both
 datapaths enter reset at once, and the link datapath's ``reset_sync`` clears
 its registers between ``link_clk`` edges. The transmit launch registers take
 the reset only at a falling edge of ``link_clk``, so every data pin still
-changes just after an edge of ``tx_clk`` and the word on the pins is finished.
+changes just after an edge of ``tx_clk`` and the words already launched are
+finished (see Transmit port).
 After a write of 0 the core datapath leaves reset two core cycles later and the
 link datapath two link cycles later. The core datapath is included because the line timer
 restarts its numbering, so every line held in the deskew and transmit queues
@@ -907,7 +934,8 @@ traffic in flight          outcome
 receive words              ignored until the reset ends, then until each link's first TRS
 packets in the queues      dropped, with every line held in the core
 output links               ``tx_clk`` runs on, a packet in progress on the pins is cut after
-                           the word on the pins, and the data pins then hold blanking (200h)
+                           the words already launched, and the data pins then hold blanking
+                           (200h)
 after the reset            the line timer locks again, and the first output line with packets
                            carries the first input line that opened after the reset
 =========================  ==================================================================
@@ -1063,19 +1091,29 @@ unit                coarse gate open while
 ``deskew_queue``    a receive FIFO word, an SRAM write, a merger read or a
                     line release is pending
 ``merger``          a line record is closed, arrives or leaves, a decision is
-                    due, a line is being merged, its buffer moves, or a
-                    release or event is being sent (release 1.0: also while
-                    any line record is held). The skew timer's gate is not
-                    part of the merger's activity
+                    due, a line is being merged, its buffer moves, a
+                    transmit queue's line room or a link enable changes,
+                    ``LINE_CLEAR`` is written, or a release or event is
+                    being sent (release 1.0: also while any line record is
+                    held). The skew timer's gate is not part of the
+                    merger's activity
 ``distributor``     a header is looked up or an entry, commit or line end is
                     in the output stages
 ``rule_table``      a rule register is written
-``tx_queue``        a write, commit, rewind, line end, skid entry,
-                    transmit read or skip is pending
+``tx_queue``        a write, commit, rewind or line end is pending, the skid
+                    buffer holds an entry or ``write_ready`` is low, a line
+                    record waits with the FIFO ready, a transmit read is in
+                    flight, a skip request is loaded or compared, the free
+                    entries are compared after a pointer move, or the FIFO
+                    flushes after a line start was sent
 ``reg_file``        a register request is in flight or an event arrives
 ``mbist``           a run is in progress
 ``rx_port``         the parser is inside a packet or sees a 000h word
-``tx_port``         a packet is being sent
+``tx_port``         a packet starts or is being sent. The engine state, the
+                    skip request and the pending counts have gates of their
+                    own on ``link_clk``, open while the state changes, while
+                    a skip request is loaded, and while an event is raised,
+                    a pending count is not zero or the pulse spacer runs
 ``wake_channel``    link side: an event is raised, a count is pending, a
                     handshake is in flight, a wake cause is present or the
                     ``link_wake`` hold runs. Core side: the wake is seen, a
