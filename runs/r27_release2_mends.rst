@@ -32,10 +32,21 @@ all eight FIFOs into those of the first receive FIFO, so one flop of deskew queu
 drives the word gates of the transmit FIFOs on the east. Keeping one chain for each FIFO (a keep
 attribute, or a reset of the chain that differs between FIFOs) would keep those nets local.
 
-The session ended during the second round's detailed route, before the rounds and the sign-off
-command after them could run. No final database, GDS or sign-off verdict of release 2.0 exists. A
-crossings check on the placed database of commit 0194eea, with the same RTL, passed 11 of 11
-items.
+The third judge found 3 misses and the fourth none, and final.odb is the database of round 3
+(+0.149 ns of worst setup slack at the judge). The sign-off command then ran on it. When the
+session ended its DRC had not finished, so there is no verdict. The checks that had ended::
+
+   FAIL  slack        61 of 63 items passed
+         fail output_setup/func/slow_1p08V_125C: -0.29503 ns (at least 0), u_core.g_tx[1].u_tx_port.g_pin[2].u_output.rise_data$_SDFF_NN0_/Q to tx1_data[2]
+   FAIL  clocks       26 of 27 items passed
+         fail port_skew/scan/slow_1p08V_125C/core_clk: 1.3739 ns (at most 1.2), u_core.g_txq[0].u_tx_queue.g_slot[3].data_held[26]$_DFF_P_/CLK
+   PASS  electrical 28 of 28, crossings 11 of 11, equiv 6 of 6, lvs 23 of 23, ir 2 of 2, power 5 of 5
+   OPEN  bench, coverage, mutants, gatesim, routing (their pending rows)
+
+The transmit pin miss comes from the pin stage's launch register, which now takes the link
+datapath reset synchronously (``$_SDFF_``), so a reset mux sits ahead of it. The ECO judge of the
+same database had passed the pins, and the difference was not looked into. The own checks did not
+run.
 
 =============================  ============================  ======================
 figure                         r26 (release 1.1 logic)       r27 (with the mends)

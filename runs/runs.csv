@@ -70,4 +70,4 @@ r24,release 2.0 ECO judges,all,all,0.147,0.000,0.0003,,,,,964 then 50 then 3 the
 r24,own checks on the best ECO database,func,typ_1p20V_25C,,,,,,,,10 of 10: idle 12.1%; one link 38.1%; idle at skew 12.5% of 20.000 mW; gating 91.4%; 2463 delay and hold cells; signal layers 0 of 55508
 r25,release 2.0 with four link root delay cells,func,slow_1p08V_125C,-0.392,,,,,,,first judge 1180 misses; transmit output setup +0.008 ns; ECO func session stopped with an OpenSTA assertion
 r26,release 2.0 ECO with a repeater for each far clock pin,func,slow_1p08V_125C,-1.300,,-0.119,,,,,first judge 969 misses (-0.598 ns); after one round 91 misses; 58 far-pin repeaters; stopped in the second round
-r27,release 2.0 with the mends: ECO judges,func,slow_1p08V_125C,-0.218,,-0.057,,,,,first judge 1870 misses (-2.755 ns into deskew queue 1 clock-gate enable); second judge 58; stopped in the second ECO round
+r27,release 2.0 with the mends: ECO and sign-off,func,slow_1p08V_125C,-0.295,,,,,,,ECO judges 1870 then 58 then 3 then 0 misses; sign-off slack fail at tx1_data[2] output setup; clocks port skew 1.374 ns in scan; DRC not finished

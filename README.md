@@ -45,13 +45,16 @@ plan of the specification (Release 2.0 layout). The mends:
   clock.
 
 Release 2.0 is **not closed**. Its run r27 (`make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder on commit 6ff2386, 8 threads) reached the ECO rounds. The first judge found 1,870
-misses, the worst -2.755 ns of setup at slow into the enable of deskew queue 1's clock gate. The
-first round took that out, and the second judge found 58 misses: -0.218 ns of setup at slow from
-the one `up` chain flop that synthesis made of all eight crossing FIFOs' chains to a transmit FIFO
-word gate on the far side of the die, and hold misses down to -0.057 ns at fast on a deskew SRAM
-address. The session ended in the second round's detailed route, so release 2.0 has no final
-database, GDS or sign-off verdict (`runs/r27_release2_mends.rst`).
+build folder on commit 6ff2386, 8 threads) judged 1,870, 58, 3 and then 0 misses in its ECO
+rounds (final.odb with +0.149 ns of worst setup slack at the judge) and ran the sign-off command,
+whose DRC had not ended when the session did. Of the checks that ended, these failed: slack (61 of
+63; transmit pin `tx1_data[2]` -0.295 ns of output setup at slow in func and bist, from the
+launch register `rise_data`, which now takes a synchronous reset) and clocks (26 of 27; port skew
+in scan 1.374 ns against 1.2 at `u_core.g_txq[0]` skid registers). Bench, coverage, mutants,
+gatesim and routing ended open on their pending rows; design, size, placement, structure,
+antenna, grid, parasitics, electrical (28 of 28), corners, macros, crossings (11 of 11), equiv,
+exceptions, constrained, sdc, power, IR, LVS (23 of 23) and the RTL comparison passed. No verdict,
+record row or own checks of release 2.0 exist (`runs/r27_release2_mends.rst`).
 A review of the mends (rows W1 to W12 of the
 design review) found five faults that need RTL changes: a window in which a crossing FIFO side
 can read a cleared far pointer before it sees the far reset (W1), launch registers that sample
