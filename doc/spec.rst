@@ -343,7 +343,7 @@ tag    receive direction         payload
 11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
                                  that line saw a format error (not used by the
                                  deskew queue), [9] set if the TRS that ended
-                                 it repeated its number
+                                 it was early (see Receive port)
 =====  ========================  ================================================
 
 =====  ========================  ================================================
@@ -352,7 +352,8 @@ tag    transmit direction        payload
 00     ``TAG_ENTRY``             committed queue entry
 01     ``TAG_LINE_START``        [7:0] input line number whose packets follow
 11     ``TAG_LINE``              [7:0] the same number, end of its packets, [8]
-                                 set if the queue skipped entries of that line
+                                 set if the queue skipped entries of that line,
+                                 [17:9] packets whose headers it skipped
 =====  ========================  ================================================
 
 Deskew queue
@@ -446,15 +447,28 @@ reads the rest of a packet that the flush cut, dropping it up to the next
 header. In the chip every such flush comes with a reset of the queue itself.
 
 A transmit port can ask its queue to skip the rest of a line. The request is
-the line number with a toggle, held in the port and carried by a ``bus_sync``
-whose request synchronizer runs on the free core clock. Its load is a wake
-cause of the root gate, so a request is seen while the core clock is stopped.
-In the cycle after the load the queue compares the number with its head
-record. If it has sent that line's start, it moves its read pointer to the
-record's end pointer, and the line's ``TAG_LINE`` follows a read already in
-flight, with bit 8 set when entries were left unread. A request for any
+the line number, a keep count and a toggle, held in the port and carried by a
+``bus_sync`` whose request synchronizer runs on the free core clock. Its load
+is a wake cause of the root gate, so a request is seen while the core clock is
+stopped. From the cycle after the load the queue compares the number with its
+head record. If it has sent that line's start, it moves its read pointer to
+the record's end pointer, and the line's ``TAG_LINE`` follows a read already
+in flight, with bit 8 set when entries were left unread. A request for any
 other line is ignored, so a request that a core datapath reset repeats does
 nothing. The request reaches the queue 2 to 3 link cycles after it is made.
+
+A keep count k other than 0 asks the queue to keep the packet whose header is
+the k-th of the line (counted modulo 16). The queue counts the headers that it
+sends in the line. While a read is in flight, or while that packet is still
+being read and its header was the last one sent, the request waits, and the
+queue skips once the packet's last entry is sent. A queue that has already
+passed the packet skips at once. The queue runs at most nine entries ahead of
+the port (eight in the FIFO and one read in flight), so four bits tell the
+kept packet from any later one.
+
+Each line record also holds the number of packets committed to the line. When
+the queue skipped entries, its ``TAG_LINE`` carries the number of packets whose
+headers it did not send, the record's count less the headers sent.
 
 Line numbering
 ==============
@@ -861,16 +875,28 @@ start is cut, and its line is counted as stale at once.
 The port never discards the rest of a line at the FIFO's pace alone. It asks
 its queue to skip the rest of a line (see Transmit queue) when it discards a
 stale line, at the next line start, and as soon as no later packet of the
-open line can start inside the window. That is the case from word
-``window_end``-6, and at a held-back packet of DC user words whose header is
-at word w with w + floor(DC/4) + 8 > ``window_end``, because the port pops at
-most one entry per cycle. Meanwhile it pops what its FIFO already holds, one
-word per cycle. A line whose rest the queue skipped is counted once in
-``TX_STALE_LINES`` when its end reaches the port. Which of the packets after
-the request still reach the port, and are counted in ``TX_HELD_BACK``, depends
-on the pace of the FIFO. A line is counted in ``TX_STALE_LINES`` at most once
-each time its line start reaches the port, by whichever of these rules applies
-first.
+open line can start inside the window:
+
+* at the start of a packet that ends at word e with e + 7 > ``window_end``,
+  with a keep count that names that packet, so the skip comes while the
+  packet is on the pins and spares its own entries;
+* between packets from word ``window_end``-6;
+* at a held-back packet of DC user words whose header is at word w with
+  w + floor(DC/4) + 8 > ``window_end``, because the port pops at most one
+  entry per cycle.
+
+Meanwhile it pops what its FIFO already holds, one entry per cycle. Behind the
+last packet of the window it starts doing so while that packet is still on
+the pins, once none of the packet's own entries is left in the FIFO: during
+its checksum word, and from its first ADF word when it has no user words.
+Every packet that does not fit the window is counted in ``TX_HELD_BACK``,
+whether its header reaches the port or the queue skipped it, in which case
+the count in its line's ``TAG_LINE`` is added when that line end reaches the
+port in the open line. A line whose end reaches the port after the next line
+start, with entries that the queue skipped, is counted once in
+``TX_STALE_LINES`` instead. A line is counted in ``TX_STALE_LINES`` at most
+once each time its line start reaches the port, by whichever of these rules
+applies first.
 
 ==========================================  ======================  =========================
 case (window end 738, transmit chain of     rest at the request     first packet of the

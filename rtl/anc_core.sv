@@ -32,7 +32,6 @@ module anc_core #(
   logic soft_reset_link;
   logic bist_running;
   logic core_dp_rst_in_n;
-  logic link_dp_rst_in_n;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -51,7 +50,6 @@ module anc_core #(
   // soft resets and BIST take no part in test mode
   // a link reset restarts line numbering, so it flushes the core datapath too to avoid stale line tags
   assign core_dp_rst_in_n = rst_n & (test_mode | ~(soft_reset_core | soft_reset_link | bist_running));
-  assign link_dp_rst_in_n = rst_n & (test_mode | ~soft_reset_link);
 
   reset_sync u_core_datapath_reset (
     .clk       (core_clk),
@@ -60,12 +58,18 @@ module anc_core #(
     .rst_out_n (core_dp_rst_n)
   );
 
-  reset_sync u_link_datapath_reset (
-    .clk       (link_clk),
-    .rst_in_n  (link_dp_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_dp_rst_n)
+  // The link soft reset crosses as a level through a two-flop synchronizer, so the link datapath
+  // enters reset at a link_clk edge and no link register sees it change between edges.
+  logic link_dp_sync_n;
+
+  sync_2ff u_link_datapath_reset (
+    .clk   (link_clk),
+    .rst_n (rst_n),
+    .d     (test_mode | ~soft_reset_link),
+    .q     (link_dp_sync_n)
   );
+
+  assign link_dp_rst_n = test_mode ? rst_n : link_dp_sync_n;
 
   // static controls into the link domain
   logic [3:0] link_enable;
@@ -84,6 +88,7 @@ module anc_core #(
   logic [3:0]       trs_seen;
   logic [3:0][9:0]  trs_xyz;
   logic [3:0][7:0]  link_number;
+  logic [3:0]       link_early;
   logic [3:0]       rx_push;
   logic [3:0][33:0] rx_push_data;
   logic [3:0]       rx_push_ready;
@@ -103,6 +108,7 @@ module anc_core #(
       .pins              (rx_data[link]),
       .enable            (link_enable_link[link]),
       .line_number       (link_number[link]),
+      .line_early        (link_early[link]),
       .trs_seen          (trs_seen[link]),
       .trs_xyz           (trs_xyz[link]),
       .fifo_push         (rx_push[link]),
@@ -132,6 +138,7 @@ module anc_core #(
     .trs_seen        (trs_seen),
     .trs_xyz         (trs_xyz),
     .link_number     (link_number),
+    .link_early      (link_early),
     .out_line_start  (out_line_start),
     .out_line_number (out_line_number),
     .out_xyz         (out_xyz),
@@ -374,7 +381,8 @@ module anc_core #(
   logic [3:0]       tx_fifo_active;
   logic [3:0]       tx_skip_toggle;
   logic [3:0][7:0]  tx_skip_line;
-  logic [3:0][8:0]  txq_skip_data;
+  logic [3:0][3:0]  tx_skip_keep;
+  logic [3:0][12:0] txq_skip_data;
   logic [3:0]       txq_skip_load;
 
   for (genvar link = 0; link < 4; link++) begin : g_txq
@@ -405,6 +413,7 @@ module anc_core #(
       .fifo_flushing (txq_flushing[link]),
       .skip_load     (txq_skip_load[link]),
       .skip_line     (txq_skip_data[link][7:0]),
+      .skip_keep     (txq_skip_data[link][11:8]),
       .ev_no_room    (ev_tx_no_room[link]),
       .unit_active   (txq_active[link])
     );
@@ -437,12 +446,12 @@ module anc_core #(
 
     // skip request of the transmit port, its request synchronizer on the free clock
     bus_sync #(
-      .WIDTH (9)
+      .WIDTH (13)
     ) u_skip_sync (
       .scan_en     (scan_en),
       .src_clk     (link_clk),
       .src_rst_n   (link_dp_rst_n),
-      .src_data    ({tx_skip_toggle[link], tx_skip_line[link]}),
+      .src_data    ({tx_skip_toggle[link], tx_skip_keep[link], tx_skip_line[link]}),
       .dst_clk     (core_clk),
       .dst_run_clk (core_run_clk),
       .dst_rst_n   (core_dp_rst_n),
@@ -490,6 +499,7 @@ module anc_core #(
       .pins            (tx_pins[link]),
       .skip_toggle     (tx_skip_toggle[link]),
       .skip_line       (tx_skip_line[link]),
+      .skip_keep       (tx_skip_keep[link]),
       .ev_held_back    (ev_tx_held_back_link[link]),
       .ev_completed    (ev_tx_completed_link[link]),
       .ev_stale        (ev_tx_stale_link[link])

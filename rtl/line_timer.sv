@@ -8,6 +8,7 @@ module line_timer
   input  logic [3:0]      trs_seen,
   input  logic [3:0][9:0] trs_xyz,
   output logic [3:0][7:0] link_number,
+  output logic [3:0]      link_early,
   output logic            out_line_start,
   output logic [7:0]      out_line_number,
   output logic [9:0]      out_xyz,
@@ -25,6 +26,7 @@ module line_timer
   localparam logic [3:0]  MAX_SHORTEN    = 4'd8;
 
   logic [LINKS-1:0][10:0] since;
+  logic [LINKS-1:0][10:0] since_line;
   logic [LINKS-1:0][7:0]  number;
   logic [LINKS-1:0]       locked;
   logic [LINKS-1:0]       numbered;
@@ -114,6 +116,21 @@ module line_timer
     assign continues[k]   = locked[k] & (since[k] >= continue_low) & (since[k] <= length_high);
     assign link_number[k] = continues[k] ? number[k] + 8'd1 : nearest;
     assign alive[k]       = link_active[k] & steady[k] & (since[k] <= length_high);
+
+    // A TRS less than a line after the link's last TRS that was not early closes its line early,
+    // so the merger starts no skew timeout from that close. The count skips spurious TRS, so the
+    // real line end after one still counts as a line end.
+    cycle_counter u_since_line (
+      .clk        (link_clk),
+      .rst_n      (link_rst_n),
+      .scan_en    (scan_en),
+      .load       (trs_seen[k] & ~link_early[k]),
+      .load_value (11'd1),
+      .count      (~&since_line[k]),
+      .value      (since_line[k])
+    );
+
+    assign link_early[k] = locked[k] & (since_line[k] < continue_low);
     assign candidate[k]   = alive[k] & (ref_link != 2'(k));
 
     assign link_xyz[k]     = last_xyz;

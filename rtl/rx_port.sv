@@ -11,6 +11,7 @@ module rx_port
   input  logic [4:0]  pins,
   input  logic        enable,
   input  logic [7:0]  line_number,
+  input  logic        line_early,
   output logic        trs_seen,
   output logic [9:0]  trs_xyz,
   output logic        fifo_push,
@@ -168,9 +169,10 @@ module rx_port
       line_current <= line_number;
   end
 
-  // A TRS that takes the number of the line it closes is spurious. The flag travels with the line
-  // end, so that the merger never starts its skew timer from such an early close.
-  assign line_repeat = enable & (line_number == line_current);
+  // A TRS that takes the number of the line it closes, or comes early in the line, is spurious.
+  // The flag travels with the line end, so that the merger never starts its skew timer from such
+  // an early close.
+  assign line_repeat = enable & ((line_number == line_current) | line_early);
 
   // tokens waiting for the fifo
   // A line that opens first rewinds whatever packet a reset left open in the queue.

@@ -21,6 +21,7 @@ module tx_port
   output logic [4:0]  pins,
   output logic        skip_toggle,
   output logic [7:0]  skip_line,
+  output logic [3:0]  skip_keep,
   output logic        ev_held_back,
   output logic        ev_completed,
   output logic        ev_stale
@@ -58,9 +59,18 @@ module tx_port
   logic        control_clk;
 
   logic        skip;
+  logic        skip_after;
   logic [7:0]  skip_number;
+  logic [3:0]  headers;
+  logic        header_pop;
+  logic        headers_clk;
   logic        skip_clk;
 
+  logic        held_event;
+  logic        skipped_take;
+  logic [8:0]  skipped_event;
+  logic [9:0]  held_sum;
+  logic        stale_event;
   logic [8:0]  held_pending;
   logic [8:0]  held_pending_next;
   logic [2:0]  stale_pending;
@@ -104,12 +114,15 @@ module tx_port
   logic        head_line_start;
   logic        head_line_end;
   logic        head_skipped;
+  logic [8:0]  head_skipped_packets;
   logic [7:0]  line_distance;
   logic [7:0]  head_dc;
   logic [11:0] packet_end;
   logic        fits;
   logic        window_closed;
+  logic        last_fit;
   logic        rest_closed;
+  logic        rest_drop;
   logic        packet_space;
 
   assign head_tag        = fifo_data[33:32];
@@ -118,11 +131,13 @@ module tx_port
   assign head_line_start = fifo_valid && head_tag == TAG_LINE_START;
   assign head_line_end   = fifo_valid && head_tag == TAG_LINE;
   assign head_skipped    = fifo_data[8];
+  assign head_skipped_packets = fifo_data[17:9];
   assign line_distance   = out_line_number - 8'd2 - fifo_data[7:0];
   assign head_dc         = fifo_data[7:0];
   assign packet_end      = {1'b0, position} + {4'b0, head_dc} + 12'd7;
   assign fits            = packet_end <= {1'b0, window_end};
   assign window_closed   = {1'b0, position} + 12'd7 > {1'b0, window_end};
+  assign last_fit        = packet_end + 12'd7 > {1'b0, window_end};
   assign rest_closed     = {1'b0, position} + {6'd0, head_dc[7:2]} + 12'd8 > {1'b0, window_end};
   assign packet_space    = position >= 11'(TRS_WORDS);
 
@@ -166,6 +181,8 @@ module tx_port
     hold_back   = 1'b0;
     stale       = 1'b0;
     skip        = 1'b0;
+    skip_after  = 1'b0;
+    skipped_take = 1'b0;
     complete    = 1'b0;
     engine_word = WORD_BLANK;
 
@@ -196,11 +213,12 @@ module tx_port
 
       // a flush can close the fifo after the falling edge that launched an ADF, so the packet
       // goes on from that start and is completed with blanking
+      // packets that the queue skipped at the window's close were held back
       LINE_OPEN: begin
         if (head_line_end) begin
-          fifo_pop   = 1'b1;
-          stale      = head_skipped;
-          state_next = IDLE;
+          fifo_pop     = 1'b1;
+          skipped_take = 1'b1;
+          state_next   = IDLE;
         end else if (head_line_start || line_lost) begin
           state_next = IDLE;
         end else if (out_line_start) begin
@@ -213,9 +231,13 @@ module tx_port
           skip = window_closed && !skip_sent;
           if ((head_header || start_shown) && packet_space) begin
             if (fits) begin
+              // No packet can follow this one inside the window, so the queue skips the rest
+              // of the line behind it while it is on the pins.
               fifo_pop    = 1'b1;
               start       = 1'b1;
               engine_word = WORD_ZERO;
+              skip        = last_fit && !skip_sent;
+              skip_after  = 1'b1;
               state_next  = SEND_ADF1;
             end else begin
               fifo_pop  = 1'b1;
@@ -314,6 +336,13 @@ module tx_port
       end
     endcase
 
+    // behind the last packet of the window, entries of the rest of the line are dropped once none
+    // of the packet's own entries is left in the fifo
+    if (rest_drop && (head_header || head_data)) begin
+      fifo_pop  = 1'b1;
+      hold_back = head_header;
+    end
+
     // a line start always wins the wire, so a packet still in flight is cut
     if (out_line_start && state >= SEND_ADF1) begin
       stale      = 1'b1;
@@ -323,6 +352,10 @@ module tx_port
   end
 
   assign ev_completed = complete;
+
+  // a skip is asked for only at the start of the last packet of the window, so skip_sent marks it
+  assign rest_drop = skip_sent && !out_line_start
+                   && (state == SEND_CHECKSUM || (state >= SEND_ADF1 && state <= SEND_DC && dc_word[7:0] == 8'd0));
 
   // engine control registers
   assign line_lost_next = fifo_flushing || (line_lost && state != IDLE);
@@ -371,31 +404,56 @@ module tx_port
     if (!link_rst_n) begin
       skip_toggle <= 1'b0;
       skip_line   <= '0;
+      skip_keep   <= '0;
     end else begin
       skip_toggle <= ~skip_toggle;
       skip_line   <= skip_number;
+      skip_keep   <= skip_after ? headers + 4'd1 : 4'd0;
     end
+  end
+
+  // headers popped in the open line, so that a skip keeps the packet on the pins
+  // The queue is at most nine entries ahead of the port, so four bits tell its packet apart.
+  assign header_pop = (state == IDLE && fifo_pop && head_line_start) || (fifo_pop && head_header);
+
+  clock_gate u_headers_gate (
+    .clk     (link_clk),
+    .enable  (header_pop),
+    .test_en (scan_en),
+    .gclk    (headers_clk)
+  );
+
+  always_ff @(posedge headers_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      headers <= '0;
+    else if (head_line_start)
+      headers <= '0;
+    else
+      headers <= headers + 4'd1;
   end
 
   // pending event counts
   // They are reset by rst_n only, so events raised before a link soft reset are still counted.
+  // the hold-back and stale decisions read the crossing fifo's words, so they are registered
+  // before the counts to keep the path from the fifo storage short
   assign drain        = spacing == 3'd0;
   assign ev_held_back = drain && held_pending != '0;
   assign ev_stale     = drain && stale_pending != '0;
 
+  assign held_sum = {1'b0, held_pending} + {1'b0, skipped_event} + {9'd0, held_event} - {9'd0, ev_held_back};
+
   always_comb begin
-    held_pending_next = held_pending;
-    if (hold_back && !ev_held_back && held_pending != '1)
-      held_pending_next = held_pending + 9'd1;
-    else if (!hold_back && ev_held_back)
-      held_pending_next = held_pending - 9'd1;
+    if (held_sum > 10'd511)
+      held_pending_next = '1;
+    else
+      held_pending_next = held_sum[8:0];
   end
 
   always_comb begin
     stale_pending_next = stale_pending;
-    if (stale && !ev_stale && stale_pending != '1)
+    if (stale_event && !ev_stale && stale_pending != '1)
       stale_pending_next = stale_pending + 3'd1;
-    else if (!stale && ev_stale)
+    else if (!stale_event && ev_stale)
       stale_pending_next = stale_pending - 3'd1;
   end
 
@@ -408,7 +466,8 @@ module tx_port
       spacing_next = spacing;
   end
 
-  assign event_enable = hold_back || stale || held_pending != '0 || stale_pending != '0 || spacing != 3'd0;
+  assign event_enable = hold_back || stale || skipped_take || held_event || stale_event || skipped_event != '0
+                      || held_pending != '0 || stale_pending != '0 || spacing != 3'd0;
 
   clock_gate u_event_gate (
     .clk     (link_clk),
@@ -419,10 +478,16 @@ module tx_port
 
   always_ff @(posedge event_clk or negedge event_rst_n) begin
     if (!event_rst_n) begin
+      held_event    <= 1'b0;
+      stale_event   <= 1'b0;
+      skipped_event <= '0;
       held_pending  <= '0;
       stale_pending <= '0;
       spacing       <= 3'd0;
     end else begin
+      held_event    <= hold_back;
+      stale_event   <= stale;
+      skipped_event <= skipped_take ? head_skipped_packets : 9'd0;
       held_pending  <= held_pending_next;
       stale_pending <= stale_pending_next;
       spacing       <= spacing_next;
@@ -512,9 +577,9 @@ module tx_port
 
   // pending counts never pass their top
   always @(posedge link_clk) begin
-    held_count_room: assert (!(event_rst_n && hold_back && !ev_held_back && held_pending == '1))
+    held_count_room: assert (!(event_rst_n && held_sum > 10'd511))
       else $error("tx_port %0d: held-back event lost, its pending count is full", LINK);
-    stale_count_room: assert (!(event_rst_n && stale && !ev_stale && stale_pending == '1))
+    stale_count_room: assert (!(event_rst_n && stale_event && !ev_stale && stale_pending == '1))
       else $error("tx_port %0d: stale event lost, its pending count is full", LINK);
   end
 

@@ -27,6 +27,7 @@ module tx_queue
   input  logic        fifo_flushing,
   input  logic        skip_load,
   input  logic [7:0]  skip_line,
+  input  logic [3:0]  skip_keep,
   output logic        ev_no_room,
   output logic        unit_active
 );
@@ -79,6 +80,9 @@ module tx_queue
   logic                            line_valid;
   logic [7:0]                      record_number [RECORDS];
   logic [8:0]                      record_end [RECORDS];
+  logic [8:0]                      record_packets [RECORDS];
+  logic [8:0]                      line_packets;
+  logic [8:0]                      skipped_packets;
   logic [7:0]                      head_number;
   logic [8:0]                      head_end;
 
@@ -99,6 +103,9 @@ module tx_queue
   logic                            last_read;
   logic                            skip_armed;
   logic                            skip_now;
+  logic                            skip_match;
+  logic                            skip_hold;
+  logic [8:0]                      headers_read;
   logic                            line_skipped;
   logic [8:0]                      free_entries;
   logic                            room_check;
@@ -151,11 +158,16 @@ module tx_queue
       commit_pointer      <= '0;
       line_start_pointer  <= '0;
       packet_missed       <= 1'b0;
+      line_packets        <= '0;
     end else begin
       speculative_pointer <= write_accept ? write_address + 9'd1 : write_address;
       packet_missed       <= (write & ~room) | (packet_missed & ~packet_commit & ~packet_rewind);
-      if (packet_commit && !packet_missed)
+      if (packet_commit && !packet_missed) begin
         commit_pointer <= speculative_pointer;
+        line_packets   <= line_packets + 9'd1;
+      end
+      if (line_end)
+        line_packets <= '0;
       // with every record in use the line is dropped
       if (line_end) begin
         if (records_full) begin
@@ -264,6 +276,7 @@ module tx_queue
   for (genvar index = 0; index < RECORDS; index++) begin : g_record
     logic [7:0] number_held;
     logic [8:0] end_held;
+    logic [8:0] packets_held;
 
     assign record_enable[index] = record_push & (record_tail == index);
 
@@ -276,16 +289,19 @@ module tx_queue
 
     always_ff @(posedge record_clk[index] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        number_held <= '0;
-        end_held    <= '0;
+        number_held  <= '0;
+        end_held     <= '0;
+        packets_held <= '0;
       end else begin
-        number_held <= line_number;
-        end_held    <= commit_pointer;
+        number_held  <= line_number;
+        end_held     <= commit_pointer;
+        packets_held <= line_packets;
       end
     end
 
     assign record_number[index] = number_held;
     assign record_end[index] = end_held;
+    assign record_packets[index] = packets_held;
   end
 
   // transmit reads, one FIFO word in flight at a time
@@ -295,10 +311,15 @@ module tx_queue
   assign push_end = can_act & start_sent & (read_pointer == head_end);
   assign record_pop = push_end;
   assign write_wanted = write | skid_occupied;
-  assign read_issue = want_read & (~write_wanted | (read_wait == READ_WAIT_LIMIT));
+  assign read_issue = want_read & ~skip_now & (~write_wanted | (read_wait == READ_WAIT_LIMIT));
 
   // skip of the line being streamed, its number valid in the cycle after the load
-  assign skip_now = skip_armed & start_sent & line_valid & (head_number == skip_line);
+  // A skip asked for at the start of a packet keeps that packet's entries: with skip_keep headers
+  // of the line read and that packet still open, the skip waits for its last read.
+  assign skip_match = skip_armed & start_sent & line_valid & (head_number == skip_line);
+  assign skip_hold  = (skip_keep != 4'd0)
+                    & (read_stage1 | read_stage2 | (packet_open & (headers_read[3:0] == skip_keep)));
+  assign skip_now   = skip_match & ~skip_hold;
 
   always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -319,10 +340,11 @@ module tx_queue
       read_wait    <= '0;
       start_sent   <= 1'b0;
       packet_open  <= 1'b0;
+      headers_read <= '0;
       skip_armed   <= 1'b0;
       line_skipped <= 1'b0;
     end else begin
-      skip_armed  <= skip_load;
+      skip_armed  <= skip_load | (skip_match & skip_hold);
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1;
 
@@ -345,6 +367,11 @@ module tx_queue
       else if (read_stage2)
         packet_open <= deliver & ~last_read;
 
+      if (push_start)
+        headers_read <= '0;
+      else if (deliver && header_read)
+        headers_read <= headers_read + 9'd1;
+
       if (fifo_flushing || push_end)
         line_skipped <= 1'b0;
       else if (skip_now && read_pointer != head_end)
@@ -355,7 +382,9 @@ module tx_queue
   assign deliver = read_stage2 & fifo_ready & (header_read | packet_open);
   assign fifo_push = deliver | push_start | push_end;
   assign fifo_data[33:32] = {push_end, push_start | push_end};
-  assign fifo_data[31:0] = deliver ? sram_dout : {23'd0, line_skipped, head_number};
+  // a skipped line end carries the number of packets it left unread, for the port's held-back count
+  assign skipped_packets = line_skipped ? record_packets[record_head] - headers_read : 9'd0;
+  assign fifo_data[31:0] = deliver ? sram_dout : {14'd0, skipped_packets, line_skipped, head_number};
 
   // SRAM port
   assign sram_men = read_issue | skid_drain | bypass;

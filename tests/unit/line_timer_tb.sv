@@ -58,6 +58,7 @@ module line_timer_tb;
     .trs_seen        (trs_seen),
     .trs_xyz         (trs_xyz),
     .link_number     (link_number),
+    .link_early      (),
     .out_line_start  (out_line_start),
     .out_line_number (out_line_number),
     .out_xyz         (out_xyz),

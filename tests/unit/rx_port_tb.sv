@@ -78,6 +78,7 @@ module rx_port_tb;
     .pins              (pins),
     .enable            (enable),
     .line_number       (line_number),
+    .line_early        (1'b0),
     .trs_seen          (trs_seen),
     .trs_xyz           (trs_xyz),
     .fifo_push         (fifo_push),

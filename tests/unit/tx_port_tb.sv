@@ -70,6 +70,7 @@ module tx_port_tb;
     .pins            (pins),
     .skip_toggle     (skip_toggle),
     .skip_line       (skip_line),
+    .skip_keep       (),
     .ev_held_back    (ev_held_back),
     .ev_completed    (ev_completed),
     .ev_stale        (ev_stale)
@@ -104,7 +105,8 @@ module tx_port_tb;
   logic        chain_rd_flushing;
   logic        chain_skip_toggle;
   logic [7:0]  chain_skip_line;
-  logic [8:0]  chain_skip_data;
+  logic [3:0]  chain_skip_keep;
+  logic [12:0] chain_skip_data;
   logic        chain_skip_load;
   logic        chain_no_room;
   logic        chain_wake_link;
@@ -140,6 +142,7 @@ module tx_port_tb;
     .fifo_flushing (chain_wr_flushing),
     .skip_load     (chain_skip_load),
     .skip_line     (chain_skip_data[7:0]),
+    .skip_keep     (chain_skip_data[11:8]),
     .ev_no_room    (chain_no_room),
     .unit_active   ()
   );
@@ -190,12 +193,12 @@ module tx_port_tb;
   );
 
   bus_sync #(
-    .WIDTH (9)
+    .WIDTH (13)
   ) u_chain_skip (
     .scan_en     (1'b0),
     .src_clk     (link_clk),
     .src_rst_n   (link_rst_n),
-    .src_data    ({chain_skip_toggle, chain_skip_line}),
+    .src_data    ({chain_skip_toggle, chain_skip_keep, chain_skip_line}),
     .dst_clk     (core_clk),
     .dst_run_clk (core_clk),
     .dst_rst_n   (core_rst_n),
@@ -243,6 +246,7 @@ module tx_port_tb;
     .pins            (chain_pins),
     .skip_toggle     (chain_skip_toggle),
     .skip_line       (chain_skip_line),
+    .skip_keep       (chain_skip_keep),
     .ev_held_back    (chain_held_back),
     .ev_completed    (chain_completed),
     .ev_stale        (chain_stale)

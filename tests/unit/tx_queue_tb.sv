@@ -58,6 +58,7 @@ module tx_queue_tb;
     .fifo_flushing (fifo_flushing),
     .skip_load     (skip_load),
     .skip_line     (skip_line),
+    .skip_keep     (4'd0),
     .ev_no_room    (ev_no_room)
   );
 
