@@ -281,11 +281,14 @@ packet gives exactly one event, and the error cases and their counters are
 given in the interface specification. The line error bit of ``TAG_LINE`` is
 set by format errors only, and user data words are not parity-checked.
 
-Every TRS closes the open line and opens a new one. When the line timer gives
-a TRS the number of the line that it closes, the TRS is taken as spurious,
-and the port sets the repeat bit of that ``TAG_LINE``. The merger never starts its
-skew timer from such a close (see Line lockstep). A TRS on a disabled link
-never sets the bit.
+Every TRS closes the open line and opens a new one. The port sets the repeat
+bit of that ``TAG_LINE`` when the line timer gives the TRS the number of the
+line that it closes, or when the TRS comes early. A TRS comes early when it
+arrives less than S-2 link cycles after the link's last TRS that did not come
+early, S being the shortest of the last four measured line lengths (see Line
+numbering). The first TRS after a reset of the link datapath is never early.
+The merger never starts its skew timer from a close with the bit (see Line
+lockstep). A TRS on a disabled link never sets the bit.
 
 ``TAG_REWIND`` and ``TAG_LINE`` wait in one-deep registers and go ahead of
 entries when the FIFO is ready. A packet whose DC word, data words or checksum
@@ -343,7 +346,7 @@ tag    receive direction         payload
 11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
                                  that line saw a format error (not used by the
                                  deskew queue), [9] set if the TRS that ended
-                                 it repeated its number
+                                 it repeated its number or came early
 =====  ========================  ================================================
 
 =====  ========================  ================================================
@@ -549,8 +552,11 @@ record has the repeat bit. The close of line n+1 can come while line n is
 still being merged, so it starts a timeout counter of its own. When the
 merger evaluates, a ready record also starts the count if its queue's
 ``line_repeat`` is low, which covers closes that came before line n was
-expected. A record that a spurious TRS closed early therefore never starts
-the count, and the next close of that line on any link starts it as usual.
+expected. A record with the repeat bit therefore never starts the count. On
+its own link the count starts only when the next record without the bit is
+stored, whatever its number, and on every other link at its close of line n
+as usual. The count for line n thus starts at the earliest such close over
+the active links whose head record has number n.
 
 Records at the head of a disabled link's queue are released unread whatever
 their number, so a link disabled in the course of a line loses that line and
@@ -584,12 +590,13 @@ of link k's line.
   number n again, so its close has the repeat bit and starts no timeout. The
   merger takes the head record, which holds the line up to word w, and
   releases the record of the rest unread.
-* For a larger w the TRS takes number n+1. It closes line n at L - w cycles
-  before link k's own TRS of line n+1, which is less than L/2 - s when the
-  TRS relocks and at most 3 when it continues in the last words of the line.
-  Every other link closes line n at most s cycles after that TRS, so all of
-  them close it at most 373 link cycles after the early close, which
-  ``SKEW_TIMEOUT`` (386 link cycles) covers with 13 words to spare. Link k's
+* For a larger w the TRS takes number n+1. When it relocks, it comes early,
+  so its close of line n has the repeat bit and starts no count. When it
+  continues in the last two or three words of the line, its close starts the
+  count at most 3 cycles before link k's own TRS of line n+1. Every other
+  link closes line n at most s cycles after that TRS, so all of them close it
+  at most 373 link cycles after that close, which ``SKEW_TIMEOUT`` (386
+  link cycles) covers with 13 words to spare. Link k's
   next TRS then takes n+1 again, so the record of the rest of line n is
   numbered n+1 with the repeat bit. It is merged as line n+1, one line late,
   and the record of link k's line n+1 is released unread.

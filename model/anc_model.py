@@ -14,6 +14,8 @@ PAYLOAD_ID_LINK_WORD = 3
 LINK_NS = 20.0
 CORE_NS = 8.333
 SKEW_TIMEOUT_RESET = 927
+NOMINAL_LENGTH = 741
+EARLY_MARGIN = 2
 
 # counter offsets inside a link block at 20h + 16k
 RX_PACKETS = 0
@@ -246,6 +248,35 @@ def parse_link(link, words, enabled=lambda time: True):
     return trs_list, packets
 
 
+def continue_low(lines, time):
+    """Shortest of the last four measured line lengths less 2, as the line timer holds it at `time`.
+
+    The lengths read the nominal 741 cycles after a reset until they are measured.
+    """
+    begun = [line for line in lines.values() if line.start <= time]
+    history = max(begun, key=lambda line: line.start).history if begun else ()
+    lengths = ((NOMINAL_LENGTH,) * 4 + tuple(history))[-4:]
+    return min(lengths) - EARLY_MARGIN
+
+
+def early_trs(times, low_at, restarts=()):
+    """For each TRS time of one link, whether it comes early.
+
+    A TRS is early when it arrives less than continue_low cycles after the link's last TRS that was not early. The
+    first TRS after a restart (a reset of the link datapath ends) is never early.
+    """
+    flags = []
+    last = None
+    for time in times:
+        if last is not None and any(last < restart <= time for restart in restarts):
+            last = None
+        early = last is not None and time - last < low_at(time)
+        if not early:
+            last = time
+        flags.append(early)
+    return flags
+
+
 # line lockstep, merge and distribution
 
 class Counters:
@@ -275,6 +306,7 @@ class Record:
     open: int
     close: int
     packets: list = field(default_factory=list)
+    repeat: bool = False    # repeat bit of the TAG_LINE that closed it
 
 
 @dataclass
@@ -292,6 +324,26 @@ class AmbiguousCase(Exception):
 
 def entries_of(words):
     return 1 + (packet_dc(words) + 2) // 3
+
+
+def count_start(records, heads, number, active):
+    """Time at which the skew count of line `number` starts.
+
+    On every active link whose head record has that number, the first close from the head on without the repeat
+    bit counts, and the earliest of these starts the count. A link whose records all carry the bit starts none.
+    """
+    closes = []
+    for link in range(4):
+        index = heads[link]
+        if index >= len(records[link]) or records[link][index].number != number:
+            continue
+        if not active(link, records[link][index].close):
+            continue
+        while index < len(records[link]) and records[link][index].repeat:
+            index += 1
+        if index < len(records[link]):
+            closes.append(records[link][index].close)
+    return min(closes, default=float("inf"))
 
 
 def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeout_at=None, margin=24,
@@ -350,7 +402,11 @@ def merge_lines(records, active, rules_at, counters, sig_depth=SIG_DEPTH, timeou
             continue
 
         first = min(closes)
-        deadline = first + timeout_at(first)
+        counted = count_start(records, heads, expected, active)
+        deadline = counted + timeout_at(counted)
+        if deadline == float("inf") and any(active(link, first) and link not in heads_now for link in range(4)):
+            # no close without the repeat bit starts the count, so the line waits beyond the run
+            break
         start = max(free_at, first)
         taken = {}
         for link in range(4):

@@ -428,9 +428,12 @@ class Run:
         self.reference = reference
 
         # line records
+        link_restarts = [b for a, b in link_spans]
         records = [[], [], [], []]
         for link in range(4):
             trs_list = trs_lists[link]
+            early = model.early_trs([trs.time for trs in trs_list],
+                                    lambda time: model.continue_low(reference, time), link_restarts)
             for index in range(len(trs_list) - 1):
                 opened = trs_list[index].time
                 close = trs_list[index + 1].time
@@ -443,10 +446,11 @@ class Run:
                     continue
                 if line is not None and (link, line) not in continuing:
                     self.check_pairing(link, line, opened)
-                number = line if line is not None else self.nearest_line(opened)
+                number = self.trs_number(link, opened)
+                repeat = early[index + 1] or self.trs_number(link, close) == number
                 packets = [p.words for p in received[link] if p.status == "ok" and opened < p.end < close
                            and not any(close > a and p.end < b + RESET_MARGIN for a, b in core_spans)]
-                records[link].append(model.Record(link, number, opened, close, packets))
+                records[link].append(model.Record(link, number, opened, close, packets, repeat))
 
         timeout = self.register_at(REG_SKEW_TIMEOUT, model.SKEW_TIMEOUT_RESET)
         restarts = [b + RESET_MARGIN for a, b in core_spans] + \
@@ -516,6 +520,17 @@ class Run:
 
     def nearest_line(self, time):
         return min(self.reference, key=lambda number: (abs(self.reference[number].start - time), number))
+
+    def trs_number(self, link, time):
+        """Number of a TRS: its own line for a regular one, else the reference line whose start is nearest."""
+        line = self.regular_line(link, time)
+        if line is not None:
+            return line
+        distances = sorted(abs(line.start - time) for line in self.reference.values())
+        if len(distances) > 1 and distances[1] - distances[0] < 16:
+            raise model.AmbiguousCase(f"{self.name}: link {link} TRS at cycle {time} lies near half a line from two "
+                                      f"reference lines")
+        return self.nearest_line(time)
 
     def checked_lines(self):
         numbers = []
@@ -717,7 +732,10 @@ def idle():
         line = 12 + link
         for offset in range(100, 250, 30):
             run.spurious.append((link, line, offset))
-        run.at(line, 0.6, link=link)
+
+        # Check early in the line. At the link's next TRS the rest of the line finds all four records still in
+        # use and raises the overflow interrupt again, which would race the read after the clear.
+        run.at(line, 0.4, link=link)
         run.ops.append(("pins", 0, PIN_IRQ_N))
         run.spi_read(REG_IRQ_STATUS, 0x04, 0x04)
         run.spi_write(REG_IRQ_STATUS, 0x04)
