@@ -978,12 +978,14 @@ Link datapath reset
 -------------------
 
 ``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
-ports, and ``anc_core`` holds the core datapath in reset with them. Both
-datapaths enter reset at once, and the link datapath's ``reset_sync`` clears
-its registers between ``link_clk`` edges. The transmit launch registers take
-the reset only at a falling edge of ``link_clk``, so every data pin still
-changes just after an edge of ``tx_clk`` and the words already launched are
-finished (see Transmit port).
+ports, and ``anc_core`` holds the core datapath in reset with them. The core
+datapath enters reset at the ``core_clk`` edge that sets the bit. The bit
+reaches the link datapath through a two-flop synchronizer on ``link_clk``, so
+the link datapath enters reset at the second rising ``link_clk`` edge after
+that core edge, and its registers change only at ``link_clk`` edges. The
+transmit launch registers take the reset only at a falling edge of
+``link_clk``, so every data pin still changes just after an edge of
+``tx_clk`` and the words already launched are finished (see Transmit port).
 After a write of 0 the core datapath leaves reset two core cycles later and the
 link datapath two link cycles later. The core datapath is included because the line timer
 restarts its numbering, so every line held in the deskew and transmit queues
@@ -1043,8 +1045,9 @@ core datapath              The root gate opens and the core sides of all eight F
 (``SOFT_RESET[1]``)        Their link sides see the reset through their ``up`` chains two or
                            three link cycles later and flush with their own gates. A wake or
                            an event handshake in flight goes on, and its events are counted.
-link datapath              Both datapaths enter reset at once, so the root gate opens as for
-(``SOFT_RESET[0]``)        a core datapath reset, and both sides of every FIFO flush. Events raised
+link datapath              The core datapath enters reset at once, so the root gate opens as
+(``SOFT_RESET[0]``)        for a core datapath reset, and the link datapath follows at the
+                           second ``link_clk`` edge. Both sides of every FIFO flush. Events raised
                            before the reset are still counted, and a wake whose cause is
                            gone ends after its hold time.
 SPI (``spi_cs_n`` high)    No effect. The request synchronizer runs in every cycle, so a

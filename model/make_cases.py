@@ -32,6 +32,8 @@ READ_SAMPLE_NS = (775.0, 1225.0)
 EVENT_LATENCY = 12
 CLEAR_SPREAD = (-4, 10)
 RESET_MARGIN = 40
+LINK_RESET_EDGES = 2
+CORE_RESET_EDGES = 2
 
 # expected-file opcodes
 OP_SYNC = 0x1
@@ -363,8 +365,12 @@ class Run:
 
         control = self.register_at(REG_CONTROL, 0xF)
         enabled = lambda link, time: bool((control(time) >> link) & 1)
-        link_spans = list(self.reset_spans()) + self.soft_reset_spans(0)
-        core_spans = self.soft_reset_spans(1) + self.bist_spans()
+        # The link soft reset reaches the link datapath through a two-flop synchronizer, so that datapath enters
+        # reset up to two link cycles after the core datapath, which enters at the write itself.
+        link_soft = self.soft_reset_spans(0)
+        link_spans = list(self.reset_spans()) + [(a + LINK_RESET_EDGES, b + LINK_RESET_EDGES) for a, b in link_soft]
+        core_spans = self.soft_reset_spans(1) + self.bist_spans() \
+            + [(a, b + CORE_RESET_EDGES * model.CORE_NS / model.LINK_NS) for a, b in link_soft]
 
         def link_running(time):
             return all(not (a - RESET_MARGIN <= time <= b + RESET_MARGIN) for a, b in link_spans)
@@ -467,6 +473,15 @@ class Run:
                 if number + 1 in reference and reference[number + 1].start + model.OUT_OFFSET > a - RESET_MARGIN \
                         and self.starts[number - 2] + min(self.skews) < b + RESET_MARGIN:
                     self.dont_care.add(number)
+
+        # A link datapath reset cuts a TRS on the pins after the words already launched, and the testbench needs a
+        # whole TRS to end a checked line, so no checked line may end near one.
+        for a, b in link_spans:
+            for number in self.checked_lines():
+                trs = reference[number + 1].start + model.OUT_OFFSET if number + 1 in reference else None
+                if trs is not None and a - RESET_MARGIN <= trs <= b + RESET_MARGIN:
+                    raise model.AmbiguousCase(f"{self.name}: the link datapath reset from cycle {a:.0f} may cut the "
+                                              f"TRS that ends output line {number}")
 
         # transmit ports
         model.stale_lines(self.merged, reference, counters)
@@ -1160,7 +1175,9 @@ def resets():
     run.clear_start_up_counters()
     for link in range(4):
         run.counter_skip.add(model.link_counter(link, model.TX_COMPLETED))
-    run.segments = [(6, 10), (18, 24), (33, 36)]
+
+    # the link datapath reset may cut the TRS that ends output line 10
+    run.segments = [(6, 9), (18, 24), (33, 36)]
     finish(run, 36, per_link(model.RX_PACKETS, model.EMPTY_LINES, model.TX_STALE_LINES))
     return run
 
