@@ -281,11 +281,14 @@ packet gives exactly one event, and the error cases and their counters are
 given in the interface specification. The line error bit of ``TAG_LINE`` is
 set by format errors only, and user data words are not parity-checked.
 
-Every TRS closes the open line and opens a new one. When the line timer gives
-a TRS the number of the line that it closes, the TRS is taken as spurious,
-and the port sets the repeat bit of that ``TAG_LINE``. The merger never starts its
-skew timer from such a close (see Line lockstep). A TRS on a disabled link
-never sets the bit.
+Every TRS closes the open line and opens a new one. The port sets the repeat
+bit of that ``TAG_LINE`` when the line timer gives the TRS the number of the
+line that it closes, or when the TRS comes early. A TRS comes early when it
+arrives less than S-2 link cycles after the link's last TRS that did not come
+early, S being the shortest of the last four measured line lengths (see Line
+numbering). The first TRS after a reset of the link datapath is never early.
+The merger never starts its skew timer from a close with the bit (see Line
+lockstep). A TRS on a disabled link never sets the bit.
 
 ``TAG_REWIND`` and ``TAG_LINE`` wait in one-deep registers and go ahead of
 entries when the FIFO is ready. A packet whose DC word, data words or checksum
@@ -343,7 +346,7 @@ tag    receive direction         payload
 11     ``TAG_LINE``              [7:0] number of the line that ended, [8] set if
                                  that line saw a format error (not used by the
                                  deskew queue), [9] set if the TRS that ended
-                                 it was early (see Receive port)
+                                 it repeated its number or came early
 =====  ========================  ================================================
 
 =====  ========================  ================================================
@@ -563,8 +566,11 @@ record has the repeat bit. The close of line n+1 can come while line n is
 still being merged, so it starts a timeout counter of its own. When the
 merger evaluates, a ready record also starts the count if its queue's
 ``line_repeat`` is low, which covers closes that came before line n was
-expected. A record that a spurious TRS closed early therefore never starts
-the count, and the next close of that line on any link starts it as usual.
+expected. A record with the repeat bit therefore never starts the count. On
+its own link the count starts only when the next record without the bit is
+stored, whatever its number, and on every other link at its close of line n
+as usual. The count for line n thus starts at the earliest such close over
+the active links whose head record has number n.
 
 Records at the head of a disabled link's queue are released unread whatever
 their number, so a link disabled in the course of a line loses that line and
@@ -598,12 +604,13 @@ of link k's line.
   number n again, so its close has the repeat bit and starts no timeout. The
   merger takes the head record, which holds the line up to word w, and
   releases the record of the rest unread.
-* For a larger w the TRS takes number n+1. It closes line n at L - w cycles
-  before link k's own TRS of line n+1, which is less than L/2 - s when the
-  TRS relocks and at most 3 when it continues in the last words of the line.
-  Every other link closes line n at most s cycles after that TRS, so all of
-  them close it at most 373 link cycles after the early close, which
-  ``SKEW_TIMEOUT`` (386 link cycles) covers with 13 words to spare. Link k's
+* For a larger w the TRS takes number n+1. When it relocks, it comes early,
+  so its close of line n has the repeat bit and starts no count. When it
+  continues in the last two or three words of the line, its close starts the
+  count at most 3 cycles before link k's own TRS of line n+1. Every other
+  link closes line n at most s cycles after that TRS, so all of them close it
+  at most 373 link cycles after that close, which ``SKEW_TIMEOUT`` (386
+  link cycles) covers with 13 words to spare. Link k's
   next TRS then takes n+1 again, so the record of the rest of line n is
   numbered n+1 with the repeat bit. It is merged as line n+1, one line late,
   and the record of link k's line n+1 is released unread.
@@ -997,12 +1004,14 @@ Link datapath reset
 -------------------
 
 ``SOFT_RESET[0]`` resets the receive ports, the line timer and the transmit
-ports, and ``anc_core`` holds the core datapath in reset with them. Both
-datapaths enter reset at once, and the link datapath's ``reset_sync`` clears
-its registers between ``link_clk`` edges. The transmit launch registers take
-the reset only at a falling edge of ``link_clk``, so every data pin still
-changes just after an edge of ``tx_clk`` and the words already launched are
-finished (see Transmit port).
+ports, and ``anc_core`` holds the core datapath in reset with them. The core
+datapath enters reset at the ``core_clk`` edge that sets the bit. The bit
+reaches the link datapath through a two-flop synchronizer on ``link_clk``, so
+the link datapath enters reset at the second rising ``link_clk`` edge after
+that core edge, and its registers change only at ``link_clk`` edges. The
+transmit launch registers take the reset only at a falling edge of
+``link_clk``, so every data pin still changes just after an edge of
+``tx_clk`` and the words already launched are finished (see Transmit port).
 After a write of 0 the core datapath leaves reset two core cycles later and the
 link datapath two link cycles later. The core datapath is included because the line timer
 restarts its numbering, so every line held in the deskew and transmit queues
@@ -1062,8 +1071,9 @@ core datapath              The root gate opens and the core sides of all eight F
 (``SOFT_RESET[1]``)        Their link sides see the reset through their ``up`` chains two or
                            three link cycles later and flush with their own gates. A wake or
                            an event handshake in flight goes on, and its events are counted.
-link datapath              Both datapaths enter reset at once, so the root gate opens as for
-(``SOFT_RESET[0]``)        a core datapath reset, and both sides of every FIFO flush. Events raised
+link datapath              The core datapath enters reset at once, so the root gate opens as
+(``SOFT_RESET[0]``)        for a core datapath reset, and the link datapath follows at the
+                           second ``link_clk`` edge. Both sides of every FIFO flush. Events raised
                            before the reset are still counted, and a wake whose cause is
                            gone ends after its hold time.
 SPI (``spi_cs_n`` high)    No effect. The request synchronizer runs in every cycle, so a

@@ -32,6 +32,8 @@ READ_SAMPLE_NS = (775.0, 1225.0)
 EVENT_LATENCY = 12
 CLEAR_SPREAD = (-4, 10)
 RESET_MARGIN = 40
+LINK_RESET_EDGES = 2
+CORE_RESET_EDGES = 2
 
 # expected-file opcodes
 OP_SYNC = 0x1
@@ -363,8 +365,12 @@ class Run:
 
         control = self.register_at(REG_CONTROL, 0xF)
         enabled = lambda link, time: bool((control(time) >> link) & 1)
-        link_spans = list(self.reset_spans()) + self.soft_reset_spans(0)
-        core_spans = self.soft_reset_spans(1) + self.bist_spans()
+        # The link soft reset reaches the link datapath through a two-flop synchronizer, so that datapath enters
+        # reset up to two link cycles after the core datapath, which enters at the write itself.
+        link_soft = self.soft_reset_spans(0)
+        link_spans = list(self.reset_spans()) + [(a + LINK_RESET_EDGES, b + LINK_RESET_EDGES) for a, b in link_soft]
+        core_spans = self.soft_reset_spans(1) + self.bist_spans() \
+            + [(a, b + CORE_RESET_EDGES * model.CORE_NS / model.LINK_NS) for a, b in link_soft]
 
         def link_running(time):
             return all(not (a - RESET_MARGIN <= time <= b + RESET_MARGIN) for a, b in link_spans)
@@ -428,9 +434,12 @@ class Run:
         self.reference = reference
 
         # line records
+        link_restarts = [b for a, b in link_spans]
         records = [[], [], [], []]
         for link in range(4):
             trs_list = trs_lists[link]
+            early = model.early_trs([trs.time for trs in trs_list],
+                                    lambda time: model.continue_low(reference, time), link_restarts)
             for index in range(len(trs_list) - 1):
                 opened = trs_list[index].time
                 close = trs_list[index + 1].time
@@ -443,10 +452,11 @@ class Run:
                     continue
                 if line is not None and (link, line) not in continuing:
                     self.check_pairing(link, line, opened)
-                number = line if line is not None else self.nearest_line(opened)
+                number = self.trs_number(link, opened)
+                repeat = early[index + 1] or self.trs_number(link, close) == number
                 packets = [p.words for p in received[link] if p.status == "ok" and opened < p.end < close
                            and not any(close > a and p.end < b + RESET_MARGIN for a, b in core_spans)]
-                records[link].append(model.Record(link, number, opened, close, packets))
+                records[link].append(model.Record(link, number, opened, close, packets, repeat))
 
         timeout = self.register_at(REG_SKEW_TIMEOUT, model.SKEW_TIMEOUT_RESET)
         restarts = [b + RESET_MARGIN for a, b in core_spans] + \
@@ -463,6 +473,15 @@ class Run:
                 if number + 1 in reference and reference[number + 1].start + model.OUT_OFFSET > a - RESET_MARGIN \
                         and self.starts[number - 2] + min(self.skews) < b + RESET_MARGIN:
                     self.dont_care.add(number)
+
+        # A link datapath reset cuts a TRS on the pins after the words already launched, and the testbench needs a
+        # whole TRS to end a checked line, so no checked line may end near one.
+        for a, b in link_spans:
+            for number in self.checked_lines():
+                trs = reference[number + 1].start + model.OUT_OFFSET if number + 1 in reference else None
+                if trs is not None and a - RESET_MARGIN <= trs <= b + RESET_MARGIN:
+                    raise model.AmbiguousCase(f"{self.name}: the link datapath reset from cycle {a:.0f} may cut the "
+                                              f"TRS that ends output line {number}")
 
         # transmit ports
         model.stale_lines(self.merged, reference, counters)
@@ -516,6 +535,17 @@ class Run:
 
     def nearest_line(self, time):
         return min(self.reference, key=lambda number: (abs(self.reference[number].start - time), number))
+
+    def trs_number(self, link, time):
+        """Number of a TRS: its own line for a regular one, else the reference line whose start is nearest."""
+        line = self.regular_line(link, time)
+        if line is not None:
+            return line
+        distances = sorted(abs(line.start - time) for line in self.reference.values())
+        if len(distances) > 1 and distances[1] - distances[0] < 16:
+            raise model.AmbiguousCase(f"{self.name}: link {link} TRS at cycle {time} lies near half a line from two "
+                                      f"reference lines")
+        return self.nearest_line(time)
 
     def checked_lines(self):
         numbers = []
@@ -717,7 +747,10 @@ def idle():
         line = 12 + link
         for offset in range(100, 250, 30):
             run.spurious.append((link, line, offset))
-        run.at(line, 0.6, link=link)
+
+        # Check early in the line. At the link's next TRS the rest of the line finds all four records still in
+        # use and raises the overflow interrupt again, which would race the read after the clear.
+        run.at(line, 0.4, link=link)
         run.ops.append(("pins", 0, PIN_IRQ_N))
         run.spi_read(REG_IRQ_STATUS, 0x04, 0x04)
         run.spi_write(REG_IRQ_STATUS, 0x04)
@@ -1142,7 +1175,9 @@ def resets():
     run.clear_start_up_counters()
     for link in range(4):
         run.counter_skip.add(model.link_counter(link, model.TX_COMPLETED))
-    run.segments = [(6, 10), (18, 24), (33, 36)]
+
+    # the link datapath reset may cut the TRS that ends output line 10
+    run.segments = [(6, 9), (18, 24), (33, 36)]
     finish(run, 36, per_link(model.RX_PACKETS, model.EMPTY_LINES, model.TX_STALE_LINES))
     return run
 
