@@ -228,9 +228,11 @@ Events of the link domain reach their counters at most 11 link cycles after
 they happen, except those of ``TX_HELD_BACK`` and ``TX_STALE_LINES``. These
 wait in the transmit port, which passes on at most one of each counter in 7
 link cycles. Numbering the events of one such counter in order, event j is
-counted at most 11 link cycles after the latest of e(i) + 7(j - i + 1) over
+counted at most 12 link cycles after the latest of e(i) + 7(j - i + 1) over
 every i up to j, where e(i) is the link cycle of event i. A single event is
-therefore counted within 18 link cycles.
+therefore counted within 19 link cycles. The packets that a transmit queue
+skipped behind the window's close count as events of ``TX_HELD_BACK`` in the
+link cycle in which their line end reaches the port.
 
 ======  ========================  ==============================================================
 offset  name                      counts, for link k
@@ -246,10 +248,10 @@ offset  name                      counts, for link k
                                   lines dropped because its four line records were in use
 +8      ``TX_HELD_BACK``          packets discarded because they did not fit the window
 +9      ``TX_COMPLETED``          packets completed with blanking after a flush or a dry FIFO
-+10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, lines
-                                  of which the transmit queue skipped entries, and lines of
-                                  which a packet was on the pins at the next output line start
-                                  or reached the port after it. A line counts at most once
++10     ``TX_STALE_LINES``        lines discarded by the transmit port as older than m-2, and
+                                  lines of which a packet was on the pins at the next output
+                                  line start, reached the port after it, or was skipped by the
+                                  transmit queue with the line end reaching the port after it. A line counts at most once
                                   each time the transmit queue sends it.
 +11     ``TRS_LOST``              lost TRS on the latest link, counted in the link 0 slot (2Bh)
 ======  ========================  ==============================================================

@@ -252,9 +252,10 @@ no soft reset loses or repeats an event in flight.
 Held-back and stale events wait in the transmit port's pending counts before
 they reach the wake channel (see Transmit port). The k-th event of a run of
 one count, which starts with an event that finds the count at zero and lasts
-until the count is zero again, is counted at most 7k + 11 link cycles after
-the first, or 7k + 5 when the port sent no pulse in the six cycles up to the
-first.
+until the count is zero again, is counted at most 7k + 12 link cycles after
+the first, or 7k + 6 when the port sent no pulse in the six cycles up to the
+first. The packets that a skipped line end adds count as events of that
+cycle.
 
 The line length and window end (``bus_sync``) are sampled only when one of
 them differs from the held value, so the handshake runs once per measured
@@ -905,22 +906,15 @@ start, with entries that the queue skipped, is counted once in
 once each time its line start reaches the port, by whichever of these rules
 applies first.
 
-==========================================  ======================  =========================
-case (window end 738, transmit chain of     rest at the request     first packet of the
-the unit testbench)                                                 next line
-==========================================  ======================  =========================
-window filled to word 737, a 7-word and an  3 entries, all in the   word 4
-8-word packet left                          FIFO
-two full links routed to one transmit       236 entries, request    word 4, the line end at
-link, 720 words sent                        at word 724             the port at word 734
-==========================================  ======================  =========================
-
-Held-back and stale events can come in successive cycles. The port counts them
-in pending counts and sends one pulse of each toward its wake channel at most
-once in seven link cycles, so a line of 740 cycles carries at least 105 of
-each. Both counts share one spacer, which every pulse of either starts. A
-count that is not zero sends its pulse in the first cycle in which the spacer
-has run out, which is the cycle after its event when the spacer was idle. The
+Held-back and stale events can come in successive cycles. The port registers
+each decision, because it is taken on the crossing FIFO's words, then counts
+the events in pending counts and sends one pulse of each toward its wake
+channel at most once in seven link cycles, so a line of 740 cycles carries at
+least 105 of each. Both counts share one spacer, which every pulse of either
+starts. A count that is not zero sends its pulse in the first cycle in which
+the spacer has run out, which is two cycles after its event when the spacer
+was idle. The skipped packets of one line end enter the held-back count at
+once. The
 stale count (3 bits) gets at most five events a line, four line records and
 the open line. The held-back count (9 bits) passes 105 only when more than 105
 packets of one line are held back, which takes the short packets of several
