@@ -512,6 +512,188 @@ module output_lines_tb;
       end
   endtask
 
+  localparam int WINDOW_END = 738;
+
+  // Link 1's packet of 240 words is still on the pins at word 732 and ends at word 738, and the five
+  // packets behind it hold 60 entries. Line 4 fills output line 6 to word 737, so it shows whether
+  // that rest was skipped before output line 6 reached word 4.
+  task automatic build_late_rest();
+    int packets [$];
+
+    lay_out();
+    send_line(0, 3, '{262, 232}, 'h60);
+    send_line(1, 3, '{240, 7}, 'h61);
+    send_line(2, 3, '{8, 62, 50, 65}, 'h62);
+    send_line(0, 4, '{92, 262, 187}, 'h60);
+    send_line(1, 4, '{193}, 'h61);
+    for (int link = 0; link < 4; link++)
+      for (int line = 0; line < 10; line++) begin
+        packets_of(line - 2, 4'hF, packets);
+        if (line == 5)
+          packets = packets[0:2];
+        expect_line(link, line, packets);
+      end
+  endtask
+
+  localparam int RANDOM_FIRST  = 3;
+  localparam int RANDOM_LINES  = 44;
+  localparam int ENTRY_BUDGET  = 500;
+  localparam int RANDOM_TRIES  = 50;
+
+  int unsigned random_seed = 32'd7919;
+  int unsigned random_state;
+
+  // xorshift, so that a seed gives the same lines in every simulator
+  function automatic int pick(input int low, input int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic int entries_of(input int size);
+    return 1 + (size - 5) / 3;
+  endfunction
+
+  // sizes from ADF to checksum that add up to total exactly, a quarter of them 7 to 16 words
+  function automatic void fill_sizes(input int total, ref int sizes [$]);
+    int remaining;
+
+    remaining = total;
+    while (remaining > 0) begin
+      int size;
+
+      if (remaining <= 16 || (remaining <= 262 && pick(0, 3) == 0)) begin
+        size = remaining;
+      end else begin
+        size = pick(0, 3) == 0 ? pick(7, 16) : pick(17, 262);
+        if (size > remaining - 7)
+          size = remaining - 7;
+      end
+      sizes.push_back(size);
+      remaining -= size;
+    end
+  endfunction
+
+  // Packets end gap words before the window end, 0 to 8 on most lines, and the packets behind them
+  // are all longer than the gap. A light line fits the window whole. Both are cut into the four links
+  // in order, at most 720 words each, and a line's entries together with the line before must stay
+  // within one transmit queue.
+  function automatic bit random_line(input bit heavy, input int budget, ref int groups [4][$], output int used);
+    int sizes [$];
+    int place;
+
+    if (heavy) begin
+      int gap;
+      int followers;
+
+      gap = pick(0, 4) > 0 ? pick(0, 8) : pick(9, 60);
+      fill_sizes(WINDOW_END - 4 - gap, sizes);
+      followers = pick(1, 6);
+      for (int index = 0; index < followers; index++)
+        sizes.push_back(pick(0, 1) == 0 ? pick(gap < 7 ? 7 : gap + 1, gap < 16 ? 16 : gap + 1)
+                                        : pick(gap < 17 ? 17 : gap + 1, 160));
+    end else begin
+      fill_sizes(pick(60, 400), sizes);
+    end
+
+    used = 0;
+    foreach (sizes[index])
+      used += entries_of(sizes[index]);
+    if (used > budget)
+      return 0;
+
+    place = 0;
+    for (int link = 0; link < 4; link++) begin
+      int room;
+      int words;
+
+      groups[link].delete();
+      room = link < 3 ? pick(0, 720) : 720;
+      words = 0;
+      while (place < sizes.size() && words + sizes[place] <= room) begin
+        groups[link].push_back(sizes[place]);
+        words += sizes[place];
+        place++;
+      end
+    end
+    return place == sizes.size();
+  endfunction
+
+  // output line m holds the packets of input line m-2 back to back from word 4 while each ends by the
+  // window end, and the generator makes every packet after the first held-back one too long as well
+  int random_held [MAX_LINES];
+  int random_end [MAX_LINES];
+
+  task automatic expect_rest_random();
+    int packets [$];
+
+    for (int line = 0; line < RANDOM_FIRST + RANDOM_LINES + 2; line++) begin
+      int kept [$];
+      int place;
+
+      packets_of(line - 2, 4'hF, packets);
+      place = 4;
+      random_held[line] = 0;
+      foreach (packets[index]) begin
+        int size;
+
+        size = packet_dc[packets[index]] + 7;
+        if (random_held[line] == 0 && place + size <= WINDOW_END) begin
+          kept.push_back(packets[index]);
+          place += size;
+        end else if (place + size <= WINDOW_END) begin
+          $fatal(1, "output line %0d: a packet behind a held-back one would fit", line);
+        end else begin
+          random_held[line]++;
+        end
+      end
+      random_end[line] = place;
+      for (int link = 0; link < 4; link++)
+        expect_line(link, line, kept);
+      if (packets.size() > 0) begin
+        int held [$];
+
+        for (int index = kept.size(); index < packets.size(); index++)
+          held.push_back(packet_dc[packets[index]] + 7);
+        $display("output line %0d: %0d packets to word %0d, held back%s", line, kept.size(), place, word_list(held));
+      end
+    end
+  endtask
+
+  int random_heavy = 0;
+
+  task automatic build_rest_random();
+    int previous;
+
+    lay_out();
+    random_state = random_seed;
+    previous = 0;
+    for (int line = RANDOM_FIRST; line < RANDOM_FIRST + RANDOM_LINES; line++) begin
+      int groups [4][$];
+      bit done;
+      int used;
+
+      done = 0;
+      for (int tries = 0; tries < RANDOM_TRIES && !done; tries++)
+        done = random_line(1, ENTRY_BUDGET - previous, groups, used);
+      if (done)
+        random_heavy++;
+      for (int tries = 0; tries < RANDOM_TRIES && !done; tries++)
+        done = random_line(0, ENTRY_BUDGET - previous, groups, used);
+      if (!done)
+        $fatal(1, "no packets found for line %0d", line);
+      previous = used;
+      for (int link = 0; link < 4; link++) begin
+        if (packet_count + groups[link].size() > MAX_PACKETS)
+          $fatal(1, "line %0d needs more than %0d packets", line, MAX_PACKETS);
+        if (groups[link].size() > 0)
+          send_line(link, line, groups[link], 'h70 + link);
+      end
+    end
+    expect_rest_random();
+  endtask
+
   initial begin : run
     int last_line;
     int spurious_word;
@@ -520,6 +702,9 @@ module output_lines_tb;
     void'($value$plusargs("case=%s", test_case));
     spurious_word = 20;
     void'($value$plusargs("word=%d", spurious_word));
+    void'($value$plusargs("seed=%d", random_seed));
+    if (random_seed == 0)
+      $fatal(1, "the seed must not be 0");
     if (test_case == "held_back")
       build_held_back();
     else if (test_case == "overload")
@@ -530,6 +715,10 @@ module output_lines_tb;
       build_spurious();
     else if (test_case == "reference_trs")
       build_reference_trs(spurious_word);
+    else if (test_case == "late_rest")
+      build_late_rest();
+    else if (test_case == "rest_random")
+      build_rest_random();
     else
       $fatal(1, "unknown case %s", test_case);
 
@@ -560,6 +749,8 @@ module output_lines_tb;
       last_line = SPURIOUS_LINES + 1;
     end else if (test_case == "reference_trs") begin
       last_line = REFERENCE_LINES + 1;
+    end else if (test_case == "rest_random") begin
+      last_line = RANDOM_FIRST + RANDOM_LINES + 1;
     end else begin
       last_line = 9;
     end
@@ -649,6 +840,61 @@ module output_lines_tb;
     if (test_case == "reference_trs")
       for (int link = 0; link < 4; link++)
         expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, 0);
+
+    if (test_case == "late_rest" || test_case == "rest_random") begin
+      logic [31:0] data;
+
+      register_read(8'h07, data);
+      if (data[26:16] != 11'(WINDOW_END))
+        fail($sformatf("LINE_LENGTH shows a window end of %0d, the case is built for %0d", data[26:16], WINDOW_END));
+    end
+
+    // Some of the five packets behind the request may be skipped, and then line 3 is stale. None of
+    // line 4 may be held back.
+    if (test_case == "late_rest")
+      for (int link = 0; link < 4; link++) begin
+        int held;
+        int stale;
+
+        counter_read(link, TX_HELD_BACK, held);
+        counter_read(link, TX_STALE_LINES, stale);
+        $display("TX_HELD_BACK of link %0d reads %0d, TX_STALE_LINES %0d", link, held, stale);
+        if (held > 5 || stale != (held < 5 ? 1 : 0))
+          fail($sformatf("link %0d holds back %0d packets and counts %0d stale lines for the 5 of line 3", link, held,
+                         stale));
+      end
+
+    if (test_case == "rest_random") begin
+      int held_total;
+      int held_lines;
+      int near_lines;
+      int late_lines;
+
+      held_total = 0;
+      held_lines = 0;
+      near_lines = 0;
+      late_lines = 0;
+      for (int line = 0; line <= last_line; line++) begin
+        held_total += random_held[line];
+        if (random_held[line] > 0) begin
+          held_lines++;
+          if (random_end[line] >= WINDOW_END - 8)
+            near_lines++;
+          if (random_end[line] > WINDOW_END - 6)
+            late_lines++;
+        end
+      end
+      $display("seed %0d, %0d input lines, %0d of them filled past the window, %0d packets", random_seed, RANDOM_LINES,
+               random_heavy, packet_count);
+      $display("%0d output lines hold back %0d packets, %0d of them end their last packet within 8 words of the window end",
+               held_lines, held_total, near_lines);
+      $display("%0d output lines hold back packets behind one that is still on the pins at word %0d", late_lines,
+               WINDOW_END - 6);
+      for (int link = 0; link < 4; link++) begin
+        expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, held_total);
+        expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, held_lines);
+      end
+    end
 
     if (fails == 0)
       $display("PASS %s: %0d packets sent, every checked output line as expected", test_case, packet_count);

@@ -77,6 +77,8 @@ run output_lines_tb PASS +case=move
 run output_lines_tb PASS +case=spurious
 run output_lines_tb PASS +case=reference_trs +word=20
 run output_lines_tb PASS +case=reference_trs +word=720
+run output_lines_tb PASS +case=late_rest
+run output_lines_tb PASS +case=rest_random
 run wake_channel_tb PASS
 run wake_channel_tb FAIL +event_spacing=1
 run wake_channel_tb FAIL +link_clocked_limit=5
