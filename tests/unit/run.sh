@@ -83,6 +83,10 @@ run wake_channel_tb FAIL +link_clocked_limit=5
 run spurious_trs_tb PASS +skew=near
 run spurious_trs_tb PASS +skew=far
 run spurious_trs_tb PASS +skew=half
+run spurious_trs_tb PASS +skew=short_timeout +word=380
+run spurious_trs_tb PASS +skew=short_timeout +word=435
+run spurious_trs_tb PASS +skew=short_timeout +word=560
+run spurious_trs_tb PASS +skew=short_timeout +word=700
 run link_reset_tb PASS +reset=link
 run link_reset_tb PASS +reset=core
 run link_reset_tb PASS +reset=bist

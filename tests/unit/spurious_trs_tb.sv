@@ -33,6 +33,7 @@ module spurious_trs_tb;
   int spurious_link;
   int spurious_word;
   bit spurious_packets;
+  bit spurious_next_xyz;
 
 `include "anc_core_bench.svh"
 `include "link_stream_bench.svh"
@@ -70,7 +71,7 @@ module spurious_trs_tb;
       if (spurious_due && cursor + int'(dc) + 7 + PACKET_GAP > spurious_word) begin
         for (; cursor < spurious_word; cursor++)
           push_word(link, WORD_BLANK, MARK_NONE, line);
-        push_trs(link, line, 1'b0);
+        push_trs(link, line + int'(spurious_next_xyz), 1'b0);
         for (int gap = 0; gap < PACKET_GAP; gap++)
           push_word(link, WORD_BLANK, MARK_NONE, line);
         cursor += 4 + PACKET_GAP;
@@ -83,7 +84,7 @@ module spurious_trs_tb;
     if (spurious_due) begin
       for (; cursor < spurious_word; cursor++)
         push_word(link, WORD_BLANK, MARK_NONE, line);
-      push_trs(link, line, 1'b0);
+      push_trs(link, line + int'(spurious_next_xyz), 1'b0);
       cursor += 4;
     end
 
@@ -344,13 +345,15 @@ module spurious_trs_tb;
   endtask
 
   task automatic run_case(input string name, input int offset0, input int offset1, input int offset2,
-                          input int offset3, input int link, input int word, input bit packets);
+                          input int offset3, input int link, input int word, input bit packets,
+                          input int skew_timeout = -1, input bit next_xyz = 1'b0);
     logic [31:0] value;
 
     link_offset = '{offset0, offset1, offset2, offset3};
     spurious_link = link;
     spurious_word = word;
     spurious_packets = packets;
+    spurious_next_xyz = next_xyz;
     streams_on = 1'b0;
     monitor_on = 1'b0;
     for (int other = 0; other < 4; other++) begin
@@ -367,6 +370,13 @@ module spurious_trs_tb;
 
     pulse_reset();
     repeat (10) @(posedge link_clk);
+
+    if (skew_timeout >= 0) begin
+      register_write(8'h04, 32'(skew_timeout));
+      register_read(8'h04, value);
+      if (value != 32'(skew_timeout))
+        fail($sformatf("%s: SKEW_TIMEOUT reads %0d after a write of %0d", name, value, skew_timeout));
+    end
 
     skew_streams();
     monitor_on = 1'b1;
@@ -415,6 +425,16 @@ module spurious_trs_tb;
     else if (skew == "half") begin
       run_case("no extra TRS", 0, 358, 362, 365, -1, 0, 1'b1);
       run_case("extra TRS at word 708", 0, 358, 362, 365, 0, 708, 1'b1);
+    end
+
+    // links 1 to 3 trail link 0 by 27, 22 and 39 words, and the skew timeout is 466 core cycles (194 link cycles)
+    else if (skew == "short_timeout") begin
+      int word;
+
+      word = 435;
+      void'($value$plusargs("word=%d", word));
+      run_case("no extra TRS", 0, 27, 22, 39, -1, 0, 1'b1, 466);
+      run_case($sformatf("extra TRS at word %0d", word), 0, 27, 22, 39, 0, word, 1'b0, 466, 1'b1);
     end
 
     else begin
