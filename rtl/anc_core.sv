@@ -420,7 +420,7 @@ module anc_core #(
 
     cdc_fifo #(
       .WIDTH (FIFO_WIDTH),
-      .DEPTH (8)
+      .DEPTH (4)
     ) u_tx_fifo (
       .wr_clk        (core_run_clk),
       .wr_rst_n      (core_dp_rst_n),

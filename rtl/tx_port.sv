@@ -138,7 +138,8 @@ module tx_port
   assign fits            = packet_end <= {1'b0, window_end};
   assign window_closed   = {1'b0, position} + 12'd7 > {1'b0, window_end};
   assign last_fit        = packet_end + 12'd7 > {1'b0, window_end};
-  assign rest_closed     = {1'b0, position} + {6'd0, head_dc[7:2]} + 12'd8 > {1'b0, window_end};
+  assign rest_closed     = {1'b0, position} + {6'd0, head_dc[7:2]} + {11'd0, head_dc != 8'd0} + 12'd8
+                         > {1'b0, window_end};
   assign packet_space    = position >= 11'(TRS_WORDS);
 
   // user data words
@@ -227,7 +228,7 @@ module tx_port
         end else begin
           // Once no later packet can start inside the window, the queue skips the rest of the line.
           // The port pops at most one entry a cycle, so a held-back packet of DC words keeps the
-          // next header at least DC/4 + 1 cycles away.
+          // next header at least ceil(DC/3) + 1 cycles away, which DC/4 + 1 + (DC != 0) bounds.
           skip = window_closed && !skip_sent;
           if ((head_header || start_shown) && packet_space) begin
             if (fits) begin
