@@ -59,6 +59,9 @@ run line_timer_tb PASS
 run line_timer_tb PASS +half_line=100
 run line_timer_tb PASS +half_line=720
 run tx_port_tb PASS
+run tx_port_tb PASS +case=wrapped_keep
+run tx_port_tb FAIL +keep_ignored
+run tx_port_tb FAIL +pulse_after=1
 run spi_slave_tb PASS
 run reg_file_tb PASS
 run sram_512x32_tb PASS
@@ -67,6 +70,7 @@ run deskew_queue_tb PASS
 run deskew_queue_tb FAIL +bad_release
 run tx_queue_tb PASS
 run tx_queue_tb FAIL +issue_delay=7
+run tx_queue_tb FAIL +keep_ignored
 run mbist_tb PASS
 run merger_tb PASS
 run anc_core_tb PASS

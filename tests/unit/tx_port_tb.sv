@@ -9,7 +9,8 @@ module tx_port_tb;
   localparam int MAX_OUT     = 32;
   localparam int MAX_CYCLES  = 32768;
 
-  // the queue model skips a line this many cycles after the request, keeping the FIFO's words
+  // the queue model skips a line this many cycles after the request, keeping the FIFO's words and the
+  // packet that the keep count names
   localparam int SKIP_DELAY = 2;
   localparam int FIFO_KEEP  = 8;
 
@@ -34,6 +35,8 @@ module tx_port_tb;
   logic        ev_stale;
   logic        skip_toggle;
   logic [7:0]  skip_line;
+  logic [3:0]  skip_keep;
+  bit          keep_ignored = 1'b0;
 
   always #10 link_clk = ~link_clk;
 
@@ -70,7 +73,7 @@ module tx_port_tb;
     .pins            (pins),
     .skip_toggle     (skip_toggle),
     .skip_line       (skip_line),
-    .skip_keep       (),
+    .skip_keep       (skip_keep),
     .ev_held_back    (ev_held_back),
     .ev_completed    (ev_completed),
     .ev_stale        (ev_stale)
@@ -266,12 +269,14 @@ module tx_port_tb;
   int p_sdid [MAX_PACKETS];
   int p_dc   [MAX_PACKETS];
   int p_udw  [MAX_PACKETS][256];
+  bit p_held [MAX_PACKETS];
   int packets = 0;
 
   int l_number [MAX_LINES];
   int l_first  [MAX_LINES];
   int l_count  [MAX_LINES];
   int lines = 0;
+  int chain_first = 0;
 
   function automatic logic [9:0] parity_word(input logic [7:0] value);
     return {~(^value), ^value, value};
@@ -317,7 +322,10 @@ module tx_port_tb;
 
   // fifo model: show-ahead, the core side may hold entries back
   logic [33:0] queue [$];
+  int          queue_id [$];
   int          visible = 1 << 30;
+  int          popped_number = -1;
+  int          popped_heads = 0;
 
   logic        fifo_any  = 1'b0;
   logic [33:0] fifo_head = 34'd0;
@@ -337,40 +345,64 @@ module tx_port_tb;
       fail("pop while the fifo shows nothing");
     #1;
     if (pop_now && queue.size() > 0) begin
+      if (queue[0][33:32] == TAG_LINE_START) begin
+        popped_number = queue[0][7:0];
+        popped_heads  = 0;
+      end else if (queue[0][33:32] == TAG_ENTRY && !queue[0][31]) begin
+        popped_heads++;
+      end
       void'(queue.pop_front());
+      void'(queue_id.pop_front());
       visible--;
       refresh();
     end
   end
 
+  task automatic flush_queue();
+    queue.delete();
+    queue_id.delete();
+    refresh();
+  endtask
+
   task automatic push_line(input int line);
     int id;
     int dc;
     queue.push_back({TAG_LINE_START, 24'd0, 8'(l_number[line])});
+    queue_id.push_back(-1);
     for (int k = 0; k < l_count[line]; k++) begin
       id = l_first[line] + k;
       dc = p_dc[id] & 8'hFF;
       queue.push_back({TAG_ENTRY, dc == 0 ? ENTRY_HEAD_LAST : ENTRY_HEAD,
                        10'(p_did[id]), 10'(p_sdid[id]), 10'(p_dc[id])});
+      queue_id.push_back(id);
       for (int i = 0; i < dc; i += 3) begin
         logic [9:0] w [3];
         for (int j = 0; j < 3; j++)
           w[j] = i + j < dc ? 10'(p_udw[id][i + j]) : 10'd0;
         queue.push_back({TAG_ENTRY, i + 3 >= dc ? ENTRY_DATA_LAST : ENTRY_DATA, w[0], w[1], w[2]});
+        queue_id.push_back(-1);
       end
     end
     queue.push_back({TAG_LINE, 24'd0, 8'(l_number[line])});
+    queue_id.push_back(-1);
     refresh();
   endtask
 
-  // skip: entries of the line beyond the FIFO's words are dropped and its end is flagged
+  // skip: entries of the line beyond the FIFO's words and the kept packet are dropped, and its end
+  // is flagged with the number of headers dropped
   int   skips       = 0;
   logic skip_seen   = 1'b0;
   int   skip_wait   = 0;
   int   skip_target = 0;
+  int   skip_count  = 0;
+  int   keeps       = 0;
 
-  task automatic apply_skip(input int number);
+  task automatic apply_skip(input int number, input int keep);
     int found;
+    int heads;
+    int last_head;
+    int from;
+    int dropped_heads;
     found = -1;
     for (int i = 0; i < queue.size(); i++) begin
       if (queue[i][33:32] == TAG_LINE_START && queue[i][7:0] == 8'(number))
@@ -380,10 +412,40 @@ module tx_port_tb;
         break;
       end
     end
-    if (found > FIFO_KEEP) begin
-      for (int i = FIFO_KEEP; i < found; i++)
-        queue.delete(FIFO_KEEP);
-      queue[FIFO_KEEP][8] = 1'b1;
+    if (found < 0)
+      return;
+
+    // headers sent, those popped and those in the FIFO
+    heads     = popped_number == number ? popped_heads : 0;
+    last_head = -1;
+    for (int i = 0; i < FIFO_KEEP && i < found; i++)
+      if (queue[i][33:32] == TAG_ENTRY && !queue[i][31]) begin
+        heads++;
+        last_head = i;
+      end
+
+    from = FIFO_KEEP;
+    if (keep != 0 && 4'(heads) == 4'(keep)) begin
+      int after;
+      after = last_head + 1;
+      while (after < found && queue[after][31])
+        after++;
+      if (after > FIFO_KEEP) begin
+        from = after;
+        keeps++;
+      end
+    end
+
+    if (found > from) begin
+      dropped_heads = 0;
+      for (int i = from; i < found; i++) begin
+        if (!queue[from][31])
+          dropped_heads++;
+        queue.delete(from);
+        queue_id.delete(from);
+      end
+      queue[from][8]    = 1'b1;
+      queue[from][17:9] = 9'(dropped_heads);
       refresh();
     end
   endtask
@@ -393,11 +455,12 @@ module tx_port_tb;
     if (skip_wait > 0) begin
       skip_wait--;
       if (skip_wait == 0)
-        apply_skip(skip_target);
+        apply_skip(skip_target, keep_ignored ? 0 : skip_count);
     end
     if (skip_toggle !== skip_seen) begin
       skip_seen   = skip_toggle;
       skip_target = skip_line;
+      skip_count  = skip_keep;
       skip_wait   = SKIP_DELAY;
       skips++;
     end
@@ -435,6 +498,209 @@ module tx_port_tb;
     return checking_chain ? chain_word[index] : wire_word[index];
   endfunction
 
+  // reference: output lines and the packets expected in them
+  int o_start  [MAX_OUT];
+  int o_xyz    [MAX_OUT];
+  int o_window [MAX_OUT];
+  int o_skip   [MAX_OUT];
+  int o_count  [MAX_OUT];
+  int o_packet [MAX_OUT][64];
+  int o_pos    [MAX_OUT][64];
+  int o_kind   [MAX_OUT][64];
+  bit o_chain  [MAX_OUT];
+  int o_kept   [MAX_OUT];
+  int o_behind [MAX_OUT];
+  int outs = 0;
+
+  int model_head     = 0;
+  int model_pushed   = 0;
+  int held_expected       = 0;
+  int stale_expected      = 0;
+  int chain_held_expected = 0;
+
+  // held-back and stale decisions on the popped words, port 0 on the model FIFO and port 1 in the chain
+  int held_events  [2][$];
+  int stale_events [2][$];
+  int held_pulses  [2][$];
+  int stale_pulses [2][$];
+  int t_target       [2];
+  int t_open         [2];
+  int t_late         [2];
+  int t_old          [2];
+  bit t_late_counted [2];
+
+  task automatic track_reset();
+    for (int port = 0; port < 2; port++) begin
+      t_target[port] = 253;
+      t_open[port]   = -1;
+      t_late[port]   = -1;
+      t_old[port]    = -1;
+    end
+  endtask
+
+  initial track_reset();
+
+  task automatic track_pop(input int port, input logic [33:0] word, input int id);
+    int number;
+    int distance;
+    number = word[7:0];
+    case (word[33:32])
+      TAG_LINE_START: begin
+        t_late[port] = -1;
+        t_old[port]  = -1;
+        distance = (t_target[port] - number) & 255;
+        if (distance == 0) begin
+          t_open[port] = number;
+        end else if (distance < 128) begin
+          stale_events[port].push_back(cycle);
+          t_old[port] = number;
+        end else begin
+          fail($sformatf("port %0d popped the start of line %0d before its output line", port, number));
+        end
+      end
+      TAG_ENTRY: begin
+        if (!word[31]) begin
+          if (t_open[port] >= 0 && id >= 0 && p_held[id])
+            held_events[port].push_back(cycle);
+          if (t_open[port] < 0 && t_late[port] >= 0 && !t_late_counted[port]) begin
+            stale_events[port].push_back(cycle);
+            t_late_counted[port] = 1'b1;
+          end
+        end
+      end
+      TAG_LINE: begin
+        if (t_open[port] == number) begin
+          repeat (int'(word[17:9]))
+            held_events[port].push_back(cycle);
+          t_open[port] = -1;
+        end else if (t_late[port] == number) begin
+          if (word[8] && !t_late_counted[port])
+            stale_events[port].push_back(cycle);
+          t_late[port] = -1;
+        end else if (t_old[port] == number) begin
+          t_old[port] = -1;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic int chain_id(input logic [33:0] word);
+    int id;
+    for (int line = chain_first; line < lines; line++)
+      for (int k = 0; k < l_count[line]; k++) begin
+        id = l_first[line] + k;
+        if (word[29:0] == {10'(p_did[id]), 10'(p_sdid[id]), 10'(p_dc[id])})
+          return id;
+      end
+    return -1;
+  endfunction
+
+  // behind the packet that closes the window the model port pops one word a cycle, from the packet's
+  // checksum word, or from its first ADF word when it has no user words
+  int behind_out   = -1;
+  int behind_state = 0;
+  int behind_last  = 0;
+  int behind_lines = 0;
+
+  task automatic check_behind(input int out, input int word, input logic [33:0] data, input int id);
+    if (out != behind_out) begin
+      behind_out   = out;
+      behind_state = 0;
+    end
+    if (o_kept[out] < 0 || o_chain[out] || o_skip[out] != 0)
+      return;
+    if (behind_state == 0 && id == o_kept[out]) begin
+      behind_state = 1;
+    end else if (behind_state == 1 && !(data[33:32] == TAG_ENTRY && data[31])) begin
+      if (word != o_behind[out])
+        fail($sformatf("line %0d: first pop behind the last packet at word %0d, expected %0d", out, word, o_behind[out]));
+      behind_state = data[33:32] == TAG_LINE ? 3 : 2;
+      behind_last  = word;
+      behind_lines++;
+    end else if (behind_state == 2) begin
+      if (word != behind_last + 1)
+        fail($sformatf("line %0d: pop at word %0d behind the last packet, after a pop at word %0d", out, word,
+                       behind_last));
+      behind_state = data[33:32] == TAG_LINE ? 3 : 2;
+      behind_last  = word;
+    end
+  endtask
+
+  // at a line start the open line is discarded; a packet still on the pins makes it stale at once
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      track_reset();
+    end else begin
+      if (out_line_start)
+        for (int port = 0; port < 2; port++) begin
+          bit cut;
+          cut = 1'b0;
+          if (outs >= 2 && int'(o_chain[outs - 2]) == port)
+            for (int k = 0; k < o_count[outs - 2]; k++)
+              if (o_kind[outs - 2][k] == TRUNCATED)
+                cut = 1'b1;
+          t_late[port] = t_open[port];
+          t_late_counted[port] = 1'b0;
+          if (t_open[port] >= 0 && cut) begin
+            stale_events[port].push_back(cycle);
+            t_late_counted[port] = 1'b1;
+          end
+          t_open[port] = -1;
+          t_target[port] = (int'(out_line_number) - 2) & 255;
+        end
+      if (fifo_pop && fifo_valid) begin
+        track_pop(0, queue[0], queue_id[0]);
+        if (outs > 0)
+          check_behind(outs - 1, cycle - o_start[outs - 1] - 1, queue[0], queue_id[0]);
+      end
+      if (chain_pop && chain_valid)
+        track_pop(1, chain_data, chain_id(chain_data));
+    end
+  end
+
+  // the port's bound is one cycle past the latest e(i) + 7(j - i + 1), because the interface allows 12
+  // cycles to the counter and the wake channel takes up to 11 of them.
+  int pulse_after = 2;
+  int least_margin = 1000;
+  int idle_pulses = 0;
+
+  task automatic check_pulses(input string name, input int port, input int events [$], input int pulses [$],
+                              input int other [$]);
+    int bound;
+    int due;
+    bit idle;
+    if (events.size() != pulses.size())
+      fail($sformatf("%s port %0d: %0d pulses for %0d events", name, port, pulses.size(), events.size()));
+    for (int j = 0; j < events.size() && j < pulses.size(); j++) begin
+      bound = 0;
+      for (int i = 0; i <= j; i++)
+        if (events[i] + 7 * (j - i + 1) > bound)
+          bound = events[i] + 7 * (j - i + 1);
+      bound += 1;
+      if (bound - pulses[j] < least_margin)
+        least_margin = bound - pulses[j];
+      due  = events[j] + pulse_after;
+      idle = j == 0 || pulses[j - 1] <= events[j];
+      foreach (pulses[i])
+        if (pulses[i] >= due - 6 && pulses[i] < due)
+          idle = 1'b0;
+      foreach (other[i])
+        if (other[i] >= due - 6 && other[i] < due)
+          idle = 1'b0;
+      if (idle) begin
+        idle_pulses++;
+        if (pulses[j] != due)
+          fail($sformatf("%s port %0d: pulse %0d in cycle %0d, due in cycle %0d with the spacer idle", name, port, j,
+                         pulses[j], due));
+      end
+      if (pulses[j] < due)
+        fail($sformatf("%s port %0d: pulse %0d in cycle %0d, its event in cycle %0d", name, port, j, pulses[j], events[j]));
+      if (pulses[j] > bound)
+        fail($sformatf("%s port %0d: pulse %0d in cycle %0d, due by cycle %0d", name, port, j, pulses[j], bound));
+    end
+  endtask
+
   // events and their spacing
   int held_count      = 0;
   int completed_count = 0;
@@ -445,6 +711,7 @@ module tx_port_tb;
 
   always @(posedge link_clk) begin
     if (ev_held_back) begin
+      held_pulses[0].push_back(cycle);
       if (cycle - last_held < 7)
         fail("held-back events closer than 7 cycles");
       last_held = cycle;
@@ -457,6 +724,7 @@ module tx_port_tb;
       completed_count++;
     end
     if (ev_stale) begin
+      stale_pulses[0].push_back(cycle);
       if (cycle - last_stale < 7)
         fail("stale events closer than 7 cycles");
       last_stale = cycle;
@@ -471,12 +739,14 @@ module tx_port_tb;
 
   always @(posedge link_clk) begin
     if (chain_held_back) begin
+      held_pulses[1].push_back(cycle);
       if (cycle - chain_last_held < 7)
         fail("chain held-back events closer than 7 cycles");
       chain_last_held = cycle;
       chain_held_count++;
     end
     if (chain_stale) begin
+      stale_pulses[1].push_back(cycle);
       if (cycle - chain_last_stale < 7)
         fail("chain stale events closer than 7 cycles");
       chain_last_stale = cycle;
@@ -488,73 +758,54 @@ module tx_port_tb;
       fail("chain queue without room");
   end
 
-  // reference: output lines and the packets expected in them
-  int o_start  [MAX_OUT];
-  int o_xyz    [MAX_OUT];
-  int o_window [MAX_OUT];
-  int o_skip   [MAX_OUT];
-  int o_count  [MAX_OUT];
-  int o_packet [MAX_OUT][64];
-  int o_pos    [MAX_OUT][64];
-  int o_kind   [MAX_OUT][64];
-  bit o_chain  [MAX_OUT];
-  int outs = 0;
-
-  int model_head     = 0;
-  int model_pushed   = 0;
-  int held_expected  = 0;
-  int stale_expected = 0;
-
-  // stale lines are dropped and the target line is sent in order. Held-back packets are popped
-  // at once. From the first cycle with the window closed the queue keeps only what reaches the
-  // port within SKIP_DELAY + FIFO_KEEP more pops, and a line with entries left is stale.
-  task automatic plan(input int out, input int m, input int window, input bit loose, input int length = 100000);
-    int target;
-    int distance;
+  // packets that fit go back to back from word 4. A held-back packet is popped at once, one entry a
+  // cycle, until the port asks for the skip, and every packet behind the skip is held back.
+  function automatic int fit_line(input int out, input int line, input int window, input bit loose);
     int pos;
-    int limit;
     int id;
     int dc;
-    bit dropped;
-    target  = (m - 2) & 255;
-    pos     = 4;
-    limit   = -1;
-    dropped = 1'b0;
+    int held;
+    bit closed;
+    pos    = 4;
+    held   = 0;
+    closed = 1'b0;
+    o_count[out] = 0;
+    o_kept[out]  = -1;
+    for (int k = 0; k < l_count[line]; k++) begin
+      id = l_first[line] + k;
+      dc = p_dc[id] & 8'hFF;
+      if (!closed && pos + dc + 7 <= window) begin
+        o_packet[out][o_count[out]] = id;
+        o_pos[out][o_count[out]]    = loose ? -1 : pos;
+        o_kind[out][o_count[out]]   = FULL;
+        o_count[out]++;
+        if (pos + dc + 13 > window) begin
+          closed = 1'b1;
+          o_kept[out]   = id;
+          o_behind[out] = dc == 0 ? pos : pos + dc + 6;
+        end
+        pos += dc + 7;
+      end else begin
+        p_held[id] = 1'b1;
+        held++;
+        if (!closed && (pos + 7 > window || pos + dc / 4 + 8 > window))
+          closed = 1'b1;
+        pos += 1 + (dc + 2) / 3;
+      end
+    end
+    return held;
+  endfunction
+
+  // stale lines are dropped and the target line is sent in order
+  task automatic plan(input int out, input int m, input int window, input bit loose);
+    int target;
+    int distance;
+    target = (m - 2) & 255;
     o_count[out] = 0;
     while (model_head < model_pushed) begin
       distance = (target - l_number[model_head]) & 255;
       if (distance == 0) begin
-        for (int k = 0; k < l_count[model_head] && !dropped; k++) begin
-          id = l_first[model_head] + k;
-          dc = p_dc[id] & 8'hFF;
-          if (pos < length && pos + dc + 7 <= window) begin
-            o_packet[out][o_count[out]] = id;
-            o_pos[out][o_count[out]]    = loose ? -1 : pos;
-            o_kind[out][o_count[out]]   = FULL;
-            o_count[out]++;
-            pos += dc + 7;
-          end else begin
-            for (int entry = 0; entry <= (dc + 2) / 3; entry++) begin
-              // the line start cycle pops nothing and asks for the skip
-              if (pos == length) begin
-                pos++;
-                if (limit < 0)
-                  limit = length + SKIP_DELAY + FIFO_KEEP;
-              end
-              if (limit < 0 && (pos + 7 > window || (entry == 0 && pos + 8 + dc / 4 > window)))
-                limit = pos + SKIP_DELAY + FIFO_KEEP;
-              if ((limit >= 0 && pos > limit) || (entry == 0 && pos > length)) begin
-                dropped = 1'b1;
-                break;
-              end
-              if (entry == 0)
-                held_expected++;
-              pos++;
-            end
-          end
-        end
-        if (dropped)
-          stale_expected++;
+        held_expected += fit_line(out, model_head, window, loose);
         model_head++;
         break;
       end else if (distance < 128) begin
@@ -585,6 +836,7 @@ module tx_port_tb;
     o_xyz[outs]    = parity_word(8'(8'h80 + m));
     o_window[outs] = window;
     o_skip[outs]   = 0;
+    o_kept[outs]   = -1;
     outs++;
     tick(1);
     out_line_start = 1'b0;
@@ -764,37 +1016,27 @@ module tx_port_tb;
   endtask
 
   int line;
+  string test_case = "";
   int flush_cycle;
   int reset_cycle;
   int cut_high;
   int cut_low;
-  int chain_first;
   int first_overloaded;
   int first_chain_overloaded;
   int first_chain_held;
 
-  // the packets of a chain line that fit its window back to back from word 4
   task automatic expect_chain(input int out, input int line, input int window, input bit loose);
-    int pos;
-    int id;
-    int dc;
-    pos = 4;
     o_chain[out] = 1'b1;
-    o_count[out] = 0;
-    for (int k = 0; k < l_count[line]; k++) begin
-      id = l_first[line] + k;
-      dc = p_dc[id] & 8'hFF;
-      if (pos + dc + 7 <= window) begin
-        o_packet[out][o_count[out]] = id;
-        o_pos[out][o_count[out]]    = loose ? -1 : pos;
-        o_kind[out][o_count[out]]   = FULL;
-        o_count[out]++;
-        pos += dc + 7;
-      end
-    end
+    chain_held_expected += fit_line(out, line, window, loose);
   endtask
 
   initial begin
+    if ($value$plusargs("case=%s", test_case))
+      $display("case %s", test_case);
+    keep_ignored = $test$plusargs("keep_ignored");
+    if ($value$plusargs("pulse_after=%d", pulse_after))
+      $display("pulses expected %0d cycles after their events", pulse_after);
+
     // lines 0 to 12 of the input side
     line = new_line(0);
     add_packet(line, 8'h60, 8'h60, 0);
@@ -921,13 +1163,22 @@ module tx_port_tb;
     add_packet(line, 8'h6C, 8'h05, 0);
     add_packet(line, 8'h6C, 8'h06, 1);
     line = new_line(25);
-    add_packet(line, 8'h6D, 8'h01, 66);
-    add_packet(line, 8'h6D, 8'h02, 42);
-    add_packet(line, 8'h6D, 8'h03, 20);
-    add_packet(line, 8'h6D, 8'h04, 96);
-    add_packet(line, 8'h6D, 8'h05, 255);
-    add_packet(line, 8'h6D, 8'h06, 68);
-    add_packet(line, 8'h6D, 8'h07, 138);
+    if (test_case == "wrapped_keep") begin
+      // the packet that closes the window is the 16th of its line, so its keep count is 0 modulo 16
+      for (int k = 0; k < 14; k++)
+        add_packet(line, 8'h6D, 8'(k), 40);
+      add_packet(line, 8'h6D, 8'h20, 0);
+      add_packet(line, 8'h6D, 8'h21, 62);
+      add_packet(line, 8'h6D, 8'h22, 0);
+    end else begin
+      add_packet(line, 8'h6D, 8'h01, 66);
+      add_packet(line, 8'h6D, 8'h02, 42);
+      add_packet(line, 8'h6D, 8'h03, 20);
+      add_packet(line, 8'h6D, 8'h04, 96);
+      add_packet(line, 8'h6D, 8'h05, 255);
+      add_packet(line, 8'h6D, 8'h06, 68);
+      add_packet(line, 8'h6D, 8'h07, 138);
+    end
 
     // reset, then blanking until the first line start
     #1 link_rst_n = 1'b0;
@@ -977,8 +1228,7 @@ module tx_port_tb;
     o_count[6]   = 2;
     tick(99);
     fifo_flushing = 1'b1;
-    queue.delete();
-    refresh();
+    flush_queue();
     tick(6);
     fifo_flushing = 1'b0;
     tick(634);
@@ -1020,8 +1270,7 @@ module tx_port_tb;
     tick(60);
     link_rst_n    = 1'b0;
     fifo_flushing = 1'b1;
-    queue.delete();
-    refresh();
+    flush_queue();
     reset_cycle = cycle;
     tick(10);
     for (int c = reset_cycle + 1; c < cycle - 1; c++)
@@ -1036,20 +1285,20 @@ module tx_port_tb;
 
     // short packets held back at the end of a full window, the next line from word 4
     start_line(15, 738, 14, 15);
-    plan(13, 15, 738, 0, 740);
+    plan(13, 15, 738, 0);
     tick(739);
 
     start_line(16, 738, 1, 0);
-    plan(14, 16, 738, 0, 741);
+    plan(14, 16, 738, 0);
     tick(740);
 
     // an overloaded line, its rest skipped from the queue
     start_line(17, 738, 16, 17);
-    plan(15, 17, 738, 0, 740);
+    plan(15, 17, 738, 0);
     tick(739);
 
     start_line(18, 738, 1, 0);
-    plan(16, 18, 738, 0, 741);
+    plan(16, 18, 738, 0);
     tick(740);
 
     // link datapath reset in the high phase of a packet word
@@ -1062,8 +1311,7 @@ module tx_port_tb;
     cut_high      = cycle;
     link_rst_n    = 1'b0;
     fifo_flushing = 1'b1;
-    queue.delete();
-    refresh();
+    flush_queue();
     tick(10);
     link_rst_n    = 1'b1;
     fifo_flushing = 1'b0;
@@ -1077,8 +1325,7 @@ module tx_port_tb;
     #3;
     link_rst_n    = 1'b0;
     fifo_flushing = 1'b1;
-    queue.delete();
-    refresh();
+    flush_queue();
     tick(10);
     link_rst_n    = 1'b1;
     fifo_flushing = 1'b0;
@@ -1094,8 +1341,7 @@ module tx_port_tb;
     cut_low       = cycle;
     link_rst_n    = 1'b0;
     fifo_flushing = 1'b1;
-    queue.delete();
-    refresh();
+    flush_queue();
     tick(10);
     link_rst_n    = 1'b1;
     fifo_flushing = 1'b0;
@@ -1165,10 +1411,24 @@ module tx_port_tb;
     $display("first packet after the overloaded line: word %0d (model), word %0d (chain)",
              first_overloaded, first_chain_overloaded);
     $display("chain: held back %0d, stale %0d", chain_held_count, chain_stale_count);
-    if (chain_stale_count != 1)
-      fail($sformatf("chain: %0d stale events, expected 1", chain_stale_count));
-    if (chain_held_count < 3)
-      fail($sformatf("chain: %0d held-back events, expected at least 3", chain_held_count));
+    if (chain_stale_count != 0)
+      fail($sformatf("chain: %0d stale events, expected none", chain_stale_count));
+    if (chain_held_count != chain_held_expected)
+      fail($sformatf("chain: %0d held-back events, expected %0d", chain_held_count, chain_held_expected));
+
+    // the events decided on the popped words follow the same counting
+    if (held_events[0].size() != held_expected || stale_events[0].size() != stale_expected)
+      fail($sformatf("pops give %0d held-back and %0d stale events, expected %0d and %0d", held_events[0].size(),
+                     stale_events[0].size(), held_expected, stale_expected));
+    if (held_events[1].size() != chain_held_expected || stale_events[1].size() != 0)
+      fail($sformatf("chain pops give %0d held-back and %0d stale events, expected %0d and none",
+                     held_events[1].size(), stale_events[1].size(), chain_held_expected));
+    for (int port = 0; port < 2; port++) begin
+      check_pulses("held-back", port, held_events[port], held_pulses[port], stale_pulses[port]);
+      check_pulses("stale", port, stale_events[port], stale_pulses[port], held_pulses[port]);
+    end
+    $display("skip requests %0d, kept packets %0d, lines with pops behind the last packet %0d", skips, keeps, behind_lines);
+    $display("pulses with the spacer idle %0d, least margin to the bound %0d cycles", idle_pulses, least_margin);
 
     $display("held back %0d, completed %0d, stale %0d, lines checked %0d",
              held_count, completed_count, stale_count, outs);

@@ -31,6 +31,8 @@ module tx_queue_tb;
   logic        fifo_flushing = 1'b0;
   logic        skip_load = 1'b0;
   logic [7:0]  skip_line = '0;
+  logic [3:0]  skip_keep = '0;
+  bit          keep_ignored = 1'b0;
   logic        ev_no_room;
 
   tx_queue #(.LINK(2)) dut (
@@ -58,7 +60,7 @@ module tx_queue_tb;
     .fifo_flushing (fifo_flushing),
     .skip_load     (skip_load),
     .skip_line     (skip_line),
-    .skip_keep     (4'd0),
+    .skip_keep     (keep_ignored ? 4'd0 : skip_keep),
     .ev_no_room    (ev_no_room)
   );
 
@@ -121,8 +123,12 @@ module tx_queue_tb;
   int          line_first [$];
   int          line_size [$];
   int          line_number_of [$];
+  int          line_start_address [$];
   int          line_end_address [$];
   bit          line_skipped [$];
+  int          line_heads_skipped [$];
+  int          line_read_at_skip [$];
+  int          line_kept_end [$];
   int          lines_pushed = 0;
   int          head_reads = 0;
   int          expect_address [$];
@@ -138,8 +144,17 @@ module tx_queue_tb;
   bit          skipping = 1'b0;
   bit          skip_due = 1'b0;
   bit          start_pushed = 1'b0;
+  bit          read_in_flight = 1'b0;
+  bit          skip_waiting = 1'b0;
+  logic [3:0]  wait_keep = '0;
+  bit          wait_held = 1'b0;
+  int          wait_end = 0;
   int          skips_taken = 0;
   int          skips_ignored = 0;
+  int          skips_kept = 0;
+  int          skips_kept_wrapped = 0;
+  int          skips_passed = 0;
+  int          skips_zero = 0;
   int          entries_skipped = 0;
 
   // statistics
@@ -252,6 +267,8 @@ module tx_queue_tb;
     last_read = -100;
     skip_due = 1'b0;
     start_pushed = 1'b0;
+    read_in_flight = 1'b0;
+    skip_waiting = 1'b0;
   endtask
 
   function automatic int next_boundary(input int line, input int position);
@@ -264,6 +281,18 @@ module tx_queue_tb;
         result++;
         previous = line_entries[line_first[line] + result - 1];
       end
+    end
+    return result;
+  endfunction
+
+  function automatic int heads_before(input int line, input int position);
+    int result;
+    logic [31:0] entry;
+    result = 0;
+    for (int index = 0; index < position; index++) begin
+      entry = line_entries[line_first[line] + index];
+      if (!entry[31])
+        result++;
     end
     return result;
   endfunction
@@ -299,11 +328,25 @@ module tx_queue_tb;
       op = '0;
     {write, write_entry, packet_start, packet_commit, packet_rewind, line_end, line_number} <= op;
 
-    // now and then a skip of the line at the port, or of the line before it
+    // now and then a skip of the line at the port, or of the line before it, keeping no packet, the
+    // packet that the queue reads, the packet at the port or the one after the queue's. A line of more
+    // than 16 packets is skipped only once the port is past its 16th.
     skip_load <= 1'b0;
-    if (rst_n && skipping && check_line < lines_recorded && $urandom_range(199, 0) == 0) begin
+    if (rst_n && skipping && check_line < lines_recorded && !skip_due && !skip_load && !skip_waiting
+        && (heads_before(check_line, line_size[check_line]) <= 16 || heads_before(check_line, check_entry) > 16)
+        && $urandom_range(199, 0) == 0) begin
+      int queue_heads;
+      queue_heads = 0;
+      if (lines_pushed < lines_recorded)
+        queue_heads = heads_before(lines_pushed, (model_read - line_start_address[lines_pushed] + 512) % 512);
       skip_load <= 1'b1;
       skip_line <= 8'(line_number_of[check_line] - ($urandom_range(3, 0) == 0 ? 1 : 0));
+      case ($urandom_range(3, 0))
+        0: skip_keep <= 4'd0;
+        1: skip_keep <= 4'(queue_heads);
+        2: skip_keep <= 4'(heads_before(check_line, check_entry));
+        default: skip_keep <= 4'(queue_heads + 1);
+      endcase
     end
 
     flushing_now = flush_cycles > 0;
@@ -382,8 +425,12 @@ module tx_queue_tb;
           line_first.push_back(line_entries.size());
           line_size.push_back(open_line_entries.size());
           line_number_of.push_back(int'(line_number));
+          line_start_address.push_back(model_line_start);
           line_end_address.push_back(model_commit);
           line_skipped.push_back(1'b0);
+          line_heads_skipped.push_back(0);
+          line_read_at_skip.push_back(0);
+          line_kept_end.push_back(-1);
           foreach (open_line_entries[index])
             line_entries.push_back(open_line_entries[index]);
           model_line_start = model_commit;
@@ -419,26 +466,60 @@ module tx_queue_tb;
         last_read = cycle;
         model_read = (model_read + 1) % 512;
         head_reads++;
+        read_in_flight = 1'b1;
       end
 
-      // a skip acts one cycle after its load, on the line being streamed
+      // a skip is compared one cycle after its load, on the line being streamed
       if (skip_due) begin
         if (lines_pushed < lines_recorded && start_pushed && 8'(line_number_of[lines_pushed]) == skip_line) begin
-          if (model_read != line_end_address[lines_pushed]) begin
-            line_skipped[lines_pushed] = 1'b1;
-            entries_skipped += (line_end_address[lines_pushed] - model_read + 512) % 512;
-          end
-          model_read = line_end_address[lines_pushed];
-          skips_taken++;
+          skip_waiting = 1'b1;
+          wait_keep = skip_keep;
+          wait_held = 1'b0;
         end else begin
           skips_ignored++;
         end
       end
       skip_due = skip_load;
 
+      // a keep count waits for a read in flight, then for the end of the packet that it names
+      if (skip_waiting && (wait_keep == 0 || !read_in_flight || (fifo_push && fifo_data[33:32] == TAG_ENTRY))) begin
+        int read;
+        int heads;
+        read = (model_read - line_start_address[lines_pushed] + 512) % 512;
+        heads = heads_before(lines_pushed, read);
+        if (wait_keep != 0 && 4'(heads) == wait_keep && next_boundary(lines_pushed, read) != read) begin
+          if (!wait_held) begin
+            wait_held = 1'b1;
+            wait_end = next_boundary(lines_pushed, read);
+            skips_kept++;
+            if (heads > 16)
+              skips_kept_wrapped++;
+          end
+        end else begin
+          if (wait_held && read != wait_end)
+            fail($sformatf("skip of line %0d after entry %0d, expected after entry %0d", line_number_of[lines_pushed], read,
+                           wait_end));
+          if (!wait_held && wait_keep != 0)
+            skips_passed++;
+          if (wait_keep == 0)
+            skips_zero++;
+          line_read_at_skip[lines_pushed] = read;
+          line_kept_end[lines_pushed] = wait_held ? wait_end : -1;
+          if (model_read != line_end_address[lines_pushed]) begin
+            line_skipped[lines_pushed] = 1'b1;
+            line_heads_skipped[lines_pushed] = heads_before(lines_pushed, line_size[lines_pushed]) - heads;
+            entries_skipped += (line_end_address[lines_pushed] - model_read + 512) % 512;
+          end
+          model_read = line_end_address[lines_pushed];
+          skips_taken++;
+          skip_waiting = 1'b0;
+        end
+      end
+
       // transmit FIFO
       if (fifo_flushing && !flush_seen) begin
         start_pushed = 1'b0;
+        read_in_flight = 1'b0;
         fifo_words.delete();
         check_state = 0;
         check_line = lines_pushed;
@@ -446,6 +527,7 @@ module tx_queue_tb;
       end
       flush_seen = fifo_flushing;
       if (fifo_push) begin
+        read_in_flight = 1'b0;
         if (!fifo_ready)
           fail("push while the FIFO is not ready");
         else
@@ -481,8 +563,15 @@ module tx_queue_tb;
             end
             1: begin
               if (word[33:32] == TAG_LINE && line_skipped[check_line]) begin
-                if (word != {TAG_LINE, 23'd0, 1'b1, 8'(line_number_of[check_line])})
-                  fail($sformatf("got %h, expected the skipped end of line %0d", word, line_number_of[check_line]));
+                if (word != {TAG_LINE, 14'd0, 9'(line_heads_skipped[check_line]), 1'b1, 8'(line_number_of[check_line])})
+                  fail($sformatf("got %h, expected the skipped end of line %0d with %0d packets skipped", word,
+                                 line_number_of[check_line], line_heads_skipped[check_line]));
+                if (check_entry != line_read_at_skip[check_line])
+                  fail($sformatf("line %0d: %0d entries before the skipped end, expected %0d", line_number_of[check_line],
+                                 check_entry, line_read_at_skip[check_line]));
+                if (check_entry < line_kept_end[check_line])
+                  fail($sformatf("line %0d: kept packet cut after entry %0d of %0d", line_number_of[check_line], check_entry,
+                                 line_kept_end[check_line]));
                 check_state = 0;
                 check_entry = 0;
                 check_line++;
@@ -528,6 +617,10 @@ module tx_queue_tb;
     number = 0;
     if ($value$plusargs("issue_delay=%d", issue_delay))
       $display("distributor issue delay %0d", issue_delay);
+    if ($test$plusargs("keep_ignored")) begin
+      keep_ignored = 1'b1;
+      $display("keep count not given to the queue");
+    end
     repeat (4) @(negedge clk);
     if (^{write_ready, line_room, sram_men, sram_wen, sram_ren, sram_addr, fifo_push, fifo_data[33:32], ev_no_room} === 1'bx)
       fail("control output unknown in reset");
@@ -593,21 +686,28 @@ module tx_queue_tb;
     end
     wait_consumed();
 
-    // skips of the line at the port, some of them for a line already sent
+    // skips of the line at the port, some of them for a line already sent; every third line has more
+    // than 16 packets, so that keep counts wrap
     phase = "skip";
     skipping = 1'b1;
-    for (int line = 0; line < 24; line++) begin
+    for (int line = 0; line < 48; line++) begin
       int steps_before;
       steps_before = step_write.size();
-      add_line(number, $urandom_range(8, 2), 255, 0, 20);
+      if (line % 3 == 2)
+        add_line(number, $urandom_range(40, 20), 45, 0, 20);
+      else
+        add_line(number, $urandom_range(8, 2), 255, 0, 20);
       pad_line(steps_before, 1778);
       number++;
     end
     wait_consumed();
     skipping = 1'b0;
-    $display("skips taken %0d, ignored %0d, entries skipped %0d", skips_taken, skips_ignored, entries_skipped);
+    $display("skips taken %0d (kept a packet %0d, %0d of them past the 16th, passed it %0d, no keep %0d), ignored %0d, entries skipped %0d",
+             skips_taken, skips_kept, skips_kept_wrapped, skips_passed, skips_zero, skips_ignored, entries_skipped);
     if (skips_taken == 0 || skips_ignored == 0 || entries_skipped == 0)
       fail("the skip phase took or ignored no skip");
+    if (skips_kept == 0 || skips_kept_wrapped == 0 || skips_passed == 0 || skips_zero == 0)
+      fail("the skip phase missed a keep case");
 
     // idle: empty lines never select the SRAM
     phase = "idle";
