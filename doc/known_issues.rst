@@ -35,21 +35,14 @@ Receive ports and crossing FIFOs
   81 ns on the link side, and a word that the near side accepts in the two or
   three of its edges before it sees the reset is lost with the flush. Every
   reset in the chip is far longer.
-* The link soft reset asserts the link datapath reset at once, between
-  ``link_clk`` edges. Only the transmit launch registers take it at a clock
-  edge. The link-domain registers that ``rst_n`` alone resets, such as the
-  link sides of the wake channels, sample event outputs of the ports that can
-  change at that moment, so an event raised in the cycle of the reset may be
-  counted or lost, and the transmit launch registers, which take the reset at
-  a falling edge, sample port logic that the reset clears between edges and
-  can go metastable (design review W2). A synchronizer ahead of the reset
-  cures both but moves the reset two link cycles later, which cut an output
-  TRS in the resets run of the top-level testbench.
+* The link soft reset reaches the link datapath through a two-flop
+  synchronizer, two link cycles after the core datapath has entered reset.
+  An output TRS that starts in those two cycles is cut after its first words.
 * With ``link_clk`` stopped while ``rst_n`` is low, the transmit launch
   registers take no reset, so the data pins stay undefined until the clock
   runs.
-* The crossing FIFOs keep their words in flops, about 19,100 um2 each and
-  153,000 um2 for all eight, which is about a sixth of the standard-cell area.
+* The crossing FIFOs keep their words in flops, about 19,100 um2 for each
+  8-word FIFO in release 1.1. The transmit FIFOs of release 2.0 hold 4 words.
 
 Line timer
 ==========
@@ -148,10 +141,15 @@ Transmit ports
   without a count.
 * A FIFO that runs dry without a flush is treated as a flush, so the packet is
   completed with blanking and counted in ``TX_COMPLETED``.
-* Under overload, how many packets after the skip request of a line still
-  reach the port and count in ``TX_HELD_BACK``, rather than going with the
-  skipped rest into ``TX_STALE_LINES``, depends on the pace of the transmit
-  FIFO.
+* The rest of a line behind its last packet is skipped in the queue, but the
+  entries already in the transmit FIFO (up to eight) must still pass the port
+  at one a cycle. Behind a short last packet with user words that ends within
+  about three words of ``window_end``, a FIFO full of further short packets of
+  the line can therefore start the next line's first packet one or two words
+  after word 4, which can hold back its last packet.
+* A line whose end reaches the port only after the next output line has
+  started counts once in ``TX_STALE_LINES``, and the packets that its queue
+  skipped do not count in ``TX_HELD_BACK``.
 * The held-back pending count saturates at 511 and loses events beyond it.
   That takes more than 105 held-back packets a line for several lines in a
   row.
@@ -327,20 +325,16 @@ Verification
   line records, beyond the half line of skew that the links are specified for.
   Its expected outputs rest on the specification's rules for numbering,
   relocking and taking over the reference at that distance.
-* The cases of the top-level testbench are fixed, and two of them expect the
-  skew timer to start at a close that a spurious TRS made. The idle run
-  expects the other three links timed out after five spurious TRS on one
-  link, and the lost_trs run expects link 2 timed out in line 17 after a
-  spurious TRS on link 3. The design keeps those lines, so both runs fail,
-  and with them the sign-off command's coverage, mutant and gate-level
-  checks, which need every run to pass. The unit benches
-  ``spurious_trs_tb`` and ``output_lines_tb +case=spurious`` check the
-  specified outcome instead. The reference model that wrote the cases and
-  the Murphi model of the line lockstep still start the timer at the first
-  close of a line, and the reference model still continues a link's
-  numbering from 32 cycles short of the line length and takes the earlier
-  line at every tie, so it disagrees with the line timer for a spurious TRS
-  in the last 32 words of a line and for a tie after a spurious TRS.
+* The Murphi model of the line lockstep has no repeat bit and lets the skew
+  timeout start at any close, spurious ones included, so it allows more than
+  the design does. The case generator takes a TRS as continuing its link's
+  numbering within 32 cycles of the line length and takes the earlier line at
+  every tie, so it disagrees with the line timer for a spurious TRS in the
+  last 32 words of a line and for a tie after a spurious TRS. No top-level
+  case has a
+  spurious TRS in the second half of a line on a link other than the
+  reference, where the early-TRS rule matters, so only the unit benches show
+  that rule.
 * The skew timeout register allows up to 4,095 cycles, more than two lines.
   The specification states only that a line reaching its transmit port after
   its output line has started is counted as stale. What is merged when line

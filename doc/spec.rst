@@ -74,7 +74,7 @@ from                     to                    structure
 =======================  ====================  ======================================================
 receive port k           deskew queue k        dual-clock FIFO, 8 words of 34 bits, Gray pointers,
                                                pointer synchronizers clocked on wake
-transmit queue k         transmit port k       dual-clock FIFO, 8 words of 34 bits, Gray pointers,
+transmit queue k         transmit port k       dual-clock FIFO, 4 words of 34 bits, Gray pointers,
                                                pointer synchronizers clocked on wake
 link k                   core                  ``wake_channel`` k: wake level through ``sync_2ff``,
                                                events of link k as a held mask with a request
@@ -219,9 +219,11 @@ packet ends in a token. At the highest entry rate (one entry in three link
 cycles) the writer's view of the FIFO is refreshed about 175 ns after the
 wake, by which time it holds at most 6 of its 8 words, so no packet meets a
 full FIFO that would have found room before. The transmit port reads at most
-one word in 7.2 core cycles and each read wakes the core, so its queue sees
-the room within about 6 core cycles, well inside the 57 cycles that 8 words
-last.
+one word in 7.2 core cycles while it sends a packet and each read wakes the
+core, so its queue sees the room within about 6 core cycles, well inside the
+28 cycles that 4 words last. The transmit FIFO is kept at 4 words because
+every entry that it holds behind the last packet of a line must pass the port
+before the next line's packets (see Transmit port).
 
 Events
 ------
@@ -451,24 +453,24 @@ reads the rest of a packet that the flush cut, dropping it up to the next
 header. In the chip every such flush comes with a reset of the queue itself.
 
 A transmit port can ask its queue to skip the rest of a line. The request is
-the line number, a keep count and a toggle, held in the port and carried by a
-``bus_sync`` whose request synchronizer runs on the free core clock. Its load
-is a wake cause of the root gate, so a request is seen while the core clock is
-stopped. From the cycle after the load the queue compares the number with its
+the line number, a keep flag with a keep count and a toggle, held in the port
+and carried by a ``bus_sync`` whose request synchronizer runs on the free core
+clock. Its load is a wake cause of the root gate, so a request is seen while
+the core clock is stopped. From the cycle after the load the queue compares the number with its
 head record. If it has sent that line's start, it moves its read pointer to
 the record's end pointer, and the line's ``TAG_LINE`` follows a read already
 in flight, with bit 8 set when entries were left unread. A request for any
 other line is ignored, so a request that a core datapath reset repeats does
 nothing. The request reaches the queue 2 to 3 link cycles after it is made.
 
-A keep count k other than 0 asks the queue to keep the packet whose header is
-the k-th of the line (counted modulo 16). The queue counts the headers that it
-sends in the line. While a read is in flight, or while that packet is still
-being read and its header was the last one sent, the request waits, and the
-queue skips once the packet's last entry is sent. A queue that has already
-passed the packet skips at once. The queue runs at most nine entries ahead of
-the port (eight in the FIFO and one read in flight), so four bits tell the
-kept packet from any later one.
+With the keep flag set, the keep count k asks the queue to keep the packet
+whose header is the k-th of the line, counted modulo 16. The queue counts the
+headers that it sends in the line. While a read is in flight, or while that
+packet is still being read and its header was the last one sent, the request
+waits, and the queue skips once the packet's last entry is sent. A queue that
+has already passed the packet skips at once. The queue runs at most five
+entries ahead of the port (four in the FIFO and one read in flight), so four
+bits tell the kept packet from any later one.
 
 Each line record also holds the number of packets committed to the line. When
 the queue skipped entries, its ``TAG_LINE`` carries the number of packets whose

@@ -381,8 +381,8 @@ module anc_core #(
   logic [3:0]       tx_fifo_active;
   logic [3:0]       tx_skip_toggle;
   logic [3:0][7:0]  tx_skip_line;
-  logic [3:0][3:0]  tx_skip_keep;
-  logic [3:0][12:0] txq_skip_data;
+  logic [3:0][4:0]  tx_skip_keep;
+  logic [3:0][13:0] txq_skip_data;
   logic [3:0]       txq_skip_load;
 
   for (genvar link = 0; link < 4; link++) begin : g_txq
@@ -413,7 +413,7 @@ module anc_core #(
       .fifo_flushing (txq_flushing[link]),
       .skip_load     (txq_skip_load[link]),
       .skip_line     (txq_skip_data[link][7:0]),
-      .skip_keep     (txq_skip_data[link][11:8]),
+      .skip_keep     (txq_skip_data[link][12:8]),
       .ev_no_room    (ev_tx_no_room[link]),
       .unit_active   (txq_active[link])
     );
@@ -446,7 +446,7 @@ module anc_core #(
 
     // skip request of the transmit port, its request synchronizer on the free clock
     bus_sync #(
-      .WIDTH (13)
+      .WIDTH (14)
     ) u_skip_sync (
       .scan_en     (scan_en),
       .src_clk     (link_clk),

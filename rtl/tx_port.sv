@@ -21,7 +21,7 @@ module tx_port
   output logic [4:0]  pins,
   output logic        skip_toggle,
   output logic [7:0]  skip_line,
-  output logic [3:0]  skip_keep,
+  output logic [4:0]  skip_keep,
   output logic        ev_held_back,
   output logic        ev_completed,
   output logic        ev_stale
@@ -409,7 +409,7 @@ module tx_port
     end else begin
       skip_toggle <= ~skip_toggle;
       skip_line   <= skip_number;
-      skip_keep   <= skip_after ? headers + 4'd1 : 4'd0;
+      skip_keep   <= {skip_after, headers + 4'd1};
     end
   end
 

@@ -27,7 +27,7 @@ module tx_queue
   input  logic        fifo_flushing,
   input  logic        skip_load,
   input  logic [7:0]  skip_line,
-  input  logic [3:0]  skip_keep,
+  input  logic [4:0]  skip_keep,
   output logic        ev_no_room,
   output logic        unit_active
 );
@@ -314,11 +314,11 @@ module tx_queue
   assign read_issue = want_read & ~skip_now & (~write_wanted | (read_wait == READ_WAIT_LIMIT));
 
   // skip of the line being streamed, its number valid in the cycle after the load
-  // A skip asked for at the start of a packet keeps that packet's entries: with skip_keep headers
-  // of the line read and that packet still open, the skip waits for its last read.
+  // A skip asked for at the start of a packet keeps that packet's entries: with the keep flag set,
+  // skip_keep[3:0] headers of the line read and that packet still open, it waits for its last read.
   assign skip_match = skip_armed & start_sent & line_valid & (head_number == skip_line);
-  assign skip_hold  = (skip_keep != 4'd0)
-                    & (read_stage1 | read_stage2 | (packet_open & (headers_read[3:0] == skip_keep)));
+  assign skip_hold  = skip_keep[4]
+                    & (read_stage1 | read_stage2 | (packet_open & (headers_read[3:0] == skip_keep[3:0])));
   assign skip_now   = skip_match & ~skip_hold;
 
   always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
