@@ -83,14 +83,15 @@ core                     link k                ``wake_channel`` k: wake level th
 SPI holding registers    register file         request toggle through ``sync_2ff``, address and data
                                                held until acknowledged
 register file            SPI shift register    read data held, acknowledge toggle through ``sync_2ff``
-register file            link domain           link soft reset released through ``reset_sync``,
-                                               static controls through ``sync_2ff``
+register file            link domain           link soft reset and static controls through
+                                               ``sync_2ff``
 crossing FIFO side       the other side        datapath reset as the data of the ``up`` chain,
                                                ``up`` chain through ``sync_2ff``
 line timer               register file         line length and window end through ``bus_sync``,
                                                sampled when they change
-transmit port k          transmit queue k      skip request through ``bus_sync``, line number and
-                                               a toggle, sampled when they change
+transmit port k          transmit queue k      skip request through ``bus_sync``, line number,
+                                               keep flag and count and a toggle, sampled when
+                                               they change
 ``rst_n``, ``bist_en``   each domain           ``reset_sync`` and ``sync_2ff``
 =======================  ====================  ======================================================
 
@@ -611,9 +612,10 @@ of link k's line.
   so its close of line n has the repeat bit and starts no count. When it
   continues in the last two or three words of the line, its close starts the
   count at most 3 cycles before link k's own TRS of line n+1. Every other
-  link closes line n at most s cycles after that TRS, so all of them close it
-  at most 373 link cycles after that close, which ``SKEW_TIMEOUT`` (386
-  link cycles) covers with 13 words to spare. Link k's
+  link closes line n at most s cycles after that TRS, so a ``SKEW_TIMEOUT``
+  that covers the skew between the links covers this close with 3 cycles
+  less to spare. The reset value (386 link cycles) covers the largest skew of
+  370 cycles with 13 to spare. Link k's
   next TRS then takes n+1 again, so the record of the rest of line n is
   numbered n+1 with the repeat bit. It is merged as line n+1, one line late,
   and the record of link k's line n+1 is released unread.
@@ -985,9 +987,10 @@ their clocks after it rises. ``SOFT_RESET`` holds two soft resets, and each
 is held while its bit is 1. The core soft reset resets the core datapath while
 the register file, the SPI port and the link domain go on. The link soft reset
 resets the link datapath and holds the core datapath with it, while the
-register file and the SPI port go on. A datapath leaves reset through
-its own ``reset_sync``, which ``STATUS`` shows, and its crossing FIFOs then end
-their flush.
+register file and the SPI port go on. The core datapath leaves reset through
+its own ``reset_sync`` and the link datapath through the synchronizer of the
+link soft reset, both of which ``STATUS`` shows, and the crossing FIFOs then
+end their flush.
 
 A crossing FIFO is flushed from both sides when either side is in reset, as
 given under Crossings. A side accepts or delivers no word from its own reset,
