@@ -9,8 +9,8 @@ module tx_port_tb;
   localparam int MAX_OUT     = 32;
   localparam int MAX_CYCLES  = 32768;
 
-  // the queue model skips a line this many cycles after the request, keeping the FIFO's words and the
-  // packet that the keep count names
+  // the queue model skips a line this many cycles after the request, keeping the FIFO's words and, with
+  // the keep flag set, the packet that the keep count names
   localparam int SKIP_DELAY = 2;
   localparam int FIFO_KEEP  = 8;
 
@@ -35,7 +35,7 @@ module tx_port_tb;
   logic        ev_stale;
   logic        skip_toggle;
   logic [7:0]  skip_line;
-  logic [3:0]  skip_keep;
+  logic [4:0]  skip_keep;
   bit          keep_ignored = 1'b0;
 
   always #10 link_clk = ~link_clk;
@@ -108,8 +108,8 @@ module tx_port_tb;
   logic        chain_rd_flushing;
   logic        chain_skip_toggle;
   logic [7:0]  chain_skip_line;
-  logic [3:0]  chain_skip_keep;
-  logic [12:0] chain_skip_data;
+  logic [4:0]  chain_skip_keep;
+  logic [13:0] chain_skip_data;
   logic        chain_skip_load;
   logic        chain_no_room;
   logic        chain_wake_link;
@@ -145,7 +145,7 @@ module tx_port_tb;
     .fifo_flushing (chain_wr_flushing),
     .skip_load     (chain_skip_load),
     .skip_line     (chain_skip_data[7:0]),
-    .skip_keep     (chain_skip_data[11:8]),
+    .skip_keep     (chain_skip_data[12:8]),
     .ev_no_room    (chain_no_room),
     .unit_active   ()
   );
@@ -196,7 +196,7 @@ module tx_port_tb;
   );
 
   bus_sync #(
-    .WIDTH (13)
+    .WIDTH (14)
   ) u_chain_skip (
     .scan_en     (1'b0),
     .src_clk     (link_clk),
@@ -390,14 +390,14 @@ module tx_port_tb;
 
   // skip: entries of the line beyond the FIFO's words and the kept packet are dropped, and its end
   // is flagged with the number of headers dropped
-  int   skips       = 0;
-  logic skip_seen   = 1'b0;
-  int   skip_wait   = 0;
-  int   skip_target = 0;
-  int   skip_count  = 0;
-  int   keeps       = 0;
+  int         skips       = 0;
+  logic       skip_seen   = 1'b0;
+  int         skip_wait   = 0;
+  int         skip_target = 0;
+  logic [4:0] skip_count  = '0;
+  int         keeps       = 0;
 
-  task automatic apply_skip(input int number, input int keep);
+  task automatic apply_skip(input int number, input logic [4:0] keep);
     int found;
     int heads;
     int last_head;
@@ -425,7 +425,7 @@ module tx_port_tb;
       end
 
     from = FIFO_KEEP;
-    if (keep != 0 && 4'(heads) == 4'(keep)) begin
+    if (keep[4] && 4'(heads) == keep[3:0]) begin
       int after;
       after = last_head + 1;
       while (after < found && queue[after][31])
@@ -455,7 +455,7 @@ module tx_port_tb;
     if (skip_wait > 0) begin
       skip_wait--;
       if (skip_wait == 0)
-        apply_skip(skip_target, keep_ignored ? 0 : skip_count);
+        apply_skip(skip_target, keep_ignored ? {1'b0, skip_count[3:0]} : skip_count);
     end
     if (skip_toggle !== skip_seen) begin
       skip_seen   = skip_toggle;
@@ -1112,13 +1112,22 @@ module tx_port_tb;
     add_packet(line, 8'h63, 8'h05, 0);
     add_packet(line, 8'h63, 8'h06, 1);
     line = new_line(14);
-    add_packet(line, 8'h64, 8'h01, 66);
-    add_packet(line, 8'h64, 8'h02, 42);
-    add_packet(line, 8'h64, 8'h03, 20);
-    add_packet(line, 8'h64, 8'h04, 96);
-    add_packet(line, 8'h64, 8'h05, 255);
-    add_packet(line, 8'h64, 8'h06, 68);
-    add_packet(line, 8'h64, 8'h07, 138);
+    if (test_case == "wrapped_keep") begin
+      // the packet that closes the window is the 32nd of its line
+      add_packet(line, 8'h64, 8'h40, 28);
+      for (int k = 0; k < 30; k++)
+        add_packet(line, 8'h64, 8'(k), 14);
+      add_packet(line, 8'h64, 8'h41, 62);
+      add_packet(line, 8'h64, 8'h42, 0);
+    end else begin
+      add_packet(line, 8'h64, 8'h01, 66);
+      add_packet(line, 8'h64, 8'h02, 42);
+      add_packet(line, 8'h64, 8'h03, 20);
+      add_packet(line, 8'h64, 8'h04, 96);
+      add_packet(line, 8'h64, 8'h05, 255);
+      add_packet(line, 8'h64, 8'h06, 68);
+      add_packet(line, 8'h64, 8'h07, 138);
+    end
 
     // two full links into one: 236 entries left when the window closes
     line = new_line(15);

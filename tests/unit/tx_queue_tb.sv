@@ -31,7 +31,7 @@ module tx_queue_tb;
   logic        fifo_flushing = 1'b0;
   logic        skip_load = 1'b0;
   logic [7:0]  skip_line = '0;
-  logic [3:0]  skip_keep = '0;
+  logic [4:0]  skip_keep = '0;
   bit          keep_ignored = 1'b0;
   logic        ev_no_room;
 
@@ -60,7 +60,7 @@ module tx_queue_tb;
     .fifo_flushing (fifo_flushing),
     .skip_load     (skip_load),
     .skip_line     (skip_line),
-    .skip_keep     (keep_ignored ? 4'd0 : skip_keep),
+    .skip_keep     (keep_ignored ? {1'b0, skip_keep[3:0]} : skip_keep),
     .ev_no_room    (ev_no_room)
   );
 
@@ -146,15 +146,16 @@ module tx_queue_tb;
   bit          start_pushed = 1'b0;
   bit          read_in_flight = 1'b0;
   bit          skip_waiting = 1'b0;
-  logic [3:0]  wait_keep = '0;
+  logic [4:0]  wait_keep = '0;
   bit          wait_held = 1'b0;
   int          wait_end = 0;
   int          skips_taken = 0;
   int          skips_ignored = 0;
   int          skips_kept = 0;
   int          skips_kept_wrapped = 0;
+  int          skips_kept_sixteenth = 0;
   int          skips_passed = 0;
-  int          skips_zero = 0;
+  int          skips_no_keep = 0;
   int          entries_skipped = 0;
 
   // statistics
@@ -330,23 +331,34 @@ module tx_queue_tb;
 
     // now and then a skip of the line at the port, or of the line before it, keeping no packet, the
     // packet that the queue reads, the packet at the port or the one after the queue's. A line of more
-    // than 16 packets is skipped only once the port is past its 16th.
+    // than 16 packets is skipped only from the port's 16th packet on, so that counts wrap, and every
+    // other one only while the queue reads its 16th or 32nd packet, keeping that packet with a count
+    // of 0.
     skip_load <= 1'b0;
-    if (rst_n && skipping && check_line < lines_recorded && !skip_due && !skip_load && !skip_waiting
-        && (heads_before(check_line, line_size[check_line]) <= 16 || heads_before(check_line, check_entry) > 16)
-        && $urandom_range(199, 0) == 0) begin
+    if (rst_n && skipping && check_line < lines_recorded && !skip_due && !skip_load && !skip_waiting) begin
       int queue_heads;
+      bit long_line;
+      bit sixteenth_line;
+      bit start;
       queue_heads = 0;
       if (lines_pushed < lines_recorded)
         queue_heads = heads_before(lines_pushed, (model_read - line_start_address[lines_pushed] + 512) % 512);
-      skip_load <= 1'b1;
-      skip_line <= 8'(line_number_of[check_line] - ($urandom_range(3, 0) == 0 ? 1 : 0));
-      case ($urandom_range(3, 0))
-        0: skip_keep <= 4'd0;
-        1: skip_keep <= 4'(queue_heads);
-        2: skip_keep <= 4'(heads_before(check_line, check_entry));
-        default: skip_keep <= 4'(queue_heads + 1);
-      endcase
+      long_line = heads_before(check_line, line_size[check_line]) > 16;
+      sixteenth_line = long_line && line_number_of[check_line] % 2 == 0;
+      if (sixteenth_line)
+        start = lines_pushed == check_line && queue_heads >= 16 && queue_heads % 16 == 0 && $urandom_range(9, 0) == 0;
+      else
+        start = (!long_line || heads_before(check_line, check_entry) >= 16) && $urandom_range(199, 0) == 0;
+      if (start) begin
+        skip_load <= 1'b1;
+        skip_line <= 8'(line_number_of[check_line] - ($urandom_range(3, 0) == 0 ? 1 : 0));
+        case (sixteenth_line ? 1 : $urandom_range(3, 0))
+          0: skip_keep <= {1'b0, 4'($urandom)};
+          1: skip_keep <= {1'b1, 4'(queue_heads)};
+          2: skip_keep <= {1'b1, 4'(heads_before(check_line, check_entry))};
+          default: skip_keep <= {1'b1, 4'(queue_heads + 1)};
+        endcase
+      end
     end
 
     flushing_now = flush_cycles > 0;
@@ -481,31 +493,35 @@ module tx_queue_tb;
       end
       skip_due = skip_load;
 
-      // a keep count waits for a read in flight, then for the end of the packet that it names
-      if (skip_waiting && (wait_keep == 0 || !read_in_flight || (fifo_push && fifo_data[33:32] == TAG_ENTRY))) begin
+      // A keep waits for a read in flight, then for the end of the packet that its count names. The
+      // named packet is seen in the cycle of a push, but the skip itself comes in the cycle after it.
+      if (skip_waiting && (!wait_keep[4] || !read_in_flight || (fifo_push && fifo_data[33:32] == TAG_ENTRY))) begin
         int read;
         int heads;
         read = (model_read - line_start_address[lines_pushed] + 512) % 512;
         heads = heads_before(lines_pushed, read);
-        if (wait_keep != 0 && 4'(heads) == wait_keep && next_boundary(lines_pushed, read) != read) begin
+        if (wait_keep[4] && 4'(heads) == wait_keep[3:0] && next_boundary(lines_pushed, read) != read) begin
           if (!wait_held) begin
             wait_held = 1'b1;
             wait_end = next_boundary(lines_pushed, read);
             skips_kept++;
             if (heads > 16)
               skips_kept_wrapped++;
+            if (heads >= 16 && heads % 16 == 0)
+              skips_kept_sixteenth++;
           end
-        end else begin
+        end else if (!wait_keep[4] || !read_in_flight) begin
           if (wait_held && read != wait_end)
             fail($sformatf("skip of line %0d after entry %0d, expected after entry %0d", line_number_of[lines_pushed], read,
                            wait_end));
-          if (!wait_held && wait_keep != 0)
+          if (!wait_held && wait_keep[4])
             skips_passed++;
-          if (wait_keep == 0)
-            skips_zero++;
-          line_read_at_skip[lines_pushed] = read;
-          line_kept_end[lines_pushed] = wait_held ? wait_end : -1;
+          if (!wait_keep[4])
+            skips_no_keep++;
+          // a second skip of a line already skipped finds nothing left and changes no figure
           if (model_read != line_end_address[lines_pushed]) begin
+            line_read_at_skip[lines_pushed] = read;
+            line_kept_end[lines_pushed] = wait_held ? wait_end : -1;
             line_skipped[lines_pushed] = 1'b1;
             line_heads_skipped[lines_pushed] = heads_before(lines_pushed, line_size[lines_pushed]) - heads;
             entries_skipped += (line_end_address[lines_pushed] - model_read + 512) % 512;
@@ -690,7 +706,7 @@ module tx_queue_tb;
     // than 16 packets, so that keep counts wrap
     phase = "skip";
     skipping = 1'b1;
-    for (int line = 0; line < 48; line++) begin
+    for (int line = 0; line < 96; line++) begin
       int steps_before;
       steps_before = step_write.size();
       if (line % 3 == 2)
@@ -702,11 +718,12 @@ module tx_queue_tb;
     end
     wait_consumed();
     skipping = 1'b0;
-    $display("skips taken %0d (kept a packet %0d, %0d of them past the 16th, passed it %0d, no keep %0d), ignored %0d, entries skipped %0d",
-             skips_taken, skips_kept, skips_kept_wrapped, skips_passed, skips_zero, skips_ignored, entries_skipped);
+    $display("skips taken %0d (kept a packet %0d, %0d of them past the 16th and %0d the 16th or 32nd, passed it %0d, no keep %0d), ignored %0d, entries skipped %0d",
+             skips_taken, skips_kept, skips_kept_wrapped, skips_kept_sixteenth, skips_passed, skips_no_keep, skips_ignored,
+             entries_skipped);
     if (skips_taken == 0 || skips_ignored == 0 || entries_skipped == 0)
       fail("the skip phase took or ignored no skip");
-    if (skips_kept == 0 || skips_kept_wrapped == 0 || skips_passed == 0 || skips_zero == 0)
+    if (skips_kept == 0 || skips_kept_wrapped == 0 || skips_kept_sixteenth == 0 || skips_passed == 0 || skips_no_keep == 0)
       fail("the skip phase missed a keep case");
 
     // idle: empty lines never select the SRAM
