@@ -79,7 +79,7 @@ reason = "in test mode every reset comes straight from the rst_n pad, so the tes
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.ack_toggle", "u_core.req_toggle", "u_core.link_enable", "u_core.soft_reset_link", "u_core.u_core_datapath_reset.stage2", "u_core.u_link_datapath_reset.stage2", "u_core.g_deskew[*].u_rx_fifo.rd_up", "u_core.g_deskew[*].u_rx_fifo.u_wr_up.q", "u_core.g_txq[*].u_tx_fifo.rd_up", "u_core.g_txq[*].u_tx_fifo.u_wr_up.q", "u_core.g_deskew[*].u_rx_fifo.rd_bin", "u_core.g_deskew[*].u_rx_fifo.rd_gray", "u_core.g_deskew[*].u_rx_fifo.u_wr_gray_at_rd.d", "u_core.g_txq[*].u_tx_fifo.rd_bin", "u_core.g_txq[*].u_tx_fifo.rd_gray", "u_core.g_txq[*].u_tx_fifo.u_wr_gray_at_rd.d", "u_core.u_line_length_sync.acknowledge", "u_core.u_line_length_sync.request", "u_core.g_txq[*].u_skip_sync.acknowledge", "u_core.g_txq[*].u_skip_sync.request", "u_core.g_channel[*].u_wake_channel.acknowledge", "u_core.g_channel[*].u_wake_channel.core_wake", "u_core.g_channel[*].u_wake_channel.link_wake", "u_core.g_channel[*].u_wake_channel.request"]
+from = ["u_core.ack_toggle", "u_core.req_toggle", "u_core.link_enable", "u_core.soft_reset_link", "u_core.u_core_datapath_reset.stage2", "u_core.link_dp_sync_n", "u_core.g_deskew[*].u_rx_fifo.rd_up", "u_core.g_deskew[*].u_rx_fifo.u_wr_up.q", "u_core.g_txq[*].u_tx_fifo.rd_up", "u_core.g_txq[*].u_tx_fifo.u_wr_up.q", "u_core.g_deskew[*].u_rx_fifo.rd_bin", "u_core.g_deskew[*].u_rx_fifo.rd_gray", "u_core.g_deskew[*].u_rx_fifo.u_wr_gray_at_rd.d", "u_core.g_txq[*].u_tx_fifo.rd_bin", "u_core.g_txq[*].u_tx_fifo.rd_gray", "u_core.g_txq[*].u_tx_fifo.u_wr_gray_at_rd.d", "u_core.u_line_length_sync.acknowledge", "u_core.u_line_length_sync.request", "u_core.g_txq[*].u_skip_sync.acknowledge", "u_core.g_txq[*].u_skip_sync.request", "u_core.g_channel[*].u_wake_channel.acknowledge", "u_core.g_channel[*].u_wake_channel.core_wake", "u_core.g_channel[*].u_wake_channel.link_wake", "u_core.g_channel[*].u_wake_channel.request"]
 reason = "Gray pointers of the crossing FIFOs (the binary and Gray registers share their top bit), each datapath reset into the up chains of the far FIFO sides and, for the link datapath, the link reset status, the up chain of each FIFO side into the far side's view of it, the link soft reset into the link datapath reset synchronizer, the SPI request and acknowledge toggles, the line-length and transmit skip handshakes, the static link enables, and the wake levels and event request and acknowledge toggles of the wake channels, each into a two-flop synchronizer"
 
 [[crossing]]

@@ -171,7 +171,7 @@ module tx_port_tb;
 
   cdc_fifo #(
     .WIDTH (FIFO_WIDTH),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_chain_fifo (
     .wr_clk      (core_clk),
     .wr_rst_n      (core_rst_n),
