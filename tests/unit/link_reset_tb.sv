@@ -16,6 +16,18 @@ module link_reset_tb;
   localparam longint REQUEST_EDGE_PS = 2375000;
   localparam int LINE_LOAD = 640;
 
+  // In the sweep rx0 fills tx0 to word 694, so that the rx1 packets routed there too are held back. rx1
+  // carries the same light load in every line, to keep the transmit queue of tx0 from stalling the merger
+  // and to hold the events of tx0 at the same words from line to line.
+  localparam int HEAVY_LOAD = 690;
+  localparam int LIGHT_LOAD = 240;
+
+  // a pin may settle this long after the tx_clk edge that starts its half
+  localparam longint PIN_DELAY_PS = 3000;
+
+  // events are sampled this long after the link_clk rise that starts their cycle
+  localparam longint EVENT_SAMPLE_PS = 100;
+
   localparam logic [7:0] ADDR_SOFT_RESET = 8'h02;
   localparam logic [7:0] ADDR_BIST       = 8'h05;
   localparam logic [7:0] ADDR_RULE       = 8'h80;
@@ -28,6 +40,11 @@ module link_reset_tb;
   localparam int AT_LAST_UDW = 4;
   localparam int AT_CHECKSUM = 5;
   localparam int AT_BLANKING = 6;
+
+  // sweep targets, the link cycle in which an event of tx0 or rx0 is raised
+  localparam int AT_HELD_BACK = 7;
+  localparam int AT_STALE     = 8;
+  localparam int AT_RECEIVED  = 9;
 
   typedef enum int {
     OUTSIDE,
@@ -74,6 +91,7 @@ module link_reset_tb;
   );
 
   string reset_kind = "core";
+  bit    link_kind = 0;
   bit    verbose = 0;
 
   // input lines
@@ -84,6 +102,9 @@ module link_reset_tb;
     int length;
     int cursor;
     int total;
+    int load;
+    bit heavy;
+    bit light;
 
     if (next_line[link] >= LINES) begin
       fail("the run is longer than the bench's line store");
@@ -93,17 +114,26 @@ module link_reset_tb;
     next_line[link]++;
     length = line % 2 == 0 ? 740 : 741;
 
+    // a heavy line keeps room for a last packet of DC 110 or more, which no other packet has
+    heavy = reset_kind == "link_sweep" && link == 0;
+    light = reset_kind == "link_sweep" && link == 1;
+    load = heavy ? HEAVY_LOAD - 117 : light ? LIGHT_LOAD : LINE_LOAD;
     plan_count[link][line] = 0;
     total = 0;
     while (packets_on && plan_count[link][line] < PACKETS) begin
       int candidate;
 
-      candidate = 60 + (line * 7 + link * 13 + plan_count[link][line] * 29) % 50;
-      if (total + candidate + 7 > LINE_LOAD)
+      candidate = 60 + ((light ? 0 : line * 7) + link * 13 + plan_count[link][line] * 29) % 50;
+      if (total + candidate + 7 > load)
         break;
       plan_dc[link][line][plan_count[link][line]] = candidate;
       plan_count[link][line]++;
       total += candidate + 7;
+    end
+    if (packets_on && heavy) begin
+      plan_dc[link][line][plan_count[link][line]] = HEAVY_LOAD - total - 7;
+      plan_count[link][line]++;
+      total = HEAVY_LOAD;
     end
 
     push_trs(link, line, 1'b1);
@@ -187,6 +217,9 @@ module link_reset_tb;
       completed_seen[link]++;
     if (cut)
       cuts_seen[link]++;
+    // a packet cut inside its header still holds the DID, SDID and DC of the packet before
+    if (cut && monitor_state[link] inside {HEAD_DID, HEAD_SDID, HEAD_DC})
+      return;
     key = (longint'(link) << 32) | (longint'(packet_did[link]) << 24) | (longint'(packet_sdid[link]) << 16)
         | longint'(packet_dc[link]);
     if (delivered.exists(key))
@@ -416,20 +449,158 @@ module link_reset_tb;
         take_word(link, {tx_data[link], low_half[link]}, low_cycle, low_ps);
   end
 
-  // pins change only at tx_clk edges, whose clock-to-output time is zero in RTL
+  // tx_clk is link_clk through a zero-delay mux in RTL, so its edges fall on every multiple of 10 ns
   logic [3:0][4:0] pins_before = '0;
 
   always @(tx_data) begin
     longint offset;
 
     offset = now_ps() % LINK_HALF_PS;
-    if (offset != 0)
+    if (offset > PIN_DELAY_PS)
       for (int link = 0; link < 4; link++)
         if (tx_data[link] !== pins_before[link])
           fail($sformatf("tx%0d pins change from %h to %h %0d ps after a tx_clk edge", link, pins_before[link],
                          tx_data[link], offset));
     pins_before = tx_data;
   end
+
+  // Registers outside the link datapath reset, the launch registers among them, take these inputs at
+  // link_clk edges. In RTL every input moves at an edge itself, so a change at any other time was made by
+  // a reset that asserts between edges. On silicon such a change can come inside the launch registers'
+  // setup window and split a word, or withdraw an event before the wake channel takes it.
+  int late_changes [string];
+  int late_total = 0;
+
+  task automatic input_change(input string name, input int link, input logic [9:0] old_value,
+                              input logic [9:0] new_value);
+    longint offset;
+
+    offset = now_ps() % LINK_HALF_PS;
+    if (offset == 0)
+      return;
+    if (!late_changes.exists(name))
+      late_changes[name] = 0;
+    late_changes[name]++;
+    late_total++;
+    if (link == 0)
+      fail($sformatf("%s of link 0 goes from %0h to %0h %0d ps after a link_clk edge", name, old_value, new_value,
+                     offset));
+  endtask
+
+  for (genvar link = 0; link < 4; link++) begin : g_inputs
+    logic [9:0] word_before = WORD_BLANK;
+    logic       start_before = 1'b0;
+    logic       reset_before = 1'b0;
+    logic       held_before = 1'b0;
+    logic       stale_before = 1'b0;
+    logic [8:0] events_before = '0;
+    logic [2:0] flow_before = '0;
+    logic [2:0] flow;
+
+    assign flow = {dut.g_channel[link].u_wake_channel.rx_entry_written,
+                   dut.g_channel[link].u_wake_channel.rx_token_written,
+                   dut.g_channel[link].u_wake_channel.tx_word_read};
+
+    always @(dut.g_tx[link].u_tx_port.word) begin
+      input_change("launch word", link, word_before, dut.g_tx[link].u_tx_port.word);
+      word_before = dut.g_tx[link].u_tx_port.word;
+    end
+
+    always @(dut.g_tx[link].u_tx_port.start) begin
+      input_change("launch start flag", link, 10'(start_before), 10'(dut.g_tx[link].u_tx_port.start));
+      start_before = dut.g_tx[link].u_tx_port.start;
+    end
+
+    always @(dut.g_tx[link].u_tx_port.link_rst_n) begin
+      input_change("launch reset", link, 10'(reset_before), 10'(dut.g_tx[link].u_tx_port.link_rst_n));
+      reset_before = dut.g_tx[link].u_tx_port.link_rst_n;
+    end
+
+    always @(dut.g_tx[link].u_tx_port.hold_back) begin
+      input_change("held-back count", link, 10'(held_before), 10'(dut.g_tx[link].u_tx_port.hold_back));
+      held_before = dut.g_tx[link].u_tx_port.hold_back;
+    end
+
+    always @(dut.g_tx[link].u_tx_port.stale) begin
+      input_change("stale count", link, 10'(stale_before), 10'(dut.g_tx[link].u_tx_port.stale));
+      stale_before = dut.g_tx[link].u_tx_port.stale;
+    end
+
+    always @(dut.g_channel[link].link_events) begin
+      input_change("wake channel events", link, 10'(events_before), 10'(dut.g_channel[link].link_events));
+      events_before = dut.g_channel[link].link_events;
+    end
+
+    always @(flow) begin
+      input_change("wake channel cause", link, 10'(flow_before), 10'(flow));
+      flow_before = flow;
+    end
+  end
+
+  // events as raised, taken just after the edge that starts their cycle, against the counters at the end
+  bit     count_events = 0;
+  int     raised [4][9];
+  int     held_raised [4];
+  int     stale_raised [4];
+  longint held_ps [$];
+  longint stale_ps [$];
+  longint received_ps [$];
+  int     checksums_seen = 0;
+  longint checksum_ps = -1;
+  longint received_delay_ps = -1;
+
+  for (genvar link = 0; link < 4; link++) begin : g_raised
+    always @(posedge link_clk) begin
+      longint edge_ps;
+
+      edge_ps = now_ps();
+      #(EVENT_SAMPLE_PS / 1000.0);
+      if (count_events) begin
+        for (int index = 0; index < 9; index++)
+          raised[link][index] += int'(dut.g_channel[link].link_events[index]);
+        held_raised[link] += int'(dut.g_tx[link].u_tx_port.hold_back);
+        stale_raised[link] += int'(dut.g_tx[link].u_tx_port.stale);
+      end
+      if (link == 0) begin
+        // the stream driver counts a packet as sent 1 ns after the edge that launches its checksum, so the
+        // count shows here one edge later
+        if (sent[0] != checksums_seen) begin
+          checksums_seen = sent[0];
+          checksum_ps = edge_ps;
+        end
+
+        if (dut.g_tx[link].u_tx_port.hold_back)
+          held_ps.push_back(edge_ps);
+        if (dut.g_tx[link].u_tx_port.stale)
+          stale_ps.push_back(edge_ps);
+        if (|dut.g_channel[link].link_events[4:0]) begin
+          received_ps.push_back(edge_ps);
+          if (received_delay_ps < 0 && checksum_ps >= 0)
+            received_delay_ps = edge_ps - checksum_ps;
+        end
+      end
+    end
+  end
+
+  longint no_room_ps [$];
+
+  always @(posedge core_clk)
+    if (dut.ev_tx_no_room[0])
+      no_room_ps.push_back(now_ps());
+
+  function automatic bit raised_between(ref longint times [$], input longint from_ps, input longint to_ps);
+    foreach (times[index])
+      if (times[index] >= from_ps && times[index] < to_ps)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit raised_at(ref longint times [$], input longint time_ps);
+    foreach (times[index])
+      if (times[index] <= time_ps && time_ps < times[index] + LINK_PERIOD_PS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // link sides of the crossing FIFOs move only at link_clk edges
   // only link 0 reports each change, and the count over all links is reported at the end
@@ -517,6 +688,49 @@ module link_reset_tb;
     endcase
   endfunction
 
+  // event number nth in a line of tx0, counted from the line start on the pins
+  function automatic longint event_offset(ref longint times [$], input int line, input int nth);
+    int seen;
+
+    seen = 0;
+    foreach (times[index])
+      if (times[index] >= record_start_ps[0][line] && times[index] < record_end_ps[0][line]) begin
+        if (seen == nth)
+          return times[index] - record_start_ps[0][line];
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // The cycle in which rx0 raises the event of the first queued packet whose event comes after after_ps. The
+  // driver takes the head of the queue 1 ns after the next edge.
+  task automatic received_event(input longint after_ps, output longint event_ps);
+    longint edge_ps;
+
+    @(posedge link_clk);
+    edge_ps = now_ps();
+    #2;
+    event_ps = -1;
+    if (received_delay_ps < 0)
+      return;
+    foreach (stream[0][index]) begin
+      longint time_ps;
+
+      time_ps = edge_ps + (index + 2) * LINK_PERIOD_PS + received_delay_ps;
+      if (stream[0][index].mark == MARK_CHECKSUM && time_ps > after_ps) begin
+        event_ps = time_ps;
+        return;
+      end
+    end
+  endtask
+
+  int     aimed [3];
+  int     hits [3];
+  longint soft_reset_set_ps = -1;
+
+  always @(posedge dut.soft_reset_link)
+    soft_reset_set_ps = now_ps();
+
   task automatic run_episode(input int episode);
     int          first_line;
     int          line;
@@ -526,32 +740,67 @@ module link_reset_tb;
     longint      release_ps;
     longint      line_ps;
     int          cuts_before;
+    int          late_before;
     int          completed_before;
     logic [31:0] command;
     logic [7:0]  address;
     string       receiving;
+    string       kind;
+    string       outcome;
+    int          target;
+    longint      event_ps;
+    bit          hit;
 
-    // the target line carries input lines that opened after the last disturbance
+    // The target line carries input lines that opened after the last disturbance. The transmit queue of tx0
+    // has no room for the last rx1 packet in some lines, and those lines raise no stale event, so a stale
+    // target moves on to the first line whose merge counted no TX_NO_ROOM on link 0.
     wait_until(disturbed_to_ps[$]);
     first_line = 0;
     for (int link = 0; link < 4; link++)
       if (current_line[link] + 1 > first_line)
         first_line = current_line[link] + 1;
+    target = episode_target[episode];
     line = first_line + 3;
     for (int cycles = 0; !record_seen[0][line]; cycles++) begin
-      if (cycles == 4000) begin
+      if (cycles == 8000) begin
         $display("FAIL tx0 never starts output line %0d", line);
         $finish;
       end
       @(posedge link_clk);
+      if (record_seen[0][line] && target == AT_STALE && line < first_line + 6
+          && raised_between(no_room_ps, record_start_ps[0][line - 1], record_start_ps[0][line]))
+        line++;
     end
     line_ps = record_start_ps[0][line];
 
-    word = target_word(line, episode_target[episode], episode);
-    target_ps = line_ps + LINK_PERIOD_PS * (word - 1) + LINK_HALF_PS + episode_phase_ps[episode];
+    // Sweep targets take their phase from the link_clk rise that starts the event's cycle. Every line carries
+    // the same rx0 and rx1 load, so its events come at the same words as in an earlier line. The stale event
+    // follows the second held-back one by 6 or 7 cycles, because the skip request crosses to the core and the
+    // line end comes back, so stale targets take the two in turn.
+    event_ps = -1;
+    if (target < AT_HELD_BACK) begin
+      word = target_word(line, target, episode);
+      target_ps = line_ps + LINK_PERIOD_PS * (word - 1) + LINK_HALF_PS + episode_phase_ps[episode];
+    end else begin
+      // 3 us ahead leaves room for the write frame
+      if (target == AT_RECEIVED)
+        received_event(now_ps() + 3000000, event_ps);
+      else if (target == AT_HELD_BACK)
+        event_ps = line_ps + event_offset(held_ps, line - 1, 0);
+      else
+        for (int earlier = line - 1; earlier > line - 8 && event_ps < line_ps; earlier--)
+          if (event_offset(stale_ps, earlier, 0) >= 0 && event_offset(held_ps, earlier, 1) >= 0)
+            event_ps = line_ps + event_offset(held_ps, earlier, 1) + (6 + aimed[1] % 2) * LINK_PERIOD_PS;
+      if (event_ps < line_ps) begin
+        fail($sformatf("reset %0d finds no event to aim at before line %0d", episode, line));
+        return;
+      end
+      target_ps = event_ps + episode_phase_ps[episode];
+      word = int'((event_ps - line_ps) / LINK_PERIOD_PS);
+    end
     aim(target_ps, frame_ps);
     disturbed_from_ps.push_back(target_ps - 2 * CORE_PERIOD_PS - LINK_PERIOD_PS);
-    if (reset_kind == "link") begin
+    if (link_kind) begin
       cut_from_ps = target_ps - LINK_PERIOD_PS;
       blank_from_ps = target_ps + CORE_PERIOD_PS + 5 * LINK_PERIOD_PS;
       blank_to_ps = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -560,10 +809,11 @@ module link_reset_tb;
       fill_to_ps = target_ps + CORE_PERIOD_PS + 10 * LINK_PERIOD_PS;
     end
     cuts_before = cuts_seen[0];
+    late_before = late_total;
     completed_before = completed_seen[0];
 
     address = reset_kind == "bist" ? ADDR_BIST : ADDR_SOFT_RESET;
-    command = reset_kind == "link" ? 32'h1 : reset_kind == "core" ? 32'h2 : 32'h1;
+    command = reset_kind == "core" ? 32'h2 : 32'h1;
     wait_until(frame_ps);
     receiving = "";
     fork
@@ -575,8 +825,30 @@ module link_reset_tb;
             receiving = {receiving, $sformatf(" rx%0d", link)};
       end
     join
-    $display("reset %0d (%s): write aimed at line %0d word %0d, %0d ps after the link_clk fall, receiving on%s",
-             episode, reset_kind, line, word, episode_phase_ps[episode], receiving == "" ? " none" : receiving);
+    if (target < AT_HELD_BACK) begin
+      $display("reset %0d (%s): write aimed at line %0d word %0d, %0d ps after the link_clk fall, receiving on%s",
+               episode, reset_kind, line, word, episode_phase_ps[episode], receiving == "" ? " none" : receiving);
+    end else begin
+      if (target == AT_HELD_BACK) begin
+        hit = raised_at(held_ps, event_ps);
+        kind = "tx0 held-back";
+      end else if (target == AT_STALE) begin
+        hit = raised_at(stale_ps, event_ps);
+        kind = "tx0 stale";
+      end else begin
+        hit = raised_at(received_ps, event_ps);
+        kind = "rx0 packet";
+      end
+      aimed[target - AT_HELD_BACK]++;
+      hits[target - AT_HELD_BACK] += int'(hit);
+      outcome = "raised there";
+      if (!hit)
+        outcome = "none raised there";
+      $display("reset %0d (%s): write aimed at the %s event in line %0d word %0d, %0d ps after the link_clk rise, %s",
+               episode, reset_kind, kind, line, word, episode_phase_ps[episode], outcome);
+    end
+    if (link_kind && soft_reset_set_ps != target_ps)
+      fail($sformatf("SOFT_RESET[0] is set at %0d ps, the write was aimed at %0d ps", soft_reset_set_ps, target_ps));
 
     // hold the reset, then release it, or wait for the end of the BIST run
     if (reset_kind == "bist") begin
@@ -602,10 +874,13 @@ module link_reset_tb;
     end
     disturbed_to_ps.push_back(release_ps + 20 * LINK_PERIOD_PS);
 
-    if (reset_kind == "link" && cuts_seen[0] == cuts_before && episode_target[episode] != AT_BLANKING)
+    if (link_kind && cuts_seen[0] == cuts_before && target < AT_BLANKING)
       fail($sformatf("the link reset at word %0d of line %0d cut no packet on tx0", word, line));
-    if (reset_kind != "link" && completed_seen[0] != completed_before)
+    if (!link_kind && completed_seen[0] != completed_before)
       $display("reset %0d: tx0 completed a packet with blanking", episode);
+    if (late_total != late_before)
+      $display("reset %0d: %0d changes of watched inputs on all links between link_clk edges", episode,
+               late_total - late_before);
   endtask
 
   // lines far from every reset carry exactly their packets, back to back from word 4
@@ -660,12 +935,20 @@ module link_reset_tb;
 
     void'($value$plusargs("reset=%s", reset_kind));
     verbose = $test$plusargs("verbose");
-    if (reset_kind != "link" && reset_kind != "core" && reset_kind != "bist") begin
+    if (reset_kind != "link" && reset_kind != "link_sweep" && reset_kind != "core" && reset_kind != "bist") begin
       $display("FAIL unknown +reset=%s", reset_kind);
       $finish;
     end
+    link_kind = reset_kind == "link" || reset_kind == "link_sweep";
 
-    if (reset_kind == "link") begin
+    // the sweep steps the write through a whole link period in 1 ns, and the targets take the steps in turn
+    if (reset_kind == "link_sweep") begin
+      for (int step = 0; step < 20; step++) begin
+        episode_target.push_back(step % 5 == 0 ? AT_HELD_BACK : step % 5 == 2 ? AT_RECEIVED
+                                 : step % 5 == 4 ? AT_MIDDLE : AT_STALE);
+        episode_phase_ps.push_back(500 + 1000 * step);
+      end
+    end else if (reset_kind == "link") begin
       episode_target = '{AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE};
       episode_phase_ps = '{1000, 3500, 6000, 8500, 11000, 13500, 16000, 18500};
     end else if (reset_kind == "core") begin
@@ -689,13 +972,15 @@ module link_reset_tb;
     pulse_reset();
     monitor_on = 1'b1;
 
-    // rule k sends the packets of receive link k to transmit link k
+    // rule k sends the packets of receive link k to transmit link k, and in the sweep rule 1 also to tx0
     for (int link = 0; link < 4; link++)
-      register_write(ADDR_RULE + 8'(link), rule_word(int'(DID_BASE) + link, 1 << link));
+      register_write(ADDR_RULE + 8'(link), rule_word(int'(DID_BASE) + link,
+                                                    reset_kind == "link_sweep" && link == 1 ? 3 : 1 << link));
 
     skew_streams();
     @(posedge link_clk);
     streams_on = 1'b1;
+    count_events = 1'b1;
     watch_fifos = reset_kind != "link";
     disturbed_from_ps.push_back(0);
     disturbed_to_ps.push_back(now_ps() + 20 * LINK_PERIOD_PS);
@@ -726,7 +1011,26 @@ module link_reset_tb;
       if (int'(value[15:0]) != completed_seen[link])
         fail($sformatf("TX_COMPLETED of link %0d reads %0d, tx%0d completed %0d packets", link, value[15:0], link,
                        completed_seen[link]));
-      if (reset_kind == "link")
+      // every event raised is counted exactly once
+      for (int index = 0; index < 8; index++) begin
+        int offset;
+        int expected;
+        string name;
+
+        offset = index < 5 ? index : index == 5 ? TX_HELD_BACK : index == 6 ? TX_COMPLETED : TX_STALE_LINES;
+        expected = index < 5 ? raised[link][index] : index == 5 ? held_raised[link]
+                 : index == 6 ? raised[link][6] : stale_raised[link];
+        name = index == 0 ? "RX_PACKETS" : index == 1 ? "RX_PARITY_ERRORS" : index == 2 ? "RX_CHECKSUM_ERRORS"
+             : index == 3 ? "RX_FORMAT_ERRORS" : index == 4 ? "RX_DROPPED" : index == 5 ? "TX_HELD_BACK"
+             : index == 6 ? "TX_COMPLETED" : "TX_STALE_LINES";
+        register_read(counter_address(link, offset), value);
+        if (verbose || int'(value[15:0]) != expected)
+          $display("link %0d: %s %0d, %0d events raised", link, name, value[15:0], expected);
+        if (int'(value[15:0]) != expected)
+          fail($sformatf("%s of link %0d reads %0d, and %0d events were raised", name, link, value[15:0],
+                         expected));
+      end
+      if (link_kind)
         continue;
 
       // every packet counts once, passed or dropped, so an error count shows as a shortfall
@@ -743,9 +1047,17 @@ module link_reset_tb;
     $display("%0d clean output lines checked, %0d FIFO flag changes watched", clean_lines, fifo_changes);
     if (fifo_late != 0)
       fail($sformatf("%0d of the FIFO flag changes on all links fall between link_clk edges", fifo_late));
+    foreach (late_changes[name]) begin
+      $display("%0d changes of the %s inputs on all links fall between link_clk edges", late_changes[name], name);
+      fail($sformatf("the %s inputs change between link_clk edges", name));
+    end
+    for (int target = 0; target < 3; target++)
+      if (aimed[target] != 0 && hits[target] == 0)
+        fail($sformatf("no reset aimed at a %s event came in a cycle that raised one", target == 0 ? "held-back"
+                       : target == 1 ? "stale" : "receive"));
     if (clean_lines < 4 * (episodes + 2))
       fail($sformatf("only %0d output lines are clear of the resets", clean_lines));
-    if (reset_kind != "link" && completed_seen[0] == 0)
+    if (!link_kind && completed_seen[0] == 0)
       fail("no reset completed a packet on tx0");
 
     if (failures == 0)

@@ -86,6 +86,7 @@ run spurious_trs_tb PASS +skew=half
 run link_reset_tb PASS +reset=link
 run link_reset_tb PASS +reset=core
 run link_reset_tb PASS +reset=bist
+run link_reset_tb PASS +reset=link_sweep
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
