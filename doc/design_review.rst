@@ -19,7 +19,7 @@ the changed specification, before the plan's flow was run in full. Rows W1 to
 W12 come from a review of the mends of the transmit window, the spurious TRS,
 the transmit room and the resets into the link domain, given only the
 requirements and the changed specification, once the layout run of those mends
-(r27) had started. W2 needs an RTL change and is open. Runs named
+(r27) had started. Runs named
 ``test=`` are runs of the top-level testbench, and ``merger_sleep_tb`` is the
 unit bench of release 1.1 that runs the merger of release 1.0 beside the new
 one, feeds both the same inputs, models the root gate for the new one and
@@ -540,12 +540,13 @@ compares every output in every cycle.
        leave them metastable and put a mix of the word and 200h, even 3FFh
        or 000h, on the pins.
      - medium
-     - Open. The link datapath reset must also assert at a ``link_clk`` edge (a
-       synchronizer ahead of its ``reset_sync``). That moves the reset two
-       link cycles later and cuts an output TRS in the fixed resets run of
-       the top-level testbench, so the change waits for that run's case.
-     - ``link_reset_tb +reset=link`` checks the cut word in RTL simulation only;
-       no netlist run with delays
+     - Closed. ``SOFT_RESET[0]`` reaches the link datapath through a two-flop
+       synchronizer on ``link_clk``, so the reset asserts just after a rising
+       edge. The resets case of the top-level testbench was generated again
+       for the later reset.
+     - ``link_reset_tb +reset=link_sweep`` (writes stepped across a link period,
+       aimed at event cycles); RTL simulation only, no netlist run with
+       delays
    * - W3
      - A spurious TRS in the last 32 words of a line takes the next number and
        starts the skew timer early. With the link 355 to 370 words ahead

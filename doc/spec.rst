@@ -864,10 +864,13 @@ that shows them, and the regenerated checksum sums the words as launched, so a
 flush that closes the transmit FIFO at any moment never mixes two words. The
 launch registers take the link datapath reset at the falling edge, and the
 register of the half shown while ``link_clk`` is low follows its falling-edge
-register at the rising edge without a reset of its own. A reset that asserts
-between edges therefore changes no pin. The word that the launch registers
-took at the last falling edge before the reset is sent whole, after the rest
-of the word on the pins, and blanking starts with the next word. None of these
+register at the rising edge without a reset of its own. The link datapath
+reset asserts just after a rising edge of ``link_clk`` (see Link datapath
+reset), so the port logic that feeds the launch registers has settled by the
+falling edge. The word that the launch registers took at the last falling
+edge before the reset is sent whole, after the rest of the word on the pins,
+and blanking starts with the next word. A packet that the port started in the
+two link cycles before the reset is cut like any other. None of these
 registers has an asynchronous reset, so while ``link_clk`` is stopped the
 pins keep their state.
 
