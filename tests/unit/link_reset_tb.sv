@@ -16,11 +16,18 @@ module link_reset_tb;
   localparam longint REQUEST_EDGE_PS = 2375000;
   localparam int LINE_LOAD = 640;
 
-  // In the sweep rx0 fills tx0 to word 694, so that the rx1 packets routed there too are held back. rx1
-  // carries the same light load in every line, to keep the transmit queue of tx0 from stalling the merger
-  // and to hold the events of tx0 at the same words from line to line.
-  localparam int HEAVY_LOAD = 690;
-  localparam int LIGHT_LOAD = 240;
+  // In the sweep rx0 fills tx0 to word 692, and rule 1 also sends rx1's packets there, which tx1 sends whole.
+  // On tx0 a line of even number ends with rx1's packet of DC 33 at word 732, and the queue skips the four
+  // packets behind it, which count as held back in one step when the line end reaches the port. A line of odd
+  // number ends with rx1's packet of DC 3 at the window end, when the queue has already sent the short packets
+  // behind it, so these are held back one by one. Its line end reaches the port in the cycle of the next line
+  // start, with the rest counted as held back, or at some core_clk phases one or two cycles later, and then
+  // the line is stale. Odd lines are the 741-cycle ones, because on a 740-cycle line the late line end can
+  // keep the next line's first packet from word 4.
+  localparam int HEAVY_LOAD = 688;
+  localparam int WINDOW_END = 738;
+  int skip_plan [$]  = '{33, 1, 2, 4, 5};
+  int late_plan [$]  = '{29, 3, 1, 2, 4, 5};
 
   // a pin may settle this long after the tx_clk edge that starts its half
   localparam longint PIN_DELAY_PS = 3000;
@@ -43,7 +50,7 @@ module link_reset_tb;
 
   // sweep targets, the link cycle in which an event of tx0 or rx0 is raised
   localparam int AT_HELD_BACK = 7;
-  localparam int AT_STALE     = 8;
+  localparam int AT_SKIPPED   = 8;
   localparam int AT_RECEIVED  = 9;
 
   typedef enum int {
@@ -117,18 +124,26 @@ module link_reset_tb;
     // a heavy line keeps room for a last packet of DC 110 or more, which no other packet has
     heavy = reset_kind == "link_sweep" && link == 0;
     light = reset_kind == "link_sweep" && link == 1;
-    load = heavy ? HEAVY_LOAD - 117 : light ? LIGHT_LOAD : LINE_LOAD;
+    load = heavy ? HEAVY_LOAD - 117 : LINE_LOAD;
     plan_count[link][line] = 0;
     total = 0;
-    while (packets_on && plan_count[link][line] < PACKETS) begin
+    while (packets_on && !light && plan_count[link][line] < PACKETS) begin
       int candidate;
 
-      candidate = 60 + ((light ? 0 : line * 7) + link * 13 + plan_count[link][line] * 29) % 50;
+      candidate = 60 + (line * 7 + link * 13 + plan_count[link][line] * 29) % 50;
       if (total + candidate + 7 > load)
         break;
       plan_dc[link][line][plan_count[link][line]] = candidate;
       plan_count[link][line]++;
       total += candidate + 7;
+    end
+    if (packets_on && light) begin
+      int sizes [$];
+
+      sizes = line % 2 == 0 ? skip_plan : late_plan;
+      foreach (sizes[index])
+        plan_dc[link][line][index] = sizes[index];
+      plan_count[link][line] = sizes.size();
     end
     if (packets_on && heavy) begin
       plan_dc[link][line][plan_count[link][line]] = HEAVY_LOAD - total - 7;
@@ -242,16 +257,20 @@ module link_reset_tb;
     end
   endtask
 
-  // tx k carries rx k's packets alone
+  // tx k carries rx k's packets, and in the sweep tx0 also carries rx1's
   function automatic bit was_sent(input int link, input logic [7:0] did, input logic [7:0] sdid,
                                   input logic [7:0] dc);
     int line;
+    int source;
 
     line = int'(sdid) - int'(SDID_BASE);
-    if (int'(did) - int'(DID_BASE) != link || line < 0 || line >= LINES || dc == 8'd0)
+    source = int'(did) - int'(DID_BASE);
+    if (source != link && !(reset_kind == "link_sweep" && link == 0 && source == 1))
       return 1'b0;
-    for (int index = 0; index < plan_count[link][line]; index++)
-      if (plan_dc[link][line][index] == int'(dc))
+    if (line < 0 || line >= LINES || dc == 8'd0)
+      return 1'b0;
+    for (int index = 0; index < plan_count[source][line]; index++)
+      if (plan_dc[source][line][index] == int'(dc))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -493,10 +512,13 @@ module link_reset_tb;
     logic       reset_before = 1'b0;
     logic       held_before = 1'b0;
     logic       stale_before = 1'b0;
+    logic [8:0] skipped_before = '0;
+    logic [8:0] skipped;
     logic [8:0] events_before = '0;
     logic [2:0] flow_before = '0;
     logic [2:0] flow;
 
+    assign skipped = dut.g_tx[link].u_tx_port.skipped_take ? dut.g_tx[link].u_tx_port.head_skipped_packets : '0;
     assign flow = {dut.g_channel[link].u_wake_channel.rx_entry_written,
                    dut.g_channel[link].u_wake_channel.rx_token_written,
                    dut.g_channel[link].u_wake_channel.tx_word_read};
@@ -526,6 +548,11 @@ module link_reset_tb;
       stale_before = dut.g_tx[link].u_tx_port.stale;
     end
 
+    always @(skipped) begin
+      input_change("skipped count", link, 10'(skipped_before), 10'(skipped));
+      skipped_before = skipped;
+    end
+
     always @(dut.g_channel[link].link_events) begin
       input_change("wake channel events", link, 10'(events_before), 10'(dut.g_channel[link].link_events));
       events_before = dut.g_channel[link].link_events;
@@ -543,7 +570,7 @@ module link_reset_tb;
   int     held_raised [4];
   int     stale_raised [4];
   longint held_ps [$];
-  longint stale_ps [$];
+  longint skipped_ps [$];
   longint received_ps [$];
   int     checksums_seen = 0;
   longint checksum_ps = -1;
@@ -558,7 +585,7 @@ module link_reset_tb;
       if (count_events) begin
         for (int index = 0; index < 9; index++)
           raised[link][index] += int'(dut.g_channel[link].link_events[index]);
-        held_raised[link] += int'(dut.g_tx[link].u_tx_port.hold_back);
+        held_raised[link] += int'(dut.g_tx[link].u_tx_port.hold_back) + int'(g_inputs[link].skipped);
         stale_raised[link] += int'(dut.g_tx[link].u_tx_port.stale);
       end
       if (link == 0) begin
@@ -571,8 +598,8 @@ module link_reset_tb;
 
         if (dut.g_tx[link].u_tx_port.hold_back)
           held_ps.push_back(edge_ps);
-        if (dut.g_tx[link].u_tx_port.stale)
-          stale_ps.push_back(edge_ps);
+        if (g_inputs[link].skipped != '0)
+          skipped_ps.push_back(edge_ps);
         if (|dut.g_channel[link].link_events[4:0]) begin
           received_ps.push_back(edge_ps);
           if (received_delay_ps < 0 && checksum_ps >= 0)
@@ -581,19 +608,6 @@ module link_reset_tb;
       end
     end
   end
-
-  longint no_room_ps [$];
-
-  always @(posedge core_clk)
-    if (dut.ev_tx_no_room[0])
-      no_room_ps.push_back(now_ps());
-
-  function automatic bit raised_between(ref longint times [$], input longint from_ps, input longint to_ps);
-    foreach (times[index])
-      if (times[index] >= from_ps && times[index] < to_ps)
-        return 1'b1;
-    return 1'b0;
-  endfunction
 
   function automatic bit raised_at(ref longint times [$], input longint time_ps);
     foreach (times[index])
@@ -658,6 +672,7 @@ module link_reset_tb;
   // episodes: where in a packet of tx0 the reset lands, and at which phase after the link_clk fall
   int     episode_target [$];
   longint episode_phase_ps [$];
+  longint episode_lead_ps [$];
   longint disturbed_from_ps [$];
   longint disturbed_to_ps [$];
 
@@ -688,18 +703,35 @@ module link_reset_tb;
     endcase
   endfunction
 
-  // event number nth in a line of tx0, counted from the line start on the pins
-  function automatic longint event_offset(ref longint times [$], input int line, input int nth);
-    int seen;
-
-    seen = 0;
+  // the first event between from_ps and to_ps, counted from the start of a line of tx0
+  function automatic longint event_offset(ref longint times [$], input int line, input longint from_ps,
+                                          input longint to_ps);
     foreach (times[index])
-      if (times[index] >= record_start_ps[0][line] && times[index] < record_end_ps[0][line]) begin
-        if (seen == nth)
-          return times[index] - record_start_ps[0][line];
-        seen++;
-      end
+      if (times[index] >= from_ps && times[index] < to_ps)
+        return times[index] - record_start_ps[0][line];
     return -1;
+  endfunction
+
+  // a line of tx0 raises its events at the same words as the last complete line of the same parity
+  function automatic longint line_event(input int target, input int line);
+    for (int earlier = line - 2; earlier >= 0 && earlier > line - 8; earlier -= 2) begin
+      longint offset;
+
+      if (!record_seen[0][earlier] || record_end_ps[0][earlier] == 0)
+        continue;
+      if (target == AT_HELD_BACK)
+        offset = event_offset(held_ps, earlier, record_start_ps[0][earlier], record_end_ps[0][earlier]);
+      else
+        offset = event_offset(skipped_ps, earlier, record_start_ps[0][earlier], record_end_ps[0][earlier]);
+      if (offset >= 0)
+        return offset;
+    end
+    return -1;
+  endfunction
+
+  // first link_clk rise after time_ps
+  function automatic longint rise_after(input longint time_ps);
+    return ((time_ps - LINK_HALF_PS) / LINK_PERIOD_PS + 1) * LINK_PERIOD_PS + LINK_HALF_PS;
   endfunction
 
   // The cycle in which rx0 raises the event of the first queued packet whose event comes after after_ps. The
@@ -727,9 +759,13 @@ module link_reset_tb;
   int     aimed [3];
   int     hits [3];
   longint soft_reset_set_ps = -1;
+  longint link_reset_ps = -1;
 
   always @(posedge dut.soft_reset_link)
     soft_reset_set_ps = now_ps();
+
+  always @(negedge dut.link_dp_rst_n)
+    link_reset_ps = now_ps();
 
   task automatic run_episode(input int episode);
     int          first_line;
@@ -747,13 +783,14 @@ module link_reset_tb;
     string       receiving;
     string       kind;
     string       outcome;
+    string       cycle;
     int          target;
     longint      event_ps;
+    longint      offset;
     bit          hit;
 
-    // The target line carries input lines that opened after the last disturbance. The transmit queue of tx0
-    // has no room for the last rx1 packet in some lines, and those lines raise no stale event, so a stale
-    // target moves on to the first line whose merge counted no TX_NO_ROOM on link 0.
+    // The target line carries input lines that opened after the last disturbance. For a transmit event so does
+    // the line two before it, whose events set the aim, and the target line has the parity of the event kind.
     wait_until(disturbed_to_ps[$]);
     first_line = 0;
     for (int link = 0; link < 4; link++)
@@ -761,41 +798,38 @@ module link_reset_tb;
         first_line = current_line[link] + 1;
     target = episode_target[episode];
     line = first_line + 3;
+    if (target == AT_HELD_BACK || target == AT_SKIPPED) begin
+      line = first_line + 4;
+      if (line % 2 != int'(target == AT_HELD_BACK))
+        line++;
+    end
     for (int cycles = 0; !record_seen[0][line]; cycles++) begin
       if (cycles == 8000) begin
         $display("FAIL tx0 never starts output line %0d", line);
         $finish;
       end
       @(posedge link_clk);
-      if (record_seen[0][line] && target == AT_STALE && line < first_line + 6
-          && raised_between(no_room_ps, record_start_ps[0][line - 1], record_start_ps[0][line]))
-        line++;
     end
     line_ps = record_start_ps[0][line];
 
-    // Sweep targets take their phase from the link_clk rise that starts the event's cycle. Every line carries
-    // the same rx0 and rx1 load, so its events come at the same words as in an earlier line. The stale event
-    // follows the second held-back one by 6 or 7 cycles, because the skip request crosses to the core and the
-    // line end comes back, so stale targets take the two in turn.
+    // Sweep targets take their phase from the link_clk rise that starts the event's cycle, or the cycle before
+    // it when the episode leads by one link period.
     event_ps = -1;
     if (target < AT_HELD_BACK) begin
       word = target_word(line, target, episode);
       target_ps = line_ps + LINK_PERIOD_PS * (word - 1) + LINK_HALF_PS + episode_phase_ps[episode];
     end else begin
+      offset = line_event(target, line);
       // 3 us ahead leaves room for the write frame
       if (target == AT_RECEIVED)
         received_event(now_ps() + 3000000, event_ps);
-      else if (target == AT_HELD_BACK)
-        event_ps = line_ps + event_offset(held_ps, line - 1, 0);
-      else
-        for (int earlier = line - 1; earlier > line - 8 && event_ps < line_ps; earlier--)
-          if (event_offset(stale_ps, earlier, 0) >= 0 && event_offset(held_ps, earlier, 1) >= 0)
-            event_ps = line_ps + event_offset(held_ps, earlier, 1) + (6 + aimed[1] % 2) * LINK_PERIOD_PS;
+      else if (offset >= 0)
+        event_ps = line_ps + offset;
       if (event_ps < line_ps) begin
         fail($sformatf("reset %0d finds no event to aim at before line %0d", episode, line));
         return;
       end
-      target_ps = event_ps + episode_phase_ps[episode];
+      target_ps = event_ps - episode_lead_ps[episode] + episode_phase_ps[episode];
       word = int'((event_ps - line_ps) / LINK_PERIOD_PS);
     end
     aim(target_ps, frame_ps);
@@ -832,9 +866,9 @@ module link_reset_tb;
       if (target == AT_HELD_BACK) begin
         hit = raised_at(held_ps, event_ps);
         kind = "tx0 held-back";
-      end else if (target == AT_STALE) begin
-        hit = raised_at(stale_ps, event_ps);
-        kind = "tx0 stale";
+      end else if (target == AT_SKIPPED) begin
+        hit = raised_at(skipped_ps, event_ps);
+        kind = "tx0 skipped-count held-back";
       end else begin
         hit = raised_at(received_ps, event_ps);
         kind = "rx0 packet";
@@ -844,11 +878,17 @@ module link_reset_tb;
       outcome = "raised there";
       if (!hit)
         outcome = "none raised there";
-      $display("reset %0d (%s): write aimed at the %s event in line %0d word %0d, %0d ps after the link_clk rise, %s",
-               episode, reset_kind, kind, line, word, episode_phase_ps[episode], outcome);
+      cycle = "that starts its cycle";
+      if (episode_lead_ps[episode] != 0)
+        cycle = "that starts the cycle before";
+      $display("reset %0d (%s): write aimed at the %s event at word %0d of line %0d, %0d ps after the rise %s, %s",
+               episode, reset_kind, kind, word, line, episode_phase_ps[episode], cycle, outcome);
     end
     if (link_kind && soft_reset_set_ps != target_ps)
       fail($sformatf("SOFT_RESET[0] is set at %0d ps, the write was aimed at %0d ps", soft_reset_set_ps, target_ps));
+    if (link_kind && link_reset_ps != rise_after(rise_after(target_ps)))
+      fail($sformatf("the link datapath reset asserts at %0d ps, %s at %0d ps", link_reset_ps,
+                     "and the second link_clk rise after the write is", rise_after(rise_after(target_ps))));
 
     // hold the reset, then release it, or wait for the end of the BIST run
     if (reset_kind == "bist") begin
@@ -886,6 +926,25 @@ module link_reset_tb;
   // lines far from every reset carry exactly their packets, back to back from word 4
   int clean_lines = 0;
 
+  // In the sweep tx0 sends rx1's packets behind rx0's while they fit the window.
+  function automatic void line_packets(input int link, input int source, ref int sizes [$]);
+    int place;
+
+    sizes.delete();
+    place = 4;
+    for (int index = 0; index < plan_count[link][source]; index++) begin
+      sizes.push_back(plan_dc[link][source][index]);
+      place += plan_dc[link][source][index] + 7;
+    end
+    if (reset_kind != "link_sweep" || link != 0)
+      return;
+    for (int index = 0; index < plan_count[1][source]; index++)
+      if (place + plan_dc[1][source][index] + 7 <= WINDOW_END) begin
+        sizes.push_back(plan_dc[1][source][index]);
+        place += plan_dc[1][source][index] + 7;
+      end
+  endfunction
+
   task automatic check_clean_lines();
     for (int link = 0; link < 4; link++) begin
       for (int line = 2; line < LINES; line++) begin
@@ -893,6 +952,7 @@ module link_reset_tb;
         bit     clean;
         longint open_ps;
         int     position;
+        int     sizes [$];
 
         source = line - 2;
         if (!record_seen[link][line] || record_end_ps[link][line] == 0 || source >= next_line[3]
@@ -909,20 +969,23 @@ module link_reset_tb;
         if (!clean)
           continue;
         clean_lines++;
-        if (record_count[link][line] != plan_count[link][source]) begin
-          fail($sformatf("tx%0d line %0d carries %0d packets, input line %0d of rx%0d sent %0d", link, line,
-                         record_count[link][line], source, link, plan_count[link][source]));
+        line_packets(link, source, sizes);
+        if (record_count[link][line] != sizes.size()) begin
+          fail($sformatf("tx%0d line %0d carries %0d packets, and %0d of input line %0d are due", link, line,
+                         record_count[link][line], sizes.size(), source));
           continue;
         end
         position = 4;
         for (int index = 0; index < record_count[link][line]; index++) begin
-          if (record_dc[link][line][index] != plan_dc[link][source][index] || record_completed[link][line][index]
+          string note;
+
+          note = record_completed[link][line][index] ? "completed" : record_cut[link][line][index] ? "cut" : "sent";
+          if (record_dc[link][line][index] != sizes[index] || record_completed[link][line][index]
               || record_cut[link][line][index] || record_start[link][line][index] != position)
-            fail($sformatf("tx%0d line %0d packet %0d: DC %0d at word %0d%s, expected DC %0d at word %0d", link,
-                           line, index, record_dc[link][line][index], record_start[link][line][index],
-                           record_completed[link][line][index] ? " completed" : "", plan_dc[link][source][index],
-                           position));
-          position += plan_dc[link][source][index] + 7;
+            fail($sformatf("tx%0d line %0d packet %0d: DC %0d at word %0d %s, expected DC %0d at word %0d", link,
+                           line, index, record_dc[link][line][index], record_start[link][line][index], note,
+                           sizes[index], position));
+          position += sizes[index] + 7;
         end
       end
     end
@@ -941,12 +1004,16 @@ module link_reset_tb;
     end
     link_kind = reset_kind == "link" || reset_kind == "link_sweep";
 
-    // the sweep steps the write through a whole link period in 1 ns, and the targets take the steps in turn
+    // The sweep steps the write through a whole link period in 1 ns, and the targets take the steps in turn.
+    // Stale lines come only at some core_clk phases, too few to aim at, so the sweep aims at held-back events
+    // of both kinds and at receive events. Every other write comes one link period earlier, so that the link
+    // datapath reset asserts at the rise that ends the event's cycle, and otherwise one cycle later.
     if (reset_kind == "link_sweep") begin
       for (int step = 0; step < 20; step++) begin
-        episode_target.push_back(step % 5 == 0 ? AT_HELD_BACK : step % 5 == 2 ? AT_RECEIVED
-                                 : step % 5 == 4 ? AT_MIDDLE : AT_STALE);
+        episode_target.push_back(step % 5 == 0 ? AT_HELD_BACK : step % 5 == 1 ? AT_SKIPPED
+                                 : step % 5 == 4 ? AT_MIDDLE : AT_RECEIVED);
         episode_phase_ps.push_back(500 + 1000 * step);
+        episode_lead_ps.push_back(step % 2 == 0 ? LINK_PERIOD_PS : 0);
       end
     end else if (reset_kind == "link") begin
       episode_target = '{AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE, AT_MIDDLE};
@@ -999,15 +1066,27 @@ module link_reset_tb;
     for (int link = 0; link < 4; link++)
       while (current_line[link] < stop_line)
         @(posedge link_clk);
-    repeat (20) @(posedge link_clk);
+
+    // The output runs two lines behind, and the pending counts send at most one event in 7 cycles, so the
+    // counters are read once every transmit link has started the output line of the first empty input line.
+    for (int link = 0; link < 4; link++)
+      for (int cycles = 0; line_now[link] < stop_line + 2; cycles++) begin
+        if (cycles == 4000) begin
+          $display("FAIL tx%0d never starts output line %0d", link, stop_line + 2);
+          $finish;
+        end
+        @(posedge link_clk);
+      end
+    repeat (200) @(posedge link_clk);
 
     for (int link = 0; link < 4; link++) begin
       logic [31:0] passed;
       logic [31:0] dropped;
 
       register_read(counter_address(link, TX_COMPLETED), value);
-      $display("tx%0d: %0d packets, %0d completed, %0d cut, TX_COMPLETED %0d", link, packets_seen[link],
-               completed_seen[link], cuts_seen[link], value[15:0]);
+      $display("tx%0d: %0d packets, %0d completed, %0d cut, TX_COMPLETED %0d, %0d held back, %0d stale lines", link,
+               packets_seen[link], completed_seen[link], cuts_seen[link], value[15:0], held_raised[link],
+               stale_raised[link]);
       if (int'(value[15:0]) != completed_seen[link])
         fail($sformatf("TX_COMPLETED of link %0d reads %0d, tx%0d completed %0d packets", link, value[15:0], link,
                        completed_seen[link]));
@@ -1054,7 +1133,7 @@ module link_reset_tb;
     for (int target = 0; target < 3; target++)
       if (aimed[target] != 0 && hits[target] == 0)
         fail($sformatf("no reset aimed at a %s event came in a cycle that raised one", target == 0 ? "held-back"
-                       : target == 1 ? "stale" : "receive"));
+                       : target == 1 ? "skipped-count held-back" : "receive"));
     if (clean_lines < 4 * (episodes + 2))
       fail($sformatf("only %0d output lines are clear of the resets", clean_lines));
     if (!link_kind && completed_seen[0] == 0)
