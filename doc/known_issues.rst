@@ -147,7 +147,7 @@ Transmit ports
   lines, a short last packet with user words that ends at ``window_end`` with
   further short packets of the line behind it in the FIFO can start the next
   line's first packet at word 5, which can hold back that line's last packet.
-  ``output_lines_tb +case=rest_random`` passes at the 122 seeds tried, and a
+  ``output_lines_tb +case=rest_random`` passes at seeds 100 to 220, and a
   trial stimulus of ``link_reset_tb`` built on that ending gave word 5 in 3 to
   4 of about 30 such lines. The case is not among the committed runs.
 * A line whose end reaches the port only after the next output line has
