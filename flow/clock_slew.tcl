@@ -180,6 +180,47 @@ proc move_late_clock_pins {file} {
   puts "eco: $moved late clock pins moved"
 }
 
+# Early clock pins of sign-off's port skew, one pin name a line after 'early', from
+# flow/eco_port_skew.py. Each gets its own delay cell (about 0.2 ns at slow with one load) beside
+# its register, which changes no function. In run r29 one receive port register that synthesis had
+# merged onto the port's control leaf arrived 0.64 ns before the port registers' mean.
+proc delay_early_clock_pins {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set delayed 0
+  foreach line $lines {
+    if {[lindex $line 0] ne "early"} {
+      continue
+    }
+    set name [lindex $line 2]
+    set pin [find_pin $name]
+    if {$pin eq ""} {
+      error "eco: early clock pin $name is not in the design"
+    }
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    set cell_name eco_clock_delay_$::clock_delays
+    incr ::clock_delays
+    set cell [odb::dbInst_create $block $master $cell_name]
+    set delayed_net [odb::dbNet_create $block ${cell_name}_net]
+    $delayed_net setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed_net
+    $sink disconnect
+    $sink connect $delayed_net
+    lassign [[$sink getInst] getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts "eco: early clock pin $name delayed by $cell_name"
+    incr delayed
+  }
+  puts "eco: $delayed early clock pins delayed"
+}
+set ::clock_delays 0
+
 # A clock buffer with more loads than Liberty's fanout limit gets copies beside it, each taking a
 # share of the loads in order along the longer side of their spread, so that no copy has more. In
 # run r28 the transmit branch's one group buffer drove all 20 data-pin leaves, because with the

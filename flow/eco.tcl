@@ -622,6 +622,7 @@ switch $step {
     source $::env(FLOW_DIR)/clock_slew.tcl
     split_wide_clock_buffers 8
     move_late_clock_pins $::env(ECO_LATE_PINS)
+    delay_early_clock_pins $::env(ECO_LATE_PINS)
     repair_clock_slew 0.13
 
     place_new_cells $before

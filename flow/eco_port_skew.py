@@ -6,7 +6,8 @@ import sys
 # Clock pins that an ECO round moves to an earlier tap of their own tree, from sign-off's failing
 # port_skew items and the sink arrivals of the same timing run. A pin is listed when it arrives later
 # than the item's mean plus its limit, less the margin. Only a few outliers can be mended so: an item
-# with more late pins than the cap is left to the tree, and early pins are left alone.
+# with more late pins than the cap is left to the tree. An item whose worst pin is early lists that
+# pin alone, for a delay cell ahead of it, since the sink arrivals do not tell port registers apart.
 report_path, margin, cap = sys.argv[1], float(sys.argv[2]), int(sys.argv[3])
 timing = os.path.join(os.path.dirname(report_path), "timing")
 try:
@@ -21,16 +22,22 @@ if not items:
     sys.exit(f"eco: {report_path} holds no items of the clocks check")
 
 late = {}
+early = {}
 for item in items:
     name = item.get("name", "")
     if not name.startswith("port_skew/"):
         continue
     text = item.get("text", "")
-    found = re.match(r"([\d.]+) ns \(at most ([\d.]+)\).* mean ([\d.-]+);", text)
+    found = re.match(r"([\d.]+) ns \(at most ([\d.]+)\), (\S+) at ([\d.-]+), mean ([\d.-]+);", text)
     if not found:
         sys.exit(f"eco: cannot read port skew item {name}: {text}")
-    worst, limit, mean = (float(value) for value in found.groups())
+    worst, limit, worst_pin, worst_arrival, mean = found.groups()
+    worst, limit, worst_arrival, mean = float(worst), float(limit), float(worst_arrival), float(mean)
     if item.get("status") == "pass":
+        continue
+    if worst_arrival < mean:
+        print(f"# {name}: early pin {worst_pin}")
+        early[worst_pin] = max(early.get(worst_pin, 0.0), mean - worst_arrival - limit + margin)
         continue
     _, mode, corner, clock = name.split("/")
     facts = os.path.join(timing, mode, corner, "sta.tsv")
@@ -56,3 +63,5 @@ for item in items:
 
 for pin, excess in sorted(late.items()):
     print(f"late {excess:.4f} {pin}")
+for pin, excess in sorted(early.items()):
+    print(f"early {excess:.4f} {pin}")
