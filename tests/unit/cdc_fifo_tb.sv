@@ -255,6 +255,71 @@ module cdc_fifo_tb;
     end
   endtask
 
+  // Asserting the chip resets clears the pointers, the far pointer synchronizers and the views at
+  // once, with no clock edge.
+  function automatic string chip_reset_leftovers();
+    string names;
+
+    names = "";
+    if ({dut.wr_bin, dut.wr_gray} != '0)
+      names = {names, " write pointer"};
+    if ({dut.rd_bin, dut.rd_gray} != '0)
+      names = {names, " read pointer"};
+    if ({dut.u_rd_gray_at_wr.stage1, dut.u_rd_gray_at_wr.stage2} != '0)
+      names = {names, " read pointer at the write side"};
+    if ({dut.u_wr_gray_at_rd.stage1, dut.u_wr_gray_at_rd.stage2} != '0)
+      names = {names, " write pointer at the read side"};
+    if ({dut.u_rd_up_at_wr.stage1, dut.u_rd_up_at_wr.stage2} != '0)
+      names = {names, " write side's view of the read chain"};
+    if ({dut.u_wr_up_at_rd.stage1, dut.u_wr_up_at_rd.stage2} != '0)
+      names = {names, " read side's view of the write chain"};
+    if (sync_stages(1'b1) != '0 || sync_stages(1'b0) != '0)
+      names = {names, " up chain"};
+    return names;
+  endfunction
+
+  // pointers and views found set at a chip reset: write and read pointer, write and read side's view
+  logic [3:0] chip_reset_hits = '0;
+
+  // all four resets at once in mid-traffic, as rst_n asserts them, and each side released on its own
+  task automatic chip_reset(input string label);
+    realtime write_width;
+    realtime read_width;
+    string   leftovers;
+
+    write_closed_edges = 0;
+    read_closed_edges = 0;
+    resets++;
+    chip_reset_hits |= {dut.wr_gray != '0, dut.rd_gray != '0, dut.rd_up_at_wr, dut.wr_up_at_rd};
+    write_width = lone_width(1'b1);
+    read_width = lone_width(1'b0);
+    write_reset_change = $realtime;
+    read_reset_change = $realtime;
+    wr_rst_n = 1'b0;
+    rd_rst_n = 1'b0;
+    wr_chip_rst_n = 1'b0;
+    rd_chip_rst_n = 1'b0;
+    #(0.001);
+    leftovers = chip_reset_leftovers();
+    if (leftovers != "")
+      fail($sformatf("%0s: chip reset leaves set:%0s", label, leftovers));
+    fork
+      begin
+        #(write_width - 0.001);
+        write_reset_change = $realtime;
+        wr_rst_n = 1'b1;
+        wr_chip_rst_n = 1'b1;
+      end
+      begin
+        #(read_width - 0.001);
+        read_reset_change = $realtime;
+        rd_rst_n = 1'b1;
+        rd_chip_rst_n = 1'b1;
+      end
+    join
+    wait_open({label, " after a chip reset"});
+  endtask
+
   task automatic wait_open(input string label);
     realtime start;
     start = $realtime;
@@ -375,6 +440,11 @@ module cdc_fifo_tb;
     run_traffic(2000);
     check_full();
     random_resets(label, 400);
+    repeat (20) begin
+      #($urandom_range(0, 40000) * 0.001);
+      chip_reset(label);
+      run_traffic($urandom_range(20, 200));
+    end
     drain();
   endtask
 
@@ -549,7 +619,10 @@ module cdc_fifo_tb;
     rd_rst_n = 1'b0;
     wr_chip_rst_n = 1'b0;
     rd_chip_rst_n = 1'b0;
-    #(32.0);
+    #(0.001);
+    if (chip_reset_leftovers() != "")
+      fail($sformatf("power-up reset leaves set:%0s", chip_reset_leftovers()));
+    #(32.0 - 0.001);
     wr_rst_n = 1'b1;
     wr_chip_rst_n = 1'b1;
     #(7.0);
@@ -583,6 +656,9 @@ module cdc_fifo_tb;
       clock_case("slow write", 10.0, 4.1665);
       clock_case("near clocks", 4.6, 4.1665);
 
+      if (chip_reset_hits != '1)
+        fail($sformatf("chip resets never met a set write pointer, read pointer, write view or read view: %b",
+                       chip_reset_hits));
       if (stages_set[1] != '1 || stages_set[0] != '1)
         fail($sformatf("synchronizer stages never set at a reset: write %b, read %b", ~stages_set[1],
                        ~stages_set[0]));

@@ -694,6 +694,36 @@ module output_lines_tb;
     expect_rest_random();
   endtask
 
+  localparam int RECORDS_FULL_LINE = 3;
+  localparam int RECORDS_OVER_LINE = 6;
+  localparam int RECORDS_SPACING   = 40;
+
+  int irq_fall = -1;
+  bit irq_watch = 0;
+
+  always @(posedge link_clk)
+    if (irq_watch && !irq_n && irq_fall < 0)
+      irq_fall = cycle;
+
+  // records in use in queue 3 before the overflowing line
+  int records_most = 0;
+
+  always @(posedge core_clk)
+    if (cycle < line_first[RECORDS_OVER_LINE] && int'(dut.g_deskew[3].u_deskew_queue.record_count) > records_most)
+      records_most = int'(dut.g_deskew[3].u_deskew_queue.record_count);
+
+  // Link 3 leads the others by 300 cycles, so its line records wait for the merger. Three spurious TRS
+  // early in one line fill its four records, and four in a later line overflow them. No packets are
+  // sent, so only the dropped line can raise the queue overflow interrupt.
+  task automatic build_line_records();
+    skew = '{300, 300, 300, 0};
+    lay_out();
+    for (int index = 0; index < 3; index++)
+      spurious_trs(3, RECORDS_FULL_LINE, 20 + index * RECORDS_SPACING);
+    for (int index = 0; index < 4; index++)
+      spurious_trs(3, RECORDS_OVER_LINE, 20 + index * RECORDS_SPACING);
+  endtask
+
   initial begin : run
     int last_line;
     int spurious_word;
@@ -719,6 +749,8 @@ module output_lines_tb;
       build_late_rest();
     else if (test_case == "rest_random")
       build_rest_random();
+    else if (test_case == "line_records")
+      build_line_records();
     else
       $fatal(1, "unknown case %s", test_case);
 
@@ -739,6 +771,10 @@ module output_lines_tb;
     if (test_case == "reference_trs")
       for (int link = 0; link < 4; link++)
         register_write(8'h80 + 8'(link), rule_word('h50 + link, 1 << link));
+    if (test_case == "line_records") begin
+      register_write(8'h09, 32'h4);
+      irq_watch = 1;
+    end
 
     if (test_case == "move") begin
       wait_cycle(line_start(0, MOVE_WRITE_LINE));
@@ -894,6 +930,29 @@ module output_lines_tb;
         expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, held_total);
         expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, held_lines);
       end
+    end
+
+    // the fourth spurious TRS finds every record in use, and irq_n falls before the next TRS of link 3
+    if (test_case == "line_records") begin
+      logic [31:0] data;
+      int          overflow;
+
+      overflow = line_start(3, RECORDS_OVER_LINE) + 20 + 3 * RECORDS_SPACING + 3;
+      $display("irq_n falls at link cycle %0d, the XYZ of the fourth spurious TRS is at %0d", irq_fall, overflow);
+      if (records_most != 4)
+        fail($sformatf("queue 3 holds at most %0d line records before line %0d, the case needs all four in use",
+                       records_most, RECORDS_OVER_LINE));
+      if (irq_fall < 0)
+        fail("irq_n never falls for the line dropped on link 3");
+      else if (irq_fall <= overflow || irq_fall >= line_start(3, RECORDS_OVER_LINE + 1))
+        fail($sformatf("irq_n falls at link cycle %0d, expected after %0d and before the next TRS of link 3 at %0d",
+                       irq_fall, overflow, line_start(3, RECORDS_OVER_LINE + 1)));
+      register_read(8'h08, data);
+      $display("IRQ_STATUS reads %b", data[4:0]);
+      if (!data[2])
+        fail("IRQ_STATUS shows no queue overflow");
+      for (int link = 0; link < 4; link++)
+        expect_counter(link, RX_DROPPED, "RX_DROPPED", 0, 0);
     end
 
     if (fails == 0)

@@ -54,6 +54,7 @@ run() {
 
 run cdc_fifo_tb PASS
 run cdc_fifo_tb PASS +case=flush_window
+run cdc_fifo_tb PASS +verilator+rand+reset+2 +verilator+seed+5
 run rx_port_tb PASS
 run line_timer_tb PASS
 run line_timer_tb PASS +half_line=100
@@ -83,6 +84,7 @@ run output_lines_tb PASS +case=reference_trs +word=20
 run output_lines_tb PASS +case=reference_trs +word=720
 run output_lines_tb PASS +case=late_rest
 run output_lines_tb PASS +case=rest_random
+run output_lines_tb PASS +case=line_records
 run wake_channel_tb PASS
 run wake_channel_tb FAIL +event_spacing=1
 run wake_channel_tb FAIL +link_clocked_limit=5
