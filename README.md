@@ -33,61 +33,58 @@ CI.
 plan of the specification (Release 2.0 layout).
 
 - A held-back packet or the rest of a line no longer takes words of the next output line. The
-  transmit port counts held-back and stale events in pending counts instead of waiting for their
-  spacing, and asks its transmit queue to skip the rest of a line that can no longer be sent.
-- A close made by a spurious TRS that repeats the line number never starts the skew timer, and a
-  TRS continues its link's numbering only from 2 cycles short of the shortest recent line length,
-  so a spurious TRS closes a line at most 3 words early and only its own link can lose its line.
-  A spurious TRS on the reference link is never measured and does not restart the reference, and
-  a link exactly half a line ahead keeps its numbering after one (design review W3 to W5).
+  transmit port asks its queue to skip the rest of a line at the start of the last packet that fits
+  the window, with a keep flag and count that spare that packet's own entries, or between packets
+  once no later packet can start. Behind the last packet it drops what its FIFO still holds, and the
+  transmit FIFO holds 4 words, so at most four entries pass the port after that packet. Every packet
+  that does not fit the window counts in `TX_HELD_BACK`, also when the queue skipped it, because a
+  skipped line end carries the number of packets that it left unread. The hold-back and stale
+  decisions are registered before the pending counts, one link cycle more of event latency.
+- A close made by a spurious TRS never starts the skew timer: the repeat bit marks a close by a TRS
+  that repeats the line number or comes less than a line after the link's last TRS that did not, so
+  only the spurious link can lose its line, whatever `SKEW_TIMEOUT` covers the skew. A TRS continues
+  its link's numbering only from 2 cycles short of the shortest recent line length, a spurious TRS
+  on the reference link is never measured and does not restart the reference, and a link exactly
+  half a line ahead keeps its numbering after one (design review W3 to W5).
 - The merger starts a line only while every transmit queue has room for it (240 free entries or
   one line record), so disabling the latest link at full load no longer overflows the queues.
-- The transmit launch registers take the reset at a falling edge of `link_clk`, so a link soft
-  reset changes the pins only after a `tx_clk` edge and ends on a whole word. Each side of a
-  crossing FIFO sees the far side's reset through a synchronizer, starts its flush on its own
+- The link soft reset reaches the link datapath through a two-flop synchronizer, so that reset
+  asserts just after a `link_clk` edge and no link register outside it samples logic that changes
+  between edges (design review W2). The transmit launch registers take the reset at a falling edge,
+  so the pins change only after a `tx_clk` edge and a cut packet ends on a whole word. Each side of
+  a crossing FIFO sees the far side's reset through a synchronizer, starts its flush on its own
   clock, and keeps its pointers until its view of the far side shows it stopped (W1).
 
-The layout of release 2.0 also changed after run r27: the transmit SRAMs stand 60 um in from the
+The layout of release 2.0 changed after run r27 as well: the transmit SRAMs stand 60 um in from the
 east edge, so that each transmit pad's pin stage sits beside its pad (r27 lost 0.295 ns of output
 setup at `tx1_data[2]` to an 850 um detour of that pad net), synthesis keeps one `up` chain for
-each crossing FIFO side, the ECO moves the few clock pins that fail port skew late to an earlier
-buffer of their own tree (r27 failed port skew in scan by 0.174 ns at two skid registers), and it
-splits a clock buffer with more loads than the fanout limit. Run r27's DRC, cut short by the
-session's end, had finished its back-end, front-end, well, density and extra rules with no marker
-beyond the kit's pad black boxes, so the Metal5 fill of `flow/gds.py` passed those rules there.
+each crossing FIFO side, and the ECO's clock step splits a clock buffer with more loads than the
+fanout limit, moves the few clock pins that fail port skew late to an earlier buffer of their own
+tree, and gives an early one a delay cell of its own.
 
-Release 2.0 is **not closed**. Its closing run r28 (`make signoff SIGNOFF_FLAGS=--record
-FLOW_THREADS=12` from an empty build folder, `runs/r28_closing.rst`) laid out commit 86bc7b4
-through detailed route. Its first ECO judge found the transmit branch's group buffer driving 20
-leaves against the fanout limit of 8, and the ECO gained a clock fanout step (commit 03e127a), from
-which the ECO was started again. The ECO judges found 2,886, 49, 8 and 8 misses. Port skew,
-clock-pin slew, hold, the electrical items and the transmit pins (+0.319 ns of output setup, +0.352
-ns of hold at the first judge) passed from the second judge on, but one crossing path stayed 0.110
-ns over its 8 ns bound at slow in func and bist, from a transmit FIFO storage word through the
-transmit port's packet-fit logic into the held-back pending count (4 endpoints). final.odb is the
-database of the second round. The sign-off command on it failed slack on that path (61 of 63
-items), passed clocks (27 of 27), electrical (28 of 28), crossings (11 of 11), equiv, corners, sdc,
-constrained, exceptions, parasitics, placement, structure, antenna, grid, macros, size, design,
-power and IR, and left bench, gatesim, coverage, mutants and routing open on their pending rows.
-DRC, LVS, the RTL comparison and the own checks had not ended when this was written, so there is
-no verdict and no record row. Design
-review fault W2 (launch registers that sample logic cleared between edges at a link soft reset)
-is open and in the known limitations.
+RELEASE2_CLOSING
 
-Function checks of release 2.0, from the sources:
+Function checks of release 2.0, from the sources (commit 714d487 and later, whose RTL is that of
+commit 23defd3):
 
-- The unit benches pass 34 of 34 runs. The runs written from the defect reports and the review
-  faults by another hand than the mends, each seen to fail on the RTL before its mend, are
-  `output_lines_tb` (held-back drain, overloaded line, moving output, spurious TRS, spurious TRS on
-  the reference link at words 20 and 720), `spurious_trs_tb` (near, 0.4 line and 365 words of
-  skew), `link_reset_tb` (link soft reset, core soft reset, BIST start at many phases),
-  `cdc_fifo_tb +case=flush_window` and `line_timer_tb +half_line=100` and `+half_line=720`.
-- The top-level testbench passes 10 of its 12 runs (`make bench` on commit 96d2048). Its cases are
-  fixed, and two of them (idle, lost_trs) expect the skew timer to start at a close that a
-  spurious TRS made, which the second mend removes. Both stand in `signoff/pending`, with the
-  sign-off command's coverage, mutant and gate-level checks, which need every run to pass, so
-  those three checks have no figure for release 2.0.
-- The crossings check passed 11 of 11 items on the placed database of run r28.
+- The unit benches pass 45 of 45 runs (`make units`, nine of them runs that must fail on a planted
+  fault). The runs written from the defect reports and the review faults by another hand than the
+  mends, each seen to fail on the RTL before its mend, are `output_lines_tb` (held-back drain,
+  overloaded line, moving output, spurious TRS, spurious TRS on the reference link at words 20 and
+  720, a line's rest behind a packet that ends near the window end, and random lines filled to the
+  window end), `spurious_trs_tb` (near, 0.4 line and 365 words of skew, and `SKEW_TIMEOUT` 466 with
+  a spurious TRS at words 380, 435, 560 and 700), `link_reset_tb` (link soft reset, core soft
+  reset, BIST start at many phases, and link soft resets stepped across a link period and aimed at
+  event cycles), `tx_port_tb` and `tx_queue_tb` (skip with a keep count, the 16th packet kept,
+  skipped packets counted), `cdc_fifo_tb +case=flush_window` and `line_timer_tb +half_line=100`
+  and `+half_line=720`. `output_lines_tb +case=rest_random` also passed at seeds 100 to 220 besides
+  its committed seed.
+- The top-level testbench passes its 12 runs (`make bench`, 17 of 17 items). The cases idle and
+  lost_trs are the fixed copies that follow the specified skew timer start, the reference model
+  and the case generator write them byte for byte (`make cases`), and the resets case was
+  generated again for the later link reset (its output line 10, whose closing TRS the reset now
+  cuts, is no longer checked).
+- The crossings check passed 10 of 10 items on the placed trial database of commit 23defd3.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
 eeb1d9c in 1,403 s (on a machine shared with run r28's detailed route): cases, the function checks
