@@ -348,69 +348,47 @@ Verification
 Mutants the testbench does not catch
 ====================================
 
-``make mutants`` draws two sets on this RTL. It catches 27 of the 30 mutants
-drawn over all logic, against a bar of 26, and 17 of the 20 drawn in control
-logic, against 14, after two equivalent ones. The three survivors of each set
-are below. None of the first five changes a pin of the chip in any run that
-the specification allows, so the top-level testbench cannot catch them. A
-unit bench checks the rule that each of the six breaks. The checks of the
-SRAM's read flag, the synchronizer stages and the counters at 8,200 were
-added last, and each of them was run once on a copy of the RTL with that
-change made by hand and failed there.
+``make mutants`` draws two sets on release 2.0's RTL. The top-level testbench
+catches 21 of the 30 mutants drawn over all logic, against a bar of 26 (85%),
+after one equivalent, and 16 of the 20 drawn in control logic, against 14 (CI
+on commit 2d985b6). The first set's miss stands in ``signoff/pending``. The
+testbench already has the twelve runs that the sign-off command allows and its
+cases are fixed, so each survivor is caught by a unit bench run instead, which
+was seen to fail on a copy of the RTL with that mutation.
 
-===================================  ==============================================  ======================
-survivor                             why no output changes                           caught by
-===================================  ==============================================  ======================
-deskew queue 1, header term of       A header meets a discarded packet that is       ``deskew_queue_tb``,
-``entry_accept`` stuck at 0          still open only when its token was lost.        phase "open after no
-                                     The receive port ends every packet that it      room"
-                                     opens with a token, and the only loss of
-                                     FIFO words, a flush, comes with a reset of
-                                     the deskew queue.
-deskew SRAM 3, ``read_pending``      The flag is cleared at the first edge of the    ``sram_512x32_tb``,
-without its reset                    reset instead of at once. That adds one         read flag cleared at
-                                     capture of read data, which nothing uses        the reset
-                                     before the next read, and one cycle of
-                                     activity while the reset holds the root
-                                     gate open anyway.
-transmit FIFO 0, second flop of      Any reset of the read side also clears its      ``cdc_fifo_tb``, every
-``u_wr_up_at_rd`` without its reset  own ``up`` chain, which keeps that side         synchronizer stage
-                                     flushing, and the flush clocks the view with    cleared at each reset
-                                     the reset value of its first flop before the
-                                     chain can rise again.
-transmit queue 2, skid buffer left   A read then takes the SRAM ahead of a parked    ``tx_queue_tb``, read
-out of ``write_wanted``              write. The read of a parked entry's own         spacing beside a
-                                     address cannot come early, because between      waiting write
-                                     the last write of a line and the first read
-                                     of it there are at least as many cycles
-                                     without a read as entries ahead of it in the
-                                     buffer, and each such cycle drains one. Only
-                                     the order of SRAM accesses and the power
-                                     change.
-receive push of link 1 inverted      The wake channel of link 1 sees an entry in     ``anc_core_tb``, root
-into its wake channel                every idle cycle, so ``link_wake`` stays high   gate in the idle lines
-                                     and the root gate never closes. Only the
-                                     power changes.
-``TX_HELD_BACK`` of link 0, bit 13   It needs 8,192 held-back packets, which come    ``reg_file_tb``, every
-stuck at 0                           at least seven link cycles apart. That is       counter read at 8,200
-                                     57,344 link cycles (1.15 ms), about 11 s of
-                                     simulation on top of the 40 s that all runs
-                                     may take together.
-===================================  ==============================================  ======================
+=======================================  ==========================================  ===========================
+survivor (all logic)                     why no output of the fixed cases changes    caught by
+=======================================  ==========================================  ===========================
+merger ``record_far``, receive FIFO 3    The reset holds for at least two edges of   ``merger_tb``,
+``rd_gray``, deskew SRAM 3               its domain's clock, which load the reset    ``cdc_fifo_tb`` (with a run
+``read_pending``, transmit FIFO 0        value through the next-state logic, so no   from random register
+view of the write chain (stage 2), each  port changes. The specification asks every  contents),
+without its reset                        register to be reset at once.               ``sram_512x32_tb``
+transmit port 3 skip toggle stuck        The queue never skips. Behind the last      ``tx_port_tb``
+                                         packet the 4-word FIFO and the port's own
+                                         drop keep the next line on time in every
+                                         fixed case.
+transmit queue 0 keep count bit 3 stuck  No fixed case keeps a packet whose count    ``tx_port_tb
+at 1                                     has bit 3 clear while the queue still       +case=wrapped_keep``,
+                                         reads it.                                   ``tx_queue_tb``
+transmit queue 0 skipped flag set        The count of skipped packets stays 0, and   ``tx_queue_tb``
+without a skip                           no fixed case has a line end that reaches
+                                         the port after the next line start.
+deskew queue 3 line record overflow      No fixed case overflows the line records    ``output_lines_tb
+event stuck at 0                         of queue 3 with the interrupt checked.      +case=line_records``
+deskew queue 1, header term of           A header meets a discarded packet that is   ``deskew_queue_tb``
+``entry_accept`` stuck at 0              still open only when its token was lost,
+                                         and the only loss of FIFO words, a flush,
+                                         comes with a reset of the deskew queue.
+=======================================  ==========================================  ===========================
 
-On release 1.1's patched RTL the sign-off runs of r19 and r20 drew the same
-sets, with 26 of 30 caught over all logic (bar 26) and 17 of 20 in control
-logic. Beside three survivors of release 1.0's list (the deskew queue's
-header term, ``read_pending`` of deskew SRAM 3 and the transmit FIFO's second
-synchronizer flop without their resets) one more survived: the merger's
-``record_far`` without its reset. After a reset the merger's control clock
-runs at once, because the reset clears its register of active links while the
-link enables stay set, so ``record_far`` is loaded before any decision reads
-it, and no output changes. The unit bench of release 1.1's merger catches
-it in its phase "core reset with far records", which checks that the
-registered classification reads zero as soon as the core reset is asserted
-with far records at the head of every queue. That check too failed when run
-on a copy of the merger without the reset of ``record_far``.
+The four survivors of the control set (a transmit queue's skid buffer left out
+of ``write_wanted``, a receive push inverted into its wake channel, bit 13 of a
+``TX_HELD_BACK`` counter stuck at 0 and bit 7 of a line number sum in the line
+timer stuck at 0) leave that set above its bar. The first three were caught by
+``tx_queue_tb``, ``anc_core_tb`` and ``reg_file_tb`` on release 1.0's RTL and
+were not tried again on this one. No unit bench takes a line number past 127
+in the line timer, so the fourth has no test.
 
 The bist run takes ``RX_FORMAT_ERRORS`` of link 1 to 8,843 with header errors
 every three words, so one counter does pass 8,191 in the testbench. The
