@@ -368,14 +368,14 @@ transmit port 3 skip toggle stuck        The queue never skips. Behind the last 
                                          packet the 4-word FIFO and the port's own
                                          drop keep the next line on time in every
                                          fixed case.
-transmit queue 0 keep count bit 3 stuck  No fixed case keeps a packet whose count    ``tx_port_tb
-at 1                                     has bit 3 clear while the queue still       +case=wrapped_keep``,
+transmit queue 0 keep count bit 3 stuck  No fixed case keeps a packet whose count    ``tx_port_tb``
+at 1                                     has bit 3 clear while the queue still       (wrapped_keep),
                                          reads it.                                   ``tx_queue_tb``
 transmit queue 0 skipped flag set        The count of skipped packets stays 0, and   ``tx_queue_tb``
 without a skip                           no fixed case has a line end that reaches
                                          the port after the next line start.
-deskew queue 3 line record overflow      No fixed case overflows the line records    ``output_lines_tb
-event stuck at 0                         of queue 3 with the interrupt checked.      +case=line_records``
+deskew queue 3 line record overflow      No fixed case overflows the line records    ``output_lines_tb``
+event stuck at 0                         of queue 3 with the interrupt checked.      (line_records)
 deskew queue 1, header term of           A header meets a discarded packet that is   ``deskew_queue_tb``
 ``entry_accept`` stuck at 0              still open only when its token was lost,
                                          and the only loss of FIFO words, a flush,
@@ -407,20 +407,14 @@ root gate check of ``anc_core_tb``. Two more limits of the checks remain:
 Release 2.0 layout
 ==================
 
-* Release 2.0 has no final database. Its first build (run r24) stopped in
-  the ECO with one clock pin at 253 ps against 150 ps: one repeater served
-  two far pins on opposite sides of its driver, and the clock step neither
-  repeats behind its own repeaters nor can grow the largest buffer. The fix,
-  a repeater for each far pin, is in the flow but has not been run.
-* On r24's best ECO database the sign-off command's DRC finds four windows of
-  800 um near the core's centre with under 25% of Metal5 and its fill
-  (M5Fil.h), a rule that release 1.1 passed. A count of Metal5 and its fill
-  in twelve 800 um windows of the west and middle of the core gave 23.3% to
-  27.2% on release 2.0 against 26.1% to 29.4% on release 1.1, so release 1.1
-  passed these windows by a narrow margin and release 2.0's routing, which
-  leaves the fill less room there, took them under 25%. The fill's clearance
-  to the routes, chosen for about 30% in the emptiest window, is the setting
-  to revisit.
+* Release 2.0's final database (run r29) misses one target of the project's
+  own checks: with one link loaded the standard cells draw 40.3% of full load,
+  against 40%. Full load fell with the 4-word transmit FIFOs while the
+  always-on clock trees and the line timer's counters stay, and no power
+  report of release 2.0 before its last mends exists to tell how much each
+  change adds.
+* The final database meets hold at fast by 0.3 ps. The ECO stops at its first
+  round without misses and adds no margin.
 * The scan crossings from the link tree into the core keep their hold cells,
   about 1,500 on placement parasitics, because the link tree is not delayed.
   Its root also feeds the transmit branch, where the sign-off command gives

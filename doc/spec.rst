@@ -14,7 +14,7 @@ and all four output links carry the same line at the same word position.
 
 The chip is one flat level, ``urtite_anc``, in IHP SG13G2. It holds the pad
 ring, the logic below it in ``anc_core`` and eight 512x32 single-port SRAMs.
-The planned size is about 37,000 standard cells and 80 pads (see Size). Ports, link
+The planned size is about 40,000 standard cells and 80 pads (see Size). Ports, link
 formats, the SPI frame and the registers are specified in the interface
 specification.
 
@@ -1596,7 +1596,9 @@ The chip then has about 35,900 cells, still about 20% above the planned
 30,000, and the planned size is corrected to about 36,000 cells. No function
 was cut and no logic was added to reach a size. The two-cycle rule lookup and
 the gated event crossings then brought the count to 36,882 logic cells (run
-r12), and the planned size stands at about 37,000.
+r12). Release 2.0's mends and its layout flow bring the final chip to 40,362
+cells, buffers and ties aside (run r29), and the planned size stands at about
+40,000.
 
 The sign-off limit of 60,000 cells is a ceiling, twice the first estimate of
 30,000, because synthesis settings alone move the count by about half. It is

@@ -5,7 +5,7 @@ receive links from a quad-link framer, checks and buffers their SMPTE ST 291 pac
 links line by line with duplicate removal, sends each packet by a 64-entry rule table to one, several or
 all of four transmit links, and regenerates the packets there two lines later. The core runs at 120 MHz
 and the links at 50 MHz on DDR pins. The chip is one flat level, `urtite_anc`: an 80-pad ring, about
-37,000 standard cells and eight 512x32 SRAMs on a 2,083 x 2,809 um die.
+40,000 standard cells and eight 512x32 SRAMs on a 2,083 x 2,809 um die.
 
 ![routed chip](runs/final.png)
 
@@ -62,7 +62,19 @@ each crossing FIFO side, and the ECO's clock step splits a clock buffer with mor
 fanout limit, moves the few clock pins that fail port skew late to an earlier buffer of their own
 tree, and gives an early one a delay cell of its own.
 
-RELEASE2_CLOSING
+Release 2.0 is **not closed**. Its closing run r29 (`make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=12` from an empty build folder, `runs/r29_closing.rst`) laid out commit ae80fcf
+through detailed route. Its ECO judges held one receive port register 0.64 ns before the mean of
+the link_clk port registers, so the ECO gained a delay cell for an early pin (commit 2d985b6) and
+ran again from its first judge in the same build folder, with 1,050, 50, 2 and 0 misses. The
+sign-off command then ran on the checkout at commit 0d8a668 (a pending row and documents besides)
+and ended **SIGNOFF OPEN**: 26 checks passed, among them slack (63 of 63, setup +0.106 ns, hold
++0.0003 ns), clocks, electrical, crossings, equiv, rtl, gatesim (24 of 24), coverage, power, IR,
+DRC (863 rules with density) and LVS, and only mutants and routing stayed open on their rows of
+`signoff/pending`. The project's own checks passed 9 of 10: with one link loaded the standard
+cells draw 40.3% of full load against 40% (`signoff/pending`, known limitations). Scan shift,
+scan capture, memory BIST, reset, idle power (14.4%), idle at skew (14.8%), BIST SRAM power, the
+gating share (93.7%) and the signal layers passed.
 
 Function checks of release 2.0, from the sources (commit 714d487 and later, whose RTL is that of
 commit 23defd3):
@@ -93,46 +105,51 @@ placement, `signoff run --early` and the floorplan check. Later commits change t
 step, documents and run records.
 
 Open:
-- Release 2.0's closing: the crossing path into the transmit port's pending count (-0.110 ns,
-  run r28), the sign-off verdict of run r28, and design review fault W2.
+- Release 2.0's one-link power, 40.3% of full load against 40% (run r29).
+- Release 2.0's mutant figure: the top-level testbench catches 21 of 30 mutants over all logic
+  (85% asked). It holds the sign-off command's limit of twelve runs with fixed cases, so every
+  survivor has a unit bench run that catches it instead (`signoff/pending`, known limitations).
+- A short last packet with user words that ends at the window end of a 740-cycle line, with short
+  packets behind it in the transmit FIFO, can still start the next line's first packet at word 5
+  (known limitations).
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row in `signoff/pending`). The project's own check of routed signal wires stands
-  in and passes on release 1.1.
-- The delay and hold cell aim of release 2.0 (1,200), missed on release 1.1's logic by run r24
-  (2,463, `signoff/pending`).
+  in and passes on release 2.0 (0 of 58,076 nets, run r29).
+- The delay and hold cell aim of release 2.0 (1,200), HOLD_CENSUS_FIGURE (`signoff/pending`).
 - Release 1.0 keeps its miss of idle at 360 link cycles of skew (19.8%, run r18).
-- The reference model and the Murphi model still follow the line timer and merger of release 1.1
-  (known limitations).
+- The Murphi model of the line lockstep has no repeat bit, and the case generator still
+  continues a link's numbering within 32 cycles of the line length (known limitations).
 
 ## Targets
 
-Release 1.1 figures come from the closing run r20 on commit 00017a1, from the sign-off command on
-the changed chip and the own checks that ran beside it.
-Release 1.0 figures come from the closing run r18 on commit fa94c14. Release 2.0 has no verdict yet
-(run r28, see Status and Release 2.0).
+Release 2.0 figures come from the closing run r29 (layout of commit ae80fcf, ECO of commit
+2d985b6, sign-off on the checkout at commit 0d8a668), from the sign-off command and the own checks
+that ran beside it. Release 1.1 figures come from the closing run r20 on commit 00017a1, and
+release 1.0 figures from the closing run r18 on commit fa94c14.
 
-| target | limit | release 1.1 (r20) | release 1.0 (r18) | state (1.1) |
-|---|---|---|---|---|
-| setup, every mode and corner | 0 ns (50 ps asked of the ECO) | +0.194 ns (func and bist, slow); scan +3.69 ns; recovery +0.354 ns (scan) | +0.002 ns (func and bist, slow) | met |
-| hold, every mode and corner | 0 ns | +0.050 ns (fast, every mode); removal +0.193 ns | +0.047 ns (scan, fast) | met |
-| transmit pins, output setup and hold | 0 ns | +0.304 ns setup at slow, +0.324 ns hold at fast, every mode | +0.304 ns setup, +0.325 ns hold | met |
-| link_clk port registers | 0.6 ns (func), 1.2 ns (scan) | 0.516 ns, 0.952 ns | 0.510 ns, 0.955 ns | met |
-| core_clk port registers in scan | 1.2 ns | 0.844 ns | 0.846 ns | met |
-| clock-pin slew | 150 ps | 129 ps | 129 ps | met |
-| electrical: slew, capacitance, fanout | Liberty limits, fanout 8 | none over (28 of 28) | none over | met |
-| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.28% (VDD), 0.40% (VSS) | 0.28% (VDD), 0.40% (VSS) | met |
-| idle standard-cell power | 15% of full load, no SRAM selected | 11.8% (2.411 of 20.453 mW), no SRAM selected | 12.4% | met |
-| one link loaded | 40% of full load | 38.3% (7.829 of 20.453 mW) | 39.6% | met |
-| idle at 360 link cycles of skew (own workload) | 15% of full load | 12.2% (2.504 of 20.453 mW) | 19.8% | met |
-| flops behind clock gates | 85% | 91.7% of 9,371 | 91.7% | met |
-| line clear, full four-link line | 1,200 cycles | 1,107 (bench `full_load`) | 1,107 | met |
-| deskew read to transmit write, no contention | 8 cycles | 6 (unit bench `anc_core_tb`) | 6 | met |
-| BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | the same | met |
-| memory BIST in simulation of the final netlist | pass | 9 of 9 runs; a planted stuck cell names its SRAM | the same | met |
-| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift (9,371 flops); capture matches the netlist | the same | met |
-| DRC and LVS, seal ring and fill included | clean | DRC clean (863 rules with density; 1,040 markers inside the kit's pad black boxes not counted); LVS 23 of 23 | DRC clean, LVS 23 of 23 | met |
-| size | about 30,000 cells | 37,742 cells, buffers and ties aside (the size check's bound is 90,000 from the limit of 60,000) | 37,909 cells | plan corrected to 37,000 |
-| total power at full load | none | 88.1 mW (sign-off's power check), of which pads 66.7 mW and SRAMs 1.26 mW | 88.4 mW | recorded |
+| target | limit | release 2.0 (r29) | release 1.1 (r20) | release 1.0 (r18) | state (2.0) |
+|---|---|---|---|---|---|
+| setup, every mode and corner | 0 ns (50 ps asked of the ECO) | +0.188 ns (func and bist, slow); scan +0.106 ns; recovery +0.344 ns (scan) | +0.194 ns (func and bist, slow); scan +3.69 ns; recovery +0.354 ns (scan) | +0.002 ns (func and bist, slow) | met |
+| hold, every mode and corner | 0 ns | +0.0003 ns (fast, every mode); removal +0.083 ns | +0.050 ns (fast, every mode); removal +0.193 ns | +0.047 ns (scan, fast) | met |
+| transmit pins, output setup and hold | 0 ns | +0.292 ns setup at slow, +0.369 ns hold at fast, every mode | +0.304 ns setup at slow, +0.324 ns hold at fast, every mode | +0.304 ns setup, +0.325 ns hold | met |
+| link_clk port registers | 0.6 ns (func), 1.2 ns (scan) | 0.408 ns, 1.068 ns | 0.516 ns, 0.952 ns | 0.510 ns, 0.955 ns | met |
+| core_clk port registers in scan | 1.2 ns | 1.039 ns | 0.844 ns | 0.846 ns | met |
+| clock-pin slew | 150 ps | 129.9 ps | 129 ps | 129 ps | met |
+| electrical: slew, capacitance, fanout | Liberty limits, fanout 8 | none over (28 of 28) | none over (28 of 28) | none over | met |
+| static IR drop at full load | 1.6% (2% at 1.25 x) | 0.26% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.40% (VSS) | 0.28% (VDD), 0.40% (VSS) | met |
+| idle standard-cell power | 15% of full load, no SRAM selected | 14.4% (2.904 of 20.186 mW), no SRAM selected | 11.8% (2.411 of 20.453 mW), no SRAM selected | 12.4% | met |
+| one link loaded | 40% of full load | 40.3% (8.127 of 20.186 mW) | 38.3% (7.829 of 20.453 mW) | 39.6% | missed |
+| idle at 360 link cycles of skew (own workload) | 15% of full load | 14.8% (2.989 of 20.186 mW) | 12.2% (2.504 of 20.453 mW) | 19.8% | met |
+| flops behind clock gates | 85% | 93.7% of 9,415 | 91.7% of 9,371 | 91.7% | met |
+| line clear, full four-link line | 1,200 cycles | 1,107 (bench `full_load`) | 1,107 (bench `full_load`) | 1,107 | met |
+| deskew read to transmit write, no contention | 8 cycles | 6 (unit bench `anc_core_tb`) | 6 (unit bench `anc_core_tb`) | 6 | met |
+| BIST SRAM power (review finding R11) | full-load SRAM power | 0.547 mW against 1.243 mW | 0.547 mW against 1.243 mW | the same | met |
+| memory BIST in simulation of the final netlist | pass | 9 of 9 runs; a planted stuck cell names its SRAM | 9 of 9 runs; a planted stuck cell names its SRAM | the same | met |
+| every scan chain in simulation of the final netlist | pass | 8 of 8 chains shift (9,415 flops); capture matches the netlist | 8 of 8 chains shift (9,371 flops); capture matches the netlist | the same | met |
+| DRC and LVS, seal ring and fill included | clean | DRC clean (863 rules with density); LVS 23 of 23 | DRC clean (863 rules with density; 1,040 markers inside the kit's pad black boxes not counted); LVS 23 of 23 | DRC clean, LVS 23 of 23 | met |
+| size | about 30,000 cells | 40,362 cells, buffers and ties aside | 37,742 cells, buffers and ties aside (the size check's bound is 90,000 from the limit of 60,000) | 37,909 cells | plan corrected to 40,000 |
+| total power at full load | none | 87.8 mW (sign-off's power check), of which pads 66.7 mW and SRAMs 1.24 mW | 88.1 mW (sign-off's power check), of which pads 66.7 mW and SRAMs 1.26 mW | 88.4 mW | recorded |
+
 
 Core 1,381.92 x 2,105.46 um, die 2,083 x 2,809 um, the same for both releases.
 
@@ -223,7 +240,7 @@ and it left 91 misses and -1.30 ns of setup after the first ECO round against r2
 option is off. The ECO stage now makes the database with the fewest misses final when its rounds
 stop with misses left, so that the sign-off command judges the whole chip. Metal5 now takes the
 same fill between the routes as Metal4, since r24's GDS had 23 to 27% of Metal5 in the windows
-over the middle of the core. Runs r27 and r28 of the mended RTL are described under Status. The delay and hold cells above the aim come from the link tree, which
+over the middle of the core. Run r29 of the mended RTL is described under Status, and the earlier runs r27 and r28 in their records (`runs/`). The delay and hold cells above the aim come from the link tree, which
 stays undelayed (run r25 found that four delay cells at its root leave the transmit pins +0.008
 ns of setup).
 
