@@ -96,5 +96,10 @@ sign-off command    FAIL (slack)      OPEN (mutants, routing rows)
 own checks          not ended         9 of 10 (one link 40.3%)
 ==================  ================  ====================================
 
+``make hold-census`` counts 2,711 delay and hold cells in final.odb (``runs/r29_hold_census.txt``),
+against the aim of 1,200. 2,005 come from the scan repair before routing, and 1,863 sit on the scan
+crossings from the link tree into the core, which stays undelayed. The picture is
+``runs/r29_release2.png``.
+
 Not run: no netlist simulation with delays, and the hand-off views of this database were not
 written.

@@ -75,6 +75,9 @@ DRC (863 rules with density) and LVS, and only mutants and routing stayed open o
 cells draw 40.3% of full load against 40% (`signoff/pending`, known limitations). Scan shift,
 scan capture, memory BIST, reset, idle power (14.4%), idle at skew (14.8%), BIST SRAM power, the
 gating share (93.7%) and the signal layers passed.
+The routed chip of run r29 is `runs/r29_release2.png`, drawn in the colours of the picture above;
+the transmit SRAMs stand clear of the east edge, and the pin stages of the transmit pads sit
+beside their pads.
 
 Function checks of release 2.0, from the sources (commit 714d487 and later, whose RTL is that of
 commit 23defd3):
@@ -99,10 +102,9 @@ commit 23defd3):
 - The crossings check passed 10 of 10 items on the placed trial database of commit 23defd3.
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
-eeb1d9c in 1,403 s (on a machine shared with run r28's detailed route): cases, the function checks
-with their pending rows (SIGNOFF PARTIAL), the 34 unit runs, release 2.0's flow through global
-placement, `signoff run --early` and the floorplan check. Later commits change the ECO's clock
-step, documents and run records.
+9ceee3b in 1,030 s: cases, the function checks with the mutants row pending (SIGNOFF PARTIAL),
+coverage, the 47 unit runs, release 2.0's flow through global placement, `signoff run --early` and
+the floorplan check. Later commits add the picture, the hold census and documents.
 
 Open:
 - Release 2.0's one-link power, 40.3% of full load against 40% (run r29).
@@ -115,7 +117,8 @@ Open:
 - The routing check's count of bond-pad pins above Metal5, a fault of the check's handling of pad
   pins (a `tool:` row in `signoff/pending`). The project's own check of routed signal wires stands
   in and passes on release 2.0 (0 of 58,076 nets, run r29).
-- The delay and hold cell aim of release 2.0 (1,200), HOLD_CENSUS_FIGURE (`signoff/pending`).
+- The delay and hold cell aim of release 2.0 (1,200): 2,711 on the final database of run r29,
+  1,863 of them on the scan crossings from the link tree into the core (`signoff/pending`).
 - Release 1.0 keeps its miss of idle at 360 link cycles of skew (19.8%, run r18).
 - The Murphi model of the line lockstep has no repeat bit, and the case generator still
   continues a link's numbering within 32 cycles of the line length (known limitations).
@@ -193,8 +196,8 @@ unpredicted.
 ## Hand-off
 
 `make handoff` writes the views for chip integration and the board team into `build/handoff`, from
-the final database and GDS. Release 2.0 has no final database yet, so the views handed off so far
-are those of release 1.1, written from the closing run r20 (`make handoff-1.1` at commit 1a5f95f). They are
+the final database and GDS. The views of release 2.0's final database (run r29) have not been
+written, so the views handed off so far are those of release 1.1, written from the closing run r20 (`make handoff-1.1` at commit 1a5f95f). They are
 the GDS with seal ring and fill, a LEF abstract with the pins on the bond pads, the netlist with
 and without supply pins, a Liberty timing model and the SPEF at the slow, typical and fast corners,
 and the SDC of each mode. The SPEF is the sign-off command's own extraction of the final database,
