@@ -42,7 +42,8 @@ plan of the specification (Release 2.0 layout).
   decisions are registered before the pending counts, one link cycle more of event latency.
 - A close made by a spurious TRS never starts the skew timer: the repeat bit marks a close by a TRS
   that repeats the line number or comes less than a line after the link's last TRS that did not, so
-  only the spurious link can lose its line, whatever `SKEW_TIMEOUT` covers the skew. A TRS continues
+  only the spurious link can lose its line with any `SKEW_TIMEOUT` that covers the skew between the
+  links. A TRS continues
   its link's numbering only from 2 cycles short of the shortest recent line length, a spurious TRS
   on the reference link is never measured and does not restart the reference, and a link exactly
   half a line ahead keeps its numbering after one (design review W3 to W5).
