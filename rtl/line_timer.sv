@@ -95,6 +95,8 @@ module line_timer
     logic [7:0] ref_ahead;
     logic       take_later;
     logic [7:0] nearest;
+    logic [10:0] early_offset;
+    logic [11:0] line_sum;
 
     cycle_counter u_since (
       .clk        (link_clk),
@@ -119,17 +121,10 @@ module line_timer
 
     // A TRS less than a line after the link's last TRS that was not early closes its line early,
     // so the merger starts no skew timeout from that close. The count skips spurious TRS, so the
-    // real line end after one still counts as a line end.
-    cycle_counter u_since_line (
-      .clk        (link_clk),
-      .rst_n      (link_rst_n),
-      .scan_en    (scan_en),
-      .load       (trs_seen[k] & ~link_early[k]),
-      .load_value (11'd1),
-      .count      (~&since_line[k]),
-      .value      (since_line[k])
-    );
-
+    // real line end after one still counts as a line end. It is the since count plus the count
+    // that an early TRS carries over, which saves a second counter that runs in every cycle.
+    assign line_sum      = {1'b0, since[k]} + {1'b0, early_offset};
+    assign since_line[k] = line_sum[11] ? '1 : line_sum[10:0];
     assign link_early[k] = locked[k] & (since_line[k] < continue_low);
     assign candidate[k]   = alive[k] & (ref_link != 2'(k));
 
@@ -148,15 +143,17 @@ module line_timer
 
     always_ff @(posedge track_clk or negedge link_rst_n) begin
       if (!link_rst_n) begin
-        number[k] <= '0;
-        last_xyz  <= '0;
-        locked[k] <= 1'b0;
-        steady[k] <= 1'b0;
+        number[k]    <= '0;
+        last_xyz     <= '0;
+        locked[k]    <= 1'b0;
+        steady[k]    <= 1'b0;
+        early_offset <= '0;
       end else begin
-        number[k] <= link_number[k];
-        last_xyz  <= trs_xyz[k];
-        locked[k] <= 1'b1;
-        steady[k] <= continues[k];
+        number[k]    <= link_number[k];
+        last_xyz     <= trs_xyz[k];
+        locked[k]    <= 1'b1;
+        steady[k]    <= continues[k];
+        early_offset <= link_early[k] ? since_line[k] : 11'd0;
       end
     end
   end
