@@ -18,7 +18,7 @@ STAGE_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN=$(FLOW_DESIGN) PLATFOR
   SRAM_DIR=$(SRAM_DIR) RTL_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   ABC_PERIOD_PS=$(ABC_PERIOD_PS) ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) ABC_LOAD_PF=$(ABC_LOAD_PF)
 # Options of release 2.0's layout, which release 1.0's stages never see. They enter the stamps of
-# the clock tree stage and every stage after it.
+# the placement repair stage and of every stage from the clock tree on.
 FLOW_OPTIONS ?=
 FLOW_ENV = $(STAGE_ENV) $(FLOW_OPTIONS) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -62,7 +62,7 @@ $(eval $(call flow_stamp,macros,flow/place_macros.py flow/common.tcl,$(FLOW_BUIL
 $(eval $(call flow_stamp,grid,flow/power_grid.tcl flow/common.tcl,$(FLOW_BUILD)/2_3_macros.odb))
 $(eval $(call flow_stamp,place,flow/global_place.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/2_4_grid.odb))
 $(eval $(call flow_stamp,scan,flow/stitch_scan.py flow/common.tcl,$(FLOW_BUILD)/3_1_place.odb))
-$(eval $(call flow_stamp,repair,flow/repair.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_2_scan.odb))
+$(eval $(call flow_stamp,repair,flow/repair.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_2_scan.odb,$(FLOW_OPTIONS)))
 $(eval $(call flow_stamp,units,flow/report_units.py,$(FLOW_BUILD)/3_3_repair.odb))
 $(foreach mode,$(FLOW_MODES),$(eval $(call flow_stamp,timing_$(mode),flow/report_timing.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb)))
 $(eval $(call flow_stamp,cts,flow/clock_tree.tcl flow/common.tcl $(FLOW_SDC),$(FLOW_BUILD)/3_3_repair.odb,$(FLOW_OPTIONS)))

@@ -11,6 +11,42 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+
+# free core registers
+# With FREE_CLUSTER set (release 2.0), the registers that take core_clk straight from its pad, the
+# synchronizers of the wake, skip, reset and register requests, are gathered at their mean place
+# before buffering. That branch toggles in every mode, and spread over the core it needed a tree
+# of large buffers that drew more than a tenth of the idle power.
+if {[info exists ::env(FREE_CLUSTER)] && $::env(FREE_CLUSTER)} {
+  set free {}
+  foreach iterm [[$block findNet core_clk_core] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lappend free $inst
+    }
+  }
+  if {[llength $free] < 20} {
+    error "expected the free core_clk registers on net core_clk_core, found [llength $free]"
+  }
+  set x 0
+  set y 0
+  foreach inst $free {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set columns 5
+  set width [[[lindex $free 0] getMaster] getWidth]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {$x / [llength $free] - $columns * $width / 2}]
+  set y [expr {$y / [llength $free] - ([llength $free] / $columns) * $height / 2}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free] {
+    $inst setLocation [expr {$x + ($index % $columns) * $width}] [expr {$y + ($index / $columns) * $height}]
+    incr index
+  }
+  puts "free core_clk registers gathered: [llength $free] at [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadOut16mA"} {
     continue

@@ -3,7 +3,7 @@
 # timing repair. Its stages run in a make of their own on its build folder.
 R2 := $(BUILD)/release2
 R2_CONFIG := signoff/urtite_anc_2_0.toml
-R2_OPTIONS := HOLD_MARGIN=0.0 HOLD_PASSES=3 EARLY_HOIST=1 AO_GATE_DELAY=1
+R2_OPTIONS := HOLD_MARGIN=0.0 HOLD_PASSES=3 EARLY_HOIST=1 AO_GATE_DELAY=1 FREE_CLUSTER=1
 R2_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(R2) FLOW_OPTIONS="$(R2_OPTIONS)" \
   HOLD_PLAN=1 ECO_CONFIG=$(R2_CONFIG) ECO_SETUP_MARGIN=0.05
 
