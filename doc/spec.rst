@@ -1284,8 +1284,10 @@ detector), with the
 four ``core_wake`` levels behind their own gates, and from release 1.1 the
 merger's skew timer (26 flops behind ``u_timer_gate``), hang from the free part
 of the ``core_clk`` tree next to the root gate, which sits at the root of the
-tree at the center of the core. The flow does not place them as one group
-(see Urtite-ANC known limitations). The root gate adds
+tree at the center of the core. In release 2.0 the flow gathers the 29 flops
+at their mean place before placement repair, so that a few leaf buffers serve
+them. Spread over the core, they took a three-level branch of large buffers
+that toggled in every workload. The root gate adds
 one gate delay (about 0.2 ns at the slow corner, an estimate) to every
 ``core_run_clk`` register, and its subtrees are built as the gated subtrees
 were.
