@@ -133,6 +133,7 @@ module output_lines_tb;
   int  planned [4][MAX_LINES][$];
   bit  seen [4][MAX_LINES];
   int  out_start [4][MAX_LINES];
+  int  first_word [4][MAX_LINES] = '{default: '{default: -1}};
 
   // the packets of output line m, back to back from word 4 in link order
   task automatic expect_line(input int link, input int line, input int packets [$]);
@@ -236,6 +237,8 @@ module output_lines_tb;
       if (line >= MAX_LINES)
         return;
       shown[line].push_back(packet_start);
+      if (shown[line].size() == 1)
+        first_word[k][line] = packet_start;
       if (!checked[k][line])
         return;
       dc = int'(body[2][7:0]);
@@ -622,33 +625,33 @@ module output_lines_tb;
 
   // output line m holds the packets of input line m-2 back to back from word 4 while each ends by the
   // window end, and the generator makes every packet after the first held-back one too long as well
-  int random_held [MAX_LINES];
-  int random_end [MAX_LINES];
+  int window_held [MAX_LINES];
+  int window_fill [MAX_LINES];
 
-  task automatic expect_rest_random();
+  task automatic expect_window(input int lines);
     int packets [$];
 
-    for (int line = 0; line < RANDOM_FIRST + RANDOM_LINES + 2; line++) begin
+    for (int line = 0; line < lines; line++) begin
       int kept [$];
       int place;
 
       packets_of(line - 2, 4'hF, packets);
       place = 4;
-      random_held[line] = 0;
+      window_held[line] = 0;
       foreach (packets[index]) begin
         int size;
 
         size = packet_dc[packets[index]] + 7;
-        if (random_held[line] == 0 && place + size <= WINDOW_END) begin
+        if (window_held[line] == 0 && place + size <= WINDOW_END) begin
           kept.push_back(packets[index]);
           place += size;
         end else if (place + size <= WINDOW_END) begin
           $fatal(1, "output line %0d: a packet behind a held-back one would fit", line);
         end else begin
-          random_held[line]++;
+          window_held[line]++;
         end
       end
-      random_end[line] = place;
+      window_fill[line] = place;
       for (int link = 0; link < 4; link++)
         expect_line(link, line, kept);
       if (packets.size() > 0) begin
@@ -691,7 +694,128 @@ module output_lines_tb;
           send_line(link, line, groups[link], 'h70 + link);
       end
     end
-    expect_rest_random();
+    expect_window(RANDOM_FIRST + RANDOM_LINES + 2);
+  endtask
+
+  localparam int TAIL_FIRST = 4;
+  localparam int TAIL_PAIRS = 27;
+  localparam int TAIL_LEAD  = 300;
+
+  int tail_dc [TAIL_PAIRS];
+  int tail_behind [TAIL_PAIRS];
+
+  function automatic int entries_in(input int sizes [$]);
+    int total;
+
+    total = 0;
+    foreach (sizes[index])
+      total += entries_of(sizes[index]);
+    return total;
+  endfunction
+
+  // sizes that add up to total exactly, a third of them without user words
+  function automatic void tail_fill(input int total, ref int sizes [$]);
+    int remaining;
+
+    remaining = total;
+    while (remaining > 0) begin
+      int size;
+
+      if (remaining <= 16 || (remaining <= 262 && pick(0, 3) == 0)) begin
+        size = remaining;
+      end else begin
+        size = pick(0, 2) == 0 ? 7 : pick(17, 262);
+        if (size > remaining - 7)
+          size = remaining - 7;
+      end
+      sizes.push_back(size);
+      remaining -= size;
+    end
+  endfunction
+
+  // a line's packets cut into the four links in order, at most room words on each
+  task automatic send_cut(input int line, input int sizes [$], input bit random);
+    int groups [4][$];
+    int place;
+
+    place = -1;
+    for (int tries = 0; tries < RANDOM_TRIES && place != sizes.size(); tries++) begin
+      place = 0;
+      for (int link = 0; link < 4; link++) begin
+        int room;
+        int words;
+
+        groups[link].delete();
+        room = link == 3 ? 720 : random ? pick(0, 720) : 310 - 40 * link;
+        words = 0;
+        while (place < sizes.size() && words + sizes[place] <= room) begin
+          groups[link].push_back(sizes[place]);
+          words += sizes[place];
+          place++;
+        end
+      end
+    end
+    if (place != sizes.size())
+      $fatal(1, "line %0d does not fit the four links", line);
+    if (packet_count + sizes.size() > MAX_PACKETS)
+      $fatal(1, "line %0d needs more than %0d packets", line, MAX_PACKETS);
+    for (int link = 0; link < 4; link++)
+      if (groups[link].size() > 0)
+        send_line(link, line, groups[link], 'h78 + link);
+  endtask
+
+  // Each even input line ends with a short packet of DC 1 to 9 that ends exactly at the window end of
+  // its 740-cycle output line, and 1 to 6 packets of 7 to 16 words follow it. Each odd input line fills
+  // the next output line to the window end exactly, so a first packet that starts late holds back its
+  // last one. Links 0 to 2 lead link 3, so at the output window end their receive ports are mostly idle
+  // and their wake channels closed.
+  task automatic build_short_tail(input bit random);
+    int previous;
+
+    random_state = random_seed;
+    for (int link = 0; link < 3; link++)
+      if (random)
+        skew[link] = pick(0, TAIL_LEAD);
+    skew[3] = TAIL_LEAD;
+    lay_out();
+    previous = 0;
+    for (int pair = 0; pair < TAIL_PAIRS; pair++) begin
+      int ending [$];
+      int full [$];
+      bit done;
+
+      done = 0;
+      for (int tries = 0; tries < RANDOM_TRIES && !done; tries++) begin
+        int last;
+
+        ending.delete();
+        full.delete();
+        if (random) begin
+          last = pick(8, 16);
+          tail_behind[pair] = pick(1, 6);
+          tail_fill(WINDOW_END - 4 - last, ending);
+          tail_fill(WINDOW_END - 4, full);
+        end else begin
+          // Every DC once, then DC 1 to 3 with each count of packets behind. Their one data entry leaves
+          // the FIFO at word 736, so the line end can follow the skip only from then on.
+          last = pair < 9 ? 8 + pair : 8 + (pair - 9) % 3;
+          tail_behind[pair] = pair < 9 ? 1 + pair % 6 : 1 + (pair - 9) / 3;
+          ending = '{262, 7, 7, 7, 7, 7, 7, 205, 7, 7, 7, 7, 7, 7, 183 - last};
+          full = '{262, 7, 7, 7, 7, 7, 7, 262, 7, 7, 7, 7, 7, 7, 126};
+        end
+        tail_dc[pair] = last - 7;
+        ending.push_back(last);
+        for (int index = 0; index < tail_behind[pair]; index++)
+          ending.push_back(random ? pick(7, 16) : 7 + (pair * 5 + index * 3) % 10);
+        done = previous + entries_in(ending) <= ENTRY_BUDGET && entries_in(ending) + entries_in(full) <= ENTRY_BUDGET;
+      end
+      if (!done)
+        $fatal(1, "no packets found for lines %0d and %0d", TAIL_FIRST + 2 * pair, TAIL_FIRST + 2 * pair + 1);
+      previous = entries_in(full);
+      send_cut(TAIL_FIRST + 2 * pair, ending, random);
+      send_cut(TAIL_FIRST + 2 * pair + 1, full, random);
+    end
+    expect_window(TAIL_FIRST + 2 * TAIL_PAIRS + 2);
   endtask
 
   localparam int RECORDS_FULL_LINE = 3;
@@ -751,6 +875,10 @@ module output_lines_tb;
       build_rest_random();
     else if (test_case == "line_records")
       build_line_records();
+    else if (test_case == "short_tail")
+      build_short_tail(0);
+    else if (test_case == "short_tail_random")
+      build_short_tail(1);
     else
       $fatal(1, "unknown case %s", test_case);
 
@@ -787,6 +915,8 @@ module output_lines_tb;
       last_line = REFERENCE_LINES + 1;
     end else if (test_case == "rest_random") begin
       last_line = RANDOM_FIRST + RANDOM_LINES + 1;
+    end else if (test_case == "short_tail" || test_case == "short_tail_random") begin
+      last_line = TAIL_FIRST + 2 * TAIL_PAIRS + 1;
     end else begin
       last_line = 9;
     end
@@ -877,7 +1007,8 @@ module output_lines_tb;
       for (int link = 0; link < 4; link++)
         expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, 0);
 
-    if (test_case == "late_rest" || test_case == "rest_random") begin
+    if (test_case == "late_rest" || test_case == "rest_random" || test_case == "short_tail"
+        || test_case == "short_tail_random") begin
       logic [31:0] data;
 
       register_read(8'h07, data);
@@ -911,12 +1042,12 @@ module output_lines_tb;
       near_lines = 0;
       late_lines = 0;
       for (int line = 0; line <= last_line; line++) begin
-        held_total += random_held[line];
-        if (random_held[line] > 0) begin
+        held_total += window_held[line];
+        if (window_held[line] > 0) begin
           held_lines++;
-          if (random_end[line] >= WINDOW_END - 8)
+          if (window_fill[line] >= WINDOW_END - 8)
             near_lines++;
-          if (random_end[line] > WINDOW_END - 6)
+          if (window_fill[line] > WINDOW_END - 6)
             late_lines++;
         end
       end
@@ -929,6 +1060,46 @@ module output_lines_tb;
       for (int link = 0; link < 4; link++) begin
         expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, held_total);
         expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, held_lines);
+      end
+    end
+
+    // Every packet behind a short ending is held back, or its line end comes late and counts as stale.
+    if (test_case == "short_tail" || test_case == "short_tail_random") begin
+      int behind_total;
+      int late_lines;
+
+      behind_total = 0;
+      late_lines = 0;
+      for (int pair = 0; pair < TAIL_PAIRS; pair++) begin
+        int line;
+        int length;
+        int first [$];
+        bit late;
+
+        first.delete();
+        line = TAIL_FIRST + 2 * pair + 2;
+        length = out_start[0][line + 1] - out_start[0][line];
+        behind_total += tail_behind[pair];
+        for (int link = 0; link < 4; link++)
+          first.push_back(first_word[link][line + 1]);
+        $display("output line %0d, %0d link cycles, ends with DC %0d and %0d packets behind, output line %0d starts at words%s",
+                 line, length, tail_dc[pair], tail_behind[pair], line + 1, word_list(first));
+        if (length != 740)
+          fail($sformatf("output line %0d is %0d link cycles long, the case is built for 740", line, length));
+        late = 0;
+        foreach (first[link])
+          late |= first[link] != 4;
+        if (late) begin
+          late_lines++;
+          fail($sformatf("output line %0d starts its first packet at words%s on tx0 to tx3, expected at word 4",
+                         line + 1, word_list(first)));
+        end
+      end
+      $display("seed %0d, skew %0d %0d %0d %0d, %0d short endings, %0d packets behind them, %0d next lines start late",
+               random_seed, skew[0], skew[1], skew[2], skew[3], TAIL_PAIRS, behind_total, late_lines);
+      for (int link = 0; link < 4; link++) begin
+        expect_counter(link, TX_HELD_BACK, "TX_HELD_BACK", 0, behind_total);
+        expect_counter(link, TX_STALE_LINES, "TX_STALE_LINES", 0, TAIL_PAIRS);
       end
     end
 

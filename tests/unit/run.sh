@@ -85,6 +85,9 @@ run output_lines_tb PASS +case=reference_trs +word=720
 run output_lines_tb PASS +case=late_rest
 run output_lines_tb PASS +case=rest_random
 run output_lines_tb PASS +case=line_records
+run output_lines_tb PASS +case=short_tail
+run output_lines_tb PASS +case=short_tail_random +seed=6
+run output_lines_tb PASS +case=short_tail_random +seed=10
 run wake_channel_tb PASS
 run wake_channel_tb FAIL +event_spacing=1
 run wake_channel_tb FAIL +link_clocked_limit=5
