@@ -141,15 +141,6 @@ Transmit ports
   without a count.
 * A FIFO that runs dry without a flush is treated as a flush, so the packet is
   completed with blanking and counted in ``TX_COMPLETED``.
-* The rest of a line behind its last packet is skipped in the queue, but the
-  entries already in the transmit FIFO (up to four) must still pass the port
-  at one a cycle, and the line end then crosses from the queue. With 740-cycle
-  lines, a short last packet with user words that ends at ``window_end`` with
-  further short packets of the line behind it in the FIFO can start the next
-  line's first packet at word 5, which can hold back that line's last packet.
-  ``output_lines_tb +case=rest_random`` passes at seeds 100 to 220, and a
-  trial stimulus of ``link_reset_tb`` built on that ending gave word 5 in 3 to
-  4 of about 30 such lines. The case is not among the committed runs.
 * A line whose end reaches the port only after the next output line has
   started counts once in ``TX_STALE_LINES``, and the packets that its queue
   skipped do not count in ``TX_HELD_BACK``.

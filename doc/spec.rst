@@ -900,10 +900,14 @@ open line can start inside the window:
   w + floor(DC/4) + 8 > ``window_end``, because the port pops at most one
   entry per cycle.
 
-Meanwhile it pops what its FIFO already holds, one entry per cycle. Behind the
-last packet of the window it starts doing so while that packet is still on
-the pins, once none of the packet's own entries is left in the FIFO: during
-its checksum word, and from its first ADF word when it has no user words.
+Meanwhile it pops what its FIFO already holds, one entry per cycle. The last
+packet of the window takes its data entries out of the FIFO as soon as they
+reach the head, up to three ahead of the entry being sent, so the entries
+behind it leave while it is still on the pins. They are dropped from the cycle
+after the packet's own last entry has left the FIFO, which is from its first
+ADF word when it has no user words, and during its checksum word at the
+latest. The FIFO then has room for the line end and the next line start early
+enough that the first packet of the next line starts at word 4.
 Every packet that does not fit the window is counted in ``TX_HELD_BACK``,
 whether its header reaches the port or the queue skipped it, in which case
 the count in its line's ``TAG_LINE`` is added when that line end reaches the
@@ -929,9 +933,10 @@ links routed to one transmit link, and it saturates at 511 only when such
 lines follow each other. An assertion reports an event lost at either top.
 Both counts are reset by ``rst_n`` only, so a link soft reset loses none.
 
-A packet whose next data entry is not at the head of the FIFO when it is due,
-because the FIFO was flushed or ran dry, is completed to its DC with 200h
-words and an inverted checksum and counted in ``TX_COMPLETED``. The checksum
+A packet whose next data entry is neither taken ahead nor at the head of the
+FIFO when it is due, because the FIFO was flushed or ran dry, is completed to
+its DC with 200h words and an inverted checksum and counted in
+``TX_COMPLETED``. The checksum
 then has bits 8:0 inverted and bit 9 as the inverse of the new bit 8.
 
 Packet window

@@ -107,6 +107,19 @@ module tx_port
   logic [4:0]  rise_data;
   logic [4:0]  fall_data;
 
+  logic [2:0][29:0] tail_entry;
+  logic [1:0]  tail_count;
+  logic [6:0]  fetched;
+  logic        entries_left;
+  logic        in_packet;
+  logic        use_tail;
+  logic [29:0] entry;
+  logic        entry_ready;
+  logic        consume;
+  logic        fetch;
+  logic        prefetch;
+  logic        tail_clk;
+
   // fifo head
   logic [1:0]  head_tag;
   logic        head_header;
@@ -151,11 +164,16 @@ module tx_port
   logic [8:0]  checksum_out;
   logic [9:0]  checksum_word;
 
+  // the data entry in use, from the fifo head or taken ahead
+  assign use_tail    = tail_count != 2'd0;
+  assign entry       = use_tail ? tail_entry[0] : fifo_data[29:0];
+  assign entry_ready = use_tail || head_data;
+
   always_comb begin
     unique case (slot)
-      2'd0:    head_word = fifo_data[29:20];
-      2'd1:    head_word = fifo_data[19:10];
-      default: head_word = fifo_data[9:0];
+      2'd0:    head_word = entry[29:20];
+      2'd1:    head_word = entry[19:10];
+      default: head_word = entry[9:0];
     endcase
   end
 
@@ -310,15 +328,15 @@ module tx_port
 
       // a packet whose data ran out or was flushed is finished to its DC with blanking
       SEND_DATA: begin
-        if (head_data) begin
+        if (entry_ready) begin
           engine_word = data_word;
-          fifo_pop    = last_udw || slot == 2'd2;
+          fifo_pop    = !use_tail && (last_udw || slot == 2'd2);
         end else begin
           complete = 1'b1;
         end
         if (last_udw)
           state_next = SEND_CHECKSUM;
-        else if (!head_data)
+        else if (!entry_ready)
           state_next = SEND_FILL;
       end
 
@@ -339,6 +357,8 @@ module tx_port
 
     // behind the last packet of the window, entries of the rest of the line are dropped once none
     // of the packet's own entries is left in the fifo
+    if (prefetch)
+      fifo_pop = 1'b1;
     if (rest_drop && (head_header || head_data)) begin
       fifo_pop  = 1'b1;
       hold_back = head_header;
@@ -354,9 +374,48 @@ module tx_port
 
   assign ev_completed = complete;
 
-  // a skip is asked for only at the start of the last packet of the window, so skip_sent marks it
+  // A skip is asked for only at the start of the last packet of the window, so skip_sent marks it.
+  // That packet takes up to three data entries ahead into the port, so the rest of the line leaves
+  // the fifo while the packet is still on the pins and the line end and next line start can cross
+  // in time for word 4.
+  assign in_packet    = state >= SEND_ADF1 && state <= SEND_FILL;
+  assign entries_left = {1'b0, fetched, 1'b0} + {2'b0, fetched} < {1'b0, dc_word[7:0]};
+  assign consume      = state == SEND_DATA && entry_ready && (last_udw || slot == 2'd2);
+  assign prefetch     = skip_sent && in_packet && !out_line_start && head_data && entries_left
+                      && !(consume && !use_tail) && (tail_count != 2'd3 || (consume && use_tail));
+  assign fetch        = prefetch || (consume && !use_tail);
+
   assign rest_drop = skip_sent && !out_line_start
-                   && (state == SEND_CHECKSUM || (state >= SEND_ADF1 && state <= SEND_DC && dc_word[7:0] == 8'd0));
+                   && (state == SEND_CHECKSUM || (in_packet && !entries_left));
+
+  clock_gate u_tail_gate (
+    .clk     (link_clk),
+    .enable  (start || fetch || (consume && use_tail)),
+    .test_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      fetched    <= '0;
+      tail_count <= '0;
+    end else if (start) begin
+      fetched    <= '0;
+      tail_count <= '0;
+    end else begin
+      fetched    <= fetched + 7'(fetch);
+      tail_count <= tail_count + 2'(prefetch) - 2'(consume && use_tail);
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    if (consume && use_tail) begin
+      tail_entry[0] <= tail_entry[1];
+      tail_entry[1] <= tail_entry[2];
+    end
+    if (prefetch)
+      tail_entry[tail_count - 2'(consume && use_tail)] <= fifo_data[29:0];
+  end
 
   // engine control registers
   assign line_lost_next = fifo_flushing || (line_lost && state != IDLE);
@@ -531,7 +590,7 @@ module tx_port
       checksum <= checksum + shown_word;
       if (state == SEND_DATA || state == SEND_FILL) begin
         udw_count <= udw_count + 8'd1;
-        if (head_data && state == SEND_DATA) begin
+        if (entry_ready && state == SEND_DATA) begin
           if (slot == 2'd2)
             slot <= 2'd0;
           else
