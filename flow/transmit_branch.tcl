@@ -149,7 +149,7 @@ proc isolate {register keep name} {
   global block
   set net [[$register findITerm Q] getNet]
   set others [lmap iterm [loads_of $net] {
-    expr {[$iterm getInst] eq $keep ? [continue] : $iterm}
+    expr {[lsearch -exact $keep [$iterm getInst]] >= 0 ? [continue] : $iterm}
   }]
   if {![llength $others]} {
     return ""
@@ -196,14 +196,28 @@ foreach pad [$block getInsts] {
       set net [[$mux findITerm $input] getNet]
       set index "\\\\?\\\[$bit\\\\?\\\]"
       set pattern "g_tx\\\\?\\\[$link\\\\?\\\]\\.u_tx_port\\.(launch_$half$index|g_pin$index\\.u_output\\.${data}_data)"
+      # Synthesis can reach one register by two gates of the same depth, so the paths of a
+      # register are taken together.
       set found [launch_register $net $pattern]
-      if {[llength $found] != 1} {
-        error "[$mux getName]/$input has [llength $found] launch registers"
+      if {![llength $found]} {
+        error "[$mux getName]/$input has no launch register"
       }
       lassign [lindex $found 0] register path
-      lappend registers $register
       lappend between {*}$path
-      set keep [expr {[llength $path] ? [lindex $path end] : $mux}]
+      set keep [list [expr {[llength $path] ? [lindex $path end] : $mux}]]
+      foreach entry [lrange $found 1 end] {
+        lassign $entry other path
+        if {$other ne $register} {
+          error "[$mux getName]/$input has [llength $found] launch registers"
+        }
+        foreach inst $path {
+          if {[lsearch -exact $between $inst] < 0} {
+            lappend between $inst
+          }
+        }
+        lappend keep [expr {[llength $path] ? [lindex $path end] : $mux}]
+      }
+      lappend registers $register
       set buffer [isolate $register $keep transmit_fanout_tx${link}_data${bit}_$half]
       if {$buffer ne ""} {
         lappend between $buffer
