@@ -126,48 +126,59 @@ proc repair_clock_slew {limit} {
   puts [format "eco: clock slew left at %.3f ns after the last round" $worst]
 }
 
-# Late clock pins of sign-off's port skew, one pin name a line after 'late' and its excess in ns,
-# from flow/eco_port_skew.py. Each pin moves up its own tree, through buffers only so that no clock
-# gate is passed, to the highest buffer within reach that has room for one more load. In run r27
-# two skid registers of a transmit queue arrived 1.37 ns after the mean in scan mode, at the end of
-# a leaf that the tree had led 230 um away and back, past a buffer 72 um from them.
-set ::move_reach 120
-proc move_late_clock_pins {file} {
+# The highest net above a clock sink, through buffers only so that no clock gate is passed, whose
+# driver lies within reach of the sink and has room for one more load.
+proc highest_tap {sink reach} {
+  lassign [[$sink getInst] getLocation] sink_x sink_y
+  set driver [[$sink getNet] getFirstOutput]
+  set target ""
+  while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set loads [expr {[llength [$input getITerms]] - 1}]
+    if {abs($x - $sink_x) + abs($y - $sink_y) <= $reach * 1000 && $loads < 8} {
+      set target $input
+    }
+  }
+  return $target
+}
+
+proc read_clock_pins {file kind} {
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
-  set block [ord::get_db_block]
-  set moved 0
+  set sinks {}
   foreach line $lines {
-    if {[lindex $line 0] ne "late"} {
+    if {[lindex $line 0] ne $kind} {
       continue
     }
     set name [lindex $line 2]
     set pin [find_pin $name]
     if {$pin eq ""} {
-      error "eco: late clock pin $name is not in the design"
+      error "eco: $kind clock pin $name is not in the design"
     }
-    set sink [sta::sta_to_db_pin $pin]
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set net [$sink getNet]
-    set driver [$net getFirstOutput]
-    set target ""
-    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-      set inst [$driver getInst]
-      set input [[$inst findITerm A] getNet]
-      if {$input eq "NULL"} {
-        break
-      }
-      set driver [$input getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set loads [expr {[llength [$input getITerms]] - 1}]
-      if {abs($x - $sink_x) + abs($y - $sink_y) <= $::move_reach * 1000 && $loads < 8} {
-        set target $input
-      }
-    }
+    lappend sinks $name [sta::sta_to_db_pin $pin]
+  }
+  return $sinks
+}
+
+# Late clock pins of sign-off's port skew, one pin name a line after 'late' and its excess in ns,
+# from flow/eco_port_skew.py. Each pin moves up its own tree to the highest buffer within reach
+# that has room for one more load. In run r27 two skid registers of a transmit queue arrived 1.37 ns
+# after the mean in scan mode, at the end of a leaf that the tree had led 230 um away and back, past
+# a buffer 72 um from them.
+set ::move_reach 120
+proc move_late_clock_pins {file} {
+  set moved 0
+  foreach {name sink} [read_clock_pins $file late] {
+    set target [highest_tap $sink $::move_reach]
     if {$target eq ""} {
       puts "eco: late clock pin $name has no buffer within $::move_reach um above its leaf"
       continue
@@ -180,27 +191,62 @@ proc move_late_clock_pins {file} {
   puts "eco: $moved late clock pins moved"
 }
 
+# Crowds of late clock pins, one pin name a line after 'crowd', from flow/eco_port_skew.py: the late
+# pins of a port skew item with more of them than the cap. Such pins share a few clock gates, so a
+# gate above at least eight of them moves its own clock pin up its tree in the same way, which takes
+# every register behind it earlier, as long as its enable keeps 2 ns of setup slack at the session's
+# corner. In run r30 103 link_clk port registers arrived up to 1.44 ns after the mean in scan mode,
+# all behind four word gates of receive FIFO 0, whose clock pins sat below two levels of the write
+# pointer gate's branch and a repeater. The link clock's 20 ns period left those enables over 11 ns.
+set ::gate_reach 300
+proc hoist_crowded_clock_gates {file} {
+  set counts [dict create]
+  foreach {name sink} [read_clock_pins $file crowd] {
+    set driver [[$sink getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    }
+    if {$driver ne "NULL" && [regexp {^sg13g2_s?lgcp_} [[[$driver getInst] getMaster] getName]]} {
+      dict incr counts [[$driver getInst] getName]
+    }
+  }
+  set block [ord::get_db_block]
+  set hoisted 0
+  dict for {gate count} $counts {
+    if {$count < 8} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set enable [get_pins $gate/GATE]
+    set slack [get_property [lindex [find_timing_paths -to $enable -path_delay max] 0] slack]
+    if {$slack eq "" || $slack < 2.0} {
+      puts "eco: clock gate $gate above $count late pins keeps its place, enable slack $slack ns"
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set target [highest_tap $clock $::gate_reach]
+    if {$target eq ""} {
+      puts "eco: clock gate $gate above $count late pins has no buffer within $::gate_reach um above it"
+      continue
+    }
+    $clock disconnect
+    $clock connect $target
+    puts "eco: clock gate $gate above $count late pins moved to [$target getName]"
+    incr hoisted
+  }
+  puts "eco: $hoisted clock gates hoisted"
+}
+
 # Early clock pins of sign-off's port skew, one pin name a line after 'early', from
 # flow/eco_port_skew.py. Each gets its own delay cell (about 0.2 ns at slow with one load) beside
 # its register, which changes no function. In run r29 one receive port register that synthesis had
 # merged onto the port's control leaf arrived 0.64 ns before the port registers' mean.
 proc delay_early_clock_pins {file} {
-  set handle [open $file]
-  set lines [split [read $handle] \n]
-  close $handle
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set delayed 0
-  foreach line $lines {
-    if {[lindex $line 0] ne "early"} {
-      continue
-    }
-    set name [lindex $line 2]
-    set pin [find_pin $name]
-    if {$pin eq ""} {
-      error "eco: early clock pin $name is not in the design"
-    }
-    set sink [sta::sta_to_db_pin $pin]
+  foreach {name sink} [read_clock_pins $file early] {
     set net [$sink getNet]
     set cell_name eco_clock_delay_$::clock_delays
     incr ::clock_delays

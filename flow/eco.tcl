@@ -621,6 +621,7 @@ switch $step {
     # fanout, port skew, then clock-pin slew
     source $::env(FLOW_DIR)/clock_slew.tcl
     split_wide_clock_buffers 8
+    hoist_crowded_clock_gates $::env(ECO_LATE_PINS)
     move_late_clock_pins $::env(ECO_LATE_PINS)
     delay_early_clock_pins $::env(ECO_LATE_PINS)
     repair_clock_slew 0.13

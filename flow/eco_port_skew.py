@@ -5,9 +5,10 @@ import sys
 
 # Clock pins that an ECO round moves to an earlier tap of their own tree, from sign-off's failing
 # port_skew items and the sink arrivals of the same timing run. A pin is listed when it arrives later
-# than the item's mean plus its limit, less the margin. Only a few outliers can be mended so: an item
-# with more late pins than the cap is left to the tree. An item whose worst pin is early lists that
-# pin alone, for a delay cell ahead of it, since the sink arrivals do not tell port registers apart.
+# than the item's mean plus its limit, less the margin. Only a few outliers can be mended so: the
+# late pins of an item with more of them than the cap are listed as a crowd, for their clock gates
+# to move up the tree. An item whose worst pin is early lists that pin alone, for a delay cell ahead
+# of it, since the sink arrivals do not tell port registers apart.
 report_path, margin, cap = sys.argv[1], float(sys.argv[2]), int(sys.argv[3])
 timing = os.path.join(os.path.dirname(report_path), "timing")
 try:
@@ -22,6 +23,7 @@ if not items:
     sys.exit(f"eco: {report_path} holds no items of the clocks check")
 
 late = {}
+crowd = {}
 early = {}
 for item in items:
     name = item.get("name", "")
@@ -56,12 +58,15 @@ for item in items:
                 found[pin] = arrival - mean - limit + margin
     if not sinks:
         sys.exit(f"eco: {facts} holds no sink arrivals of {clock}")
-    print(f"# {name}: {len(found)} late pins{'' if len(found) <= cap else ', over the cap, left to the tree'}")
-    if len(found) <= cap:
-        for pin, excess in found.items():
-            late[pin] = max(late.get(pin, 0.0), excess)
+    print(f"# {name}: {len(found)} late pins{'' if len(found) <= cap else ', over the cap, a crowd'}")
+    listed = late if len(found) <= cap else crowd
+    for pin, excess in found.items():
+        listed[pin] = max(listed.get(pin, 0.0), excess)
 
 for pin, excess in sorted(late.items()):
     print(f"late {excess:.4f} {pin}")
+for pin, excess in sorted(crowd.items()):
+    if pin not in late:
+        print(f"crowd {excess:.4f} {pin}")
 for pin, excess in sorted(early.items()):
     print(f"early {excess:.4f} {pin}")
