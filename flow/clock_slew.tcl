@@ -238,6 +238,52 @@ proc hoist_crowded_clock_gates {file} {
   puts "eco: $hoisted clock gates hoisted"
 }
 
+# A clock buffer left without loads by those moves goes, with the antenna diodes on its net, and
+# so on up the tree, since the router stops on a net that has a driver alone. In run r30 the hoist of
+# a transmit queue's record gates left a leaf of their branch without loads.
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || $input eq "NULL" || "CLOCK" ni [list [$input getSigType] [$output getSigType]]} {
+        continue
+      }
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} {
+      break
+    }
+    foreach inst $idle {
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      puts "eco: idle clock buffer [$inst getName] removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "eco: $removed idle clock buffers removed"
+}
+
 # Early clock pins of sign-off's port skew, one pin name a line after 'early', from
 # flow/eco_port_skew.py. Each gets its own delay cell (about 0.2 ns at slow with one load) beside
 # its register, which changes no function. In run r29 one receive port register that synthesis had

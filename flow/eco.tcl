@@ -623,6 +623,7 @@ switch $step {
     split_wide_clock_buffers 8
     hoist_crowded_clock_gates $::env(ECO_LATE_PINS)
     move_late_clock_pins $::env(ECO_LATE_PINS)
+    remove_idle_clock_buffers
     delay_early_clock_pins $::env(ECO_LATE_PINS)
     repair_clock_slew 0.13
 
