@@ -240,6 +240,9 @@ $(foreach round,$(ECO_REPAIRED),$(eval $(call eco_round,$(round))))
 # With ECO_SETUP_MARGIN set (release 2.0), one more round is spent on a setup margin under it once
 # the misses are gone, and the filled database without misses that has the largest worst setup
 # slack becomes final.odb, as for release 1.1's change. final.extract then names the judge's folder.
+# A round that leaves as many misses as it found stops the rounds only when one of the items it was
+# given still fails: a round that mended all of them and left new misses of other items (hold on
+# paths next to the nets it routed again) gets the next round, up to ECO_ROUNDS.
 # When the rounds stop with misses left, the database with the fewest becomes final.odb, so that
 # the sign-off command judges the whole chip and reports them.
 ifeq ($(ECO_SETUP_MARGIN),)
@@ -305,8 +308,14 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_fill.odb flow-force
 	  else \
 	    grep "^fail" $(FLOW_BUILD)/eco_$$round/misses.txt; \
 	    if [ -n "$$found" ] && [ $$misses -ge $$found ]; then \
-	      echo "eco: round $$(( round - 1 )) left $$misses misses of $$found, so another round will not converge"; \
-	      last=1; \
+	      kept=$$(awk '$$1 == "fail" { print $$2, $$3 }' $(FLOW_BUILD)/eco_$$(( round - 1 ))/misses.txt | sort -u | \
+	        comm -12 - <(awk '$$1 == "fail" { print $$2, $$3 }' $(FLOW_BUILD)/eco_$$round/misses.txt | sort -u) | wc -l); \
+	      if [ $$kept -gt 0 ]; then \
+	        echo "eco: round $$(( round - 1 )) left $$misses misses of $$found, $$kept of its items still failing, so another round will not converge"; \
+	        last=1; \
+	      else \
+	        echo "eco: round $$(( round - 1 )) mended every item it was given and left $$misses new misses"; \
+	      fi; \
 	    fi; \
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
 	      echo "eco: $$misses misses left after $(ECO_ROUNDS) rounds"; \
