@@ -558,8 +558,9 @@ module output_lines_tb;
     return 1 + (size - 5) / 3;
   endfunction
 
-  // sizes from ADF to checksum that add up to total exactly, a quarter of them 7 to 16 words
-  function automatic void fill_sizes(input int total, ref int sizes [$]);
+  // Sizes from ADF to checksum that add up to total exactly: a quarter of them 7 to 16 words, or
+  // with bare set a third of them 7 words, without user words.
+  function automatic void fill_sizes(input int total, ref int sizes [$], input bit bare = 1'b0);
     int remaining;
 
     remaining = total;
@@ -569,7 +570,10 @@ module output_lines_tb;
       if (remaining <= 16 || (remaining <= 262 && pick(0, 3) == 0)) begin
         size = remaining;
       end else begin
-        size = pick(0, 3) == 0 ? pick(7, 16) : pick(17, 262);
+        if (bare)
+          size = pick(0, 2) == 0 ? 7 : pick(17, 262);
+        else
+          size = pick(0, 3) == 0 ? pick(7, 16) : pick(17, 262);
         if (size > remaining - 7)
           size = remaining - 7;
       end
@@ -713,26 +717,6 @@ module output_lines_tb;
     return total;
   endfunction
 
-  // sizes that add up to total exactly, a third of them without user words
-  function automatic void tail_fill(input int total, ref int sizes [$]);
-    int remaining;
-
-    remaining = total;
-    while (remaining > 0) begin
-      int size;
-
-      if (remaining <= 16 || (remaining <= 262 && pick(0, 3) == 0)) begin
-        size = remaining;
-      end else begin
-        size = pick(0, 2) == 0 ? 7 : pick(17, 262);
-        if (size > remaining - 7)
-          size = remaining - 7;
-      end
-      sizes.push_back(size);
-      remaining -= size;
-    end
-  endfunction
-
   // a line's packets cut into the four links in order, at most room words on each
   task automatic send_cut(input int line, input int sizes [$], input bit random);
     int groups [4][$];
@@ -793,8 +777,8 @@ module output_lines_tb;
         if (random) begin
           last = pick(8, 16);
           tail_behind[pair] = pick(1, 6);
-          tail_fill(WINDOW_END - 4 - last, ending);
-          tail_fill(WINDOW_END - 4, full);
+          fill_sizes(WINDOW_END - 4 - last, ending, 1'b1);
+          fill_sizes(WINDOW_END - 4, full, 1'b1);
         end else begin
           // Every DC once, then DC 1 to 3 with each count of packets behind. Their one data entry leaves
           // the FIFO at word 736, so the line end can follow the skip only from then on.
