@@ -26,12 +26,15 @@ def check(root):
     # Icarus reads neither indexed packed arrays of arrays nor "inside", so the RTL is elaborated
     # by the Yosys SystemVerilog reader, without optimization, and written out as plain Verilog.
     # Its if and case statements become multiplexers, which are more pessimistic about an unknown select.
+    # A write to a variable index of a packed array becomes a bitwise multiplexer ($bwmux), which
+    # Icarus does not know, so it is mapped to gates, more pessimistic still about an unknown select.
     elaborated = build / "rtl.v"
     elaborated.unlink(missing_ok=True)
     script = [f"read_liberty -lib {support.require(lib, 'Liberty')}" for lib in BLACK_BOXES]
     script += [f"read_slang --top {design['top']} --ignore-assertions {includes} {defines} {' '.join(map(str, sources))}",
                f"hierarchy -check -top {design['top']}",
                "proc",
+               "bwmuxmap",
                f"write_verilog -noattr {elaborated}"]
     support.run(["yosys", "-q", "-p", "; ".join(script)], build / "elaborate.log", 300)
 
