@@ -398,14 +398,17 @@ root gate check of ``anc_core_tb``. Two more limits of the checks remain:
 Release 2.0 layout
 ==================
 
-* Release 2.0's final database (run r29) misses one target of the project's
-  own checks: with one link loaded the standard cells draw 40.3% of full load,
-  against 40%. Full load fell with the 4-word transmit FIFOs while the
-  always-on clock trees and the line timer's counters stay, and no power
-  report of release 2.0 before its last mends exists to tell how much each
-  change adds.
-* The final database meets hold at fast by 0.3 ps. The ECO stops at its first
-  round without misses and adds no margin.
+* The scan-inserted netlist of release 2.0 fills 55.0% of the core that the
+  RTL freeze fixed at 52% (run r31), above the floorplan check's band of
+  52 +/- 2. The transmit ports' prefetch of the last packet's data entries
+  took it from 53.5%: three 30-bit entries and their multiplexers in each
+  port. Whether one or two entries would serve the same cases was not tried.
+  The check lists the item as a miss up to 55.0%.
+* The final database meets hold at fast by 1.5 ps. The repair works at a hold
+  margin of 0, so the routes of an ECO round can move a path across it, as
+  the second round of run r31 did on one core path (-0.019 ns), which the
+  third round mended. The ECO stops at its first round without misses and
+  adds no margin.
 * The scan crossings from the link tree into the core keep their hold cells,
   about 1,500 on placement parasitics, because the link tree is not delayed.
   Its root also feeds the transmit branch, where the sign-off command gives

@@ -78,26 +78,26 @@ all, of which 66.70 mW in the pads and 1.26 mW in the SRAMs (release 1.0 in run 
 Release 2.0
 -----------
 
-Release 2.0 has no closing run yet. Run r24 stopped in its ECO on one clock pin, and its best
-database was given the own checks by hand with the extraction of its last judge. Its power, in mW,
-beside release 1.1's:
+Release 2.0's closing run r31 gave its final database the own checks with the typical extraction of
+its last ECO judge. Its power, in mW, beside the closing run of release 1.1:
 
 ==========  ==============  =============  =========  =====  ==============  =================
 workload    standard cells  clock network  registers  logic  cells of full    release 1.1
-            (r24)           (r24)          (r24)      (r24)  load (r24)       (r20)
+            (r31)           (r31)          (r31)      (r31)  load (r31)       (r20)
 ==========  ==============  =============  =========  =====  ==============  =================
-full load   20.000          6.574          8.164      5.262  100.0%          20.453
-idle        2.420           1.563          0.684      0.172  12.1%           2.411 (11.8%)
-one link    7.626           3.443          2.747      1.435  38.1%           7.829 (38.3%)
-BIST        10.176          6.185          3.277      0.714  50.9%           10.550 (51.6%)
-idle skew   2.509           1.587          0.746      0.175  12.5%           2.504 (12.2%)
+full load   20.692          6.954          8.426      5.313  100.0%          20.453
+idle        2.648           1.572          0.784      0.293  12.8%           2.411 (11.8%)
+one link    8.134           3.618          2.925      1.591  39.3%           7.829 (38.3%)
+BIST        10.765          6.421          3.525      0.819  52.0%           10.550 (51.6%)
+idle skew   2.737           1.597          0.846      0.293  13.2%           2.504 (12.2%)
 ==========  ==============  =============  =========  =====  ==============  =================
 
-Full load fell by 0.453 mW, 0.411 mW of it in the clock network, where the tree stage now puts 91
-delay cells against 189 and the early leaf delays sit one to a subtree. One link fell by 0.203
-mW, so its share fell from 38.3% to 38.1%. Idle rose by 0.009 mW, the delay cells that now sit
-ahead of the four ``core_wake`` gates and the skew timer's gate on the always-on clock, and its
-share rose from 11.8% to 12.1% because full load fell. SRAM and pad power are unchanged.
+Against run r29, the run before the transmit ports' prefetch of the last packet's data entries, the
+line timer's offset count and the gathering of the free ``core_clk`` registers, idle fell from
+2.904 to 2.648 mW and idle at skew from 2.989 to 2.737 mW. One link stayed at 8.13 mW (8.127 in
+r29), and full load rose from 20.186 to 20.692 mW, so one link's share fell from 40.3% to 39.3%
+mostly through the larger full load. How the changes split between the three was not measured.
+SRAMs draw 1.243 mW at full load and the pads 66.688 mW (88.622 mW in all).
 
 Static IR drop
 --------------

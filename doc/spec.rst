@@ -1603,9 +1603,9 @@ The chip then has about 35,900 cells, still about 20% above the planned
 30,000, and the planned size is corrected to about 36,000 cells. No function
 was cut and no logic was added to reach a size. The two-cycle rule lookup and
 the gated event crossings then brought the count to 36,882 logic cells (run
-r12). Release 2.0's mends and its layout flow bring the final chip to 40,362
-cells, buffers and ties aside (run r29), and the planned size stands at about
-40,000.
+r12). Release 2.0's mends and its layout flow bring the final chip to 42,556
+cells, buffers and ties aside (run r31; 40,362 in run r29 before the transmit
+ports' prefetch), and the planned size is corrected to about 42,500.
 
 The sign-off limit of 60,000 cells is a ceiling, twice the first estimate of
 30,000, because synthesis settings alone move the count by about half. It is

@@ -73,3 +73,5 @@ r26,release 2.0 ECO with a repeater for each far clock pin,func,slow_1p08V_125C,
 r27,release 2.0 with the mends: ECO and sign-off,func,slow_1p08V_125C,-0.295,,,,,,,ECO judges 1870 then 58 then 3 then 0 misses; sign-off slack fail at tx1_data[2] output setup; clocks port skew 1.374 ns in scan; DRC not finished
 r28,release 2.0 with the review mends: ECO and sign-off,func,slow_1p08V_125C,-0.110,,0.000,,,,,ECO judges 2886 then 49 then 8 then 8 misses; final.odb is round 2 with a crossing path to a transmit port pending count at -0.110 ns; port skew clock slew and electrical pass from the second judge
 r29,release 2.0 with the transmit lockstep and reset mends: ECO and sign-off,scan,slow_1p08V_125C,0.106,0,0.000271,0,0,1081830,,ECO judges 1050 then 50 then 2 then 0 misses after the early port register step; SIGNOFF OPEN with mutants and routing rows; own checks 9 of 10 (one link 40.3% of full load)
+r30,release 2.0 with the short-tail prefetch and the gathered free core registers: ECO,scan,slow_1p08V_125C,0.156,,0.0015,0,,,,ECO judges 1949 then 59 then 85 without the gate hoist; with it 1949 then 8 then 12 and the rounds stopped; build folder lost with its machine before its sign-off ended
+r31,release 2.0 closing run: ECO and sign-off,func,slow_1p08V_125C,0.156,0,0.0015,0,0,1124797,55.0,ECO judges 1949 then 8 then 12 then 0 misses; SIGNOFF OPEN with mutants and routing rows; own checks 9 of 10 in the run and the reset check passing after its compile fix; utilization of the placed scan netlist

@@ -18,19 +18,19 @@ urtite_anc,wire_length_um,3.74839e+06
 urtite_anc_2_0,bench_line_clear_cycles,1107
 urtite_anc_2_0,bench_window_end_ns,210771
 urtite_anc_2_0,bench_window_start_ns,121911
-urtite_anc_2_0,cell_area_um2,1.08183e+06
+urtite_anc_2_0,cell_area_um2,1.1248e+06
 urtite_anc_2_0,core_area_um2,2.90958e+06
 urtite_anc_2_0,die_area_um2,5.85115e+06
-urtite_anc_2_0,excepted_endpoints,16516
+urtite_anc_2_0,excepted_endpoints,18188
 urtite_anc_2_0,exceptions,20
-urtite_anc_2_0,hold_slack_ns,0.000271
+urtite_anc_2_0,hold_slack_ns,0.001471
 urtite_anc_2_0,max_delays_ns,8
 urtite_anc_2_0,period_ns,8.333
-urtite_anc_2_0,power_mw,87.8098
-urtite_anc_2_0,setup_slack_ns,0.106231
-urtite_anc_2_0,synth_cells,50578
-urtite_anc_2_0,timed_endpoints,86426
-urtite_anc_2_0,wire_length_um,3.9957e+06
+urtite_anc_2_0,power_mw,88.3026
+urtite_anc_2_0,setup_slack_ns,0.155758
+urtite_anc_2_0,synth_cells,53540
+urtite_anc_2_0,timed_endpoints,89306
+urtite_anc_2_0,wire_length_um,4.15128e+06
 urtite_anc_eco1,bench_line_clear_cycles,1107
 urtite_anc_eco1,bench_window_end_ns,210771
 urtite_anc_eco1,bench_window_start_ns,121911
