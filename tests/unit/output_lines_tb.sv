@@ -582,13 +582,33 @@ module output_lines_tb;
     end
   endfunction
 
+  // The sizes cut into the four links in order, at most rooms[link] words on each; returns how many
+  // of the sizes found a link.
+  function automatic int cut_links(input int sizes [$], input int rooms [4], ref int groups [4][$]);
+    int place;
+
+    place = 0;
+    for (int link = 0; link < 4; link++) begin
+      int words;
+
+      groups[link].delete();
+      words = 0;
+      while (place < sizes.size() && words + sizes[place] <= rooms[link]) begin
+        groups[link].push_back(sizes[place]);
+        words += sizes[place];
+        place++;
+      end
+    end
+    return place;
+  endfunction
+
   // Packets end gap words before the window end, 0 to 8 on most lines, and the packets behind them
   // are all longer than the gap. A light line fits the window whole. Both are cut into the four links
   // in order, at most 720 words each, and a line's entries together with the line before must stay
   // within one transmit queue.
   function automatic bit random_line(input bit heavy, input int budget, ref int groups [4][$], output int used);
     int sizes [$];
-    int place;
+    int rooms [4];
 
     if (heavy) begin
       int gap;
@@ -610,21 +630,9 @@ module output_lines_tb;
     if (used > budget)
       return 0;
 
-    place = 0;
-    for (int link = 0; link < 4; link++) begin
-      int room;
-      int words;
-
-      groups[link].delete();
-      room = link < 3 ? pick(0, 720) : 720;
-      words = 0;
-      while (place < sizes.size() && words + sizes[place] <= room) begin
-        groups[link].push_back(sizes[place]);
-        words += sizes[place];
-        place++;
-      end
-    end
-    return place == sizes.size();
+    for (int link = 0; link < 4; link++)
+      rooms[link] = link < 3 ? pick(0, 720) : 720;
+    return cut_links(sizes, rooms, groups) == sizes.size();
   endfunction
 
   // output line m holds the packets of input line m-2 back to back from word 4 while each ends by the
@@ -724,20 +732,11 @@ module output_lines_tb;
 
     place = -1;
     for (int tries = 0; tries < RANDOM_TRIES && place != sizes.size(); tries++) begin
-      place = 0;
-      for (int link = 0; link < 4; link++) begin
-        int room;
-        int words;
+      int rooms [4];
 
-        groups[link].delete();
-        room = link == 3 ? 720 : random ? pick(0, 720) : 310 - 40 * link;
-        words = 0;
-        while (place < sizes.size() && words + sizes[place] <= room) begin
-          groups[link].push_back(sizes[place]);
-          words += sizes[place];
-          place++;
-        end
-      end
+      for (int link = 0; link < 4; link++)
+        rooms[link] = link == 3 ? 720 : random ? pick(0, 720) : 310 - 40 * link;
+      place = cut_links(sizes, rooms, groups);
     end
     if (place != sizes.size())
       $fatal(1, "line %0d does not fit the four links", line);
