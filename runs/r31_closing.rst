@@ -131,5 +131,14 @@ a placement of commit ecddd9f, before the prefetch (``make release2-place FLOW_T
 53.5%. The item is listed as a miss up to 55.0% in the check (commit 4801cd4).
 
 The picture is ``runs/r31_release2.png``, drawn by ``flow/unit_boxes.py`` and
-``flow/unit_image.py`` from final.odb outside make. Not run: no netlist simulation with delays,
-and the hand-off views of this database were not written.
+``flow/unit_image.py`` from final.odb outside make.
+
+``make handoff FLOW_THREADS=4`` then ran in the same clone, at commit a9b61a8 (its manifest says
+dirty for the ``runs/signoff.csv`` that ``--record`` had written), checked the pinout table against
+final.odb and wrote all 13 views::
+
+   PASS handoff: 13 views listed in build/handoff/MANIFEST
+   # source build/release2/final.odb  111337382  31a9cebfc67eb422de88a256400b28ea7e39ac87411ae56579cc8313b6fed1d5
+   urtite_anc.gds  137521344  2cdbbfaa5f54711d18ac00e6361ccf3b46b257e94049f5c96681bc84b5452db8
+
+Not run: no netlist simulation with delays.

@@ -203,8 +203,10 @@ unpredicted.
 ## Hand-off
 
 `make handoff` writes the views for chip integration and the board team into `build/handoff`, from
-the final database and GDS. The views of release 2.0's final database (run r29) have not been
-written, so the views handed off so far are those of release 1.1, written from the closing run r20 (`make handoff-1.1` at commit 1a5f95f). They are
+the final database and GDS. The views of release 2.0 were written from the final database of run
+r31 (`make handoff` in its build folder at commit a9b61a8, `runs/r31_closing.rst`); release 2.0 is
+not signed off, so they are a preliminary hand-off, and those of release 1.1 were written from the
+closing run r20 (`make handoff-1.1` at commit 1a5f95f). They are
 the GDS with seal ring and fill, a LEF abstract with the pins on the bond pads, the netlist with
 and without supply pins, a Liberty timing model and the SPEF at the slow, typical and fast corners,
 and the SDC of each mode. The SPEF is the sign-off command's own extraction of the final database,
