@@ -14,7 +14,7 @@ and all four output links carry the same line at the same word position.
 
 The chip is one flat level, ``urtite_anc``, in IHP SG13G2. It holds the pad
 ring, the logic below it in ``anc_core`` and eight 512x32 single-port SRAMs.
-The planned size is about 40,000 standard cells and 80 pads (see Size). Ports, link
+The planned size is about 42,500 standard cells and 80 pads (see Size). Ports, link
 formats, the SPI frame and the registers are specified in the interface
 specification.
 

@@ -473,7 +473,8 @@ module tx_port
   end
 
   // headers popped in the open line, so that a skip keeps the packet on the pins
-  // The queue is at most nine entries ahead of the port, so four bits tell its packet apart.
+  // The queue is at most five entries ahead of the port (four in the FIFO and one read in
+  // flight), so four bits tell its packet apart.
   assign header_pop = (state == IDLE && fifo_pop && head_line_start) || (fifo_pop && head_header);
 
   clock_gate u_headers_gate (
