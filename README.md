@@ -109,11 +109,12 @@ Function checks of release 2.0, from the sources:
   cuts, is no longer checked).
 
 CI (`.ci/run` from a fresh clone with an empty HOME, which runs `make -j3 test`) passed on commit
-70ef002 in about 1,070 s: cases, the function checks with the mutants row open (SIGNOFF PARTIAL),
+ff057a7 in about 980 s: cases, the function checks with the mutants row open (SIGNOFF PARTIAL),
 coverage, the 50 unit runs, release 2.0's flow through global placement, `signoff run --early` and
 the floorplan check, whose utilization item printed its listed miss (55.0%). On commit 5d49ecf the
-same run had failed at that item, before it was listed. Later commits add the hand-off record,
-documents and one RTL comment (Yosys writes the same netlist of that unit before and after it).
+same run had failed at that item, before it was listed. Commits after 5d49ecf add the hand-off
+record, documents and one RTL comment (Yosys writes the same netlist of that unit before and after
+it).
 
 Open:
 - Release 2.0's mutant figure: the top-level testbench catches 21 of 30 mutants over all logic
